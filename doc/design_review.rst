@@ -1,0 +1,201 @@
+.. ==========================================================================
+.. design_review.rst : findings of the plan review and their fixes
+.. ==========================================================================
+
+================================
+Cootehill-PCE design review
+================================
+
+1 Review
+========
+
+The plan of Cootehill-PCE was reviewed once before design work began, from
+the requirements and the plan alone. Concrete cases were worked through it
+step by step: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's
+own hazards. Its budgets were recomputed, and only faults that a failing case
+could show were recorded. The plan was then fixed as stated below.
+
+Findings DR-11 to DR-13 were found later, while the specification was
+written, from the plan and the Cootehill-PCE interface specification. They
+were worked and fixed in the same way.
+
+2 Findings
+==========
+
+The findings, their failing cases, severity, fixes and the test or run that
+covers each are given in the following table. Bench runs are named by their
+``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 30 17
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Trie cannot resolve host prefixes. With 8-bit addresses formed by
+       concatenation and 16 nodes a level, a lookup reaches about 21 key
+       bits. Destination prefixes 192.168.1.0/24 (permit) and
+       192.168.1.10/32 (deny, higher priority) then give keys 192.168.1.10
+       and 192.168.1.11 the same code, so one of them gets the wrong rule.
+     - High
+     - Node entries carry a child base and a stride, and the next address
+       is an 8-bit add. Leaf entries compare a tail of up to 24 key bits, so
+       a /32 resolves within three reads. The Cootehill-PCE specification
+       states the trie's capacity (section 2.4).
+     - Model run on prefix sets sized to the rule capacity (about 600 a
+       field, half /32, this case included), reporting what fits.
+       ``+test=prefixes`` on the boundary addresses of each prefix.
+   * - DR-2
+     - Codeword widths too narrow. 24 port ranges, [1024-65535] and [0-1023]
+       holding 22 single ports, need 6 code bits against 5. A /16 with 512
+       host rules needs 11 address bits against 10, and eight protocols
+       need 4 bits against 3. The 64-bit rule had no room left for explicit
+       length fields.
+     - High
+     - Each field holds its codeword, a marker 1 and zeros. Widths of 13,
+       13, 8, 8 and 5 bits give 12-bit address, 7-bit port and 4-bit
+       protocol codewords beside a 7-bit priority, an 8-bit action index and
+       the update and replace bits. An all-zero field never matches.
+     - Model cases with the three sets above. ``+test=widths``, whose rule
+       table holds every field at its widest codeword.
+   * - DR-3
+     - Hitless change needs free room. Bucket 37 holds 24 rules, and growing
+       one subnet recodes 8 of them. Their copies with the replace bit set
+       must sit in the same bucket before the flip, and changed level-2 or
+       level-3 trie nodes cannot be rewritten in place.
+     - Medium
+     - Software keeps spare candidates in each bucket that a change touches
+       and spare trie nodes. Levels 2 and 3 change by copied nodes behind
+       the level-1 bank flip. Capacity stays 64 x ``CANDIDATES``.
+     - ``+test=hitless``, a whole update (mask, copies, flip, cleanup) on a
+       populated table with a key every cycle, each result checked against
+       the model.
+   * - DR-4
+     - Quarter-row writes lost or merged into another row. A lone write to
+       candidate 9 of bucket 37 waits in staging, so a read or lookup behind
+       it sees the old rule. The next last-quarter write to bucket 12 then
+       writes row 12 with the quarters of bucket 37.
+     - Low
+     - Staging is tagged with the SRAM, the bucket and a quarter mask. A row
+       is written only when its four quarters have arrived, and a quarter
+       for another row restarts staging. The interface specification
+       (section 6.4) states that the row becomes visible at that write.
+     - ``+test=staging``, with interrupted, reordered and lone quarter
+       writes, each followed by a read and a lookup of both rows.
+   * - DR-5
+     - Scan enable constant in both modes. Held at 1 in shift, ``scan_en``
+       makes the flow's timer treat the clock gates as stopped, so no scan
+       hop gets hold repair. At FF a direct QN to SI hop tolerates about
+       25 ps of skew, and hops cross gate subtrees. Sign-off's check
+       ``constrained`` also rejects an inserted enable that keeps one value
+       in every mode.
+     - High
+     - Functional mode holds ``scan_en`` at 0. Shift mode leaves it free
+       with an input delay at 10 ns, and so does the SDC of the layout flow.
+     - Sign-off ``slack`` and ``constrained`` in both modes on the routed
+       design. Scan shift simulation through all chains.
+   * - DR-6
+     - Fragment bit breaks key order or needs nine flops. A bit in the
+       control register sampled at T1 must travel nine stages to C10. Read
+       live at C10 instead, a control write at edge c changes the results of
+       lookups c-8 to c-1, which are ahead of it, and can pair old tables
+       with the new rule.
+     - Medium
+     - The fragment bit is a one-flop table at C10, written and read back by
+       a control packet's slot as it passes C10. The base reserves its
+       position (reads zero) and a clock leaf in the band.
+     - The fragment rule revision's run, with a control write between
+       fragment lookups, checked against the ECO model. The ECO's frozen
+       check and its count of added and moved cells.
+   * - DR-7
+     - Synchronous reset cannot clear gated registers. From an all-ones
+       start with ``rst_n`` low for 16 cycles and no packet, the control
+       register's gate never opens. Bank and both masks are still 1 after
+       reset, and bank-0 tables miss. A full staging mask commits stale
+       quarters on the first rule write after reset.
+     - Medium
+     - The internal reset is ORed into the enable of each gate whose
+       registers reset must clear (control register, staging tag and mask,
+       C10 leaf).
+     - Gate-level simulation from all ones and from random starts
+       (sign-off ``gatesim``). The reset X check, in which no control output
+       is unknown after reset.
+   * - DR-8
+     - Reset edges off by the reset tree's depth. With ``rst_n`` registered
+       and distributed through two more levels, keys at the first three
+       edges that sample ``rst_n`` low are accepted, and ``res_valid`` stays
+       high while reset is asserted.
+     - Low
+     - The key register's valid takes ``rst_n`` sampled at the same edge as
+       ``key_valid``. The interface specification (section 8) states,
+       counted from ``rst_n``, when ``res_valid`` falls and when the first
+       packet after reset is accepted.
+     - ``+test=reset``, with reset asserted in mid-traffic, a key in the
+       first cycle of reset and a key in the first cycle after reset ends.
+   * - DR-9
+     - Twenty-eight candidates do not fit the floorplan. Seven rule SRAMs
+       need a column of four, 187 um tall, against a core height of about
+       172 um at 3:2 and 50% utilization.
+     - Medium
+     - ``CANDIDATES`` is chosen among 16, 20 and 24. 28 would need a new
+       floorplan and review.
+     - The first synthesis cell count, and the run record that sets
+       ``CANDIDATES``.
+   * - DR-10
+     - Last tree stage crosses the east rule column. Two tree levels (about
+       305 ps each in LVT at SS), 130 um over the east rule SRAMs, clock to
+       output, setup, uncertainty and derate come to about 920 ps against
+       909.
+     - Low
+     - The whole tree stays in the band, and the winner is registered there
+       at P12. The crossing to the action SRAM is made in A13, which has
+       about 430 ps to spare.
+     - Placed timing at SS, with the P11, P12 and A13 paths shown in the run
+       record.
+   * - DR-11
+     - Valid chain behind the stage gates repeats packets. The plan puts each
+       stage's registers behind a gate enabled by the previous stage's valid
+       and names the valid chain among the gated groups. With one key at
+       edge 0 and none after, the key gate is closed at edge 1, the K0 valid
+       keeps its 1, and the packet is captured again at each later edge.
+       ``res_valid`` then stays high from edge 14 on.
+     - Medium
+     - The slot valids, K0 to the result valid, are clocked on every edge
+       outside the gates, and reset acts on them directly. The gated
+       registers keep their enables.
+     - All bench runs with gaps between packets (``+test=config``,
+       ``+test=priority``), ``+test=idle`` and sign-off ``gatesim``.
+   * - DR-12
+     - A short reset admits a packet that the interface rejects. With
+       ``rst_n`` low at edge E only, ``key_valid`` AND ``rst_n`` accepts a
+       write to the source port table sent at E+1. It lands at T1 (edge E+2),
+       and the internal reset, three registers deep, drops the packet at
+       E+3. The interface specification (section 8) accepts no packet
+       before E+n+3.
+     - Low
+     - The key register's valid also requires one register of each level of
+       the reset tree to be released, that is ``rst_n`` high at edges e-1 to
+       e-3. Each leaf of the reset tree is three registers deep.
+     - ``+test=reset`` with resets of one and two edges, a key in the first
+       cycle after each reset ends, and a read of the written table after
+       E+n+3.
+   * - DR-13
+     - Port and protocol changes are not hitless as written. Range bounds
+       and valid bits are not banked. Following the interface
+       specification, section 7, software adds [1024-2047] inside
+       [1024-65535] by writing a free entry at a lower index with its new
+       code in the inactive bank, and the entry takes part in lookups at
+       once. A lookup of port 1500 before the flip gets the entry's
+       active-bank code, which no old rule expects, and misses.
+     - Low
+     - No hardware change. An entry written before the flip carries, in the
+       active bank's code field, the code that its ports or protocol get
+       from the current table (Cootehill-PCE specification, section 2.6). The interface
+       specification, section 7, is to say the same.
+     - ``+test=hitless`` extended with a port range and a protocol entry
+       added and removed while keys arrive every cycle.
