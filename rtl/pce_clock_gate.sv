@@ -1,0 +1,19 @@
+// ==========================================================================
+// pce_clock_gate.sv : integrated clock gate wrapper
+// ==========================================================================
+
+module pce_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  ICGx2_ASAP7_75t_L u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule
