@@ -329,6 +329,10 @@ The result of a packet accepted at edge e is presented after edge e+14.
 latency is the same for lookups and configuration reads, so the sender
 knows which result slots hold read data.
 
+While ``res_valid`` is low, ``res_data`` keeps the value of the last result
+presented, also through a reset. It is unknown from power-up until the
+first result.
+
 6.4 Ordering between packets
 ----------------------------
 
@@ -390,6 +394,13 @@ packet classification using TCAMs", section 3.2.
 Every lookup uses either the old tables and old rules, or the new tables
 and new rules, throughout. A bucket that a change touches must hold as
 many spare candidates as it has changed rules.
+
+Only the codes of port range and protocol entries are banked, not their
+bounds, protocol numbers or valid bits. An entry written in step 1 must
+therefore carry, in the active bank's code field, the code that its ports
+or protocol already get, so that lookups before the flip are unchanged. A
+new nested range needs a free entry at a lower index than the range that
+encloses it.
 
 8 Reset
 =======
