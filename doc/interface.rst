@@ -392,7 +392,12 @@ packet classification using TCAMs", section 3.2.
    zero.
 
 Every lookup uses either the old tables and old rules, or the new tables
-and new rules, throughout. A bucket that a change touches must hold as
+and new rules, throughout. During step 4 a moved rule and its copy can both
+match with the same priority and action, so the rule index of a result may
+name either of them.
+
+Software keeps the top six bits of a recoded destination code unchanged,
+so that a rule and its copy lie in the same bucket. A bucket that a change touches must hold as
 many spare candidates as it has changed rules.
 
 Only the codes of port range and protocol entries are banked, not their
@@ -413,7 +418,7 @@ edge that samples it high again (n is at least 1).
   both high at e and ``rst_n`` was also high at edges e-1, e-2 and e-3.
   The first packet after reset can therefore be accepted at edge E+n+3.
 - Packets accepted at or before edge E-12 return their results normally,
-  after edges up to E+2.
+  after edges up to E+2, and their table writes take effect.
 - Packets accepted at edges E-11 to E-1 return no result. Whether their
   table writes take effect is not defined.
 - ``res_valid`` is low after every edge from E+3 to E+n+16.
