@@ -1,0 +1,1372 @@
+# ==========================================================================
+# gen_cases.py : writes the bench cases and the capacity report
+# ==========================================================================
+"""Write tests/cases/NAME.stim and NAME.exp for every bench case, and
+tests/cases/capacity.txt with the trie capacity figures.
+
+A .stim line holds the inputs that one edge samples and the matching .exp
+line holds the outputs expected just after it.  Every seed is fixed, so two
+runs write identical files.  One summary line is printed per case.
+"""
+
+import random
+import sys
+from bisect import bisect_right
+from pathlib import Path
+
+import pic
+import ruleset
+import trie
+import update as hitless
+from pce_model import (ACTIONS, CANDIDATES, CONTROL, DESTINATION_PORTS, DESTINATION_TRIE,
+                       LATENCY, MASK64, PROTOCOLS, RULES, SOURCE_PORTS, SOURCE_TRIE,
+                       TABLE_ENTRIES, Cycle,
+                       config_packet, control_word, format_expected, format_stimulus,
+                       leaf_entry, lookup_key, node_entry, port_entry, protocol_entry, run,
+                       split_key)
+from rules import WILDCARD, Rule, encode, first_match
+
+OUTPUT = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+CASE_LIMIT = 12000
+TOTAL_LIMIT = 60000
+LINE_LIMIT = 32768
+RULE_BITS = (1 << 62) - 1
+
+# --------------------------------------------------------------------------
+# Stimulus programs
+# --------------------------------------------------------------------------
+
+
+class Program:
+    """Inputs of one case, one Cycle per edge."""
+
+    def __init__(self):
+        self.cycles = []
+        self.window = None
+        self.checks = []
+
+    @property
+    def edge(self):
+        return len(self.cycles)
+
+    def reset(self, count, key=None):
+        for _ in range(count):
+            self.cycles.append(Cycle(0, 0 if key is None else 1, key or 0))
+
+    def idle(self, count):
+        for _ in range(count):
+            self.cycles.append(Cycle(1, 0, 0))
+
+    def start(self):
+        self.reset(6)
+        self.idle(3)
+
+    def send(self, key):
+        self.cycles.append(Cycle(1, 1, key))
+
+    def write(self, table, index, data):
+        self.send(config_packet(table, index, 1, data))
+
+    def read(self, table, index):
+        self.send(config_packet(table, index, 0))
+
+    def load(self, writes):
+        for table, index, data in writes:
+            self.write(table, index, data)
+
+    def drain(self):
+        self.idle(LATENCY + 3)
+
+
+def observe(program, check):
+    program.checks.append(check)
+
+
+def observer_of(program):
+    if not program.checks:
+        return None
+
+    def call(edge, key, result, model):
+        for check in program.checks:
+            check(edge, key, result, model)
+    return call
+
+
+# --------------------------------------------------------------------------
+# Self-checks against first-match classification
+# --------------------------------------------------------------------------
+
+class RuleCheck:
+    """Compare lookup results with the first matching rule of a rule list.
+
+    Rules are recognised by their encoded word, so copies of one rule in
+    several buckets, or with other update and replace bits, count as one.
+    """
+
+    def __init__(self, words, rule_list, first=0, last=None):
+        self.words = words
+        self.rule_list = rule_list
+        self.first = first
+        self.last = last
+        self.count = 0
+        self.hits = 0
+
+    def __call__(self, edge, key, result, model):
+        if result is None or result[0] != "lookup":
+            return
+        if edge < self.first or (self.last is not None and edge > self.last):
+            return
+        data = result[1]
+        expected = first_match(self.rule_list(edge) if callable(self.rule_list)
+                               else self.rule_list, split_key(key))
+        if data >> 63:
+            index = (data >> 51) & 0x7FF
+            word = model.rule(index >> 5, index & 0x1F)
+            got = self.words.get(word & RULE_BITS)
+            self.hits += 1
+        else:
+            got = None
+        if got is not expected:
+            raise AssertionError("edge %d: model chose %s, first match is %s"
+                                 % (edge, getattr(got, "name", None),
+                                    getattr(expected, "name", None)))
+        self.count += 1
+
+
+def table_words(table):
+    words = {}
+    for bucket in range(64):
+        for candidate in range(CANDIDATES):
+            owner = table.owner[bucket][candidate]
+            if owner is not None:
+                words[table.words[bucket][candidate] & RULE_BITS] = owner
+    return words
+
+
+# --------------------------------------------------------------------------
+# Keys
+# --------------------------------------------------------------------------
+
+def key_for(rng, rule, fragment_share=0.1):
+    source = ruleset.random_address(rng, rule.source or (0, 0))
+    destination = ruleset.random_address(rng, rule.destination or (0, 0))
+    source_port = rng.randint(*(rule.source_port or (0, 65535)))
+    destination_port = rng.randint(*(rule.destination_port or (0, 65535)))
+    protocol = rule.protocol if rule.protocol is not None \
+        else rng.choice(ruleset.PROTOCOL_NUMBERS + [rng.randrange(256)])
+    return lookup_key(source, destination, source_port, destination_port, protocol,
+                      1 if rng.random() < fragment_share else 0, rng.getrandbits(22))
+
+
+def random_key(rng):
+    return lookup_key(rng.getrandbits(32), rng.getrandbits(32), rng.randrange(65536),
+                      rng.randrange(65536), rng.randrange(256), rng.randrange(2),
+                      rng.getrandbits(22))
+
+
+# --------------------------------------------------------------------------
+# Table sets of the review cases
+# --------------------------------------------------------------------------
+
+class ReviewSets:
+    """The DR-1 prefix sets, their tries and the access-list rule set."""
+
+    def __init__(self):
+        self.planner = trie.Planner()
+        self.source_set = ruleset.prefix_set(random.Random(101))
+        self.destination_set = ruleset.prefix_set(random.Random(102))
+        self.source_fit = ruleset.fit_prefixes(self.source_set, self.planner)
+        self.destination_fit = ruleset.fit_prefixes(self.destination_set, self.planner)
+        self._acl = None
+
+    def acl(self):
+        if self._acl is None:
+            self._acl = access_setup(random.Random(103), self.source_fit,
+                                     self.destination_fit, 2600, spare=0)
+        return self._acl
+
+
+def access_setup(rng, source_fit, destination_fit, count, spare=0, ties=0.2, spread=True,
+                 catch_all=2):
+    dealt, catch_all = ruleset.access_rules(rng, source_fit.accepted,
+                                            destination_fit.accepted, count, catch_all)
+    candidates = ruleset.make_rules(catch_all + dealt, rng)
+    kept, codes = ruleset.fit_rules(candidates, destination_fit.accepted,
+                                    CANDIDATES - spare, spread)
+    order = [rule for rule in kept if rule.destination is not None] \
+        + [rule for rule in kept if rule.destination is None]
+    for position, rule in enumerate(order):
+        rule.name = position
+    return ruleset.assemble(rng, source_fit, destination_fit, order, codes,
+                            spare=spare, ties=ties)
+
+
+# --------------------------------------------------------------------------
+# Case: workload
+# --------------------------------------------------------------------------
+
+def case_workload(sets):
+    rng = random.Random(1001)
+    setup = sets.acl()
+    program = Program()
+    program.start()
+    program.load(setup.writes())
+    program.idle(2)
+    placed = [setup.table.owner[bucket][candidate] for bucket in range(64)
+              for candidate in range(CANDIDATES) if setup.table.owner[bucket][candidate]]
+    first = program.edge
+    for _ in range(3200):
+        if rng.random() < 0.85:
+            program.send(key_for(rng, rng.choice(placed)))
+        else:
+            program.send(random_key(rng))
+    program.window = (first + LATENCY, program.edge - 1 + LATENCY)
+    program.drain()
+    observe(program, RuleCheck(table_words(setup.table), setup.rules))
+    return program
+
+
+# --------------------------------------------------------------------------
+# Case: prefixes (DR-1)
+# --------------------------------------------------------------------------
+
+def representative(nodes, prefix):
+    node = nodes[prefix]
+    probe = node.low
+    for child in node.children:
+        if child.low == probe:
+            probe = child.high + 1
+    return probe if probe <= node.high else None
+
+
+def case_prefixes(sets):
+    rng = random.Random(1002)
+    source_fit = sets.source_fit
+    destination_fit = sets.destination_fit
+    destination_rules = [Rule(("destination", prefix), destination=prefix,
+                              action=prefix[1] + 1)
+                         for prefix in sorted(destination_fit.accepted,
+                                              key=lambda item: (-item[1], item[0]))]
+    loads = {prefix: 1 for prefix in destination_fit.accepted}
+    destination_codes = pic.assign_bucketed(destination_fit.accepted, loads, 0, CANDIDATES)
+    setup = ruleset.assemble(rng, source_fit, destination_fit, destination_rules,
+                             destination_codes, ties=0)
+    reachable = sorted({code >> 6 for code, _ in destination_codes.values()} | {0})
+    actions = list(range(34))
+
+    program = Program()
+    program.start()
+    program.load(setup.writes(rule_buckets=reachable, actions=actions))
+
+    # destination phase
+    phase_start = program.edge
+    budget = 2400
+    for prefix in sets.destination_set:
+        for address in trie.boundary_addresses(prefix):
+            if budget == 0:
+                break
+            program.send(lookup_key(rng.getrandbits(32), address, rng.randrange(65536),
+                                    rng.randrange(65536), rng.choice([6, 17])))
+            budget -= 1
+    observe(program, RuleCheck(table_words(setup.table), destination_rules,
+                               phase_start, program.edge - 1))
+
+    # source phase: each bucket of a group is reached through a known address
+    _, nodes = pic.prefix_tree(destination_fit.accepted)
+    bucket_address = {}
+    for prefix in sorted(destination_fit.accepted):
+        probe = representative(nodes, prefix)
+        if probe is not None:
+            bucket = trie.walk(setup.destination_image, probe, 0) >> 6
+            bucket_address.setdefault(bucket, probe)
+    ordered = sorted(source_fit.accepted)
+    groups = [ordered[index:index + CANDIDATES] for index in range(0, len(ordered), CANDIDATES)]
+    buckets = sorted(bucket_address)
+    if len(buckets) < len(groups):
+        raise RuntimeError("too few destination buckets for the source groups")
+    buckets = buckets[:len(groups)]
+    words = {}
+    group_rules = []
+    for group, bucket in zip(groups, buckets):
+        members = sorted(group, key=lambda item: (-item[1], item[0]))
+        made = [Rule(("source", prefix), source=prefix, action=prefix[1] + 1)
+                for prefix in members]
+        group_rules.append(made)
+        row = [0] * CANDIDATES
+        slots = rng.sample(range(CANDIDATES), len(made))
+        for rank, (rule, slot) in enumerate(zip(made, slots)):
+            row[slot] = encode(setup.codebook.source[rule.source], WILDCARD, WILDCARD,
+                               WILDCARD, WILDCARD, 100 - rank, rule.action)
+            words[row[slot] & RULE_BITS] = rule
+        for candidate in range(CANDIDATES):
+            program.write(RULES, (bucket << 5) | candidate, row[candidate])
+    phase_start = program.edge
+    group_of_edge = {}
+    budget = 2400
+    for prefix in sets.source_set:
+        position = max(0, bisect_right(ordered, prefix) - 1)
+        group = min(position // CANDIDATES, len(groups) - 1)
+        for address in trie.boundary_addresses(prefix):
+            if budget == 0:
+                break
+            group_of_edge[program.edge] = group
+            program.send(lookup_key(address, bucket_address[buckets[group]],
+                                    rng.randrange(65536), rng.randrange(65536),
+                                    rng.choice([6, 17])))
+            budget -= 1
+    observe(program, RuleCheck(words, lambda edge: group_rules[group_of_edge[edge]],
+                               phase_start, program.edge - 1))
+    program.drain()
+    return program
+
+
+# --------------------------------------------------------------------------
+# Small table sets
+# --------------------------------------------------------------------------
+
+def small_setup(sets, seed, spare=0):
+    rng = random.Random(seed)
+    planner = sets.planner
+    sources = sorted(rng.sample(sets.source_fit.accepted, 24))
+    destinations = sorted(rng.sample(sets.destination_fit.accepted, 24))
+    source_fit = ruleset.fit_prefixes(sources, planner)
+    destination_fit = ruleset.fit_prefixes(destinations, planner)
+    return access_setup(rng, source_fit, destination_fit, 60, spare=spare, spread=False,
+                        catch_all=0)
+
+
+# --------------------------------------------------------------------------
+# Case: idle
+# --------------------------------------------------------------------------
+
+def case_idle(sets):
+    rng = random.Random(1003)
+    setup = small_setup(sets, 2003)
+    program = Program()
+    program.start()
+    program.load(setup.writes(rule_buckets=setup.used_buckets()))
+    for _ in range(24):
+        program.send(key_for(rng, rng.choice(setup.rules)))
+    program.idle(2100)
+    program.drain()
+    observe(program, RuleCheck(table_words(setup.table), setup.rules))
+    return program
+
+
+# --------------------------------------------------------------------------
+# Case: config
+# --------------------------------------------------------------------------
+
+def case_config(sets):
+    rng = random.Random(1004)
+    setup = small_setup(sets, 2004)
+    program = Program()
+    program.start()
+    used_buckets = setup.used_buckets()
+    program.load(setup.writes(rule_buckets=used_buckets))
+    for index in range(128):
+        for base, image in ((SOURCE_TRIE, setup.source_image),
+                            (DESTINATION_TRIE, setup.destination_image)):
+            program.write(base, 128 + index, image.level1[index])
+    placed = [owner for bucket in used_buckets for owner in setup.table.owner[bucket] if owner]
+
+    def lookups(count):
+        for _ in range(count):
+            program.send(key_for(rng, rng.choice(placed)))
+
+    # control register
+    for value in (MASK64, 0x5, 0x8, 0x3, 0x0):
+        program.write(CONTROL, 0, value)
+        program.read(CONTROL, 0)
+        lookups(1)
+    program.read(CONTROL, 0)
+    program.write(CONTROL, 0, 0x1)
+    lookups(2)
+    program.write(CONTROL, 0, 0x0)
+    lookups(2)
+
+    # flop tables, every entry read back, then all-ones and restore
+    for table, entries in ((SOURCE_PORTS, setup.source_ports),
+                           (DESTINATION_PORTS, setup.destination_ports),
+                           (PROTOCOLS, setup.protocols)):
+        for index in range(len(entries)):
+            program.read(table, index)
+        for index in (0, len(entries) - 1):
+            lookups(1)
+            program.write(table, index, MASK64)
+            program.read(table, index)
+            lookups(1)
+            program.write(table, index, rng.getrandbits(64))
+            program.write(table, index, entries[index])
+            program.read(table, index)
+            lookups(1)
+
+    # SRAM tables: entries no lookup reaches
+    for base, image in ((SOURCE_TRIE, setup.source_image),
+                        (DESTINATION_TRIE, setup.destination_image)):
+        for level in (2, 3):
+            table = base + level - 1
+            free = [index for index in range(256) if image.table(level)[index] is None]
+            picks = sorted(set([free[0], free[-1]] + rng.sample(free, 4)))
+            for index in picks:
+                first_word = rng.getrandbits(64)
+                program.write(table, index, first_word)
+                program.read(table, index)
+                program.write(table, index, rng.getrandbits(64))
+                program.write(table, index, rng.getrandbits(64))
+                program.read(table, index)
+                lookups(1)
+        for index in (0, 127, 128, 255):
+            program.read(base, index)
+    for level in (1, 2, 3):
+        for index in range(0, 256, 37):
+            if setup.destination_image.table(level)[index] is not None:
+                program.read(DESTINATION_TRIE + level - 1, index)
+    unused_actions = [index for index in range(1, 256)
+                      if all(rule.action != index for rule in setup.rules)]
+    for index in (unused_actions[0], unused_actions[-1], 255 if 255 in unused_actions else 254):
+        program.write(ACTIONS, index, rng.getrandbits(64))
+        program.read(ACTIONS, index)
+    program.read(ACTIONS, 0)
+    spare_bucket = next(bucket for bucket in range(63, -1, -1) if bucket not in used_buckets)
+    for candidate in range(CANDIDATES):
+        program.write(RULES, (spare_bucket << 5) | candidate, rng.getrandbits(64))
+    for candidate in (0, 3, 4, 11, 12, 20, 23):
+        program.read(RULES, (spare_bucket << 5) | candidate)
+    for bucket in used_buckets[:3]:
+        program.read(RULES, (bucket << 5))
+        program.read(RULES, (bucket << 5) | 23)
+
+    # lookups meeting writes of the entries they use
+    key = key_for(rng, placed[0], 0)
+    fields = split_key(key)
+    program.send(key)
+    program.write(CONTROL, 0, control_word(0, 1, 1))
+    program.send(key)
+    program.write(CONTROL, 0, 0)
+    program.send(key)
+    region = fields["destination"] >> 25
+    old_level1 = setup.destination_image.level1[region]
+    moved = (used_buckets[1] << 6) | 0x3F
+    program.write(DESTINATION_TRIE, region, leaf_entry(0, 0, 0, moved, moved))
+    program.send(key)
+    program.read(DESTINATION_TRIE, region)
+    program.write(DESTINATION_TRIE, region, old_level1)
+    program.send(key)
+    destination_port_index = next(
+        index for index, entry in enumerate(setup.destination_ports)
+        if (entry >> 46) & 1 and (entry & 0xFFFF) <= fields["destination_port"]
+        <= (entry >> 16) & 0xFFFF)
+    old_port = setup.destination_ports[destination_port_index]
+    program.send(key)
+    program.write(DESTINATION_PORTS, destination_port_index, old_port & ~(1 << 46))
+    program.send(key)
+    program.write(DESTINATION_PORTS, destination_port_index, old_port)
+    program.send(key)
+    for action_index in sorted({rule.action for rule in placed})[:4]:
+        program.send(key)
+        program.write(ACTIONS, action_index, rng.getrandbits(64))
+        program.send(key)
+        program.read(ACTIONS, action_index)
+        program.send(key)
+    bucket = used_buckets[-1]
+    row = setup.table.words[bucket][:4]
+    for candidate in range(4):
+        program.write(RULES, (bucket << 5) | candidate,
+                      encode(WILDCARD, WILDCARD, WILDCARD, WILDCARD, WILDCARD, 127, 3))
+        program.send(key)
+    program.read(RULES, bucket << 5)
+    for candidate in range(4):
+        program.write(RULES, (bucket << 5) | candidate, row[candidate])
+    program.send(key)
+    lookups(8)
+
+    # undefined tables and entries beyond a table
+    for table in (12, 13, 14, 15):
+        for index in (0, 1, 255, 4095):
+            program.write(table, index, MASK64)
+            program.read(table, index)
+    beyond = [(CONTROL, 1), (CONTROL, 4095), (1, 256), (2, 4095), (3, 256), (4, 511),
+              (5, 256), (6, 4095), (SOURCE_PORTS, 24), (SOURCE_PORTS, 4095),
+              (DESTINATION_PORTS, 24), (DESTINATION_PORTS, 31), (PROTOCOLS, 8),
+              (PROTOCOLS, 15), (RULES, 24), (RULES, 31), (RULES, (5 << 5) | 28),
+              (RULES, 2048), (RULES, 4095), (ACTIONS, 256), (ACTIONS, 4095)]
+    for table, index in beyond:
+        program.write(table, index, MASK64)
+        program.read(table, index)
+    for table, index in ((CONTROL, 0), (SOURCE_PORTS, 0), (DESTINATION_PORTS, 7),
+                         (PROTOCOLS, 0), (1, 0), (ACTIONS, 0)):
+        program.read(table, index)
+    program.read(RULES, used_buckets[0] << 5)
+    lookups(4)
+
+    # malformed packets: each reserved bit alone, reads and writes
+    program.write(CONTROL, 0, 0)
+    for bit in range(81, 127):
+        reserved = 1 << (bit - 81)
+        program.send(config_packet(CONTROL, 0, 1, 0x7, reserved))
+        program.send(config_packet(CONTROL, 0, 0, 0, reserved))
+        if bit % 8 == 0:
+            program.send(config_packet(ACTIONS, 0, 1, MASK64, reserved))
+            program.send(config_packet(DESTINATION_PORTS, 0, 1, 0, reserved))
+            lookups(1)
+    program.send(config_packet(CONTROL, 0, 1, 0x7, (1 << 46) - 1))
+    program.read(CONTROL, 0)
+    program.read(ACTIONS, 0)
+    program.read(DESTINATION_PORTS, 0)
+    lookups(6)
+    program.drain()
+    return program
+
+
+# --------------------------------------------------------------------------
+# Hand-made tables: every region constant
+# --------------------------------------------------------------------------
+
+def constant_level1(program, base, bank, code_of_region):
+    for region in range(128):
+        code = code_of_region(region)
+        word = 0 if code is None else leaf_entry(0, 0, 0, code, code)
+        program.write(base, (bank << 7) | region, word)
+
+
+def bucket_address(bucket):
+    """A destination address whose region maps to this bucket."""
+    return bucket << 25
+
+
+def exact(bucket):
+    return ((bucket << 6) | 1, 12)
+
+
+def wildcard_rule(priority, action, update=0, replace=0):
+    return encode(WILDCARD, WILDCARD, WILDCARD, WILDCARD, WILDCARD, priority, action,
+                  update, replace)
+
+
+def plain_tables(program, rng, destination_bank1=None):
+    """Destination region r gives bucket r mod 64; sources give code 0."""
+    constant_level1(program, DESTINATION_TRIE, 0, lambda region: ((region & 63) << 6) | 1)
+    if destination_bank1 is not None:
+        constant_level1(program, DESTINATION_TRIE, 1, destination_bank1)
+    constant_level1(program, SOURCE_TRIE, 0, lambda region: None)
+    if destination_bank1 is not None:
+        constant_level1(program, SOURCE_TRIE, 1, lambda region: None)
+    for table in (SOURCE_PORTS, DESTINATION_PORTS):
+        for index in range(24):
+            program.write(table, index, port_entry(rng.randrange(65536), 0, 0, 0, valid=0))
+    for index in range(8):
+        program.write(PROTOCOLS, index, protocol_entry(index, 0, 0, valid=0))
+    program.write(CONTROL, 0, 0)
+
+
+# --------------------------------------------------------------------------
+# Case: staging (DR-4)
+# --------------------------------------------------------------------------
+
+def case_staging(sets):
+    rng = random.Random(1005)
+    program = Program()
+    program.start()
+    plain_tables(program, rng)
+    first, second = 37, 12
+    contents = {}
+    for bucket in (first, second):
+        row = [0] * CANDIDATES
+        for candidate in range(CANDIDATES):
+            if candidate % 3 != 2:
+                row[candidate] = encode(WILDCARD, exact(bucket), WILDCARD, WILDCARD,
+                                        WILDCARD, 10 + candidate, candidate + 1)
+        contents[bucket] = row
+        for candidate in range(CANDIDATES):
+            program.write(RULES, (bucket << 5) | candidate, row[candidate])
+    for index in range(26):
+        program.write(ACTIONS, index, rng.getrandbits(64))
+
+    def quarter(bucket, candidate, priority):
+        program.write(RULES, (bucket << 5) | candidate,
+                      encode(WILDCARD, exact(bucket), WILDCARD, WILDCARD, WILDCARD,
+                             priority, rng.randrange(1, 26)))
+
+    def observe_rows(candidates=(8, 9, 10, 11)):
+        for bucket in (first, second):
+            for candidate in candidates:
+                program.read(RULES, (bucket << 5) | candidate)
+            program.send(lookup_key(rng.getrandbits(32), bucket_address(bucket)
+                                    | rng.getrandbits(25), 80, 443, 6))
+
+    observe_rows()
+
+    # lone quarter, then a whole row of the other bucket in the same SRAM
+    quarter(first, 9, 90)
+    observe_rows()
+    for candidate in (8, 9, 10, 11):
+        quarter(second, candidate, 60 + candidate)
+    observe_rows()
+
+    # reordered quarters
+    for candidate in (11, 9, 8, 10):
+        quarter(first, candidate, 70 + candidate)
+        observe_rows()
+
+    # repeated quarter: the later write stays
+    for candidate, priority in ((8, 40), (9, 41), (9, 99), (10, 42), (11, 43)):
+        quarter(first, candidate, priority)
+    observe_rows()
+
+    # interrupted by the other bucket and by another SRAM of the same bucket
+    quarter(first, 8, 100)
+    quarter(first, 9, 101)
+    quarter(second, 8, 102)
+    quarter(first, 10, 103)
+    quarter(first, 11, 104)
+    observe_rows()
+    quarter(first, 4, 105)
+    quarter(first, 8, 106)
+    observe_rows((4, 5, 6, 7, 8))
+    quarter(first, 9, 107)
+    quarter(first, 10, 108)
+    quarter(first, 11, 109)
+    observe_rows()
+
+    # traffic between quarters that must not disturb the staging register
+    quarter(second, 20, 110)
+    program.read(RULES, (second << 5) | 20)
+    program.send(lookup_key(0, bucket_address(second), 1, 2, 6))
+    program.write(ACTIONS, 3, rng.getrandbits(64))
+    quarter(second, 21, 111)
+    program.send(config_packet(RULES, (first << 5) | 20, 1, MASK64, 1 << 7))
+    program.write(RULES, (second << 5) | 24, MASK64)
+    program.write(RULES, (second << 5) | 29, MASK64)
+    program.write(RULES, (1 << 11) | (second << 5) | 22, MASK64)
+    program.write(CONTROL, 0, 0)
+    quarter(second, 22, 112)
+    program.read(RULES, (second << 5) | 22)
+    quarter(second, 23, 113)
+    observe_rows((20, 21, 22, 23))
+
+    # interleaved rows never complete
+    for candidate in (0, 1, 2, 3):
+        quarter(first, candidate, 114 + candidate)
+        quarter(second, candidate, 118 + candidate)
+    observe_rows((0, 1, 2, 3))
+
+    # lone quarters left in each row, then a clean row
+    quarter(first, 13, 122)
+    observe_rows((12, 13, 14, 15))
+    quarter(second, 14, 123)
+    observe_rows((12, 13, 14, 15))
+    for candidate in (12, 13, 14, 15):
+        quarter(first, candidate, 20 + candidate)
+    observe_rows((12, 13, 14, 15))
+    for candidate in (15, 14, 13, 12):
+        quarter(second, candidate, 124 - candidate + 12)
+    observe_rows((12, 13, 14, 15))
+    program.drain()
+    return program
+
+
+# --------------------------------------------------------------------------
+# Case: reset (DR-8)
+# --------------------------------------------------------------------------
+
+def case_reset(sets):
+    rng = random.Random(1006)
+    program = Program()
+    program.start()
+    plain_tables(program, rng,
+                 destination_bank1=lambda region: (((region + 1) & 63) << 6) | 1)
+    for table in (SOURCE_PORTS, DESTINATION_PORTS):
+        program.write(table, 0, port_entry(0, 1023, 0x40, 0x20))
+        program.write(table, 1, port_entry(1024, 65535, 0x20, 0x40))
+    buckets = range(0, 10)
+    for bucket in buckets:
+        row = [0] * CANDIDATES
+        row[3] = encode(WILDCARD, exact(bucket), (0x40, 1), WILDCARD, WILDCARD, 10, 1)
+        row[7] = encode(WILDCARD, exact(bucket), (0x20, 2), WILDCARD, WILDCARD, 20, 2)
+        row[12] = encode(WILDCARD, exact(bucket), WILDCARD, WILDCARD, WILDCARD, 30, 3, 1, 0)
+        row[18] = encode(WILDCARD, exact(bucket), WILDCARD, (0x40, 1), WILDCARD, 40, 4, 0, 1)
+        row[22] = encode(WILDCARD, (bucket << 6, 6), WILDCARD, WILDCARD, WILDCARD, 5,
+                         5 + bucket)
+        for candidate in range(CANDIDATES):
+            program.write(RULES, (bucket << 5) | candidate, row[candidate])
+    for index in range(16):
+        program.write(ACTIONS, index, rng.getrandbits(64))
+
+    def traffic_key():
+        return lookup_key(rng.getrandbits(32), (rng.randrange(9) << 25) | rng.getrandbits(25),
+                          rng.choice([80, 5000]), rng.choice([53, 40000]), 17,
+                          rng.randrange(2))
+
+    def traffic(count):
+        for _ in range(count):
+            draw = rng.random()
+            if draw < 0.7:
+                program.send(traffic_key())
+            elif draw < 0.85:
+                program.read(RULES, (rng.randrange(10) << 5) | rng.choice([3, 7, 12, 18]))
+            else:
+                program.read(CONTROL, 0)
+
+    # reset in mid-traffic with bank 1 and both masks set
+    program.write(CONTROL, 0, control_word(1, 1, 1))
+    program.write(RULES, (4 << 5) | 8, wildcard_rule(100, 9))
+    program.write(RULES, (4 << 5) | 9, wildcard_rule(101, 10))
+    traffic(30)
+    program.reset(1, traffic_key())
+    program.reset(4)
+    for _ in range(8):
+        program.send(traffic_key())
+    traffic(20)
+
+    # staging emptied by reset: the rest of the row later does not complete it
+    program.read(RULES, (4 << 5) | 8)
+    program.write(RULES, (4 << 5) | 10, wildcard_rule(102, 11))
+    program.write(RULES, (4 << 5) | 11, wildcard_rule(103, 12))
+    program.read(RULES, (4 << 5) | 10)
+    traffic(20)
+    program.reset(5, traffic_key())
+    for _ in range(4):
+        program.send(traffic_key())
+    program.read(CONTROL, 0)
+    program.read(RULES, (4 << 5) | 11)
+    program.send(lookup_key(0, 4 << 25, 80, 53, 17))
+    program.write(CONTROL, 0, control_word(0, 1, 0))
+    program.send(lookup_key(0, 4 << 25, 80, 53, 17))
+    traffic(16)
+
+    # one-cycle reset in mid-traffic, reads and lookups in flight
+    traffic(14)
+    program.reset(1, traffic_key())
+    for _ in range(6):
+        program.send(traffic_key())
+    program.read(CONTROL, 0)
+    program.read(RULES, (4 << 5) | 8)
+    traffic(20)
+
+    # reset while idle, then an access in the first cycle after it ends
+    program.idle(20)
+    program.reset(3)
+    program.send(traffic_key())
+    program.idle(2)
+    program.send(traffic_key())
+    program.read(CONTROL, 0)
+    program.write(RULES, (4 << 5) | 8, wildcard_rule(104, 13))
+    for candidate in (9, 10, 11):
+        program.write(RULES, (4 << 5) | candidate, wildcard_rule(104 + candidate, 13))
+    program.read(RULES, (4 << 5) | 8)
+    program.send(lookup_key(0, 4 << 25, 80, 53, 17))
+    traffic(10)
+    program.drain()
+    return program
+
+
+# --------------------------------------------------------------------------
+# Case: widths (DR-2)
+# --------------------------------------------------------------------------
+
+def host_block(network, rng, per_pair=4):
+    """512 hosts in a /16, four in every /23."""
+    hosts = []
+    for pair in range(128):
+        offsets = rng.sample(range(512), per_pair)
+        for offset in offsets:
+            hosts.append((network[0] | (pair << 9) | offset, 32))
+    return hosts
+
+
+def case_widths(sets):
+    rng = random.Random(1007)
+    source_network = ruleset.prefix(ruleset.address(10, 1, 0, 0), 16)
+    destination_network = ruleset.prefix(ruleset.address(172, 16, 0, 0), 16)
+    source_hosts = host_block(source_network, rng)
+    destination_hosts = host_block(destination_network, rng)
+    extra = [ruleset.prefix(ruleset.address(192, 0, 2, 0), 24),
+             ruleset.prefix(ruleset.address(198, 51, 100, 0), 24),
+             ruleset.prefix(ruleset.address(203, 0, 113, 0), 24)]
+    sources = [source_network] + source_hosts
+    destinations = [destination_network] + destination_hosts + extra
+    source_fit = trie.fit(ruleset.fit_order(sources), planner=sets.planner)
+    destination_fit = trie.fit(ruleset.fit_order(destinations), planner=sets.planner)
+    singles = [(port, port) for port in (7, 20, 21, 22, 23, 25, 53, 67, 69, 80, 110, 123,
+                                         137, 143, 161, 179, 389, 443, 445, 514, 636, 993)]
+    ranges = [ruleset.WELL_KNOWN, ruleset.REGISTERED] + singles
+    protocols = ruleset.PROTOCOL_NUMBERS
+
+    fitted_sources = [host for host in source_hosts if host in set(source_fit.accepted)]
+    fitted_destinations = [host for host in destination_hosts
+                           if host in set(destination_fit.accepted)]
+    rule_list = [Rule("widest", fitted_sources[5], fitted_destinations[7], singles[3],
+                      singles[9], 6, action=1)]
+    for index, span in enumerate(singles):
+        rule_list.append(Rule(("dport", span), destination=extra[0], destination_port=span,
+                              action=2 + index))
+    for index, span in enumerate(singles):
+        rule_list.append(Rule(("sport", span), destination=extra[1], source_port=span,
+                              action=30 + index))
+    for span in (ruleset.WELL_KNOWN, ruleset.REGISTERED):
+        rule_list.append(Rule(("dport", span), destination=extra[0], destination_port=span,
+                              action=60 + span[0] % 7))
+        rule_list.append(Rule(("sport", span), destination=extra[1], source_port=span,
+                              action=70 + span[0] % 7))
+    for index, number in enumerate(protocols):
+        rule_list.append(Rule(("protocol", number), destination=extra[2], protocol=number,
+                              action=80 + index))
+    for source_host, destination_host in zip(fitted_sources, fitted_destinations):
+        rule_list.append(Rule(("pair", destination_host), source=source_host,
+                              destination=destination_host, action=100 + rng.randrange(100)))
+    rule_list.append(Rule("network", source=source_network, destination=destination_network,
+                          action=220))
+    for position, rule in enumerate(rule_list):
+        rule.name = (position, rule.name)
+
+    loads, wildcard = ruleset.destination_loads(rule_list)
+    destination_codes = pic.assign_bucketed(destinations, loads, wildcard, CANDIDATES)
+    source_codes = pic.assign_prefixes(sources)
+    setup = ruleset.assemble(rng, source_fit, destination_fit, rule_list, destination_codes,
+                             source_codes=source_codes, port_ranges=ranges,
+                             protocols=protocols, ties=0)
+    sets.widths = {
+        "source width": pic.minimum_width(pic.prefix_tree(sources)[0]),
+        "destination width": pic.minimum_width(pic.prefix_tree(destinations)[0]),
+        "port width": pic.minimum_width(pic.range_tree(ranges)[0]),
+        "protocol width": pic.minimum_width(pic.build_tree(
+            [(number, number, number) for number in protocols], (0, 255))[0]),
+        "source hosts fitted": len(fitted_sources),
+        "destination hosts fitted": len(fitted_destinations),
+        "widest": setup.codebook.words(rule_list[0]),
+    }
+
+    program = Program()
+    program.start()
+    program.load(setup.writes(rule_buckets=setup.used_buckets(), actions=range(256)))
+    base = lookup_key(fitted_sources[5][0], fitted_destinations[7][0], singles[3][0],
+                      singles[9][0], 6)
+    program.send(base)
+    fields = split_key(base)
+    for name, values in (("source", (fitted_sources[4][0], fitted_sources[5][0] ^ 1)),
+                         ("destination", (fitted_destinations[6][0],
+                                          fitted_destinations[7][0] ^ 1)),
+                         ("source_port", (singles[2][0], singles[4][0], 1500)),
+                         ("destination_port", (singles[8][0], singles[10][0], 50000)),
+                         ("protocol", (17, 1, 99))):
+        for value in values:
+            changed = dict(fields)
+            changed[name] = value
+            program.send(lookup_key(changed["source"], changed["destination"],
+                                    changed["source_port"], changed["destination_port"],
+                                    changed["protocol"]))
+    for span in singles:
+        for port in (span[0], span[0] + 1, span[0] - 1):
+            program.send(lookup_key(rng.getrandbits(32), extra[0][0] | rng.randrange(256),
+                                    rng.randrange(65536), port, 6))
+            program.send(lookup_key(rng.getrandbits(32), extra[1][0] | rng.randrange(256),
+                                    port, rng.randrange(65536), 17))
+    for port in (1023, 1024, 65535, 0):
+        program.send(lookup_key(0, extra[0][0], 5, port, 6))
+        program.send(lookup_key(0, extra[1][0], port, 5, 6))
+    for number in protocols + [0, 2, 255]:
+        program.send(lookup_key(rng.getrandbits(32), extra[2][0] | 9, 1, 2, number))
+    pairs = dict(zip(fitted_destinations, fitted_sources))
+    for host in destination_hosts:
+        partner = pairs.get(host, rng.choice(source_hosts))
+        program.send(lookup_key(partner[0], host[0], 1, 2, 6))
+    for host in source_hosts:
+        program.send(lookup_key(host[0], rng.choice(fitted_destinations)[0], 1, 2, 6))
+    for address in trie.boundary_addresses(source_network):
+        program.send(lookup_key(address, destination_network[0] | 77, 1, 2, 6))
+    for address in trie.boundary_addresses(destination_network):
+        program.send(lookup_key(source_network[0] | 77, address, 1, 2, 6))
+    program.drain()
+    observe(program, RuleCheck(table_words(setup.table), rule_list))
+    return program
+
+
+# --------------------------------------------------------------------------
+# Case: priority
+# --------------------------------------------------------------------------
+
+def case_priority(sets):
+    rng = random.Random(1008)
+    program = Program()
+    program.start()
+    plain_tables(program, rng)
+    for table in (SOURCE_PORTS, DESTINATION_PORTS):
+        program.write(table, 0, port_entry(80, 80, 0x61, 0x61))
+        program.write(table, 1, port_entry(0, 1023, 0x40, 0x40))
+        program.write(table, 2, port_entry(1024, 65535, 0x20, 0x20))
+    program.write(PROTOCOLS, 0, protocol_entry(6, 0xF, 0xF))
+    program.write(PROTOCOLS, 1, protocol_entry(17, 0xE, 0xE))
+    for index in range(256):
+        program.write(ACTIONS, index, rng.getrandbits(64) | (0x1FFF << 51))
+    scenarios = {}
+
+    def bucket_rows(bucket, row):
+        scenarios[bucket] = row
+        for candidate in range(CANDIDATES):
+            program.write(RULES, (bucket << 5) | candidate, row[candidate])
+
+    empty = [0] * CANDIDATES
+    bucket_rows(1, empty)
+    row = list(empty)
+    row[23] = wildcard_rule(0, 23)
+    bucket_rows(2, row)
+    bucket_rows(3, [wildcard_rule(64, 30 + candidate) for candidate in range(CANDIDATES)])
+    bucket_rows(4, [wildcard_rule(candidate, 60 + candidate) for candidate in range(CANDIDATES)])
+    bucket_rows(5, [wildcard_rule(127 - candidate, 90 + candidate)
+                    for candidate in range(CANDIDATES)])
+    tie_pairs = [(0, 23), (11, 12), (5, 6), (7, 8), (3, 19), (15, 16), (1, 2), (22, 23),
+                 (0, 1), (12, 13), (17, 18), (9, 20)]
+    for offset, (low, high) in enumerate(tie_pairs):
+        row = list(empty)
+        for candidate in range(CANDIDATES):
+            if candidate not in (low, high):
+                draw = rng.random()
+                if draw < 0.4:
+                    row[candidate] = wildcard_rule(rng.randrange(0, 50), 120 + candidate)
+                elif draw < 0.7:
+                    row[candidate] = encode(WILDCARD, WILDCARD, WILDCARD, WILDCARD,
+                                            (0x0, 1), 120, 150 + candidate)
+        row[low] = wildcard_rule(90, 200 + offset)
+        row[high] = wildcard_rule(90, 220 + offset)
+        bucket_rows(6 + offset, row)
+    three = list(empty)
+    for candidate in (4, 13, 21):
+        three[candidate] = wildcard_rule(77, candidate)
+    three[22] = wildcard_rule(76, 99)
+    bucket_rows(18, three)
+
+    # update and replace bits against each mask setting
+    row = list(empty)
+    row[4] = wildcard_rule(100, 41, 1, 0)
+    row[9] = wildcard_rule(90, 42, 0, 1)
+    row[14] = wildcard_rule(110, 43, 1, 1)
+    row[19] = wildcard_rule(50, 44)
+    bucket_rows(20, row)
+
+    # a zero field never matches
+    row = list(empty)
+    for candidate, low in enumerate((0, 13, 26, 34, 42)):
+        width = (13, 13, 8, 8, 5)[candidate]
+        word = wildcard_rule(120 - candidate, 100 + candidate)
+        row[candidate * 2] = word & ~(((1 << width) - 1) << low)
+    row[17] = wildcard_rule(3, 111)
+    bucket_rows(21, row)
+
+    # codeword lengths on the port and protocol fields
+    row = list(empty)
+    row[0] = encode(WILDCARD, WILDCARD, WILDCARD, (0x61, 7), WILDCARD, 60, 130)
+    row[1] = encode(WILDCARD, WILDCARD, WILDCARD, (0x60, 6), WILDCARD, 59, 131)
+    row[2] = encode(WILDCARD, WILDCARD, WILDCARD, (0x40, 1), WILDCARD, 58, 132)
+    row[3] = encode(WILDCARD, WILDCARD, WILDCARD, (0x20, 2), WILDCARD, 57, 133)
+    row[4] = encode(WILDCARD, WILDCARD, WILDCARD, WILDCARD, (0xF, 4), 56, 134)
+    row[5] = encode(WILDCARD, WILDCARD, WILDCARD, WILDCARD, (0xE, 3), 55, 135)
+    row[6] = encode(WILDCARD, WILDCARD, (0x40, 1), WILDCARD, WILDCARD, 54, 136)
+    row[7] = encode(WILDCARD, exact(22), WILDCARD, WILDCARD, WILDCARD, 53, 137)
+    row[8] = encode(WILDCARD, (22 << 6, 6), WILDCARD, WILDCARD, WILDCARD, 52, 138)
+    row[9] = encode((0, 12), WILDCARD, WILDCARD, WILDCARD, WILDCARD, 51, 139)
+    row[23] = wildcard_rule(1, 140)
+    bucket_rows(22, row)
+
+    def probe(bucket, count=3, **fields):
+        for _ in range(count):
+            program.send(lookup_key(fields.get("source", rng.getrandbits(32)),
+                                    bucket_address(bucket) | rng.getrandbits(25),
+                                    fields.get("source_port", rng.randrange(65536)),
+                                    fields.get("destination_port", rng.randrange(65536)),
+                                    fields.get("protocol", rng.randrange(256)),
+                                    fields.get("fragment", rng.randrange(2))))
+
+    for bucket in sorted(scenarios):
+        if bucket in (20,):
+            continue
+        probe(bucket)
+    for fragment in (0, 1):
+        probe(1, 2, fragment=fragment)
+        probe(3, 2, fragment=fragment)
+    for masks in ((0, 0), (1, 0), (0, 1), (1, 1), (0, 0)):
+        program.write(CONTROL, 0, control_word(0, *masks))
+        probe(20, 2)
+        program.send(lookup_key(0, bucket_address(20), 1, 1, 6))
+    program.write(CONTROL, 0, 0)
+    for port in (80, 81, 79, 1023, 1024, 65535, 0):
+        for protocol in (6, 17, 1):
+            probe(22, 1, destination_port=port, protocol=protocol, source_port=port)
+    for bucket in range(6, 19):
+        program.read(RULES, (bucket << 5) | tie_pairs[(bucket - 6) % len(tie_pairs)][0])
+    program.write(RULES, (5 << 5) | 0, 0)
+    for candidate in (1, 2, 3):
+        program.write(RULES, (5 << 5) | candidate, wildcard_rule(127 - candidate, 90 + candidate))
+    probe(5, 2)
+    for candidate in range(4):
+        program.write(RULES, (5 << 5) | candidate, 0)
+    probe(5, 2)
+    program.drain()
+    return program
+
+
+# --------------------------------------------------------------------------
+# Case: random
+# --------------------------------------------------------------------------
+
+def random_trie_entry(rng):
+    draw = rng.random()
+    if draw < 0.15:
+        return rng.getrandbits(62)
+    if draw < 0.2:
+        return (3 << 62) | rng.getrandbits(62)
+    if draw < 0.6:
+        return node_entry(rng.getrandbits(12), rng.getrandbits(8), rng.choice(range(16)),
+                          rng.randrange(32), rng.getrandbits(33))
+    return leaf_entry(rng.getrandbits(24), rng.randrange(32), rng.randrange(32),
+                      rng.getrandbits(12), rng.getrandbits(12), rng.getrandbits(4))
+
+
+def random_codeword(rng, width):
+    if rng.random() < 0.35:
+        return WILDCARD
+    length = rng.choice(range(1, width + 1)) if rng.random() < 0.3 else rng.randrange(1, 4)
+    value = rng.getrandbits(length) << (width - length)
+    return (value, length)
+
+
+def random_rule(rng):
+    if rng.random() < 0.1:
+        return 0
+    if rng.random() < 0.05:
+        return rng.getrandbits(64)
+    return encode(random_codeword(rng, 12), random_codeword(rng, 12), random_codeword(rng, 7),
+                  random_codeword(rng, 7), random_codeword(rng, 4), rng.randrange(128),
+                  rng.randrange(256), rng.random() < 0.15, rng.random() < 0.15)
+
+
+def random_port(rng):
+    low = rng.randrange(65536)
+    high = min(65535, low + rng.choice([0, 10, 1000, 30000]))
+    return port_entry(low, high, rng.getrandbits(7), rng.getrandbits(7),
+                      rng.random() < 0.8) | (rng.getrandbits(17) << 47)
+
+
+def case_random(sets):
+    rng = random.Random(1009)
+    program = Program()
+    program.start()
+    for table in range(1, 7):
+        for index in range(256):
+            program.write(table, index, random_trie_entry(rng))
+    for table in (SOURCE_PORTS, DESTINATION_PORTS):
+        for index in range(24):
+            program.write(table, index, random_port(rng))
+    for index in range(8):
+        program.write(PROTOCOLS, index, protocol_entry(rng.choice([6, 17, 1, rng.randrange(256)]),
+                                                       rng.getrandbits(4), rng.getrandbits(4),
+                                                       rng.random() < 0.8)
+                      | (rng.getrandbits(47) << 17))
+    for index in range(64 * 32):
+        if index & 0x1F < CANDIDATES:
+            program.write(RULES, index, random_rule(rng))
+    for index in range(256):
+        program.write(ACTIONS, index, rng.getrandbits(64))
+    program.write(CONTROL, 0, 0)
+    steps = 0
+    while steps < 5200:
+        draw = rng.random()
+        if draw < 0.55:
+            program.send(random_key(rng))
+        elif draw < 0.7:
+            table = rng.choice(range(16))
+            program.read(table, rng.randrange(4096) if rng.random() < 0.1
+                         else rng.randrange(table_size(table)))
+        elif draw < 0.9:
+            table = rng.choice([0, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 10, 10, 11, 12, 15])
+            if table == RULES and rng.random() < 0.7:
+                bucket = rng.randrange(64)
+                row = rng.randrange(6)
+                order = rng.sample(range(4), 4) if rng.random() < 0.6 else \
+                    [rng.randrange(4) for _ in range(rng.randrange(1, 4))]
+                for quarter in order:
+                    program.write(RULES, (bucket << 5) | (row * 4 + quarter), random_rule(rng))
+                    steps += 1
+                continue
+            if table == CONTROL:
+                data = rng.getrandbits(4) | (rng.getrandbits(60) << 4 if rng.random() < 0.3 else 0)
+            elif 1 <= table <= 6:
+                data = random_trie_entry(rng)
+            elif table in (SOURCE_PORTS, DESTINATION_PORTS):
+                data = random_port(rng)
+            elif table == RULES:
+                data = random_rule(rng)
+            else:
+                data = rng.getrandbits(64)
+            index = rng.randrange(4096) if rng.random() < 0.05 \
+                else rng.randrange(table_size(table))
+            program.write(table, index, data)
+        elif draw < 0.93:
+            program.send(config_packet(rng.randrange(16), rng.randrange(4096), rng.randrange(2),
+                                       rng.getrandbits(64), 1 << rng.randrange(46)))
+        else:
+            program.idle(rng.choice([1, 1, 2, 3, 7, 20]))
+        steps += 1
+    program.drain()
+    return program
+
+
+def table_size(table):
+    return TABLE_ENTRIES.get(table, 16)
+
+
+# --------------------------------------------------------------------------
+# Case: hitless (DR-3)
+# --------------------------------------------------------------------------
+
+def case_hitless(sets):
+    rng = random.Random(1010)
+    sources = sorted(random.Random(1110).sample(sets.source_fit.accepted, 100))
+    destinations = sorted(random.Random(1111).sample(sets.destination_fit.accepted, 100))
+    planner = sets.planner
+    source_fit = ruleset.fit_prefixes(sources, planner)
+    destination_fit = ruleset.fit_prefixes(destinations, planner)
+    setup = access_setup(rng, source_fit, destination_fit, 900, spare=10, ties=0)
+    change = hitless.plan(setup, rng, planner)
+    if change is None:
+        raise RuntimeError("no subnet can take a hitless insertion")
+    hitless.build(change, setup, rng, action=250)
+    sets.hitless = change
+
+    program = Program()
+    program.start()
+    for table, index, data in setup.writes(rule_buckets=setup.used_buckets()):
+        if table in (SOURCE_PORTS, DESTINATION_PORTS):
+            data = (data & ~(0x7F << 39)) | (rng.getrandbits(7) << 39)
+        elif table == PROTOCOLS:
+            data = (data & ~(0xF << 12)) | (rng.getrandbits(4) << 12)
+        program.write(table, index, data)
+
+    words = table_words(setup.table)
+    for candidate, _, word in change.copies:
+        words[word & RULE_BITS] = setup.table.owner[change.bucket][candidate]
+    words[change.added_word & RULE_BITS] = change.added_rule
+
+    subnet_rules = [rule for _, rule in change.changed] + [change.added_rule]
+    placed = [owner for bucket in setup.used_buckets()
+              for owner in setup.table.owner[bucket] if owner]
+
+    def next_key():
+        draw = rng.random()
+        if draw < 0.45:
+            rule = rng.choice(subnet_rules)
+            return key_for(rng, rule)
+        if draw < 0.55:
+            address = ruleset.random_address(rng, change.added)
+            return lookup_key(rng.getrandbits(32), address, rng.randrange(65536),
+                              rng.randrange(65536), rng.choice([6, 17]))
+        if draw < 0.9:
+            return key_for(rng, rng.choice(placed))
+        return random_key(rng)
+
+    for _ in range(200):
+        program.send(next_key())
+    switch_edge = None
+    for step in change.steps:
+        if step[0] == "mark":
+            if step[1] == "switch":
+                switch_edge = program.edge
+            continue
+        _, table, index, data = step
+        program.write(table, index, data)
+        for _ in range(rng.choice([1, 1, 2, 3])):
+            program.send(next_key())
+    for _ in range(300):
+        program.send(next_key())
+    program.drain()
+
+    def rule_list(edge):
+        return change.old_rules if edge < switch_edge else change.new_rules
+
+    observe(program, RuleCheck(words, rule_list))
+    return program
+
+
+# --------------------------------------------------------------------------
+# Capacity report
+# --------------------------------------------------------------------------
+
+LENGTH_CLASSES = ((0, 16, "/0 to /16"), (17, 24, "/17 to /24"), (25, 31, "/25 to /31"),
+                  (32, 32, "/32"))
+
+
+def capacity_report(sets):
+    acl = sets.acl()
+    lines = [
+        "=" * 74,
+        "capacity.txt : trie capacity for the DR-1 prefix sets",
+        "=" * 74,
+        "",
+        "Each field offers 600 prefixes, half of them /32, including",
+        "192.168.1.0/24 and 192.168.1.10/32.  Prefixes are inserted shortest",
+        "first and a prefix is kept when its level 1 region can still be planned",
+        "and its windows placed.  Level 1 is one bank of 128 entries, levels 2",
+        "and 3 are pools of 256 entries.",
+        "",
+        "The walk selects at most 23 address bits before its last entry, and",
+        "that entry returns one of two codes.  A host inside a prefix of length",
+        "L of the same field therefore resolves only at level 3, at most",
+        "2**(23-L) of them under one prefix, and a host inside a /24 only when",
+        "that /24 takes all 256 level 3 entries.  A node window of 2**s entries",
+        "must hold no used entry of another window, so windows of large strides",
+        "fill a pool while most of their entries stay empty.",
+        "",
+    ]
+    for name, offered, fit_result, image in (
+            ("source", sets.source_set, sets.source_fit, acl.source_image),
+            ("destination", sets.destination_set, sets.destination_fit,
+             acl.destination_image)):
+        accepted = set(fit_result.accepted)
+        levels = trie.resolved_level(image, fit_result.accepted, 0)
+        lines.append("%s field" % name.capitalize())
+        lines.append("  %-24s %8s %8s" % ("prefix length", "offered", "fit"))
+        for low, high, label in LENGTH_CLASSES:
+            lines.append("  %-24s %8d %8d" % (
+                label, sum(1 for item in offered if low <= item[1] <= high),
+                sum(1 for item in accepted if low <= item[1] <= high)))
+        lines.append("  %-24s %8d %8d" % ("total", len(offered), len(accepted)))
+        lines.append("  %-24s %8s %8s" % ("resolved at level", "", "prefixes"))
+        for level in (1, 2, 3):
+            lines.append("  %-24s %8s %8d" % ("level %d" % level, "",
+                                               sum(1 for value in levels.values()
+                                                   if value == level)))
+        lines.append("  %-24s %8s %8d" % ("only through longer", "",
+                                           sum(1 for value in levels.values()
+                                               if value is None)))
+        lines.append("  %-24s %8s %8s" % ("entries", "used", "of"))
+        lines.append("  %-24s %8d %8d" % ("level 1 (bank 0)",
+                                           sum(1 for word in image.level1[:128] if word), 128))
+        for level in (2, 3):
+            pool = fit_result.layout.pools[level]
+            lines.append("  %-24s %8d %8d" % ("level %d" % level, pool.count(), 256))
+            lines.append("  %-24s %8d %8d" % ("level %d in windows" % level,
+                                               bin(pool.covered).count("1"), 256))
+        lines.append("  %-24s %8s" % ("192.168.1.0/24",
+                                      "fits" if ruleset.DR1_SUBNET in accepted else "left out"))
+        lines.append("  %-24s %8s" % ("192.168.1.10/32",
+                                      "fits" if ruleset.DR1_HOST in accepted else "left out"))
+        nested = sum(1 for item in offered if item[1] == 32 and item not in accepted
+                     and any(other[1] < 32 and other in accepted
+                             and (item[0] ^ other[0]) >> (32 - other[1]) == 0
+                             for other in accepted if other[1] >= 8))
+        lines.append("  %-24s %8d" % ("/32 left out, nested", nested))
+        lines.append("  %-24s %8d" % ("plain code width", pic.minimum_width(
+            pic.prefix_tree(fit_result.accepted)[0])))
+        lines.append("")
+    lines.append("Hosts first")
+    lines.append("  The same sets inserted longest first keep more hosts and fewer")
+    lines.append("  of the prefixes that hold them.")
+    lines.append("  %-24s %8s %8s %8s" % ("field", "/32", "other", "total"))
+    for name, offered in (("source", sets.source_set), ("destination", sets.destination_set)):
+        fit_result = trie.fit(sorted(offered, key=lambda item: (-item[1], item[0])),
+                              planner=sets.planner)
+        hosts = sum(1 for item in fit_result.accepted if item[1] == 32)
+        lines.append("  %-24s %8d %8d %8d" % (name, hosts, len(fit_result.accepted) - hosts,
+                                              len(fit_result.accepted)))
+    lines.append("")
+    lines.append("Access-list rule set on the fitted prefixes")
+    used = sum(acl.table.load(bucket) for bucket in range(64))
+    lines.append("  %-24s %8d" % ("rules", len(acl.rules)))
+    lines.append("  %-24s %8d %8d" % ("candidates filled", used, 64 * CANDIDATES))
+    lines.append("  %-24s %8d" % ("buckets holding rules",
+                                  sum(1 for bucket in range(64) if acl.table.load(bucket))))
+    lines.append("")
+    widths = getattr(sets, "widths", None)
+    if widths is not None:
+        lines.append("DR-2 sets (widths case)")
+        lines.append("  %-40s %8s" % ("set", "bits"))
+        lines.append("  %-40s %8d" % ("10.1.0.0/16 and 512 hosts", widths["source width"]))
+        lines.append("  %-40s %8d" % ("172.16.0.0/16, 512 hosts and three /24",
+                                      widths["destination width"]))
+        lines.append("  %-40s %8d" % ("24 port ranges, 22 single ports",
+                                      widths["port width"]))
+        lines.append("  %-40s %8d" % ("eight protocols", widths["protocol width"]))
+        lines.append("  %-40s %8s" % ("hosts the trie resolves", "of 512"))
+        lines.append("  %-40s %8d" % ("source", widths["source hosts fitted"]))
+        lines.append("  %-40s %8d" % ("destination", widths["destination hosts fitted"]))
+        lines.append("")
+    return "\n".join(lines)
+
+
+# --------------------------------------------------------------------------
+# Writing the files
+# --------------------------------------------------------------------------
+
+def count_kinds(program):
+    counts = {"lookup": 0, "read": 0, "write": 0, "other": 0}
+    for cycle in program.cycles:
+        if cycle.rst_n and cycle.key_valid:
+            if not cycle.key_data >> 127:
+                counts["lookup"] += 1
+            elif (cycle.key_data >> 81) & ((1 << 46) - 1):
+                counts["other"] += 1
+            elif (cycle.key_data >> 80) & 1:
+                counts["write"] += 1
+            else:
+                counts["read"] += 1
+    return counts
+
+
+def emit(name, program):
+    cycles = program.cycles
+    if len(cycles) > min(CASE_LIMIT, LINE_LIMIT):
+        raise RuntimeError("%s has %d cycles" % (name, len(cycles)))
+    if any(cycle.rst_n for cycle in cycles[:4]):
+        raise RuntimeError("%s does not begin with four reset cycles" % name)
+    expected, _ = run(cycles, observer=observer_of(program))
+    if program.window is not None:
+        first, last = program.window
+        for edge in range(first, last + 1):
+            expected[edge].window = 1
+            if not (expected[edge].valid and expected[edge].kind):
+                raise RuntimeError("%s window cycle %d holds no lookup result" % (name, edge))
+    (OUTPUT / (name + ".stim")).write_text(format_stimulus(cycles))
+    (OUTPUT / (name + ".exp")).write_text(format_expected(expected))
+    counts = count_kinds(program)
+    results = sum(1 for out in expected if out.valid)
+    hits = sum(1 for out in expected if out.valid and out.kind and out.data >> 63)
+    checked = sum(check.count for check in program.checks if hasattr(check, "count"))
+    print("%-9s %6d cycles %5d lookups %4d hits %5d reads %5d writes %3d malformed "
+          "%5d results %5d checked" % (name, len(cycles), counts["lookup"], hits,
+                                       counts["read"], counts["write"], counts["other"],
+                                       results, checked))
+    return len(cycles)
+
+
+CASES = (
+    ("workload", case_workload),
+    ("idle", case_idle),
+    ("config", case_config),
+    ("hitless", case_hitless),
+    ("staging", case_staging),
+    ("reset", case_reset),
+    ("widths", case_widths),
+    ("prefixes", case_prefixes),
+    ("priority", case_priority),
+    ("random", case_random),
+)
+
+
+def main(selected=None):
+    OUTPUT.mkdir(parents=True, exist_ok=True)
+    sets = ReviewSets()
+    total = 0
+    for name, builder in CASES:
+        if selected and name not in selected:
+            continue
+        total += emit(name, builder(sets))
+    if total > TOTAL_LIMIT:
+        raise RuntimeError("cases hold %d cycles together" % total)
+    if not selected:
+        (OUTPUT / "capacity.txt").write_text(capacity_report(sets))
+    print("total     %6d cycles" % total)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
