@@ -180,8 +180,9 @@ Bits    Field       Meaning
 28:24   shift       Right shift of the address before the tail compare
 33:29   length      Tail length (0 to 24; 25 to 31 act as 24)
 45:34   hit code    Code value when the tail matches
-57:46   miss code   Code value when the tail does not match
-61:58   unused      Stored and read back, ignored by lookups
+57:46   miss code   Code value when only the outer tail bits match
+61:58   outer       Number of upper tail bits that select the miss code
+                    (0 to 15)
 63:62   ``10``
 ======= =========== ========================================================
 
@@ -195,10 +196,20 @@ The walk for address ``A`` (32 bits) with bank ``b`` is:
      level is read at index
      ``(base + ((A >> shift) & ((1 << min(stride, 8)) - 1))) mod 256``.
      At level 3 the walk ends.
-   - leaf: with ``n = min(length, 24)`` and
-     ``m = (1 << n) - 1``, ``code`` takes the hit code if
-     ``((A >> shift) & m) == (tail & m)``, else the miss code. The walk
-     ends.
+   - leaf: with ``n = min(length, 24)``, ``k = min(outer, n)`` and
+     ``d = ((A >> shift) ^ tail) & ((1 << n) - 1)``, ``code`` takes the
+     hit code if ``d == 0``, else the miss code if ``(d >> (n - k)) == 0``,
+     else it keeps its value. The walk ends.
+
+A leaf therefore tells three sets of addresses apart: the tail (a host,
+say), the outer part of the tail (the network that holds the host) and
+the rest, which keeps the code of the parent node. With ``outer = 0`` every
+address that misses the tail takes the miss code. For example, a level-3
+leaf reached through the index bits 31:9 of 192.168.1.10 with
+``shift = 0``, ``length = 9``, ``outer = 1`` and the tail ``1_0000_1010``
+gives the code of 192.168.1.10/32 to that host, the code of
+192.168.1.0/24 to the other addresses with bit 8 set, and the parent's
+code to those with bit 8 clear.
 
 3. The walk's result is the 12-bit ``code``.
 
