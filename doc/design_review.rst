@@ -17,8 +17,10 @@ own hazards. Its budgets were recomputed, and only faults that a failing case
 could show were recorded. The plan was then fixed as stated below.
 
 Findings DR-11 to DR-13 were found later, while the specification was
-written, from the plan and the Cootehill-PCE interface specification. They
-were worked and fixed in the same way.
+written, from the plan and the Cootehill-PCE interface specification.
+Findings DR-14 and DR-15 come from the reference model's capacity run. They
+were worked and fixed in the same way, and the change of DR-14 to the trie
+entry format was reviewed against DR-1 and DR-2 again.
 
 2 Findings
 ==========
@@ -196,6 +198,30 @@ covers each are given in the following table. Bench runs are named by their
      - No hardware change. An entry written before the flip carries, in the
        active bank's code field, the code that its ports or protocol get
        from the current table (Cootehill-PCE specification, section 2.6). The interface
-       specification, section 7, is to say the same.
+       specification, section 7, now says the same.
      - ``+test=hitless`` extended with a port range and a protocol entry
        added and removed while keys arrive every cycle.
+   * - DR-14
+     - A leaf cannot resolve a host inside a longer prefix. Levels index
+       7 + 8 + 8 = 23 address bits, and a leaf returned only a hit or a
+       miss code. A level-3 leaf reached by 192.168.1.10 also serves
+       192.168.0.x, so the miss code cannot be both the /24's and the
+       parent's: the DR-1 pair does not resolve (reference model, capacity
+       report).
+     - High
+     - A 4-bit outer field in the leaf selects the miss code only where the
+       upper tail bits match; other addresses keep the parent node's code
+       (interface specification, section 5.2).
+     - Model unit tests; ``+test=prefixes`` with the DR-1 pair and its
+       boundary addresses.
+   * - DR-15
+     - The tries do not hold the planned prefix sets. With 600 prefixes a
+       field, half of them hosts, the model's builder placed 188 source and
+       162 destination prefixes: a node of stride s owns a window of 2^s
+       entries in a 256-entry pool, and scattered hosts need many windows.
+     - Medium
+     - No hardware change within three 256 x 64 SRAMs a translator, which
+       the requirements fix. The specification states the measured
+       capacity from the model's report, and the builder indexes only the
+       bits that tell a region's prefixes apart.
+     - ``tests/cases/capacity.txt``, written by the case generator.
