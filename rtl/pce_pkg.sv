@@ -75,7 +75,8 @@ package pce_pkg;
   localparam int ENTRY_LENGTH    = 29;
   localparam int ENTRY_HIT_CODE  = 34;
   localparam int ENTRY_MISS_CODE = 46;
-  localparam int ENTRY_FIELDS    = 58;
+  localparam int ENTRY_OUTER     = 58;
+  localparam int ENTRY_FIELDS    = 62;
   localparam int ENTRY_KIND      = 62;
 
   localparam logic [1:0] KIND_NODE = 2'b01;

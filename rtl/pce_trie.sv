@@ -40,7 +40,10 @@ module pce_trie
     logic                          walk_before;
     logic [23:0]                   shifted;
     logic [23:0]                   length_mask;
+    logic [4:0]                    tail_length;
+    logic [23:0]                   outer_mask;
     logic                          tail_match;
+    logic                          outer_match;
     logic [ADDRESS_CODE_WIDTH-1:0] leaf_code;
     logic [ADDRESS_CODE_WIDTH-1:0] level_code;
 
@@ -136,8 +139,25 @@ module pce_trie
       end
     end
 
-    assign tail_match = ((shifted[23:0] ^ fields[ENTRY_TAIL +: 24]) & length_mask) == '0;
-    assign leaf_code  = tail_match ? fields[ENTRY_HIT_CODE +: 12] : fields[ENTRY_MISS_CODE +: 12];
+    assign tail_length = fields[ENTRY_LENGTH +: 5] > 5'd24 ? 5'd24 : fields[ENTRY_LENGTH +: 5];
+
+    always_comb begin
+      for (int bit_index = 0; bit_index < 24; bit_index++) begin
+        outer_mask[bit_index] = length_mask[bit_index] && 6'(bit_index) + 6'(fields[ENTRY_OUTER +: 4]) >= 6'(tail_length);
+      end
+    end
+
+    assign tail_match  = ((shifted[23:0] ^ fields[ENTRY_TAIL +: 24]) & length_mask) == '0;
+    assign outer_match = ((shifted[23:0] ^ fields[ENTRY_TAIL +: 24]) & outer_mask) == '0;
+
+    always_comb begin
+      leaf_code = code_before;
+      if (tail_match) begin
+        leaf_code = fields[ENTRY_HIT_CODE +: 12];
+      end else if (outer_match) begin
+        leaf_code = fields[ENTRY_MISS_CODE +: 12];
+      end
+    end
 
     always_comb begin
       level_code = code_before;
