@@ -182,7 +182,7 @@ Bits    Field       Meaning
 45:34   hit code    Code value when the tail matches
 57:46   miss code   Code value when only the outer tail bits match
 61:58   outer       Number of upper tail bits that select the miss code
-                    (0 to 15)
+                    (0 to 15; values above the tail length act as it)
 63:62   ``10``
 ======= =========== ========================================================
 

@@ -111,10 +111,23 @@ def node_entry(code, base=0, stride=0, shift=0, unused=0):
             | ((base & 0xFF) << 12) | (code & 0xFFF))
 
 
-def leaf_entry(tail, shift, length, hit, miss, unused=0):
-    return ((LEAF << 62) | ((unused & 0xF) << 58) | ((miss & 0xFFF) << 46)
+def leaf_entry(tail, shift, length, hit, miss, outer=0):
+    return ((LEAF << 62) | ((outer & 0xF) << 58) | ((miss & 0xFFF) << 46)
             | ((hit & 0xFFF) << 34) | ((length & 0x1F) << 29)
             | ((shift & 0x1F) << 24) | (tail & 0xFFFFFF))
+
+
+def leaf_code(entry, address, carried):
+    """Hit code on the whole tail, miss code on its outer bits, else carried."""
+    length = min((entry >> 29) & 0x1F, 24)
+    outer = min((entry >> 58) & 0xF, length)
+    shift = (entry >> 24) & 0x1F
+    difference = ((address >> shift) ^ entry) & ((1 << length) - 1)
+    if difference == 0:
+        return (entry >> 34) & 0xFFF
+    if difference >> (length - outer) == 0:
+        return (entry >> 46) & 0xFFF
+    return carried
 
 
 def port_entry(low, high, code0, code1, valid=1):
@@ -283,13 +296,7 @@ class Slice:
                 shift = (entry >> 24) & 0x1F
                 index = (base + ((address >> shift) & ((1 << stride) - 1))) & 0xFF
             elif kind == LEAF:
-                tail = entry & 0xFFFFFF
-                shift = (entry >> 24) & 0x1F
-                length = min((entry >> 29) & 0x1F, 24)
-                mask = (1 << length) - 1
-                if ((address >> shift) & mask) == (tail & mask):
-                    return (entry >> 34) & 0xFFF
-                return (entry >> 46) & 0xFFF
+                return leaf_code(entry, address, code)
             else:
                 return code
         return code

@@ -2,35 +2,75 @@
 # trie.py : three-level address trie builder and packer
 # ==========================================================================
 #
-# A node may read bits below ones that it skips.  Addresses that differ in
-# the skipped bits then leak into its children and must leave through a leaf
-# compare with a single miss code, so a skip is only taken where that code
-# is the code of the whole region.  The walk selects at most 7 + 8 + 8
-# address bits before its last entry, which splits its addresses into two
-# codes, so a host inside a longer prefix of the same field resolves only
-# where the walk has selected every bit of that prefix.
+# A region is the set of addresses that reach one entry, given as the bits
+# that the walk has selected so far (mask) and their values.  Because a node
+# may select any bits, a region need not be a prefix.  The prefixes that
+# meet a region without holding it are its inner prefixes, and the longest
+# prefix that holds it is its default.  Every inner prefix lies inside the
+# default.
 
-from pce_model import LEAF, NODE, leaf_entry, node_entry
+from pce_model import LEAF, NODE, leaf_code, leaf_entry, node_entry
 from pic import prefix_tree
 
 LEVEL1_BITS = 7
 POOL_ENTRIES = 256
 MAX_STRIDE = 8
 MAX_TAIL = 24
+MAX_OUTER = 15
 
 EMPTY = ("empty",)
 
-
-def common_length(prefixes):
-    first = prefixes[0][0]
-    length = min(prefix[1] for prefix in prefixes)
-    for value, _ in prefixes:
-        length = min(length, 32 - (value ^ first).bit_length())
-    return length
+PREFIX_MASK = [((1 << length) - 1) << (32 - length) for length in range(33)]
 
 
-def top_bits(value, length):
-    return value & ~((1 << (32 - length)) - 1) & 0xFFFFFFFF if length else 0
+def bit_span(bits):
+    """Lowest set bit and one above the highest."""
+    return (bits & -bits).bit_length() - 1, bits.bit_length()
+
+
+def open_bits(prefix, mask):
+    return PREFIX_MASK[prefix[1]] & ~mask
+
+
+def nested(outer, inner):
+    return outer[1] < inner[1] and (inner[0] ^ outer[0]) & PREFIX_MASK[outer[1]] == 0
+
+
+def constant(cls):
+    return ("leaf", 0, 0, 0, cls, cls, 0)
+
+
+# --------------------------------------------------------------------------
+# Leaves
+# --------------------------------------------------------------------------
+#
+# A leaf ends the walk with one of three codes.  Its tail must cover every
+# bit of the hit prefix that the region leaves open, and its outer bits
+# every open bit of the miss prefix and no open bit below it.  Addresses
+# outside the outer bits keep the carried code, so a two-prefix leaf needs
+# a carried code equal to the default.
+
+def terminal(mask, inner, default, carried):
+    if not inner:
+        return EMPTY if default == carried else constant(default)
+    if len(inner) == 1:
+        hit = inner[0]
+        low, top = bit_span(open_bits(hit, mask))
+        if top - low > MAX_TAIL:
+            return None
+        tail = (hit[0] >> low) & ((1 << (top - low)) - 1)
+        return ("leaf", low, top - low, tail, hit, default, 0)
+    if len(inner) == 2 and default == carried:
+        miss, hit = sorted(inner, key=lambda item: (item[1], item[0]))
+        if not nested(miss, hit):
+            return None
+        low, top = bit_span(open_bits(hit, mask))
+        outer_low, _ = bit_span(open_bits(miss, mask))
+        if top - low > MAX_TAIL or top - outer_low > MAX_OUTER:
+            return None
+        tail = (hit[0] >> low) & ((1 << (top - low)) - 1)
+        return ("leaf", low, top - low, tail, hit, miss, top - outer_low)
+    return None
 
 
 # --------------------------------------------------------------------------
@@ -47,13 +87,19 @@ SPAN_WEIGHT = 2.0
 
 ZERO_COST = (0, 0, 0, 0)
 
+# Regions with more inner prefixes than this try only a short list of
+# window positions per stride, to bound the search.
+EXHAUSTIVE_LIMIT = 12
+SHORT_LIST = 3
+
 
 def cost_key(cost):
     return cost[0] + cost[1] + SPAN_WEIGHT * (cost[2] + cost[3])
 
 
 def add_cost(first, second):
-    return tuple(a + b for a, b in zip(first, second))
+    return (first[0] + second[0], first[1] + second[1], first[2] + second[2],
+            first[3] + second[3])
 
 
 class Planner:
@@ -62,163 +108,123 @@ class Planner:
     def __init__(self):
         self.memo = {}
 
-    def terminal(self, pvalue, depth, inner, default, leak, parent):
-        if not inner:
-            if leak is None or leak[1] == default:
-                if default == parent:
-                    return EMPTY
-                return ("const", default)
-            start, leaked = leak
-            if depth - start <= MAX_TAIL:
-                return ("leaf", start, depth, pvalue, default, leaked)
-            return None
-        if len(inner) == 1:
-            prefix = inner[0]
-            if leak is None:
-                start = depth
-            elif leak[1] == default:
-                start = leak[0]
-            else:
-                return None
-            if prefix[1] - start <= MAX_TAIL:
-                return ("leaf", start, prefix[1], prefix[0], prefix, default)
-        return None
-
-    def plan(self, level, pvalue, depth, inner, default, leak, parent):
+    def plan(self, level, mask, value, inner, default, carried):
         """Return (cost, structure) or None."""
-        key = (level, pvalue, depth, inner, default, leak, parent)
+        key = (level, mask, value, inner, default, carried)
         if key in self.memo:
             return self.memo[key]
-        result = self.search(level, pvalue, depth, inner, default, leak, parent)
+        result = self.search(level, mask, value, inner, default, carried)
         self.memo[key] = result
         return result
 
-    def search(self, level, pvalue, depth, inner, default, leak, parent):
-        entry = self.terminal(pvalue, depth, inner, default, leak, parent)
+    def search(self, level, mask, value, inner, default, carried):
+        entry = terminal(mask, inner, default, carried)
         if entry is not None:
             return (ZERO_COST, entry)
-        if level == 3 or not inner:
+        if level == 3:
             return None
-        compatible = leak is None or leak[1] == default
-        skip_leak = leak if leak is not None else (depth, default)
-        starts = []
-        if pvalue is not None:
-            starts.append((depth, pvalue, leak))
-        common = common_length(inner)
-        if compatible and (common > depth or pvalue is None):
-            starts.append((common, top_bits(inner[0][0], common), skip_leak))
         best = None
-        for start, start_value, child_leak in starts:
-            for stride in range(1, min(MAX_STRIDE, 32 - start) + 1):
-                option = self.node_option(level, start, start_value, stride, inner,
-                                          default, child_leak)
-                if option is not None and (best is None
-                                           or cost_key(option[0]) < cost_key(best[0])):
-                    best = option
-        if compatible:
-            for start, stride in self.flat_windows(depth, inner):
-                option = self.node_option(level, start, None, stride, inner, default,
-                                          skip_leak)
-                if option is not None and (best is None
-                                           or cost_key(option[0]) < cost_key(best[0])):
+        for shift, stride in self.windows(mask, inner):
+            if best is not None and SPAN_WEIGHT * (1 << stride) >= cost_key(best[0]):
+                continue
+            for option in self.node_options(level, mask, value, inner, default, shift,
+                                            stride):
+                if best is None or cost_key(option[0]) < cost_key(best[0]):
                     best = option
         return best
 
     @staticmethod
-    def flat_windows(depth, inner):
-        """Best window position for each stride among windows every prefix fixes."""
-        shortest = min(length for _, length in inner)
+    def windows(mask, inner):
+        """(shift, stride) of the windows worth trying, narrow ones first."""
+        selectable = 0
+        for prefix in inner:
+            selectable |= open_bits(prefix, mask)
+        low, top = bit_span(selectable)
         windows = []
-        for stride in range(1, MAX_STRIDE + 1):
-            choice = None
-            for start in range(depth, shortest - stride + 1):
-                shift = 32 - start - stride
-                mask = (1 << stride) - 1
-                sizes = {}
-                for value, _ in inner:
-                    group = (value >> shift) & mask
-                    sizes[group] = sizes.get(group, 0) + 1
-                crowded = sum(size for size in sizes.values() if size > 1)
-                score = (crowded, max(sizes.values()))
-                if choice is None or score < choice[0]:
-                    choice = (score, start)
-            if choice is not None:
-                windows.append((choice[1], stride))
-                if choice[0][0] == 0:
-                    break
+        for stride in range(1, min(MAX_STRIDE, top - low) + 1):
+            shifts = [shift for shift in range(low, top - stride + 1)
+                      if selectable & (((1 << stride) - 1) << shift)]
+            if len(inner) > EXHAUSTIVE_LIMIT:
+                ranked = sorted(shifts, key=lambda shift: (crowding(inner, shift, stride),
+                                                           shift))
+                edges = [shift for shift in (low, top - stride) if shift in shifts]
+                shifts = sorted(set(ranked[:SHORT_LIST] + edges))
+            windows.extend((shift, stride) for shift in shifts)
         return windows
 
-    def node_option(self, level, start, start_value, stride, inner, default, leak):
-        """A node reading `stride` bits below depth `start`.
-
-        start_value None marks a flat window: every inner prefix fixes the
-        window bits, so the children hold no covering prefix and their
-        regions are not prefixes.
-        """
-        end = start + stride
-        shift = 32 - end
-        mask = (1 << stride) - 1
-        groups = {}
-        cover = {}
+    def node_options(self, level, mask, value, inner, default, shift, stride):
+        """Nodes selecting `stride` bits at `shift`, one per node code tried."""
+        window = ((1 << stride) - 1) << shift
+        child_mask = mask | window
+        fixed = (mask & window) >> shift
+        fixed_value = (value & window) >> shift
+        size = 1 << stride
+        groups = [[] for _ in range(size)]
+        cover = [default] * size
         for prefix in inner:
-            value, length = prefix
-            if length > end or (start_value is None and length == end):
-                groups.setdefault((value >> shift) & mask, []).append(prefix)
+            prefix_mask = PREFIX_MASK[prefix[1]]
+            first = (prefix[0] & window) >> shift
+            spread = (window & ~prefix_mask) >> shift
+            holds = not prefix_mask & ~child_mask
+            for index in range(first, first + spread + 1):
+                if index & fixed != fixed_value:
+                    continue
+                if holds:
+                    if cover[index] is None or cover[index][1] < prefix[1]:
+                        cover[index] = prefix
+                else:
+                    groups[index].append(prefix)
+        reachable = [index for index in range(size) if index & fixed == fixed_value]
+
+        # node codes: the default, and the commonest default of the children
+        codes = [default]
+        counts = {}
+        for index in reachable:
+            if cover[index] != default:
+                counts[cover[index]] = counts.get(cover[index], 0) + 1
+        if counts:
+            codes.append(max(sorted(counts), key=lambda cls: counts[cls]))
+
+        options = []
+        for code in codes:
+            children = [EMPTY] * size
+            cost = ZERO_COST
+            for index in reachable:
+                if not groups[index]:
+                    if cover[index] != code:
+                        children[index] = constant(cover[index])
+                    continue
+                result = self.plan(level + 1, child_mask, value | (index << shift),
+                                   tuple(groups[index]), cover[index], code)
+                if result is None:
+                    break
+                cost = add_cost(cost, result[0])
+                children[index] = result[1]
             else:
-                first = (value >> shift) & mask
-                for child in range(first, first + (1 << (end - length))):
-                    held = cover.get(child)
-                    if held is None or held[1] < length:
-                        cover[child] = prefix
-        code = leak[1] if leak is not None else default
-        window = 1 << stride
-        if start_value is None:
-            child_depth = leak[0]
-            base_entry = EMPTY if default == code else ("const", default)
-        else:
-            child_depth = end
-            base_entry = self.terminal(None, end, (), default, leak, code)
-            if base_entry is None:
-                return None
-            if base_entry[0] == "leaf":
-                base_entry = None
-        children = []
-        cost = ZERO_COST
-        for child in sorted(set(groups) | set(cover)):
-            child_value = None if start_value is None else start_value | (child << shift)
-            child_default = cover.get(child, default)
-            child_inner = tuple(groups.get(child, ()))
-            result = self.plan(level + 1, child_value, child_depth, child_inner,
-                               child_default, leak, code)
-            if result is None:
-                return None
-            cost = add_cost(cost, result[0])
-            children.append((child, result[1]))
-        if base_entry is None:
-            listed = set(child for child, _ in children)
-            for child in range(window):
-                if child not in listed:
-                    children.append((child, self.terminal(start_value | (child << shift),
-                                                          end, (), default, leak, code)))
-            children.sort()
-        used = sum(1 for _, entry in children if entry is not EMPTY)
-        if base_entry is not None and base_entry is not EMPTY:
-            used += window - len(children)
-        if level == 1:
-            cost = add_cost(cost, (used, 0, window, 0))
-        else:
-            cost = add_cost(cost, (0, used, 0, window))
-        return (cost, ("node", code, start, stride, start_value, base_entry,
-                       tuple(children)))
+                used = sum(1 for child in children if child is not EMPTY)
+                if level == 1:
+                    cost = add_cost(cost, (used, 0, size, 0))
+                else:
+                    cost = add_cost(cost, (0, used, 0, size))
+                options.append((cost, ("node", code, shift, stride, tuple(children))))
+        return options
+
+
+def crowding(inner, shift, stride):
+    """Sum of squared prefix counts over the children of a window."""
+    window = ((1 << stride) - 1) << shift
+    counts = {}
+    for prefix in inner:
+        first = (prefix[0] & window) >> shift
+        spread = (window & ~PREFIX_MASK[prefix[1]]) >> shift
+        for index in range(first, first + spread + 1):
+            counts[index] = counts.get(index, 0) + 1
+    return sum(count * count for count in counts.values())
 
 
 def child_entries(entry):
     """All 2**stride child entries of a node, in offset order."""
-    _, _, _, stride, _, base_entry, children = entry
-    window = [base_entry] * (1 << stride)
-    for child, child_entry in children:
-        window[child] = child_entry
-    return window
+    return entry[4]
 
 
 def region_windows(entry):
@@ -266,11 +272,6 @@ class Pool:
         other.covered = self.covered
         other.cover_count = list(self.cover_count)
         return other
-
-    def fits(self, entry, base):
-        used, span = window_masks(entry)
-        return not (rotate(used, base) & self.covered) \
-            and not (rotate(span, base) & self.used)
 
     def place(self, entry):
         """Place a window where it covers the fewest free positions."""
@@ -351,6 +352,9 @@ class Fit:
         self.layout = layout
 
 
+REGION_MASK = PREFIX_MASK[LEVEL1_BITS]
+
+
 def region_of(prefix):
     return prefix[0] >> (32 - LEVEL1_BITS)
 
@@ -367,6 +371,10 @@ def regions_covered(prefix):
     return list(range(first, first + (1 << (LEVEL1_BITS - length))))
 
 
+def plan_region(planner, region, inner, default):
+    return planner.plan(1, REGION_MASK, region_value(region), inner, default, None)
+
+
 def fit(prefixes, layout=None, planner=None):
     """Insert prefixes in the given order, keeping those that still fit."""
     planner = planner or Planner()
@@ -374,8 +382,7 @@ def fit(prefixes, layout=None, planner=None):
     for region in range(1 << LEVEL1_BITS):
         result.inner[region] = ()
         result.default[region] = None
-        result.plans[region] = planner.plan(1, region_value(region), LEVEL1_BITS,
-                                            (), None, None, None)[1]
+        result.plans[region] = EMPTY
     for prefix in prefixes:
         if insert(result, prefix, planner):
             result.accepted.append(prefix)
@@ -393,8 +400,7 @@ def insert(result, prefix, planner):
             region_inner = tuple(sorted(region_inner + (prefix,)))
         elif region_default is None or region_default[1] < prefix[1]:
             region_default = prefix
-        plan = planner.plan(1, region_value(region), LEVEL1_BITS, region_inner,
-                            region_default, None, None)
+        plan = plan_region(planner, region, region_inner, region_default)
         if plan is None:
             return False
         trial[region] = (region_inner, region_default, plan[1])
@@ -429,24 +435,14 @@ def code_of(codes, cls):
     return 0 if cls is None else codes[cls][0]
 
 
-def terminal_word(entry, codes, level):
-    kind = entry[0]
-    if kind == "empty":
-        return 0
-    if kind == "const":
-        if level == 3:
-            return node_entry(code_of(codes, entry[1]))
-        return leaf_entry(0, 0, 0, code_of(codes, entry[1]), code_of(codes, entry[1]))
-    _, start, end, value, hit, miss = entry
-    length = end - start
-    shift = 32 - end
-    tail = (value >> shift) & ((1 << length) - 1)
-    return leaf_entry(tail, shift, length, code_of(codes, hit), code_of(codes, miss))
+def leaf_word(entry, codes):
+    _, shift, length, tail, hit, miss, outer = entry
+    return leaf_entry(tail, shift, length, code_of(codes, hit), code_of(codes, miss), outer)
 
 
 def node_word(entry, codes, base):
-    _, code, start, stride, _, _, _ = entry
-    return node_entry(code_of(codes, code), base, stride, 32 - start - stride)
+    _, code, shift, stride, _ = entry
+    return node_entry(code_of(codes, code), base, stride, shift)
 
 
 class Image:
@@ -477,25 +473,23 @@ def pack(fit_result, codes, bank, image=None, regions=None):
             table[index] = word
             writes.append((level, index, word))
 
+    def word_of(entry, bases):
+        if entry is EMPTY:
+            return 0
+        if entry[0] == "node":
+            return node_word(entry, codes, bases[id(entry)])
+        return leaf_word(entry, codes)
+
     for region in regions if regions is not None else range(1 << LEVEL1_BITS):
-        bases = {id(node): base for _, node, base in fit_result.layout.bases.get(region, [])}
-        entry = fit_result.plans[region]
-        for level, node, base in sorted(fit_result.layout.bases.get(region, []),
-                                        key=lambda item: -item[0]):
+        placed = fit_result.layout.bases.get(region, [])
+        bases = {id(node): base for _, node, base in placed}
+        for level, node, base in sorted(placed, key=lambda item: -item[0]):
             for offset, child in enumerate(child_entries(node)):
                 index = (base + offset) % POOL_ENTRIES
-                if child[0] == "node":
-                    word = node_word(child, codes, bases[id(child)])
-                else:
-                    word = terminal_word(child, codes, level)
                 if child is EMPTY and image.table(level)[index] == 0:
                     continue
-                put(level, index, word)
-        if entry[0] == "node":
-            word = node_word(entry, codes, bases[id(entry)])
-        else:
-            word = terminal_word(entry, codes, 1)
-        put(1, (bank << LEVEL1_BITS) | region, word)
+                put(level, index, word_of(child, bases))
+        put(1, (bank << LEVEL1_BITS) | region, word_of(fit_result.plans[region], bases))
     return image, writes
 
 
@@ -526,11 +520,7 @@ def walk(image, address, bank, trace=None):
             shift = (entry >> 24) & 0x1F
             index = (base + ((address >> shift) & ((1 << stride) - 1))) % POOL_ENTRIES
         elif kind == LEAF:
-            mask = (1 << min((entry >> 29) & 0x1F, 24)) - 1
-            shift = (entry >> 24) & 0x1F
-            if ((address >> shift) & mask) == (entry & 0xFFFFFF & mask):
-                return (entry >> 34) & 0xFFF
-            return (entry >> 46) & 0xFFF
+            return leaf_code(entry, address, code)
         else:
             return code
     return code

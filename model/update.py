@@ -141,8 +141,7 @@ def plan(setup, rng, planner):
                 continue
             region = trie.region_of(added)
             inner = tuple(sorted(fit_result.inner[region] + (added,)))
-            result = planner.plan(1, trie.region_value(region), trie.LEVEL1_BITS, inner,
-                                  fit_result.default[region], None, None)
+            result = trie.plan_region(planner, region, inner, fit_result.default[region])
             if result is None:
                 continue
             layout = trie.Layout({level: pool.copy()
