@@ -1,0 +1,123 @@
+# ==========================================================================
+# flow.mk : tool paths and the commands of each stage
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Tools
+# --------------------------------------------------------------------------
+
+GATESYN  ?= /usr/local/bin/gatesyn
+LAYPNR   ?= /usr/local/bin/laypnr
+EQCHECK  ?= /usr/local/bin/eqcheck
+OPENROAD ?= /usr/local/bin/openroad
+POPPY    ?= /usr/local/bin/poppy
+
+# The four-state simulator for the reset check
+FOUR_STATE_SIM ?= $(POPPY) sim
+FLOW_HOME ?= /opt/orfs/flow
+
+THREADS = 8
+
+# The layout flow, with laypnr in place of openroad. This file is also read
+# by the flow's make, for the steps below that need its settings.
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/tools/flow.mk \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
+  PROJECT_BUILD=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+  VERILOG_FILES="$(abspath $(RTL))"
+
+# --------------------------------------------------------------------------
+# Stage commands, used by the Makefile
+# --------------------------------------------------------------------------
+
+# Synthesis writes the netlist, the stages for eqcheck and its reports.
+define run_synthesis
+	$(LAYOUT_FLOW) pce-gatesyn > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
+	cp $(BUILD)/synth/pce.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp constraints/flow.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_FLOW) do-1_synth > $(BUILD)/logs/synth_odb.log 2>&1 || { tail -20 $(BUILD)/logs/synth_odb.log; exit 1; }
+endef
+
+define run_floorplan
+	$(LAYOUT_FLOW) do-floorplan > $(BUILD)/logs/floorplan.log 2>&1 || { tail -30 $(BUILD)/logs/floorplan.log; exit 1; }
+endef
+
+define run_place
+	$(LAYOUT_FLOW) do-place > $(BUILD)/logs/place.log 2>&1 || { tail -30 $(BUILD)/logs/place.log; exit 1; }
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=3_report \
+	  > $(BUILD)/logs/place_report.log 2>&1 || { tail -30 $(BUILD)/logs/place_report.log; exit 1; }
+endef
+
+# Flow checks, one session for each mode's constraints
+define run_checks
+	for mode in func shift flow; do \
+	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_checks_$$mode \
+	    CHECK_SDC=$(CURDIR)/constraints/$$mode.sdc > $(BUILD)/logs/checks_$$mode.log 2>&1 \
+	    || { grep -h "^check" $(BUILD)/logs/checks_$$mode.log; exit 1; }; \
+	  grep -h "^check" $(BUILD)/logs/checks_$$mode.log; \
+	done
+endef
+
+# Pictures come from openroad, since laypnr draws none, and it reads the
+# placed design as DEF.
+define run_pictures
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_FLOW) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
+	  RUN_LOG_NAME_STEM=3_pictures > $(BUILD)/logs/pictures.log 2>&1 || { tail -20 $(BUILD)/logs/pictures.log; exit 1; }
+endef
+
+# --------------------------------------------------------------------------
+# Equivalence of the placed netlist and the RTL
+# --------------------------------------------------------------------------
+
+# eqcheck refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one folder below. The scan
+# outputs are taken off both designs and scan_en is held low.
+EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
+
+# The copy of the netlist keeps scan_out as an inner wire.
+define drop_scan_out
+import re, sys
+text = open(sys.argv[1]).read()
+head, body = text.split(");", 1)
+name, ports = head.split("(", 1)
+ports = [port.strip() for port in ports.split(",") if port.strip() != "scan_out"]
+body = re.sub(r"\boutput\s+\[7:0\]\s+scan_out;", "wire [7:0] scan_out;", body, count=1)
+open(sys.argv[2], "w").write(name + "(" + ",\n    ".join(ports) + ");" + body)
+endef
+export drop_scan_out
+
+define run_equivalence
+	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
+	$(GATESYN) ref --top pce --threads $(THREADS) \
+	  $(foreach lib,$(shell $(LAYOUT_FLOW) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES://'),--lib $(lib)) \
+	  --remove-port scan_out -o $(EQCHECK_DIR)/in/reference.v --findings $(EQCHECK_DIR)/in/findings.txt \
+	  $(RTL) > $(BUILD)/logs/eqcheck_reference.log 2>&1
+	$(PYTHON) -c "$$drop_scan_out" $(BUILD)/place/pce.v $(EQCHECK_DIR)/in/netlist.v
+	cp -r $(BUILD)/synth/stages $(EQCHECK_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'pce'"; \
+	  echo "verilog_design2_top: 'pce'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(shell $(LAYOUT_FLOW) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES://'),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 600"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	} > $(EQCHECK_DIR)/job.yaml
+	(cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1) || { tail -20 $(EQCHECK_DIR)/run.log; exit 1; }
+	grep -h "Verdict" $(EQCHECK_DIR)/run.log
+endef
+
+# --------------------------------------------------------------------------
+# Steps inside the layout flow's make
+# --------------------------------------------------------------------------
+
+.PHONY: pce-gatesyn
+pce-gatesyn:
+	$(GATESYN) $(CURDIR)/tools/synth.tcl $(PROJECT_BUILD)/synth
