@@ -1,0 +1,144 @@
+# ==========================================================================
+# Makefile : build stages of the pce slice
+# ==========================================================================
+
+BUILD   = build/pce
+REPORTS = $(BUILD)/reports
+STAMPS  = $(BUILD)/stamps
+
+RTL = rtl/pce_pkg.sv $(filter-out rtl/pce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+.DEFAULT_GOAL := place
+
+PYTHON ?= /usr/bin/python3
+
+include tools/flow.mk
+
+ORFS_RESULTS = $(BUILD)/orfs/results/asap7/pce/base
+ORFS_REPORTS = $(BUILD)/orfs/reports/asap7/pce/base
+
+SHELL = /bin/bash
+.SHELLFLAGS = -eo pipefail -c
+.ONESHELL:
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# --------------------------------------------------------------------------
+# Input stamps
+# --------------------------------------------------------------------------
+
+# A stage runs again when the content of its inputs changes, not their dates.
+# Each stamp holds a hash of the stage's input files and of the stamp before
+# it, and is rewritten only when that hash changes.
+define stamp
+$(STAMPS)/$(1).sha: $(3) FORCE
+	@mkdir -p $(STAMPS)
+	cat $(2) $(foreach before,$(4),$(STAMPS)/$(before).sha) | sha256sum > $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+SYNTH_INPUTS     = $(RTL) $(wildcard constraints/*.sdc) tools/synth.tcl tools/flow.mk flow/config.mk
+FLOORPLAN_INPUTS = $(BUILD)/synth/pce.v flow/floorplan.py flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl \
+                   flow/parasitics.tcl flow/config.mk tools/flow.mk
+PLACE_INPUTS     = flow/scan_stitch.tcl flow/release_cap.tcl flow/report.tcl flow/config.mk tools/flow.mk
+CHECK_INPUTS     = flow/checks.tcl flow/picture.tcl $(wildcard constraints/*.sdc) tools/flow.mk
+
+$(eval $(call stamp,synth,$(SYNTH_INPUTS),,))
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(BUILD)/synth.done,))
+$(eval $(call stamp,place,$(PLACE_INPUTS),$(BUILD)/floorplan.done,floorplan))
+$(eval $(call stamp,checks,$(CHECK_INPUTS),$(BUILD)/place.done,place))
+
+.PHONY: FORCE
+FORCE:
+
+# Each stage's latest time goes to the reports
+start_clock = start=$$(date +%s)
+stop_clock = touch $(REPORTS)/stage_times.txt; sed -i '/^$(1) /d' $(REPORTS)/stage_times.txt; \
+  echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(REPORTS)/stage_times.txt
+
+# --------------------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------------------
+
+.PHONY: synth floorplan place checks ci-flow equivalence early floorplan-check reset-x ci clean
+
+synth: $(BUILD)/synth.done
+floorplan: $(BUILD)/floorplan.done
+place: $(BUILD)/place.done
+checks: $(BUILD)/checks.done
+
+$(BUILD)/synth.done: $(STAMPS)/synth.sha
+	@test -f rtl/pce.sv || { echo "synth: rtl/pce.sv is missing"; exit 1; }
+	mkdir -p $(BUILD)/logs $(BUILD)/synth $(REPORTS) $(ORFS_RESULTS)
+	$(start_clock)
+	$(run_synthesis)
+	$(call stop_clock,synth)
+	cp $(BUILD)/synth/reports/* $(REPORTS)/
+	touch $@
+
+$(BUILD)/floorplan.done: $(STAMPS)/floorplan.sha
+	@mkdir -p $(BUILD)/floorplan
+	$(start_clock)
+	$(PYTHON) flow/floorplan.py --netlist $(BUILD)/synth/pce.v --platform $(FLOW_HOME)/platforms/asap7 \
+	  --out $(BUILD)/floorplan
+	$(run_floorplan)
+	$(call stop_clock,floorplan)
+	cp $(BUILD)/floorplan/floorplan.txt $(REPORTS)/floorplan.txt
+	touch $@
+
+$(BUILD)/place.done: $(STAMPS)/place.sha
+	@mkdir -p $(BUILD)/place
+	$(start_clock)
+	$(run_place)
+	$(call stop_clock,place)
+	cp $(ORFS_REPORTS)/scan_chains.txt $(REPORTS)/
+	touch $@
+
+$(BUILD)/checks.done: $(STAMPS)/checks.sha
+	@$(start_clock)
+	$(run_checks)
+	$(call stop_clock,checks)
+	$(start_clock)
+	$(run_pictures)
+	$(call stop_clock,pictures)
+	touch $@
+
+# --------------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------------
+
+# Synthesis through global placement, then the flow's checks: unconstrained
+# endpoints, constraints that match nothing, illegal macros and unconnected
+# supplies fail it.
+ci-flow: $(BUILD)/checks.done
+
+equivalence: $(BUILD)/place.done
+	@$(start_clock)
+	$(run_equivalence)
+	$(call stop_clock,equivalence)
+
+# Constraints and taps of the placed design, before routing
+early: $(BUILD)/place.done
+	@$(start_clock)
+	signoff run signoff/pce.toml --early $(BUILD)/place/pce.def --out build/signoff/early
+	$(call stop_clock,early)
+
+# Placed design against the floorplan and scan targets
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+floorplan-check: $(BUILD)/place.done
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/pce.def --config flow/config.mk \
+	  $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a \
+	    asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeram7_64x256,--lef $(PLATFORM_LEF)/$(lef).lef) \
+	  | tee $(REPORTS)/floorplan_check.txt
+
+# Four-state reset check of the outputs
+reset-x:
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash scripts/check_reset_x.sh
+
+# Everything that runs on each landing
+ci:
+	bash scripts/ci.sh
+
+clean:
+	@rm -rf $(BUILD)/*

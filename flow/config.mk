@@ -1,0 +1,80 @@
+# ==========================================================================
+# config.mk : layout flow settings of the pce slice
+# ==========================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_BUILD ?= $(PROJECT_ROOT)/build/pce
+
+# --------------------------------------------------------------------------
+# Design
+# --------------------------------------------------------------------------
+
+export DESIGN_NAME     = pce
+export DESIGN_NICKNAME = pce
+export PLATFORM        = asap7
+export FLOW_VARIANT    = base
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/flow.sdc
+
+# Threads and the placer's seed are pinned so that runs repeat.
+export NUM_CORES = 8
+export OR_SEED   = 1
+
+# --------------------------------------------------------------------------
+# Libraries, corners and parasitics
+# --------------------------------------------------------------------------
+
+# LVT comes first, so taps, fill and the flow's own buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+MACRO_NAMES = fakeram_256x64 fakeram7_64x256
+MACRO_LIBS  = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ADDITIONAL_LEFS += $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+
+# The SRAMs have one typical view, which both corners read.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Flops must map to DFFHQN, whose scan twin is SDFH. The platform sets this
+# list with a plain assignment, so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/parasitics.tcl
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+
+# The outline, halos and macro places are computed from the synthesized
+# netlist and written beside it.
+FLOORPLAN_DIR = $(PROJECT_BUILD)/floorplan
+-include $(FLOORPLAN_DIR)/outline.mk
+
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export TAPCELL_TCL         = $(PROJECT_ROOT)/flow/tapcell.tcl
+export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn.tcl
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/release_cap.tcl
+
+export IO_PLACER_H            = M4
+export IO_PLACER_V            = M5
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# --------------------------------------------------------------------------
+# Routing layers
+# --------------------------------------------------------------------------
+
+# Signals route on M2 to M7. M8 and M9 carry power alone.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
