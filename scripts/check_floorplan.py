@@ -1,0 +1,402 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# check_floorplan.py : placed design against floorplan and scan targets
+# ==========================================================================
+"""Holds a placed DEF and the flow settings to the floorplan and scan targets.
+
+Each check prints PASS or FAIL with its figure; the last line counts them.
+A file that cannot be read, or a section that is missing, is a failure.
+"""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+from defread import read_def, read_lef
+
+# --------------------------------------------------------------------------
+# Targets
+# --------------------------------------------------------------------------
+
+ASPECT = (1.45, 1.55)             # core width over height, 3:2 east-west
+UTILIZATION = (48.0, 53.0)        # percent, cells, taps and macros over the core
+TRIE_MASTER = "fakeram_256x64"
+RULE_MASTER = "fakeram7_64x256"
+MACRO_COUNT = {TRIE_MASTER: 7, RULE_MASTER: 6}
+SCAN_CHAINS = 8
+SIGNAL_LAYERS = ("M2", "M7")
+SUPPLY_LAYERS = ("M8", "M9")
+EDGE_TOLERANCE = 0.5              # um between a pin and its die edge
+CENTRE_SHARE = 1.0 / 3.0          # clk and rst_n within the middle third
+MIN_HALO = 1.0                    # um
+
+# Macro roles by instance name, with the orientation that faces their pins
+# to the logic they serve.
+ROLES = [
+    ("source trie", r"^u_source_trie\.", "N"),
+    ("destination trie", r"^u_destination_trie\.", "FN"),
+    ("rule", r"^u_rule_array\.", None),
+    ("action", r"^u_action\.", "N"),
+]
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def item(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'}  {name:22s} {detail}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+# --------------------------------------------------------------------------
+# Flow settings
+# --------------------------------------------------------------------------
+
+def read_config(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if found:
+                settings[found.group(1)] = found.group(2)
+    return settings
+
+
+# --------------------------------------------------------------------------
+# Geometry
+# --------------------------------------------------------------------------
+
+def footprint(component, lef):
+    macro = lef[component.master]
+    width, height = macro.width, macro.height
+    if component.orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component.x, component.y, component.x + width, component.y + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def covers(outer, inner):
+    return (outer[0] <= inner[0] + 1e-6 and outer[1] <= inner[1] + 1e-6
+            and outer[2] >= inner[2] - 1e-6 and outer[3] >= inner[3] - 1e-6)
+
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+
+def check_outline(report, design):
+    x0, y0, x1, y1 = design.core()
+    ratio = (x1 - x0) / (y1 - y0)
+    report.item("outline_aspect", ASPECT[0] <= ratio <= ASPECT[1],
+                f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, ratio {ratio:.3f} (3:2 is 1.500)")
+    return (x0, y0, x1, y1)
+
+
+def check_utilization(report, design, lef, core):
+    area = 0.0
+    missing = set()
+    for component in design.components.values():
+        macro = lef.get(component.master)
+        if macro is None:
+            missing.add(component.master)
+            continue
+        if "SPACER" in macro.cls or "FILL" in component.master.upper() or "DECAP" in component.master.upper():
+            continue
+        area += macro.width * macro.height
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    percent = 100.0 * area / core_area
+    ok = not missing and UTILIZATION[0] <= percent <= UTILIZATION[1]
+    detail = f"{percent:.1f}% of {core_area:.0f} um2 (target 50%, accepted {UTILIZATION[0]:.0f} to {UTILIZATION[1]:.0f})"
+    if missing:
+        detail += f"; masters without LEF: {sorted(missing)[:5]}"
+    report.item("utilization", ok, detail)
+
+
+def macros_of(design, lef):
+    return {name: c for name, c in design.components.items()
+            if c.master in MACRO_COUNT}
+
+
+def check_macros(report, design, lef):
+    macros = macros_of(design, lef)
+    counts = defaultdict(int)
+    for component in macros.values():
+        counts[component.master] += 1
+    report.item("macro_count", dict(counts) == MACRO_COUNT,
+                ", ".join(f"{master} {counts[master]} of {want}" for master, want in MACRO_COUNT.items()))
+
+    # Orientation by role. Rule SRAMs west of the band face east (FN), those
+    # east of it face west (N).
+    rule_x = sorted(c.x for c in macros.values() if c.master == RULE_MASTER)
+    band_x = (rule_x[0] + rule_x[-1]) / 2 if rule_x else 0.0
+    wrong = []
+    columns = defaultdict(list)
+    for name, component in sorted(macros.items()):
+        role = None
+        want = None
+        for label, pattern, orient in ROLES:
+            if re.search(pattern, name):
+                role, want = label, orient
+                break
+        if role is None:
+            wrong.append(f"{name}: no role")
+            continue
+        if role == "rule":
+            role = "west rule" if component.x < band_x else "east rule"
+            want = "FN" if role == "west rule" else "N"
+        columns[role].append(component)
+        if component.orient != want:
+            wrong.append(f"{name}: {component.orient}, wants {want}")
+        if component.status != "FIXED":
+            wrong.append(f"{name}: {component.status or 'unplaced'}")
+    report.item("macro_orientation", not wrong,
+                "R0 or MY by column, all fixed" if not wrong else "; ".join(wrong[:6]))
+
+    # Column order west to east.
+    order = ["source trie", "destination trie", "west rule", "east rule", "action"]
+    spans = []
+    for role in order:
+        members = columns.get(role, [])
+        if not members:
+            spans.append((role, None))
+            continue
+        boxes = [footprint(c, lef) for c in members]
+        spans.append((role, (min(b[0] for b in boxes), max(b[2] for b in boxes))))
+    ok = all(span is not None for _, span in spans)
+    if ok:
+        for (_, left), (_, right) in zip(spans, spans[1:]):
+            if left[1] > right[0] + 1e-6:
+                ok = False
+    report.item("macro_columns", ok,
+                " < ".join(f"{role} {span[0]:.1f}" if span else f"{role} missing" for role, span in spans))
+
+    # Overlap between macros.
+    boxes = [(name, footprint(c, lef)) for name, c in macros.items()]
+    clashes = [(a, b) for i, (a, box_a) in enumerate(boxes) for b, box_b in boxes[i + 1:] if overlaps(box_a, box_b)]
+    report.item("macro_overlap", not clashes, "none" if not clashes else f"{clashes[:3]}")
+    return macros, columns
+
+
+def check_keepouts(report, design, lef, macros, columns):
+    # Halos are soft blockages around each macro.
+    soft = [box for kind, box in design.blockages if kind == "SOFT"]
+    missing = []
+    for name, component in macros.items():
+        body = footprint(component, lef)
+        grown = (body[0] - MIN_HALO, body[1] - MIN_HALO, body[2] + MIN_HALO, body[3] + MIN_HALO)
+        if not any(covers(box, grown) for box in soft):
+            missing.append(name)
+    report.item("macro_halos", not missing,
+                f"{len(macros) - len(missing)} of {len(macros)} macros have a soft keep-out of {MIN_HALO} um or more"
+                + ("" if not missing else f"; missing: {missing[:4]}"))
+
+    # Every gap between macros stacked in one column is blocked.
+    gaps = []
+    for role, members in columns.items():
+        stacked = sorted(members, key=lambda c: c.y)
+        for lower, upper in zip(stacked, stacked[1:]):
+            low = footprint(lower, lef)
+            high = footprint(upper, lef)
+            if high[1] <= low[3]:
+                continue
+            gap = (max(low[0], high[0]), low[3], min(low[2], high[2]), high[1])
+            gaps.append((role, gap))
+    open_gaps = [(role, gap) for role, gap in gaps
+                 if not any(box[0] <= gap[0] + 1e-6 and box[2] >= gap[2] - 1e-6
+                            and box[1] <= gap[1] + 1e-6 and box[3] >= gap[3] - 1e-6 for box in soft)]
+    report.item("channel_blockages", bool(gaps) and not open_gaps,
+                f"{len(gaps) - len(open_gaps)} of {len(gaps)} gaps between stacked SRAMs blocked")
+
+    # No standard cell on a macro.
+    bodies = [footprint(c, lef) for c in macros.values()]
+    on_macro = 0
+    for component in design.components.values():
+        if component.master in MACRO_COUNT or component.master not in lef:
+            continue
+        box = footprint(component, lef)
+        if any(overlaps(box, body) for body in bodies):
+            on_macro += 1
+    report.item("cells_off_macros", on_macro == 0, f"{on_macro} standard cells overlap a macro")
+
+
+def check_pins(report, design):
+    x0, y0, x1, y1 = design.die
+    signal = {name: pin for name, pin in design.pins.items() if pin.direction and name not in ("VDD", "VSS")}
+    unplaced = [name for name, pin in signal.items() if not pin.placed]
+    report.item("pins_placed", bool(signal) and not unplaced,
+                f"{len(signal) - len(unplaced)} of {len(signal)} signal pins placed")
+
+    def side(pin):
+        if abs(pin.x - x0) <= EDGE_TOLERANCE:
+            return "west"
+        if abs(pin.x - x1) <= EDGE_TOLERANCE:
+            return "east"
+        if abs(pin.y - y0) <= EDGE_TOLERANCE:
+            return "south"
+        if abs(pin.y - y1) <= EDGE_TOLERANCE:
+            return "north"
+        return "inside"
+
+    for prefix, want in (("key_", "west"), ("res_", "east"), ("scan_", "south")):
+        group = [pin for name, pin in signal.items() if name.startswith(prefix)]
+        wrong = [pin.name for pin in group if side(pin) != want]
+        report.item(f"pins_{prefix.rstrip('_')}", bool(group) and not wrong,
+                    f"{len(group) - len(wrong)} of {len(group)} on the {want} edge"
+                    + ("" if not wrong else f"; off: {wrong[:4]}"))
+
+    middle = ((x0 + x1) / 2 - (x1 - x0) * CENTRE_SHARE / 2, (x0 + x1) / 2 + (x1 - x0) * CENTRE_SHARE / 2)
+    wrong = []
+    for name in ("clk", "rst_n"):
+        pin = signal.get(name)
+        if pin is None or side(pin) != "south" or not middle[0] <= pin.x <= middle[1]:
+            wrong.append(name)
+    report.item("pins_clock_reset", not wrong,
+                "clk and rst_n at the south centre" if not wrong else f"off: {wrong}")
+
+
+def check_layers(report, design, settings):
+    low = settings.get("MIN_ROUTING_LAYER")
+    high = settings.get("MAX_ROUTING_LAYER")
+    report.item("routing_layers", (low, high) == SIGNAL_LAYERS,
+                f"signals on {low} to {high} (target {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[1]})")
+    above = sorted({layer for layers in design.net_layers.values() for layer in layers if layer in SUPPLY_LAYERS})
+    report.item("supply_only_layers", not above and set(SUPPLY_LAYERS) <= design.special_layers,
+                f"supply wiring on {sorted(design.special_layers & set(SUPPLY_LAYERS))}, signal wiring there: {above or 'none'}")
+
+
+def check_scan(report, design, lef):
+    flops = {name: c for name, c in design.components.items() if c.master.startswith(("DFF", "SDF"))}
+    plain = [name for name, c in flops.items() if not c.master.startswith("SDFH")]
+    scan = {name for name, c in flops.items() if c.master.startswith("SDFH")}
+    report.item("scan_flops", bool(scan) and not plain,
+                f"{len(scan)} SDFH flops, {len(plain)} other flops" + ("" if not plain else f": {plain[:3]}"))
+
+    # Pin direction by master, and the loads of each net.
+    loads = defaultdict(list)
+    driven = {}
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                port = design.pins.get(pin)
+                if port and port.direction == "OUTPUT":
+                    loads[net].append(("PIN", pin))
+                continue
+            component = design.components.get(inst)
+            if component is None or component.master not in lef:
+                continue
+            direction = lef[component.master].pins.get(pin, "")
+            if direction == "OUTPUT":
+                driven[(inst, pin)] = net
+            else:
+                loads[net].append((inst, pin))
+
+    def is_repeater(master):
+        return re.match(r"^(BUF|INV|HB)", master) is not None
+
+    def next_scan(net):
+        """SI pins and scan outputs reached from a net through repeaters."""
+        found = []
+        frontier = [net]
+        seen = set()
+        while frontier:
+            current = frontier.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in loads.get(current, []):
+                if inst == "PIN":
+                    if pin.startswith("scan_out"):
+                        found.append(("PIN", pin))
+                    continue
+                master = design.components[inst].master
+                if inst in scan and pin == "SI":
+                    found.append((inst, pin))
+                elif is_repeater(master):
+                    outputs = [p for p, d in lef[master].pins.items() if d == "OUTPUT"]
+                    for output in outputs:
+                        if (inst, output) in driven:
+                            frontier.append(driven[(inst, output)])
+        return found
+
+    lengths = []
+    visited = set()
+    broken = []
+    for index in range(SCAN_CHAINS):
+        port = design.pins.get(f"scan_in[{index}]")
+        if port is None:
+            broken.append(f"scan_in[{index}] missing")
+            continue
+        net = port.net
+        length = 0
+        while True:
+            found = next_scan(net)
+            if len(found) != 1:
+                broken.append(f"chain {index} after {length} flops reaches {len(found)} next stages")
+                break
+            inst, pin = found[0]
+            if inst == "PIN":
+                if pin != f"scan_out[{index}]":
+                    broken.append(f"chain {index} ends on {pin}")
+                break
+            if inst in visited:
+                broken.append(f"chain {index} revisits {inst}")
+                break
+            visited.add(inst)
+            length += 1
+            net = driven.get((inst, "QN"))
+            if net is None:
+                broken.append(f"chain {index}: {inst} QN unconnected")
+                break
+        lengths.append(length)
+    orphans = len(scan - visited)
+    balanced = lengths and max(lengths) - min(lengths) <= max(2, 0.02 * max(lengths))
+    report.item("scan_chains", not broken and orphans == 0 and len(lengths) == SCAN_CHAINS and balanced,
+                f"lengths {lengths}, {orphans} scan flops on no chain"
+                + ("" if not broken else f"; {broken[:3]}"))
+
+
+# --------------------------------------------------------------------------
+# Main
+# --------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--lef", action="append", required=True, help="LEF files: technology, cells, macros")
+    parser.add_argument("--config", required=True, help="flow settings (config.mk)")
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        lef = read_lef(args.lef)
+        design = read_def(args.def_file)
+        settings = read_config(args.config)
+    except (OSError, ValueError, IndexError) as error:
+        print(f"FAIL  inputs                 {error}")
+        print("0 passed, 1 failed")
+        return 1
+    if not design.components or not design.rows or not design.nets:
+        report.item("inputs", False, "DEF lacks components, rows or nets")
+    else:
+        core = check_outline(report, design)
+        check_utilization(report, design, lef, core)
+        macros, columns = check_macros(report, design, lef)
+        check_keepouts(report, design, lef, macros, columns)
+        check_pins(report, design)
+        check_layers(report, design, settings)
+        check_scan(report, design, lef)
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 0 if report.failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

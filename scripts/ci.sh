@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# ci.sh : checks that run on every landing
+# ==========================================================================
+# Each step runs even when an earlier one failed, so that one run shows
+# every miss. The last line counts the steps.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+PYTHON=${PYTHON:-/usr/bin/python3}
+LOGS=build/ci
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$(date +%s)
+    echo "==== $name: $*"
+    if "$@" > "$LOGS/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($(( $(date +%s) - start )) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($(( $(date +%s) - start )) s), last lines of $LOGS/$name.log:"
+        tail -25 "$LOGS/$name.log"
+    fi
+}
+
+# A sign-off run passes only with its expected verdict on the last line.
+signoff_step() {
+    local verdict=$1
+    shift
+    signoff run "$@" | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF $verdict"
+}
+
+# Generated cases must equal what the generator writes now.
+cases_current() {
+    "$PYTHON" model/gen_cases.py && git diff --exit-code --stat -- tests/cases
+}
+
+# ---- Model and function ----------------------------------------------------
+step model        "$PYTHON" model/test_model.py
+step cases        cases_current
+step function     signoff_step PARTIAL signoff/pce.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step reset_x      make --no-print-directory reset-x
+
+# ---- Flow through global placement -------------------------------------------
+step flow         make --no-print-directory ci-flow
+step equivalence  make --no-print-directory equivalence
+step early        signoff_step PARTIAL signoff/pce.toml --early build/pce/place/pce.def --out build/signoff/ci-early
+step floorplan    make --no-print-directory floorplan-check
+
+[ $failed -eq 0 ] || echo "failed steps: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
