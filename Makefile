@@ -10,12 +10,13 @@ RTL = rtl/pce_pkg.sv $(filter-out rtl/pce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 .DEFAULT_GOAL := place
 
-PYTHON ?= /usr/bin/python3
+PYTHON ?= python3
 
 include tools/flow.mk
 
 ORFS_RESULTS = $(BUILD)/orfs/results/asap7/pce/base
 ORFS_REPORTS = $(BUILD)/orfs/reports/asap7/pce/base
+ORFS_LOGS    = $(BUILD)/orfs/logs/asap7/pce/base
 
 SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
@@ -43,11 +44,20 @@ FLOORPLAN_INPUTS = $(BUILD)/synth/pce.v flow/floorplan.py flow/scan_swap.tcl flo
                    flow/parasitics.tcl flow/config.mk tools/flow.mk
 PLACE_INPUTS     = flow/scan_stitch.tcl flow/release_cap.tcl flow/report.tcl flow/config.mk tools/flow.mk
 CHECK_INPUTS     = flow/checks.tcl flow/picture.tcl $(wildcard constraints/*.sdc) tools/flow.mk
+CTS_INPUTS       = flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl flow/cts_repair.tcl \
+                   flow/stage_report.tcl flow/picture.tcl $(wildcard constraints/*.sdc) flow/config.mk tools/flow.mk
+ROUTE_INPUTS     = flow/stage_report.tcl flow/picture.tcl flow/config.mk tools/flow.mk
+FINAL_INPUTS     = flow/stage_report.tcl flow/picture.tcl flow/config.mk tools/flow.mk
+HANDOFF_INPUTS   = flow/handoff.tcl $(wildcard constraints/*.sdc) tools/flow.mk
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS),,))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(BUILD)/synth.done,))
 $(eval $(call stamp,place,$(PLACE_INPUTS),$(BUILD)/floorplan.done,floorplan))
 $(eval $(call stamp,checks,$(CHECK_INPUTS),$(BUILD)/place.done,place))
+$(eval $(call stamp,cts,$(CTS_INPUTS),$(BUILD)/place.done,place))
+$(eval $(call stamp,route,$(ROUTE_INPUTS),$(BUILD)/cts.done,cts))
+$(eval $(call stamp,final,$(FINAL_INPUTS),$(BUILD)/route.done,route))
+$(eval $(call stamp,handoff,$(HANDOFF_INPUTS),$(BUILD)/final.done,final))
 
 .PHONY: FORCE
 FORCE:
@@ -61,12 +71,16 @@ stop_clock = touch $(REPORTS)/stage_times.txt; sed -i '/^$(1) /d' $(REPORTS)/sta
 # Stages
 # --------------------------------------------------------------------------
 
-.PHONY: synth floorplan place checks ci-flow equivalence early floorplan-check reset-x ci clean
+.PHONY: synth floorplan place cts route final handoff checks ci-flow equivalence early floorplan-check reset-x readme-picture ci clean
 
 synth: $(BUILD)/synth.done
 floorplan: $(BUILD)/floorplan.done
 place: $(BUILD)/place.done
 checks: $(BUILD)/checks.done
+cts: $(BUILD)/cts.done
+route: $(BUILD)/route.done
+final: $(BUILD)/final.done
+handoff: $(BUILD)/handoff.done
 
 $(BUILD)/synth.done: $(STAMPS)/synth.sha
 	@test -f rtl/pce.sv || { echo "synth: rtl/pce.sv is missing"; exit 1; }
@@ -93,6 +107,44 @@ $(BUILD)/place.done: $(STAMPS)/place.sha
 	$(run_place)
 	$(call stop_clock,place)
 	cp $(ORFS_REPORTS)/scan_chains.txt $(REPORTS)/
+	touch $@
+
+$(BUILD)/cts.done: $(STAMPS)/cts.sha
+	@mkdir -p $(BUILD)/cts
+	$(start_clock)
+	$(run_cts)
+	$(call stop_clock,cts)
+	$(start_clock)
+	$(call run_pictures,cts)
+	$(call stop_clock,cts_pictures)
+	touch $@
+
+$(BUILD)/route.done: $(STAMPS)/route.sha
+	@mkdir -p $(BUILD)/route
+	$(start_clock)
+	$(run_route)
+	$(call stop_clock,route)
+	$(start_clock)
+	$(call run_pictures,route)
+	$(call run_pictures,cts,global)
+	$(call stop_clock,route_pictures)
+	touch $@
+
+$(BUILD)/final.done: $(STAMPS)/final.sha
+	@mkdir -p $(BUILD)/final
+	$(start_clock)
+	$(run_final)
+	$(call stop_clock,final)
+	$(start_clock)
+	$(call run_pictures,final)
+	$(call stop_clock,final_pictures)
+	touch $@
+
+$(BUILD)/handoff.done: $(STAMPS)/handoff.sha
+	@mkdir -p $(BUILD)/handoff
+	$(start_clock)
+	$(run_handoff)
+	$(call stop_clock,handoff)
 	touch $@
 
 $(BUILD)/checks.done: $(STAMPS)/checks.sha
@@ -139,6 +191,11 @@ reset-x:
 # Everything that runs on each landing
 ci:
 	bash scripts/ci.sh
+
+# Scaled copy of the layout picture for the README
+readme-picture: $(BUILD)/checks.done
+	mkdir -p doc/images
+	convert $(REPORTS)/place_layout.png -resize 640x -strip -colors 32 PNG8:doc/images/pce_layout.png
 
 clean:
 	@rm -rf $(BUILD)/*

@@ -20,7 +20,7 @@ work=build/reset_x
 mkdir -p "$work"
 list=$work/files.f
 
-"${PYTHON:-/usr/bin/python3}" - design.json > "$list" <<'EOF'
+"${PYTHON:-python3}" - design.json > "$list" <<'EOF'
 import json, sys
 design = json.load(open(sys.argv[1]))
 for path in design["files"]:

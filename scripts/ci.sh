@@ -7,7 +7,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-PYTHON=${PYTHON:-/usr/bin/python3}
+PYTHON=${PYTHON:-python3}
 LOGS=build/ci
 mkdir -p "$LOGS"
 passed=0

@@ -8,7 +8,7 @@ set -euo pipefail
 packages=()
 command -v make    >/dev/null || packages+=(make)
 command -v rsync   >/dev/null || packages+=(rsync)
-[ -x /usr/bin/python3 ] || packages+=(python3)
+command -v python3 >/dev/null || packages+=(python3)
 if [ ${#packages[@]} -gt 0 ]; then
     apt-get update -qq
     DEBIAN_FRONTEND=noninteractive apt-get install -y -qq "${packages[@]}"

@@ -1,0 +1,24 @@
+.. ==========================================================================
+.. index.rst : table of the runs of the pce slice
+.. ==========================================================================
+
+======================
+Cootehill-PCE runs
+======================
+
+1 Runs
+======
+
+Each run that decided something has a record beside this file. The figures
+of every run are given in the following table. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, hold at the
+fast corner with 8 ps; "ideal" marks timing before the clock tree. Area is
+standard-cell area without taps, macros excluded.
+
+===== ======== ========= ============ ========= ========== ========= ======== ===== ========== ===========================
+Run   Commit   Stage     WNS (ps)     TNS (ps)  Hold (ps)  Overflow  DRC      Cells Area (um2) Record
+===== ======== ========= ============ ========= ========== ========= ======== ===== ========== ===========================
+R1    68ec1db  synthesis 0 (estimate) 0         not run    not run   not run  21739 2862       001-candidates.rst
+R2    7df0cf2  model     n/a          n/a       n/a        n/a       n/a      n/a   n/a        002-trie-capacity.rst
+R3    c9af0d5  placement 0            0         -4.2 ideal none      not run  23414 4230       003-first-placement.rst
+===== ======== ========= ============ ========= ========== ========= ======== ===== ========== ===========================
