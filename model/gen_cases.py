@@ -176,8 +176,10 @@ class ReviewSets:
         self.planner = trie.Planner()
         self.source_set = ruleset.prefix_set(random.Random(101))
         self.destination_set = ruleset.prefix_set(random.Random(102))
-        self.source_fit = ruleset.fit_prefixes(self.source_set, self.planner)
-        self.destination_fit = ruleset.fit_prefixes(self.destination_set, self.planner)
+        self.source_fit = ruleset.fit_prefixes(self.source_set, self.planner,
+                                               ruleset.DR1_PREFIXES)
+        self.destination_fit = ruleset.fit_prefixes(self.destination_set, self.planner,
+                                                    ruleset.DR1_PREFIXES)
         self._acl = None
 
     def acl(self):
@@ -244,6 +246,9 @@ def case_prefixes(sets):
     rng = random.Random(1002)
     source_fit = sets.source_fit
     destination_fit = sets.destination_fit
+    for fit_result in (source_fit, destination_fit):
+        if not set(ruleset.DR1_PREFIXES) <= set(fit_result.accepted):
+            raise RuntimeError("a trie does not hold the DR-1 prefixes")
     destination_rules = [Rule(("destination", prefix), destination=prefix,
                               action=prefix[1] + 1)
                          for prefix in sorted(destination_fit.accepted,
@@ -318,6 +323,15 @@ def case_prefixes(sets):
     observe(program, RuleCheck(words, lambda edge: group_rules[group_of_edge[edge]],
                                phase_start, program.edge - 1))
     program.drain()
+
+    # both phases must have looked up every DR-1 boundary address
+    wanted = {address for prefix in ruleset.DR1_PREFIXES
+              for address in trie.boundary_addresses(prefix)}
+    for field in ("source", "destination"):
+        sent = {split_key(cycle.key_data)[field] for cycle in program.cycles
+                if cycle.key_valid and not cycle.key_data >> 127}
+        if not wanted <= sent:
+            raise RuntimeError("DR-1 boundary addresses missing from the %s phase" % field)
     return program
 
 
@@ -787,8 +801,11 @@ def case_widths(sets):
              ruleset.prefix(ruleset.address(203, 0, 113, 0), 24)]
     sources = [source_network] + source_hosts
     destinations = [destination_network] + destination_hosts + extra
-    source_fit = trie.fit(ruleset.fit_order(sources), planner=sets.planner)
-    destination_fit = trie.fit(ruleset.fit_order(destinations), planner=sets.planner)
+    # One region holds each host block, and its plan keeps the early hosts'
+    # narrow windows, so cheap-first passes would fit fewer hosts here.
+    source_fit = trie.fit(ruleset.fit_order(sources), planner=sets.planner, limits=(None,))
+    destination_fit = trie.fit(ruleset.fit_order(destinations), planner=sets.planner,
+                               limits=(None,))
     singles = [(port, port) for port in (7, 20, 21, 22, 23, 25, 53, 67, 69, 80, 110, 123,
                                          137, 143, 161, 179, 389, 443, 445, 514, 636, 993)]
     ranges = [ruleset.WELL_KNOWN, ruleset.REGISTERED] + singles
@@ -1196,6 +1213,11 @@ LENGTH_CLASSES = ((0, 16, "/0 to /16"), (17, 24, "/17 to /24"), (25, 31, "/25 to
                   (32, 32, "/32"))
 
 
+def limit_list():
+    limits = ["%g" % limit for limit in trie.INSERT_LIMITS if limit is not None]
+    return ", ".join(limits[:-1]) + " and " + limits[-1]
+
+
 def capacity_report(sets):
     acl = sets.acl()
     lines = [
@@ -1204,18 +1226,22 @@ def capacity_report(sets):
         "=" * 74,
         "",
         "Each field offers 600 prefixes, half of them /32, including",
-        "192.168.1.0/24 and 192.168.1.10/32.  Prefixes are inserted shortest",
-        "first and a prefix is kept when its level 1 region can still be planned",
-        "and its windows placed.  Level 1 is one bank of 128 entries, levels 2",
-        "and 3 are pools of 256 entries.",
+        "192.168.0.0/16, 192.168.1.0/24 and 192.168.1.10/32.  These three go",
+        "in first, at any cost.  The rest are inserted shortest first in four",
+        "passes, and a pass keeps a prefix when its level 1 region can still be",
+        "planned, its windows placed and the cost of its region grows by at",
+        "most %s in the first passes and by any amount in the last." % limit_list(),
+        "The cost counts used entries and %.1f for an empty entry inside a" % trie.EMPTY_WEIGHT,
+        "window, with level 3 entries weighted %.1f.  Level 1 is one bank of" % trie.LEVEL3_WEIGHT,
+        "128 entries, levels 2 and 3 are pools of 256 entries.",
         "",
-        "The walk selects at most 23 address bits before its last entry, and",
-        "that entry returns one of two codes.  A host inside a prefix of length",
-        "L of the same field therefore resolves only at level 3, at most",
-        "2**(23-L) of them under one prefix, and a host inside a /24 only when",
-        "that /24 takes all 256 level 3 entries.  A node window of 2**s entries",
-        "must hold no used entry of another window, so windows of large strides",
-        "fill a pool while most of their entries stay empty.",
+        "A leaf gives the hit code on its tail, the miss code on the outer",
+        "tail bits and the parent's code elsewhere, so a host shares one leaf",
+        "with the subnet that holds it.  When a network also holds that subnet,",
+        "the leaf's parent must give the network's code, so the walk must",
+        "select every bit of the network before the leaf (nine bits below",
+        "level 1 for a /16).  A node window of 2**s entries must hold no used",
+        "entry of another window, so its empty entries are mostly lost.",
         "",
     ]
     for name, offered, fit_result, image in (
@@ -1225,43 +1251,47 @@ def capacity_report(sets):
         accepted = set(fit_result.accepted)
         levels = trie.resolved_level(image, fit_result.accepted, 0)
         lines.append("%s field" % name.capitalize())
-        lines.append("  %-24s %8s %8s" % ("prefix length", "offered", "fit"))
-        for low, high, label in LENGTH_CLASSES:
-            lines.append("  %-24s %8d %8d" % (
-                label, sum(1 for item in offered if low <= item[1] <= high),
-                sum(1 for item in accepted if low <= item[1] <= high)))
-        lines.append("  %-24s %8d %8d" % ("total", len(offered), len(accepted)))
-        lines.append("  %-24s %8s %8s" % ("resolved at level", "", "prefixes"))
-        for level in (1, 2, 3):
-            lines.append("  %-24s %8s %8d" % ("level %d" % level, "",
-                                               sum(1 for value in levels.values()
-                                                   if value == level)))
-        lines.append("  %-24s %8s %8d" % ("only through longer", "",
+        lines.append("  %-20s %8s %8s %8s %8s %8s" % ("prefix length", "offered", "fit",
+                                                      "level 1", "level 2", "level 3"))
+        for low, high, label in LENGTH_CLASSES + ((0, 32, "total"),):
+            members = [item for item in accepted if low <= item[1] <= high]
+            lines.append("  %-20s %8d %8d %8d %8d %8d" % (
+                label, sum(1 for item in offered if low <= item[1] <= high), len(members),
+                *[sum(1 for item in members if levels[item] == level) for level in (1, 2, 3)]))
+        lines.append("  %-20s %8s %8d" % ("only through longer", "",
                                            sum(1 for value in levels.values()
                                                if value is None)))
-        lines.append("  %-24s %8s %8s" % ("entries", "used", "of"))
-        lines.append("  %-24s %8d %8d" % ("level 1 (bank 0)",
-                                           sum(1 for word in image.level1[:128] if word), 128))
+        leaves = [word for level in (1, 2, 3) for word in image.table(level)[:256]
+                  if word and word >> 62 == 2]
+        lines.append("  %-20s %8s %8d" % ("leaves with outer", "",
+                                           sum(1 for word in leaves if (word >> 58) & 0xF)))
+        lines.append("")
+        lines.append("  %-20s %8s %8s %8s" % ("entries", "used", "spanned", "of"))
+        lines.append("  %-20s %8d %8s %8d" % ("level 1 (bank 0)",
+                                              sum(1 for word in image.level1[:128] if word),
+                                              "", 128))
         for level in (2, 3):
             pool = fit_result.layout.pools[level]
-            lines.append("  %-24s %8d %8d" % ("level %d" % level, pool.count(), 256))
-            lines.append("  %-24s %8d %8d" % ("level %d in windows" % level,
-                                               bin(pool.covered).count("1"), 256))
-        lines.append("  %-24s %8s" % ("192.168.1.0/24",
-                                      "fits" if ruleset.DR1_SUBNET in accepted else "left out"))
-        lines.append("  %-24s %8s" % ("192.168.1.10/32",
-                                      "fits" if ruleset.DR1_HOST in accepted else "left out"))
+            lines.append("  %-20s %8d %8d %8d" % ("level %d" % level, pool.count(),
+                                                  bin(pool.covered).count("1"), 256))
+        lines.append("")
+        for prefix, label in ((ruleset.DR1_NETWORK, "192.168.0.0/16"),
+                              (ruleset.DR1_SUBNET, "192.168.1.0/24"),
+                              (ruleset.DR1_HOST, "192.168.1.10/32")):
+            lines.append("  %-20s %8s %8s" % (label, "fits" if prefix in accepted
+                                               else "left out",
+                                               "level %d" % levels[prefix]
+                                               if prefix in accepted else ""))
         nested = sum(1 for item in offered if item[1] == 32 and item not in accepted
                      and any(other[1] < 32 and other in accepted
                              and (item[0] ^ other[0]) >> (32 - other[1]) == 0
                              for other in accepted if other[1] >= 8))
-        lines.append("  %-24s %8d" % ("/32 left out, nested", nested))
-        lines.append("  %-24s %8d" % ("plain code width", pic.minimum_width(
+        lines.append("  %-20s %8d" % ("/32 left out, nested", nested))
+        lines.append("  %-20s %8d" % ("plain code width", pic.minimum_width(
             pic.prefix_tree(fit_result.accepted)[0])))
         lines.append("")
     lines.append("Hosts first")
-    lines.append("  The same sets inserted longest first keep more hosts and fewer")
-    lines.append("  of the prefixes that hold them.")
+    lines.append("  The same sets inserted longest first, in the same passes.")
     lines.append("  %-24s %8s %8s %8s" % ("field", "/32", "other", "total"))
     for name, offered in (("source", sets.source_set), ("destination", sets.destination_set)):
         fit_result = trie.fit(sorted(offered, key=lambda item: (-item[1], item[0])),
@@ -1287,7 +1317,7 @@ def capacity_report(sets):
         lines.append("  %-40s %8d" % ("24 port ranges, 22 single ports",
                                       widths["port width"]))
         lines.append("  %-40s %8d" % ("eight protocols", widths["protocol width"]))
-        lines.append("  %-40s %8s" % ("hosts the trie resolves", "of 512"))
+        lines.append("  %-40s %8s" % ("hosts the trie resolves, in one pass", "of 512"))
         lines.append("  %-40s %8d" % ("source", widths["source hosts fitted"]))
         lines.append("  %-40s %8d" % ("destination", widths["destination hosts fitted"]))
         lines.append("")

@@ -10,8 +10,10 @@ from pce_model import (ACTIONS, CANDIDATES, CONTROL, DESTINATION_PORTS, DESTINAT
                        protocol_entry)
 from rules import Rule
 
+DR1_NETWORK = (0xC0A80000, 16)
 DR1_SUBNET = (0xC0A80100, 24)
 DR1_HOST = (0xC0A8010A, 32)
+DR1_PREFIXES = (DR1_NETWORK, DR1_SUBNET, DR1_HOST)
 
 
 def address(a, b, c, d):
@@ -53,7 +55,7 @@ def prefix_set(rng, total=600, host_share=0.5):
             return True
         return False
 
-    networks = [prefix(address(192, 168, 0, 0), 16)]
+    networks = [DR1_NETWORK]
     add(networks[0])
     add(DR1_SUBNET)
     add(DR1_HOST)
@@ -101,8 +103,8 @@ def fit_order(prefixes):
     return sorted(prefixes, key=lambda item: (item[1], item[0]))
 
 
-def fit_prefixes(prefixes, planner=None):
-    return trie.fit(fit_order(prefixes), planner=planner)
+def fit_prefixes(prefixes, planner=None, first=()):
+    return trie.fit(fit_order(prefixes), planner=planner, first=first)
 
 
 # --------------------------------------------------------------------------

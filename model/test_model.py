@@ -12,8 +12,8 @@ import trie
 import update as hitless
 from pce_model import (ACTIONS, CONTROL, DESTINATION_PORTS, DESTINATION_TRIE, PROTOCOLS,
                        RULES, SOURCE_PORTS, SOURCE_TRIE, Cycle, ResetShadowWrite, Slice,
-                       config_packet, control_word, field_matches, leaf_entry, lookup_key,
-                       node_entry, port_entry, protocol_entry, run, split_key)
+                       config_packet, control_word, field_matches, leaf_code, leaf_entry,
+                       lookup_key, node_entry, port_entry, protocol_entry, run, split_key)
 from rules import WILDCARD, encode
 
 
@@ -155,16 +155,39 @@ class TrieTests(unittest.TestCase):
         rng = random.Random(5)
         self.check_walk(ruleset.prefix_set(random.Random(6), total=300), rng)
 
-    def test_host_inside_subnet_needs_a_fan_out(self):
-        fit_result = ruleset.fit_prefixes([ruleset.DR1_SUBNET, ruleset.DR1_HOST])
-        self.assertEqual(len(fit_result.accepted), 2)
-        self.assertEqual(fit_result.layout.pools[3].count(), 256)
+    def test_review_sets_at_every_boundary(self):
+        prefixes = ruleset.prefix_set(random.Random(101))
+        fit_result = ruleset.fit_prefixes(prefixes, first=ruleset.DR1_PREFIXES)
+        self.assertTrue(set(ruleset.DR1_PREFIXES) <= set(fit_result.accepted))
+        self.assertGreater(len(fit_result.accepted), 300)
         codes = pic.assign_prefixes(fit_result.accepted)
         image, _ = trie.pack(fit_result, codes, 0)
-        for address in (0xC0A8010A, 0xC0A8010B, 0xC0A80109, 0xC0A80100, 0xC0A801FF,
-                        0xC0A800FF, 0xC0A80200, 0xC1A8010A, 0xC0A9010A):
-            self.assertEqual(trie.walk(image, address, 0),
-                             lpm_code(fit_result.accepted, codes, address))
+        for prefix in prefixes:
+            for address in trie.boundary_addresses(prefix):
+                self.assertEqual(trie.walk(image, address, 0),
+                                 lpm_code(fit_result.accepted, codes, address), hex(address))
+
+    def test_host_inside_subnet_takes_one_leaf(self):
+        for prefixes in ([ruleset.DR1_SUBNET, ruleset.DR1_HOST], list(ruleset.DR1_PREFIXES)):
+            fit_result = ruleset.fit_prefixes(prefixes)
+            self.assertEqual(sorted(fit_result.accepted), sorted(prefixes))
+            codes = pic.assign_prefixes(fit_result.accepted)
+            image, _ = trie.pack(fit_result, codes, 0)
+            for address in (0xC0A8010A, 0xC0A8010B, 0xC0A80109, 0xC0A80100, 0xC0A801FF,
+                            0xC0A800FF, 0xC0A8000A, 0xC0A80200, 0xC0A9010A, 0xC1A8010A,
+                            0xC0A7FFFF, 0xC0A8FFFF):
+                self.assertEqual(trie.walk(image, address, 0),
+                                 lpm_code(fit_result.accepted, codes, address), hex(address))
+            trace = []
+            trie.walk(image, 0xC0A8010A, 0, trace)
+            table = image.table(trace[-1])
+            leaves = [word for word in table if word and word >> 62 == 2
+                      and (word >> 34) & 0xFFF == codes[ruleset.DR1_HOST][0]]
+            self.assertEqual(len(leaves), 1)
+            self.assertEqual((leaves[0] >> 46) & 0xFFF, codes[ruleset.DR1_SUBNET][0])
+            self.assertGreater((leaves[0] >> 58) & 0xF, 0)
+        self.assertEqual(fit_result.layout.pools[2].count() + fit_result.layout.pools[3].count(),
+                         sum(1 for level in (2, 3) for word in image.table(level) if word))
 
     def test_pools_are_respected(self):
         fit_result = ruleset.fit_prefixes(ruleset.prefix_set(random.Random(7), total=400))
@@ -192,6 +215,66 @@ class TrieTests(unittest.TestCase):
             self.assertEqual(model.walk(address, DESTINATION_TRIE, 1),
                              trie.walk(image, address, 1))
 
+    def test_leaf_example_of_the_specification(self):
+        host, subnet, network = 0x0A1, 0x0A0, 0x080
+        address = 0xC0A8010A
+        model = Slice()
+        model.reset()
+        model.write(1, address >> 25, node_entry(0x001, 10, 8, 17))
+        level2 = (10 + ((address >> 17) & 0xFF)) % 256
+        model.write(2, level2, node_entry(network, 200, 8, 9))
+        level3 = (200 + ((address >> 9) & 0xFF)) % 256
+        model.write(3, level3, leaf_entry(0b1_0000_1010, 0, 9, host, subnet, 1))
+        image = trie.Image()
+        for level, table in ((1, 1), (2, 2), (3, 3)):
+            image.table(level)[:] = [0 if word is None else word for word in model.tries[table]]
+        outcomes = ((0xC0A8010A, host), (0xC0A8010B, subnet), (0xC0A80100, subnet),
+                    (0xC0A801FF, subnet), (0xC0A8000A, network), (0xC0A800FF, network),
+                    (0xC0A80000, network))
+        for probe, expected in outcomes:
+            self.assertEqual(model.walk(probe, 1, 0), expected, hex(probe))
+            self.assertEqual(trie.walk(image, probe, 0), expected, hex(probe))
+        model.write(1, address >> 25, leaf_entry(0b1_0000_1010, 0, 9, host, subnet, 1))
+        self.assertEqual(model.walk(0xC0A8000A, 1, 0), 0)
+        self.assertEqual(model.walk(0xC0A8010B, 1, 0), subnet)
+
+    def test_outer_zero_keeps_two_outcomes(self):
+        rng = random.Random(11)
+        for _ in range(20000):
+            tail = rng.getrandbits(24)
+            shift = rng.randrange(32)
+            length = rng.randrange(32)
+            entry = leaf_entry(tail, shift, length, 0x123, 0x456, 0)
+            address = rng.getrandbits(32)
+            if rng.random() < 0.5:
+                mask = (1 << min(length, 24)) - 1
+                address = (address & ~(mask << shift) | ((tail & mask) << shift)) \
+                    & 0xFFFFFFFF
+                address ^= rng.choice([0, 1 << rng.randrange(32)])
+            mask = (1 << min(length, 24)) - 1
+            old = 0x123 if ((address >> shift) & mask) == (tail & mask) else 0x456
+            self.assertEqual(leaf_code(entry, address, 0x789), old)
+
+    def test_outer_bits_select_the_miss_code(self):
+        rng = random.Random(12)
+        for _ in range(20000):
+            tail = rng.getrandbits(24)
+            shift = rng.randrange(9)
+            length = rng.randrange(1, 25)
+            outer = rng.randrange(16)
+            entry = leaf_entry(tail, shift, length, 0x123, 0x456, outer)
+            address = rng.getrandbits(32)
+            if rng.random() < 0.7:
+                address = (address & ~(((1 << length) - 1) << shift)) \
+                    | ((tail & ((1 << length) - 1)) << shift)
+                if rng.random() < 0.8:
+                    address ^= 1 << (shift + rng.randrange(length))
+            bits = [((address >> (shift + index)) ^ (tail >> index)) & 1
+                    for index in range(length)]
+            upper = bits[length - min(outer, length):]
+            expected = 0x123 if not any(bits) else 0x456 if not any(upper) else 0x789
+            self.assertEqual(leaf_code(entry, address, 0x789), expected)
+
     def test_entry_fields_beyond_their_range(self):
         model = Slice()
         model.reset()
@@ -202,6 +285,12 @@ class TrieTests(unittest.TestCase):
         self.assertEqual(model.walk((5 << 25) | 0x0B, 1, 0), 0x555)
         self.assertEqual(model.walk((5 << 25) | 0xFFFFFF, 1, 0), 0xAAA)
         self.assertEqual(model.walk((5 << 25) | 0x1FFFFFF, 1, 0), 0xAAA)
+        model.write(3, 0, leaf_entry(0x0C, 0, 4, 0xAAA, 0x555, 15))
+        self.assertEqual(model.walk((5 << 25) | 0x0B, 1, 0), 0x005)
+        self.assertEqual(model.walk((5 << 25) | 0x0C, 1, 0), 0xAAA)
+        model.write(3, 0, leaf_entry(0x0C, 0, 31, 0xAAA, 0x555, 2))
+        self.assertEqual(model.walk((5 << 25) | 0x0B, 1, 0), 0x555)
+        self.assertEqual(model.walk((5 << 25) | 0xC0000B, 1, 0), 0x005)
         model.write(3, 0, node_entry(0x321))
         self.assertEqual(model.walk((5 << 25) | 0x0B, 1, 0), 0x321)
         model.write(2, 5, leaf_entry(0, 8, 0, 0x0F0, 0x00F))

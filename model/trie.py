@@ -77,24 +77,27 @@ def terminal(mask, inner, default, carried):
 # Planner
 # --------------------------------------------------------------------------
 #
-# Cost of a plan: (used level 2 entries, used level 3 entries, level 2
-# window span, level 3 window span).  Windows of different nodes may share
-# the positions that are empty in both, but a used entry must lie outside
-# every other window, so the spans fill a pool long before the used entries
-# do.  The span therefore weighs more than the used entries.
+# Cost of a plan: (used level 2 entries, used level 3 entries, empty level 2
+# entries, empty level 3 entries) inside its windows.  A used entry must lie
+# outside every other window, so only the empty entries at the ends of a
+# window can be shared with a neighbour and the others are lost.  An empty
+# entry therefore costs nearly as much as a used one.
 
-SPAN_WEIGHT = 2.0
+EMPTY_WEIGHT = 0.9
+LEVEL3_WEIGHT = 1.3
 
 ZERO_COST = (0, 0, 0, 0)
 
-# Regions with more inner prefixes than this try only a short list of
-# window positions per stride, to bound the search.
-EXHAUSTIVE_LIMIT = 12
-SHORT_LIST = 3
+# A level 1 node with many inner prefixes is planned in full only for the
+# windows that rank best by an estimate, to bound the search.
+EXHAUSTIVE_LIMIT = 3
+LEVEL1_TRIALS = 8
 
 
 def cost_key(cost):
-    return cost[0] + cost[1] + SPAN_WEIGHT * (cost[2] + cost[3])
+    level2 = cost[0] + EMPTY_WEIGHT * cost[2]
+    level3 = cost[1] + EMPTY_WEIGHT * cost[3]
+    return level2 + LEVEL3_WEIGHT * level3
 
 
 def add_cost(first, second):
@@ -102,8 +105,45 @@ def add_cost(first, second):
             first[3] + second[3])
 
 
+class Partition:
+    """Inner prefixes and default of every child of a window."""
+
+    def __init__(self, mask, value, inner, default, shift, stride):
+        window = ((1 << stride) - 1) << shift
+        self.shift = shift
+        self.stride = stride
+        self.mask = mask | window
+        fixed = (mask & window) >> shift
+        fixed_value = (value & window) >> shift
+        size = 1 << stride
+        self.groups = [[] for _ in range(size)]
+        self.cover = [default] * size
+        for prefix in inner:
+            prefix_mask = PREFIX_MASK[prefix[1]]
+            first = (prefix[0] & window) >> shift
+            spread = (window & ~prefix_mask) >> shift
+            holds = not prefix_mask & ~self.mask
+            for index in range(first, first + spread + 1):
+                if holds:
+                    if self.cover[index] is None or self.cover[index][1] < prefix[1]:
+                        self.cover[index] = prefix
+                else:
+                    self.groups[index].append(prefix)
+        self.reachable = [index for index in range(size) if index & fixed == fixed_value]
+
+    def codes(self, default):
+        """Node codes worth trying: the default and the commonest child default."""
+        counts = {}
+        for index in self.reachable:
+            if self.cover[index] != default:
+                counts[self.cover[index]] = counts.get(self.cover[index], 0) + 1
+        if not counts:
+            return [default]
+        return [default, max(sorted(counts), key=lambda cls: counts[cls])]
+
+
 class Planner:
-    """Plans one entry and its subtree at the smallest cost."""
+    """Plans one entry and its subtree at a small cost."""
 
     def __init__(self):
         self.memo = {}
@@ -123,103 +163,113 @@ class Planner:
             return (ZERO_COST, entry)
         if level == 3:
             return None
+        if level == 2:
+            partitions = self.level2_partitions(mask, value, inner, default)
+        else:
+            ranked = sorted(windows(mask, inner),
+                            key=lambda window: (estimate(mask, value, inner, *window),
+                                                window[1], window[0]))
+            if len(inner) > EXHAUSTIVE_LIMIT:
+                ranked = ranked[:LEVEL1_TRIALS]
+            partitions = [Partition(mask, value, inner, default, shift, stride)
+                          for shift, stride in ranked]
         best = None
-        for shift, stride in self.windows(mask, inner):
-            if best is not None and SPAN_WEIGHT * (1 << stride) >= cost_key(best[0]):
+        for partition in partitions:
+            if best is not None and \
+                    EMPTY_WEIGHT * (1 << partition.stride) >= cost_key(best[0]):
+                if level == 2:
+                    break
                 continue
-            for option in self.node_options(level, mask, value, inner, default, shift,
-                                            stride):
-                if best is None or cost_key(option[0]) < cost_key(best[0]):
+            for code in partition.codes(default):
+                option = self.node(level, value, partition, code)
+                if option is not None and (best is None
+                                           or cost_key(option[0]) < cost_key(best[0])):
                     best = option
         return best
 
     @staticmethod
-    def windows(mask, inner):
-        """(shift, stride) of the windows worth trying, narrow ones first."""
-        selectable = 0
-        for prefix in inner:
-            selectable |= open_bits(prefix, mask)
-        low, top = bit_span(selectable)
-        windows = []
-        for stride in range(1, min(MAX_STRIDE, top - low) + 1):
-            shifts = [shift for shift in range(low, top - stride + 1)
-                      if selectable & (((1 << stride) - 1) << shift)]
-            if len(inner) > EXHAUSTIVE_LIMIT:
-                ranked = sorted(shifts, key=lambda shift: (crowding(inner, shift, stride),
-                                                           shift))
-                edges = [shift for shift in (low, top - stride) if shift in shifts]
-                shifts = sorted(set(ranked[:SHORT_LIST] + edges))
-            windows.extend((shift, stride) for shift in shifts)
-        return windows
+    def level2_partitions(mask, value, inner, default):
+        """Windows whose children hold at most two prefixes, narrow ones first."""
+        for shift, stride in windows(mask, inner):
+            if not crowded(mask, value, inner, shift, stride):
+                yield Partition(mask, value, inner, default, shift, stride)
 
-    def node_options(self, level, mask, value, inner, default, shift, stride):
-        """Nodes selecting `stride` bits at `shift`, one per node code tried."""
-        window = ((1 << stride) - 1) << shift
-        child_mask = mask | window
-        fixed = (mask & window) >> shift
-        fixed_value = (value & window) >> shift
-        size = 1 << stride
-        groups = [[] for _ in range(size)]
-        cover = [default] * size
-        for prefix in inner:
-            prefix_mask = PREFIX_MASK[prefix[1]]
-            first = (prefix[0] & window) >> shift
-            spread = (window & ~prefix_mask) >> shift
-            holds = not prefix_mask & ~child_mask
-            for index in range(first, first + spread + 1):
-                if index & fixed != fixed_value:
-                    continue
-                if holds:
-                    if cover[index] is None or cover[index][1] < prefix[1]:
-                        cover[index] = prefix
-                else:
-                    groups[index].append(prefix)
-        reachable = [index for index in range(size) if index & fixed == fixed_value]
-
-        # node codes: the default, and the commonest default of the children
-        codes = [default]
-        counts = {}
-        for index in reachable:
-            if cover[index] != default:
-                counts[cover[index]] = counts.get(cover[index], 0) + 1
-        if counts:
-            codes.append(max(sorted(counts), key=lambda cls: counts[cls]))
-
-        options = []
-        for code in codes:
-            children = [EMPTY] * size
-            cost = ZERO_COST
-            for index in reachable:
-                if not groups[index]:
-                    if cover[index] != code:
-                        children[index] = constant(cover[index])
-                    continue
-                result = self.plan(level + 1, child_mask, value | (index << shift),
-                                   tuple(groups[index]), cover[index], code)
-                if result is None:
-                    break
-                cost = add_cost(cost, result[0])
-                children[index] = result[1]
-            else:
-                used = sum(1 for child in children if child is not EMPTY)
-                if level == 1:
-                    cost = add_cost(cost, (used, 0, size, 0))
-                else:
-                    cost = add_cost(cost, (0, used, 0, size))
-                options.append((cost, ("node", code, shift, stride, tuple(children))))
-        return options
+    def node(self, level, value, partition, code):
+        size = 1 << partition.stride
+        children = [EMPTY] * size
+        cost = ZERO_COST
+        for index in partition.reachable:
+            group = partition.groups[index]
+            cover = partition.cover[index]
+            if not group:
+                if cover != code:
+                    children[index] = constant(cover)
+                continue
+            result = self.plan(level + 1, partition.mask, value | (index << partition.shift),
+                               tuple(group), cover, code)
+            if result is None:
+                return None
+            cost = add_cost(cost, result[0])
+            children[index] = result[1]
+        used = sum(1 for child in children if child is not EMPTY)
+        if level == 1:
+            cost = add_cost(cost, (used, 0, size - used, 0))
+        else:
+            cost = add_cost(cost, (0, used, 0, size - used))
+        return (cost, ("node", code, partition.shift, partition.stride, tuple(children)))
 
 
-def crowding(inner, shift, stride):
-    """Sum of squared prefix counts over the children of a window."""
+def estimate(mask, value, inner, shift, stride):
+    """Cost of a level 1 window with a guess for the nodes below it."""
     window = ((1 << stride) - 1) << shift
+    child_mask = mask | window
+    fixed = (mask & window) >> shift
+    fixed_value = (value & window) >> shift
     counts = {}
     for prefix in inner:
+        prefix_mask = PREFIX_MASK[prefix[1]]
+        weight = 0 if not prefix_mask & ~child_mask else 1
         first = (prefix[0] & window) >> shift
-        spread = (window & ~PREFIX_MASK[prefix[1]]) >> shift
-        for index in range(first, first + spread + 1):
-            counts[index] = counts.get(index, 0) + 1
-    return sum(count * count for count in counts.values())
+        for index in range(first, first + ((window & ~prefix_mask) >> shift) + 1):
+            if index & fixed == fixed_value:
+                counts[index] = counts.get(index, 0) + weight
+    below = sum(1.5 * count for count in counts.values() if count > 2)
+    used = len(counts)
+    return used + EMPTY_WEIGHT * ((1 << stride) - used) + below
+
+
+def crowded(mask, value, inner, shift, stride):
+    """True when a reachable child would hold more than two inner prefixes."""
+    window = ((1 << stride) - 1) << shift
+    child_mask = mask | window
+    fixed = (mask & window) >> shift
+    fixed_value = (value & window) >> shift
+    counts = [0] * (1 << stride)
+    for prefix in inner:
+        prefix_mask = PREFIX_MASK[prefix[1]]
+        if not prefix_mask & ~child_mask:
+            continue
+        first = (prefix[0] & window) >> shift
+        for index in range(first, first + ((window & ~prefix_mask) >> shift) + 1):
+            if index & fixed == fixed_value:
+                counts[index] += 1
+                if counts[index] > 2:
+                    return True
+    return False
+
+
+def windows(mask, inner):
+    """(shift, stride) of every window that selects an open bit."""
+    selectable = 0
+    for prefix in inner:
+        selectable |= open_bits(prefix, mask)
+    low, top = bit_span(selectable)
+    found = []
+    for stride in range(1, min(MAX_STRIDE, top - low) + 1):
+        for shift in range(low, top - stride + 1):
+            if selectable & (((1 << stride) - 1) << shift):
+                found.append((shift, stride))
+    return found
 
 
 def child_entries(entry):
@@ -229,13 +279,13 @@ def child_entries(entry):
 
 def region_windows(entry):
     """(level of the pool, node) for every window below a level 1 entry."""
-    windows = []
+    found = []
     if entry[0] == "node":
-        windows.append((2, entry))
+        found.append((2, entry))
         for child in child_entries(entry):
             if child[0] == "node":
-                windows.append((3, child))
-    return windows
+                found.append((3, child))
+    return found
 
 
 # --------------------------------------------------------------------------
@@ -349,10 +399,16 @@ class Fit:
         self.plans = {}
         self.inner = {}
         self.default = {}
+        self.costs = {}
         self.layout = layout
 
 
 REGION_MASK = PREFIX_MASK[LEVEL1_BITS]
+
+# Insertion passes, each with the largest cost growth that a prefix may
+# add.  Cheap prefixes go in first so that a few costly ones do not take the
+# pool room of many.
+INSERT_LIMITS = (3.0, 6.0, 12.0, None)
 
 
 def region_of(prefix):
@@ -375,24 +431,41 @@ def plan_region(planner, region, inner, default):
     return planner.plan(1, REGION_MASK, region_value(region), inner, default, None)
 
 
-def fit(prefixes, layout=None, planner=None):
-    """Insert prefixes in the given order, keeping those that still fit."""
+def fit(prefixes, layout=None, planner=None, first=(), limits=INSERT_LIMITS):
+    """Insert prefixes in the given order, keeping those that still fit.
+
+    Prefixes listed in `first` go in ahead of the passes, at any cost.
+    """
     planner = planner or Planner()
     result = Fit(layout or Layout())
     for region in range(1 << LEVEL1_BITS):
         result.inner[region] = ()
         result.default[region] = None
         result.plans[region] = EMPTY
+    remaining = []
     for prefix in prefixes:
-        if insert(result, prefix, planner):
+        if prefix not in first:
+            remaining.append(prefix)
+        elif insert(result, prefix, planner):
             result.accepted.append(prefix)
         else:
             result.rejected.append(prefix)
+
+    for limit in limits:
+        left = []
+        for prefix in remaining:
+            if insert(result, prefix, planner, limit):
+                result.accepted.append(prefix)
+            else:
+                left.append(prefix)
+        remaining = left
+    result.rejected.extend(remaining)
     return result
 
 
-def insert(result, prefix, planner):
+def insert(result, prefix, planner, limit=None):
     trial = {}
+    growth = 0.0
     for region in regions_covered(prefix):
         region_inner = result.inner[region]
         region_default = result.default[region]
@@ -403,13 +476,16 @@ def insert(result, prefix, planner):
         plan = plan_region(planner, region, region_inner, region_default)
         if plan is None:
             return False
-        trial[region] = (region_inner, region_default, plan[1])
+        growth += cost_key(plan[0]) - cost_key(result.costs.get(region, ZERO_COST))
+        trial[region] = (region_inner, region_default, plan[1], plan[0])
+    if limit is not None and growth > limit:
+        return False
     layout = result.layout
     saved = {region: layout.bases.get(region, []) for region in trial}
     for region in trial:
         layout.remove_region(region)
     done = []
-    for region, (_, _, entry) in trial.items():
+    for region, (_, _, entry, _) in trial.items():
         if not layout.place_region(region, entry):
             for region_done in done:
                 layout.remove_region(region_done)
@@ -420,10 +496,11 @@ def insert(result, prefix, planner):
                 layout.bases[region_saved] = placed
             return False
         done.append(region)
-    for region, (region_inner, region_default, entry) in trial.items():
+    for region, (region_inner, region_default, entry, cost) in trial.items():
         result.inner[region] = region_inner
         result.default[region] = region_default
         result.plans[region] = entry
+        result.costs[region] = cost
     return True
 
 

@@ -135,6 +135,8 @@ def plan(setup, rng, planner):
         spare = setup.table.free(bucket)
         if not 4 <= len(changed) <= len(spare) - 1:
             continue
+        if any((word >> 47) & 0x7F == 127 for word in setup.table.words[bucket] if word):
+            continue
         for added in candidate_prefixes(subnet, accepted, rng):
             new_codes = relocate(codes, accepted, subnet, added)
             if new_codes is None:
