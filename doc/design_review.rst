@@ -221,7 +221,8 @@ covers each are given in the following table. Bench runs are named by their
        entries in a 256-entry pool, and scattered hosts need many windows.
      - Medium
      - No hardware change within three 256 x 64 SRAMs a translator, which
-       the requirements fix. The specification states the measured
-       capacity from the model's report, and the builder indexes only the
-       bits that tell a region's prefixes apart.
+       the requirements fix. The builder indexes only the bits that tell a
+       region's prefixes apart and inserts cheap prefixes first: 361 and
+       360 of 600 fit, with the DR-1 set. The specification states this
+       capacity (section 2.4).
      - ``tests/cases/capacity.txt``, written by the case generator.

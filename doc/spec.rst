@@ -164,9 +164,12 @@ specification, section 6.4).
 Each address translator walks a three-level trie with the entry formats and
 walk of the interface specification, section 5.2. A node entry carries the
 code of the longest prefix matched so far, a child base and a stride, and the
-next address is the base plus up to 8 address bits (an 8-bit add). A leaf
-compares a tail of up to 24 address bits and gives one of two codes. The
-capacity of one translator is given in the following table.
+next address is the base plus up to 8 address bits (an 8-bit add). A node's
+shift lets it index any address bits, not only the next ones. A leaf
+compares a tail of up to 24 address bits and gives one of three codes: the
+hit code on the whole tail, the miss code on its outer bits and the parent
+node's code elsewhere, so a host and the subnet that holds it share one
+leaf (DR-14). The levels of one translator are given in the following table.
 
 ===== ===================== ============================ ==================================
 Level Entries               Index                        Use
@@ -177,15 +180,25 @@ Level Entries               Index                        Use
 3     256                   as level 2                   node pool used by both banks  
 ===== ===================== ============================ ==================================
 
-A leaf separates one tail from the rest of its entry, so every host prefix
-(/32) needs a leaf of its own. A level-1 entry leaves 25 address bits below
-its index, more than a tail holds, so hosts resolve at level 2 or 3. One
-translator therefore holds at most 511 host prefixes, the 512 entries of
-levels 2 and 3 less at least one level-2 node. It holds fewer while a change
-keeps old and new copies of the nodes. The rule capacity is sized for about
-600 prefixes a field, half of them hosts. Which prefix sets fit is found by
-the reference model, which builds tries from such sets and reports what
-fits. It has not been run yet.
+Capacity depends on how prefixes spread over the address space, because a
+node of stride s owns a window of 2^s pool entries (DR-15). The reference
+model builds tries from sets sized to the rule capacity, 600 prefixes a
+field with half of them hosts and the DR-1 set (192.168.0.0/16,
+192.168.1.0/24 and 192.168.1.10/32) among them, and keeps a prefix while its
+region can still be planned. Its capacity report (``tests/cases/capacity.txt``)
+gives the result of commit a984204 in the following table.
+
+=========== ======== ====== ========== ============ ============
+Field       Offered  Fit    Hosts fit  Level 2 used Level 3 used
+=========== ======== ====== ========== ============ ============
+Source      600      361    100        192 of 256   230 of 256
+Destination 600      360    95         184 of 256   233 of 256
+=========== ======== ====== ========== ============ ============
+
+The DR-1 set resolves at level 3 in both fields. The translators therefore
+hold about 360 prefixes a field of this kind, not the 600 that the rule
+capacity would allow. A hitless change needs free entries for its copied
+nodes on top of this.
 
 2.5 Rules and buckets
 ---------------------

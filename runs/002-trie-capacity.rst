@@ -27,6 +27,21 @@ than by used entries (DR-15).
 
 The leaf gained a 4-bit outer field that selects the miss code only for the
 network part of its tail; other addresses keep the parent node's code. The
-RTL and the model were changed together, and the generator's capacity
-report (``tests/cases/capacity.txt``) gives the figures of the current
-builder. DR-15 has no hardware fix within three 256 x 64 SRAMs a translator.
+RTL and the model were changed together. The builder was also rewritten: a
+node indexes only the address bits that tell its region's prefixes apart,
+the cost of a region counts the empty entries of its windows, and prefixes
+go in cheapest first. The capacity report of commit a984204 gives the
+figures in the following table.
+
+============= ========= ===== ===================== ========= =========
+Field         Prefixes  Hosts Resolved at L1/L2/L3  L2 used   L3 used
+============= ========= ===== ===================== ========= =========
+source        361       100   18 / 130 / 213        192 / 256 230 / 256
+destination   360       95    17 / 132 / 211        184 / 256 233 / 256
+============= ========= ===== ===================== ========= =========
+
+The DR-1 set (192.168.0.0/16, 192.168.1.0/24 and 192.168.1.10/32) resolves
+at level 3 in both fields; the builder inserts it first, which costs about
+ten other prefixes. DR-15 has no hardware fix within three 256 x 64 SRAMs a
+translator, so about 360 prefixes a field of this kind is the stated
+capacity.

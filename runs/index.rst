@@ -19,6 +19,6 @@ standard-cell area without taps, macros excluded.
 Run   Commit   Stage     WNS (ps)     TNS (ps)  Hold (ps)  Overflow  DRC      Cells Area (um2) Record
 ===== ======== ========= ============ ========= ========== ========= ======== ===== ========== ===========================
 R1    68ec1db  synthesis 0 (estimate) 0         not run    not run   not run  21739 2862       001-candidates.rst
-R2    7df0cf2  model     n/a          n/a       n/a        n/a       n/a      n/a   n/a        002-trie-capacity.rst
+R2    a984204  model     n/a          n/a       n/a        n/a       n/a      n/a   n/a        002-trie-capacity.rst
 R3    c9af0d5  placement 0            0         -4.2 ideal none      not run  23414 4230       003-first-placement.rst
 ===== ======== ========= ============ ========= ========== ========= ======== ===== ========== ===========================
