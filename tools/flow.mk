@@ -14,6 +14,9 @@ POPPY    ?= /usr/local/bin/poppy
 
 # The four-state simulator for the reset check
 FOUR_STATE_SIM ?= $(POPPY) sim
+
+# The gate-level simulator for the scan shift check, with the cells' timing off
+NETLIST_SIM ?= $(POPPY) sim -nospecify --threads 4
 FLOW_HOME ?= /opt/orfs/flow
 
 THREADS = 8
@@ -57,11 +60,69 @@ define run_checks
 	done
 endef
 
-# Pictures come from openroad, since laypnr draws none, and it reads the
-# placed design as DEF.
+# Pictures come from openroad, since laypnr draws none, and it reads each
+# stage's design as DEF. The first argument names the stage, the placement
+# if empty, and a second one asks for a global route's congestion.
 define run_pictures
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_FLOW) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
-	  RUN_LOG_NAME_STEM=3_pictures > $(BUILD)/logs/pictures.log 2>&1 || { tail -20 $(BUILD)/logs/pictures.log; exit 1; }
+	  RUN_LOG_NAME_STEM=$(or $(1),3)_pictures $(if $(1),PICTURE_STAGE=$(1)) $(if $(2),PICTURE_GLOBAL_ROUTE=1) \
+	  > $(BUILD)/logs/$(or $(1),place)_pictures.log 2>&1 || { tail -20 $(BUILD)/logs/$(or $(1),place)_pictures.log; exit 1; }
+endef
+
+# Timing, clocks and area of a stage, one session for each mode: the stage,
+# its database and its parasitics, estimated or extracted
+define stage_reports
+	for mode in func shift; do \
+	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=$(1)_report_$$mode \
+	    STAGE=$(1) STAGE_ODB=$(2) STAGE_PARASITICS=$(3) REPORT_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    > $(BUILD)/logs/$(1)_report_$$mode.log 2>&1 || { tail -20 $(BUILD)/logs/$(1)_report_$$mode.log; exit 1; }; \
+	  grep -h "^stage_report" $(BUILD)/logs/$(1)_report_$$mode.log; \
+	done
+endef
+
+# Clock tree, with the SRAM clocks and the repair in the flow's hooks
+define run_cts
+	$(LAYOUT_FLOW) do-cts > $(BUILD)/logs/cts.log 2>&1 || { tail -30 $(BUILD)/logs/cts.log; exit 1; }
+	$(call stage_reports,cts,4_cts.odb,estimated)
+endef
+
+# Global route, which stops on overflow, detailed route, antennas and
+# filler cells. The route's own counts go to the reports.
+define run_route
+	$(LAYOUT_FLOW) do-route > $(BUILD)/logs/route.log 2>&1 || { tail -30 $(BUILD)/logs/route.log; exit 1; }
+	{ sed -n '/Final congestion report/,/^Total/p' $(ORFS_LOGS)/5_1_grt.log; \
+	  grep -h "GRT-9011\|GRT-0018" $(ORFS_LOGS)/5_1_grt.log; \
+	  grep -h "Number of violations\|DRT-0198" $(ORFS_LOGS)/5_2_route.log | tail -2; \
+	  grep -h "ANT-000[12]" $(ORFS_LOGS)/5_2_route.log | tail -2; \
+	  grep -h "DPL-0001" $(ORFS_LOGS)/5_3_fillcell.log; \
+	} | tee $(REPORTS)/route_counts.txt
+	grep -h "Number of violations" $(ORFS_LOGS)/5_2_route.log | tail -1 | grep -q "= 0\.$$" \
+	  || { echo "route: the detailed route left violations"; exit 1; }
+	$(call stage_reports,route,5_route.odb,extracted)
+endef
+
+# Final database, netlist and DEF, the static drop of the flow's own
+# analysis, and the GDS merged by KLayout with the platform's layer map
+define run_final
+	$(LAYOUT_FLOW) do-final > $(BUILD)/logs/final.log 2>&1 || { tail -30 $(BUILD)/logs/final.log; exit 1; }
+	$(LAYOUT_FLOW) do-gds > $(BUILD)/logs/gds.log 2>&1 || { tail -30 $(BUILD)/logs/gds.log; exit 1; }
+	grep -q "No orphan cells" $(BUILD)/logs/gds.log
+	for ext in odb def v gds spef; do cp $(ORFS_RESULTS)/6_final.$$ext $(BUILD)/final/pce.$$ext; done
+	sed -n '/IR report/,/####*$$/p' $(ORFS_LOGS)/6_report.log > $(REPORTS)/final_flow_ir.txt
+	$(call stage_reports,final,6_final.odb,extracted)
+endef
+
+# Views for the integrating level: a timing view for each corner from a
+# session that loads that corner alone, the LEF abstract, and the
+# constraints of each mode
+define run_handoff
+	for view in slow fast func shift; do \
+	  sdc=$$view; case $$view in slow|fast) sdc=func; corners=$$view;; *) corners="slow fast";; esac; \
+	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$$view \
+	    CORNERS="$$corners" HANDOFF_VIEW=$$view HANDOFF_SDC=$(CURDIR)/constraints/$$sdc.sdc \
+	    > $(BUILD)/logs/handoff_$$view.log 2>&1 || { tail -20 $(BUILD)/logs/handoff_$$view.log; exit 1; }; \
+	done
+	cp $(BUILD)/final/pce.gds $(BUILD)/final/pce.v $(BUILD)/handoff/
 endef
 
 # --------------------------------------------------------------------------
@@ -117,6 +178,9 @@ endef
 # --------------------------------------------------------------------------
 # Steps inside the layout flow's make
 # --------------------------------------------------------------------------
+
+# laypnr's own repair on the extracted wires, once detailed routing is done
+export POST_DETAIL_ROUTE_TCL = $(CURDIR)/tools/route_repair.tcl
 
 .PHONY: pce-gatesyn
 pce-gatesyn:
