@@ -188,6 +188,14 @@ floorplan-check: $(BUILD)/place.done
 reset-x:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash scripts/check_reset_x.sh
 
+# Shift simulation through every chain of a stitched netlist, the placed one
+# unless SCAN_NETLIST names another
+SCAN_NETLIST ?= $(BUILD)/place/pce.v
+.PHONY: scan-shift
+scan-shift:
+	NETLIST_SIM="$(NETLIST_SIM)" FLOW_HOME="$(FLOW_HOME)" bash scripts/check_scan_shift.sh \
+	  $(SCAN_NETLIST) $(REPORTS)/scan_chains.txt
+
 # Everything that runs on each landing
 ci:
 	bash scripts/ci.sh

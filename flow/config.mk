@@ -71,10 +71,48 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # --------------------------------------------------------------------------
-# Routing layers
+# Clock tree
+# --------------------------------------------------------------------------
+
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                     BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+
+# The SRAMs are left off the tree and hung on it afterwards. Hold at their
+# inputs needs their clock at least 33 ps ahead of the registers' at the
+# fast corner, and the aim leaves some margin on that.
+export PRE_CTS_TCL       = $(PROJECT_ROOT)/flow/sram_clock_detach.tcl
+export SRAM_CLOCK_EARLY  = 45
+export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_DELAY  = BUFx2_ASAP7_75t_L
+
+# Timing is repaired in the hook, once the port budgets follow the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_repair.tcl
+export LAYOUT_SDC             = $(SDC_FILE)
+
+# The stubs to the SRAMs load some branches, so the registers under them
+# come later, and repair keeps a margin of setup for that skew as well as
+# for the wires to come.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN  = 10
+
+# --------------------------------------------------------------------------
+# Routing
 # --------------------------------------------------------------------------
 
 # Signals route on M2 to M7. M8 and M9 carry power alone.
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# A detailed route that has not converged after 30 passes is stopped, and
+# the stage fails on the violations left.
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# Margins of the repair on the extracted routed design
+export ROUTE_SETUP_MARGIN = 10
+export ROUTE_HOLD_MARGIN  = 5
+
+# Plain filler cells fill the rows once the wires are down. Decap cells
+# placed that late can break spacing to the wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
