@@ -64,12 +64,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $wide \
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch \
   -offset [expr {$east_offset + 0.3}] -number_of_straps $east_count
 
-# Upper straps and the mesh. The mesh repeats each net every 10.8 um, so
-# that every bump pad of 16 um covers a strap of its net.
+# Upper straps and the mesh. The mesh carries the current sideways from
+# bumps 40 um apart, so M8 and M9 repeat each net every 5.4 um at 1.7 um,
+# the widest strap that keeps the 1 um spacing of wide metal.
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.7 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.7 -pitch 5.4 -offset 2.7
 
 # Vias. Stock via arrays break the cut spacing rules from V6 upwards, so the
 # cut pitch is set there.

@@ -222,7 +222,7 @@ for {set round 0} {$round < 6} {incr round} {
     if { $target - [rise_arrival "$name/clk" fast] > 5.0 } {
       set input [$head findITerm A]
       set feed [$input getNet]
-      set net [add_net "${stem}_clock_delay_$count"]
+      set net [add_net "${stem}_clock_delayed_$count"]
       $input disconnect
       $input connect $net
       set head [add_buffer $delay_master "${stem}_clock_delay_$count" $x $y $feed $net]
