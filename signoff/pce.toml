@@ -5,6 +5,10 @@
 include = "signoff/pce.limits.toml"
 design  = "design.json"
 
+# The run whose activity gives power; the idle run takes -D workload=test=idle
+[vars]
+workload = "test=workload"
+
 # --------------------------------------------------------------------------
 # Built views
 # --------------------------------------------------------------------------
@@ -106,3 +110,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# --------------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------------
+# One feed point for each bump of the chip's 40 um grid, on the M9 strap of
+# its net nearest the bump's centre, as scripts/feed_points.py writes them.
+# Power counts over the workload window, after the table load.
+[power]
+workload = "$workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+sources.VDD = [["M9", 23.76, 22.16], ["M9", 61.56, 22.16], ["M9", 104.76, 22.16], ["M9", 142.56, 22.16], ["M9", 180.36, 22.16], ["M9", 223.56, 22.16], ["M9", 23.76, 62.16], ["M9", 61.56, 62.16], ["M9", 104.76, 62.16], ["M9", 142.56, 62.16], ["M9", 180.36, 62.16], ["M9", 223.56, 62.16], ["M9", 23.76, 102.16], ["M9", 61.56, 102.16], ["M9", 104.76, 102.16], ["M9", 142.56, 102.16], ["M9", 180.36, 102.16], ["M9", 223.56, 102.16], ["M9", 23.76, 142.16], ["M9", 61.56, 142.16], ["M9", 104.76, 142.16], ["M9", 142.56, 142.16], ["M9", 180.36, 142.16], ["M9", 223.56, 142.16]]
+sources.VSS = [["M9", 42.66, 42.16], ["M9", 80.46, 42.16], ["M9", 123.66, 42.16], ["M9", 161.46, 42.16], ["M9", 204.66, 42.16], ["M9", 42.66, 82.16], ["M9", 80.46, 82.16], ["M9", 123.66, 82.16], ["M9", 161.46, 82.16], ["M9", 204.66, 82.16], ["M9", 42.66, 122.16], ["M9", 80.46, 122.16], ["M9", 123.66, 122.16], ["M9", 161.46, 122.16], ["M9", 204.66, 122.16]]
