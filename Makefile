@@ -71,7 +71,7 @@ stop_clock = touch $(REPORTS)/stage_times.txt; sed -i '/^$(1) /d' $(REPORTS)/sta
 # Stages
 # --------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route final handoff checks ci-flow equivalence early floorplan-check reset-x readme-picture ci clean
+.PHONY: synth floorplan place cts route final handoff checks ci-flow equivalence early floorplan-check reset-x readme-picture ci signoff clean
 
 synth: $(BUILD)/synth.done
 floorplan: $(BUILD)/floorplan.done
@@ -200,10 +200,14 @@ scan-shift:
 ci:
 	bash scripts/ci.sh
 
+# The whole sign-off of the routed design, with the project's own checks
+signoff: $(BUILD)/final.done $(BUILD)/handoff.done
+	PYTHON="$(PYTHON)" bash scripts/signoff.sh
+
 # Scaled copy of the layout picture for the README
-readme-picture: $(BUILD)/checks.done
+readme-picture: $(BUILD)/final.done
 	mkdir -p doc/images
-	convert $(REPORTS)/place_layout.png -resize 640x -strip -colors 32 PNG8:doc/images/pce_layout.png
+	convert $(REPORTS)/final_layout.png -resize 640x -strip -colors 32 PNG8:doc/images/pce_layout.png
 
 clean:
 	@rm -rf $(BUILD)/*

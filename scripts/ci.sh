@@ -45,7 +45,7 @@ cases_current() {
 # ---- Model and function ----------------------------------------------------
 step model        "$PYTHON" model/test_model.py
 step cases        cases_current
-step function     signoff_step PARTIAL signoff/pce.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step function     signoff_step PARTIAL signoff/pce.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step reset_x      make --no-print-directory reset-x
 
 # ---- Flow through global placement -------------------------------------------

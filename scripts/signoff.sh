@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# signoff.sh : whole sign-off of the slice and the project's own checks
+# ==========================================================================
+# The layout is built by make before this runs. Each check runs even when an
+# earlier one failed; the last line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+PYTHON=${PYTHON:-python3}
+OUT=build/signoff
+LOGS=$OUT/logs
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$(date +%s)
+    echo "==== $name: $*"
+    if "$@" > "$LOGS/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($(( $(date +%s) - start )) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($(( $(date +%s) - start )) s)"
+    fi
+    grep -E "^(PASS|FAIL|SIGNOFF)|passed, .* failed" "$LOGS/$name.log" | tail -40
+}
+
+# The command's verdict is its last line. OPEN passes here only because every
+# miss is listed in signoff/pending, which the README reports.
+verdict() {
+    local want=$1
+    shift
+    signoff run "$@" | tee /dev/stderr | tail -1 | grep -Eq "^SIGNOFF ($want)"
+}
+
+# ---- The sign-off command --------------------------------------------------
+# RECORD=1 renews runs/signoff.csv, which is then committed.
+record=()
+[ "${RECORD:-0}" = 1 ] && record=(--record)
+step signoff      verdict "PASS|OPEN" signoff/pce.toml --out $OUT/pce "${record[@]}"
+step idle_power_run verdict PARTIAL signoff/pce.toml --only power -D workload=test=idle --out $OUT/pce-idle
+
+# ---- The project's own checks ----------------------------------------------
+step idle_power   "$PYTHON" scripts/power_ratio.py --full $OUT/pce/report.json --idle $OUT/pce-idle/report.json
+step vt_share     "$PYTHON" scripts/check_vt_share.py --def build/pce/final/pce.def
+step floorplan    make --no-print-directory floorplan-check
+step reset_x      make --no-print-directory reset-x
+step scan_shift   make --no-print-directory scan-shift SCAN_NETLIST=build/pce/final/pce.v
+
+[ $failed -eq 0 ] || echo "failed steps: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
