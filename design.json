@@ -36,7 +36,8 @@
       "+test=widths",
       "+test=prefixes",
       "+test=priority",
-      "+test=random"
+      "+test=random",
+      "+test=leaves"
     ]
   },
   "spec": "doc/spec.rst",

@@ -20,11 +20,11 @@ import trie
 import update as hitless
 from pce_model import (ACTIONS, CANDIDATES, CONTROL, DESTINATION_PORTS, DESTINATION_TRIE,
                        LATENCY, MASK64, PROTOCOLS, RULES, SOURCE_PORTS, SOURCE_TRIE,
-                       TABLE_ENTRIES, Cycle,
+                       TABLE_ENTRIES, Cycle, Slice,
                        config_packet, control_word, format_expected, format_stimulus,
                        leaf_entry, lookup_key, node_entry, port_entry, protocol_entry, run,
                        split_key)
-from rules import WILDCARD, Rule, encode, first_match
+from rules import WILDCARD, Codebook, Rule, encode, first_match, with_bits
 
 OUTPUT = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -44,6 +44,7 @@ class Program:
     def __init__(self):
         self.cycles = []
         self.window = None
+        self.window_idle = False
         self.checks = []
 
     @property
@@ -362,7 +363,10 @@ def case_idle(sets):
     program.load(setup.writes(rule_buckets=setup.used_buckets()))
     for _ in range(24):
         program.send(key_for(rng, rng.choice(setup.rules)))
+    quiet = program.edge + LATENCY
     program.idle(2100)
+    program.window = (quiet, program.edge - 1)
+    program.window_idle = True
     program.drain()
     observe(program, RuleCheck(table_words(setup.table), setup.rules))
     return program
@@ -772,6 +776,41 @@ def case_reset(sets):
     program.read(RULES, (4 << 5) | 8)
     program.send(lookup_key(0, 4 << 25, 80, 53, 17))
     traffic(10)
+
+    # resets of one, two, three and five edges in mid-traffic and of two
+    # while idle, writes offered in the three cycles after each ends, which
+    # must be dropped, and a read of the same entry as the first packet
+    # accepted
+    for edges, busy in ((1, True), (2, True), (2, False), (3, True), (5, True)):
+        if busy:
+            traffic(16)
+        else:
+            program.idle(16)
+        program.reset(edges, traffic_key())
+        for offset in range(3):
+            program.write(SOURCE_PORTS, 5, port_entry(2000 + edges, 2100 + offset,
+                                                      edges, offset, valid=offset & 1))
+        program.read(SOURCE_PORTS, 5)
+        program.read(CONTROL, 0)
+        program.send(traffic_key())
+        program.write(SOURCE_PORTS, 5, port_entry(3000 + edges, 3100, edges, 0x7F, valid=0))
+        program.read(SOURCE_PORTS, 5)
+        traffic(4)
+
+    # the last quarter of a row staged before a reset, the other three after
+    # it, with only lookups between: the row must not be written
+    program.write(RULES, (6 << 5) | 7, wildcard_rule(110, 14))
+    for _ in range(16):
+        program.send(traffic_key())
+    program.reset(2)
+    program.idle(3)
+    for candidate in (4, 5, 6):
+        program.write(RULES, (6 << 5) | candidate, wildcard_rule(111 + candidate, 15))
+    for candidate in (4, 5, 6, 7):
+        program.read(RULES, (6 << 5) | candidate)
+    program.send(lookup_key(0, 6 << 25, 80, 53, 17))
+    traffic(4)
+
     program.drain()
     return program
 
@@ -1019,6 +1058,395 @@ def case_priority(sets):
     for candidate in range(4):
         program.write(RULES, (5 << 5) | candidate, 0)
     probe(5, 2)
+    tree_and_codes(program, rng)
+    program.drain()
+    return program
+
+
+# --------------------------------------------------------------------------
+# Case: priority, every pair across the tree and every code bit
+# --------------------------------------------------------------------------
+
+# Single-port entries i hold code PORT_CODES[i] in bank 0 and its complement
+# in bank 1, so that every code bit of every entry is seen at 0 and at 1.
+PORT_CODES = [1, 2, 4, 8, 16, 32, 64, 3, 12, 48, 96, 85,
+              5, 10, 20, 40, 80, 7, 14, 28, 56, 112, 11, 22]
+PROBE_PORT = 1000
+PROBE_PROTOCOLS = [6, 17, 1, 47, 50, 58, 132, 89]
+
+
+def pair_keys(rng, bucket, pairs):
+    """Lookups in which only candidates 2k (source port) and 2m+1 match."""
+    keys = []
+    for even, odd in pairs:
+        keys.append(lookup_key(rng.getrandbits(32), bucket_address(bucket) | rng.getrandbits(25),
+                               PROBE_PORT + even // 2, PROBE_PORT + odd // 2,
+                               rng.randrange(256), rng.randrange(2)))
+    return keys
+
+
+def single_keys(rng, bucket):
+    """Lookups in which one candidate alone matches, each candidate once."""
+    keys = []
+    for candidate in range(CANDIDATES):
+        source_port = PROBE_PORT + candidate // 2 if candidate % 2 == 0 else PROBE_PORT - 1
+        destination_port = PROBE_PORT + candidate // 2 if candidate % 2 else PROBE_PORT - 1
+        keys.append(lookup_key(rng.getrandbits(32), bucket_address(bucket) | rng.getrandbits(25),
+                               source_port, destination_port, rng.randrange(256),
+                               rng.randrange(2)))
+    return keys
+
+
+def steered_rule(bucket, candidate, priority, action, update=0, replace=0):
+    """An even candidate matches on its source port code, an odd one on its
+    destination port code."""
+    code = (PORT_CODES[candidate // 2], 7)
+    if candidate % 2 == 0:
+        return encode(WILDCARD, exact(bucket), code, WILDCARD, WILDCARD, priority, action,
+                      update, replace)
+    return encode(WILDCARD, exact(bucket), WILDCARD, code, WILDCARD, priority, action,
+                  update, replace)
+
+
+def tree_pairs(program, rng, first_bucket):
+    """Every even and odd candidate matched together, with priorities equal
+    or one apart.  A single inverted or stuck priority bit then changes the
+    winner, whichever tree level compares the pair."""
+    settings = ((127, 127, "all"), (0, 0, "all"), (0, 1, "even first"),
+                (126, 127, "even first"), (1, 0, "odd first"), (127, 126, "odd first"))
+    every = [(2 * low, 2 * high + 1) for low in range(CANDIDATES // 2)
+             for high in range(CANDIDATES // 2)]
+    buckets = []
+    for offset, (even_priority, odd_priority, order) in enumerate(settings):
+        bucket = first_bucket + offset
+        for candidate in range(CANDIDATES):
+            priority = odd_priority if candidate % 2 else even_priority
+            program.write(RULES, (bucket << 5) | candidate,
+                          steered_rule(bucket, candidate, priority, 100 + candidate))
+        if order == "all":
+            pairs = every
+        elif order == "even first":
+            pairs = [pair for pair in every if pair[0] < pair[1]]
+        else:
+            pairs = [pair for pair in every if pair[1] < pair[0]]
+        buckets.append((bucket, pairs))
+    for bucket, pairs in buckets:
+        for key in pair_keys(rng, bucket, pairs):
+            program.send(key)
+    for key in single_keys(rng, first_bucket):
+        program.send(key)
+
+
+def mask_buckets(program, rng, first_bucket):
+    """Every candidate alone, with its update or replace bit, under each mask."""
+    for offset, bits in enumerate(((1, 0), (0, 1))):
+        bucket = first_bucket + offset
+        for candidate in range(CANDIDATES):
+            program.write(RULES, (bucket << 5) | candidate,
+                          steered_rule(bucket, candidate, 30 + candidate, 70 + candidate, *bits))
+    for masks in ((0, 0), (1, 0), (0, 1), (1, 1)):
+        program.write(CONTROL, 0, control_word(0, *masks))
+        for offset in range(2):
+            for key in single_keys(rng, first_bucket + offset):
+                program.send(key)
+    program.write(CONTROL, 0, 0)
+
+
+def code_probes(program, rng, first_bucket):
+    """Each port and protocol entry wins in both banks and names its code.
+
+    Every candidate of a probe bucket matches one code of its field alone, so
+    the winning candidate tells which code the lookup selected.
+    """
+    probes = []
+    for field, column in (("source_port", 2), ("destination_port", 3)):
+        for bank in (0, 1):
+            bucket = first_bucket + len(probes)
+            for candidate in range(CANDIDATES):
+                fields = [WILDCARD, exact(bucket), WILDCARD, WILDCARD, WILDCARD]
+                fields[column] = (PORT_CODES[candidate] ^ (0x7F if bank else 0), 7)
+                program.write(RULES, (bucket << 5) | candidate,
+                              encode(*fields, 40 + candidate, 160 + candidate))
+            probes.append((field, bank, bucket))
+    protocol_bucket = first_bucket + len(probes)
+    for candidate in range(CANDIDATES):
+        word = 0
+        if candidate < 16:
+            word = encode(WILDCARD, exact(protocol_bucket), WILDCARD, WILDCARD,
+                          (candidate, 4), 60 + candidate, 190 + candidate)
+        program.write(RULES, (protocol_bucket << 5) | candidate, word)
+
+    def probe(bucket, **fields):
+        program.send(lookup_key(rng.getrandbits(32),
+                                bucket_address(bucket) | rng.getrandbits(25),
+                                fields.get("source_port", 7), fields.get("destination_port", 7),
+                                fields.get("protocol", 6), rng.randrange(2)))
+
+    for bank in (0, 1):
+        program.write(CONTROL, 0, control_word(bank))
+        for field, probe_bank, bucket in probes:
+            if probe_bank != bank:
+                continue
+            for entry in range(CANDIDATES):
+                probe(bucket, **{field: PROBE_PORT + entry})
+            probe(bucket, **{field: PROBE_PORT - 1})
+        for protocol in PROBE_PROTOCOLS + [0, 255]:
+            probe(protocol_bucket, protocol=protocol)
+
+    # lowest valid entry wins: a repeated protocol, an invalid entry ahead of
+    # a valid one, and a wide port range ahead of single ports that it holds
+    program.write(CONTROL, 0, 0)
+    program.write(PROTOCOLS, 6, protocol_entry(PROBE_PROTOCOLS[0], 9, 9))
+    program.write(PROTOCOLS, 7, protocol_entry(PROBE_PROTOCOLS[1], 10, 10))
+    program.write(PROTOCOLS, 1, protocol_entry(PROBE_PROTOCOLS[1], 1, 14, valid=0))
+    for protocol in PROBE_PROTOCOLS[:2]:
+        probe(protocol_bucket, protocol=protocol)
+    program.write(SOURCE_PORTS, 3, port_entry(PROBE_PORT + 3, PROBE_PORT + 3, 0, 0, valid=0))
+    program.write(SOURCE_PORTS, 2, port_entry(PROBE_PORT, PROBE_PORT + 5, PORT_CODES[2],
+                                              PORT_CODES[2] ^ 0x7F))
+    for entry in range(6):
+        probe(probes[0][2], source_port=PROBE_PORT + entry)
+
+    # every entry invalid in turn: its protocol or port then finds no code
+    for entry, protocol in enumerate(PROBE_PROTOCOLS):
+        program.write(PROTOCOLS, entry, protocol_entry(protocol, entry, 15 - entry, valid=0))
+        probe(protocol_bucket, protocol=protocol)
+    for table, field, bucket in ((SOURCE_PORTS, "source_port", probes[0][2]),
+                                 (DESTINATION_PORTS, "destination_port", probes[2][2])):
+        for entry in range(24):
+            program.write(table, entry, port_entry(PROBE_PORT + entry, PROBE_PORT + entry,
+                                                   PORT_CODES[entry], PORT_CODES[entry] ^ 0x7F,
+                                                   valid=0))
+            probe(bucket, **{field: PROBE_PORT + entry})
+
+    # every bound bit of every range entry, one entry valid at a time: a
+    # bound of alternating bits probed on both sides flips the hit if any
+    # single bit of the port or of the bound is inverted or stuck
+    bounds = ((0x5555, 0xFFFF), (0xAAAA, 0xFFFF), (0, 0x5555), (0, 0xAAAA))
+    for table, field, bucket in ((SOURCE_PORTS, "source_port", probes[0][2]),
+                                 (DESTINATION_PORTS, "destination_port", probes[2][2])):
+        for entry in range(24):
+            for low, high in bounds:
+                program.write(table, entry, port_entry(low, high, PORT_CODES[entry],
+                                                       PORT_CODES[entry] ^ 0x7F))
+                for port in (low - 1, low) if low else (high, high + 1):
+                    probe(bucket, **{field: port})
+            program.write(table, entry, port_entry(0, 0, 0, 0, valid=0))
+
+
+def round_robin(count):
+    """Rounds of disjoint pairs in which every two of count entries meet once."""
+    rounds = []
+    others = list(range(count - 1))
+    for turn in range(count - 1):
+        pairs = [(others[turn], count - 1)]
+        for step in range(1, count // 2):
+            pairs.append(tuple(sorted((others[(turn + step) % (count - 1)],
+                                       others[(turn - step) % (count - 1)]))))
+        rounds.append(pairs)
+    return rounds
+
+
+def entry_pairs(program, rng, first_bucket):
+    """Every two entries of a table holding the same protocol or port.  The
+    lower entry's code must win; a code of both ORed together names another
+    candidate or none."""
+    protocol_bucket = first_bucket
+    for candidate in range(CANDIDATES):
+        word = 0
+        if candidate < 16:
+            word = encode(WILDCARD, exact(protocol_bucket), WILDCARD, WILDCARD,
+                          (candidate, 4), 60 + candidate, 190 + candidate)
+        program.write(RULES, (protocol_bucket << 5) | candidate, word)
+    for pairs in round_robin(8):
+        for number, pair in enumerate(pairs):
+            for entry in pair:
+                program.write(PROTOCOLS, entry, protocol_entry(PROBE_PROTOCOLS[number], entry, 0))
+        for number in range(len(pairs)):
+            program.send(lookup_key(rng.getrandbits(32),
+                                    bucket_address(protocol_bucket) | rng.getrandbits(25),
+                                    7, 7, PROBE_PROTOCOLS[number], rng.randrange(2)))
+
+    for offset, (table, column) in enumerate(((SOURCE_PORTS, 2), (DESTINATION_PORTS, 3))):
+        bucket = first_bucket + 1 + offset
+        for candidate in range(CANDIDATES):
+            fields = [WILDCARD, exact(bucket), WILDCARD, WILDCARD, WILDCARD]
+            fields[column] = (candidate + 1, 7)
+            program.write(RULES, (bucket << 5) | candidate,
+                          encode(*fields, 40 + candidate, 160 + candidate))
+        for pairs in round_robin(24):
+            for number, pair in enumerate(pairs):
+                for entry in pair:
+                    program.write(table, entry, port_entry(3000 + number, 3000 + number,
+                                                           entry + 1, 0))
+            for number in range(len(pairs)):
+                ports = [7, 7]
+                ports[offset] = 3000 + number
+                program.send(lookup_key(rng.getrandbits(32),
+                                        bucket_address(bucket) | rng.getrandbits(25),
+                                        ports[0], ports[1], 6, rng.randrange(2)))
+
+
+def zero_fields(program, rng, first_bucket):
+    """Every candidate with one all-zero field, one bucket a field: no
+    candidate may match."""
+    for offset, (low, width) in enumerate(((0, 13), (13, 13), (26, 8), (34, 8), (42, 5))):
+        bucket = first_bucket + offset
+        for candidate in range(CANDIDATES):
+            word = wildcard_rule(20 + candidate, 200 + candidate) & ~(((1 << width) - 1) << low)
+            program.write(RULES, (bucket << 5) | candidate, word)
+        for _ in range(2):
+            program.send(lookup_key(rng.getrandbits(32),
+                                    bucket_address(bucket) | rng.getrandbits(25),
+                                    rng.randrange(65536), rng.randrange(65536),
+                                    rng.randrange(256), rng.randrange(2)))
+
+
+def tree_and_codes(program, rng):
+    """Bank 1 level 1 entries, single-port and protocol entries of both banks,
+    then the pair, mask, code, entry pair and zero field lookups."""
+    constant_level1(program, DESTINATION_TRIE, 1, lambda region: ((region & 63) << 6) | 1)
+    constant_level1(program, SOURCE_TRIE, 1, lambda region: None)
+    for table in (SOURCE_PORTS, DESTINATION_PORTS):
+        for entry in range(24):
+            program.write(table, entry, port_entry(PROBE_PORT + entry, PROBE_PORT + entry,
+                                                   PORT_CODES[entry], PORT_CODES[entry] ^ 0x7F))
+    for entry, protocol in enumerate(PROBE_PROTOCOLS):
+        program.write(PROTOCOLS, entry, protocol_entry(protocol, entry, 15 - entry))
+    program.write(CONTROL, 0, 0)
+    tree_pairs(program, rng, 40)
+    mask_buckets(program, rng, 51)
+    code_probes(program, rng, 46)
+    entry_pairs(program, rng, 53)
+    zero_fields(program, rng, 56)
+
+
+# --------------------------------------------------------------------------
+# Case: leaves (DR-14)
+# --------------------------------------------------------------------------
+
+# (length, outer, shift) of the leaves.  The first 24 put the boundary
+# between the miss and the parent part of the tail after every bit from 1 to
+# 24.  A length above 24 acts as 24 and an outer above the length as the
+# length.
+LEAF_SHAPES = tuple((24, 24 - boundary, boundary % 2) for boundary in range(9, 25)) \
+    + tuple((16, 16 - boundary, 8) for boundary in range(1, 9)) \
+    + ((31, 7, 0), (25, 3, 1), (9, 15, 3), (1, 0, 0), (20, 11, 4))
+
+
+def leaf_probes(rng, shape, tail, region):
+    """Addresses that hit the tail, miss each tail bit alone, and change the
+    bits just outside it."""
+    length, outer, shift = shape
+    length = min(length, 24)
+    base = (region << 25) | (tail << shift)
+    free = ((1 << 25) - 1) & ~(((1 << length) - 1) << shift)
+    base |= rng.getrandbits(25) & free
+    addresses = [base]
+    for bit in range(length):
+        addresses.append(base ^ (1 << (shift + bit)))
+    if shift:
+        addresses.append(base ^ (1 << (shift - 1)))
+    if shift + length < 25:
+        addresses.append(base ^ (1 << (shift + length)))
+    return addresses
+
+
+def leaf_tries(program, rng, base, bank, first_code):
+    """A leaf of every shape at every level, each behind its own region.
+
+    A level 2 or 3 leaf is reached through nodes of stride 0, and the last
+    node's code is the leaf's parent code.  Each probe gets the hit, miss or
+    parent code, which are first_code(leaf) + 0, 1 and 2, except that a
+    level 1 leaf has no parent and keeps 0.  Returns (region, addresses,
+    codes) for each leaf.
+    """
+    leaves = []
+    for level in (1, 2, 3):
+        for number, shape in enumerate(LEAF_SHAPES):
+            leaf = len(leaves)
+            region = 1 + leaf
+            hit, miss, parent = (first_code(leaf) + offset for offset in range(3))
+            if level == 1:
+                parent = 0
+            length, outer, shift = shape
+            tail = rng.getrandbits(min(length, 24))
+            word = leaf_entry(tail, shift, length, hit, miss, outer)
+            if level == 1:
+                program.write(base, (bank << 7) | region, word)
+            elif level == 2:
+                program.write(base, (bank << 7) | region, node_entry(parent, number))
+                program.write(base + 1, number, word)
+            else:
+                program.write(base, (bank << 7) | region, node_entry(first_code(leaf) + 3,
+                                                                      64 + number))
+                program.write(base + 1, 64 + number, node_entry(parent, number))
+                program.write(base + 2, number, word)
+            leaves.append((region, leaf_probes(rng, shape, tail, region), (hit, miss, parent)))
+    return leaves
+
+
+def case_leaves(sets):
+    rng = random.Random(1011)
+    program = Program()
+    program.start()
+    for table in (SOURCE_PORTS, DESTINATION_PORTS):
+        for index in range(24):
+            program.write(table, index, port_entry(0, 0, 0, 0, valid=0))
+    for index in range(8):
+        program.write(PROTOCOLS, index, protocol_entry(index, 0, 0, valid=0))
+    for index in range(32):
+        program.write(ACTIONS, index, rng.getrandbits(64))
+    program.write(CONTROL, 0, 0)
+
+    # destination trie in bank 0: bucket 1 + leaf // 8, one candidate a code
+    def destination_code(leaf):
+        return ((1 + leaf // 8) << 6) | (3 * (leaf % 8) + 1)
+
+    program.write(SOURCE_TRIE, 0, 0)
+    destination = leaf_tries(program, rng, DESTINATION_TRIE, 0, destination_code)
+    buckets = {}
+    for _, _, codes in destination:
+        for code in codes:
+            buckets.setdefault(code >> 6, set()).add(code)
+    for bucket, codes in sorted(buckets.items()):
+        row = [0] * CANDIDATES
+        for code in codes:
+            candidate = (code & 63) - 1 if code & 63 else 0
+            row[candidate] = encode(WILDCARD, (code, 12), WILDCARD, WILDCARD, WILDCARD,
+                                    50 + candidate, candidate + 1)
+        for candidate in range(CANDIDATES):
+            program.write(RULES, (bucket << 5) | candidate, row[candidate])
+    for _, addresses, _ in destination:
+        for address in addresses:
+            program.send(lookup_key(0, address, rng.randrange(65536), rng.randrange(65536),
+                                    rng.randrange(256), rng.randrange(2)))
+
+    # source trie in bank 1: eight leaves a bucket, which the destination's
+    # bank 1 region selects
+    def source_code(leaf):
+        return 4 * leaf + 1
+
+    source = leaf_tries(program, rng, SOURCE_TRIE, 1, source_code)
+    rows = {}
+    for leaf, (_, _, codes) in enumerate(source):
+        bucket = 32 + leaf // 8
+        row = rows.setdefault(bucket, [0] * CANDIDATES)
+        for offset, code in enumerate(codes):
+            candidate = 3 * (leaf % 8) + offset
+            row[candidate] = encode((code, 12), (bucket << 6, 6), WILDCARD, WILDCARD, WILDCARD,
+                                    50 + candidate, candidate + 1)
+    for bucket, row in sorted(rows.items()):
+        program.write(DESTINATION_TRIE, 128 + bucket,
+                      leaf_entry(0, 0, 0, bucket << 6, bucket << 6))
+        for candidate in range(CANDIDATES):
+            program.write(RULES, (bucket << 5) | candidate, row[candidate])
+    program.write(CONTROL, 0, control_word(1))
+    for leaf, (_, addresses, _) in enumerate(source):
+        for address in addresses:
+            program.send(lookup_key(address, (32 + leaf // 8) << 25, rng.randrange(65536),
+                                    rng.randrange(65536), rng.randrange(256),
+                                    rng.randrange(2)))
     program.drain()
     return program
 
@@ -1145,6 +1573,7 @@ def case_hitless(sets):
     source_fit = ruleset.fit_prefixes(sources, planner)
     destination_fit = ruleset.fit_prefixes(destinations, planner)
     setup = access_setup(rng, source_fit, destination_fit, 900, spare=10, ties=0)
+    range_slot = free_port_slot(setup.destination_ports, ruleset.REGISTERED)
     change = hitless.plan(setup, rng, planner)
     if change is None:
         raise RuntimeError("no subnet can take a hitless insertion")
@@ -1196,13 +1625,247 @@ def case_hitless(sets):
             program.send(next_key())
     for _ in range(300):
         program.send(next_key())
+
+    # a lookup behind a read of each trie level must not take the read's entry
+    contents = last_writes(program)
+    for table in range(1, 7):
+        program.read(table, min(index for number, index in contents if number == table))
+        for _ in range(8):
+            program.send(next_key())
+
+    # port range and protocol changes, with a key in every cycle between writes
+    owners = [list(row) for row in setup.table.owner]
+    owners[change.bucket][change.added_slot] = change.added_rule
+    target = spare_bucket(change.new_book, owners, contents, change.bucket)
+    second, third, removed_rules = port_and_protocol_changes(change, contents, owners, target,
+                                                             range_slot)
+    range_rule = second.rules[0]
+    protocol_rule = third.rules[0]
+
+    def later_key():
+        draw = rng.random()
+        if draw < 0.2:
+            return key_for(rng, range_rule)
+        if draw < 0.35:
+            fields = split_key(key_for(rng, target[2]))
+            return lookup_key(fields["source"], fields["destination"], fields["source_port"],
+                              rng.choice([2047, 2048, 3071, 3072, rng.randint(*ADDED_RANGE)]),
+                              fields["protocol"], fields["fragment"])
+        if draw < 0.5:
+            return key_for(rng, rng.choice(removed_rules))
+        if draw < 0.65:
+            return key_for(rng, protocol_rule)
+        return next_key()
+
+    switches = [switch_edge]
+    for later in (second, third):
+        for step in later.steps:
+            if step is None:
+                switches.append(program.edge)
+                continue
+            program.write(*step)
+            for _ in range(rng.choice([1, 1, 2])):
+                program.send(later_key())
+        for _ in range(200):
+            program.send(later_key())
+        words.update(later.words)
     program.drain()
+    rule_lists = (change.old_rules, change.new_rules, second.rules, third.rules)
 
     def rule_list(edge):
-        return change.old_rules if edge < switch_edge else change.new_rules
+        return rule_lists[bisect_right(switches, edge)]
 
     observe(program, RuleCheck(words, rule_list))
     return program
+
+
+# --------------------------------------------------------------------------
+# Case: hitless, port range and protocol changes (DR-13)
+# --------------------------------------------------------------------------
+
+ADDED_RANGE = (2048, 3071)
+ADDED_PROTOCOL = 115
+
+
+def free_port_slot(entries, enclosing):
+    """Move the enclosing range to a free entry above it, so that the entry
+    it leaves can take a new range nested in it."""
+    spans = [((entry & 0xFFFF), (entry >> 16) & 0xFFFF) if (entry >> 46) & 1 else None
+             for entry in entries]
+    low = spans.index(enclosing)
+    high = next(index for index in range(low + 1, len(entries)) if spans[index] is None)
+    entries[low], entries[high] = entries[high], entries[low]
+    return low
+
+
+def free_code(codes, enclosing, width):
+    """A code of full length inside the enclosing block that no other key uses."""
+    value, length = codes[enclosing] if enclosing is not None else (0, 0)
+    size = 1 << (width - length)
+    taken = set()
+    for key, (other, other_length) in codes.items():
+        if key != enclosing and value <= other < value + size:
+            taken.update(range(other, other + (1 << (width - other_length))))
+    for code in range(value + size - 1, value, -1):
+        if code not in taken:
+            return code
+    raise RuntimeError("no free code inside %r" % (enclosing,))
+
+
+def last_writes(program):
+    """Table contents from every write of a run without resets."""
+    contents = {}
+    for cycle in program.cycles:
+        if cycle.rst_n and cycle.key_valid and cycle.key_data >> 127:
+            packet = Slice.decode(cycle.key_data)
+            if packet[0] == "write":
+                contents[packet[1:3]] = packet[3]
+    return contents
+
+
+def spare_bucket(book, owners, contents, avoid):
+    """A bucket with two free candidates and room above its priorities, and
+    a rule of it on the registered ports whose destination selects it."""
+    for bucket in range(64):
+        if bucket == avoid:
+            continue
+        free = [candidate for candidate in range(CANDIDATES) if owners[bucket][candidate] is None]
+        priorities = [(contents[(RULES, (bucket << 5) | candidate)] >> 47) & 0x7F
+                      for candidate in range(CANDIDATES) if owners[bucket][candidate]]
+        if len(free) < 2 or not priorities or max(priorities) > 125:
+            continue
+        for owner in owners[bucket]:
+            destination = owner and owner.destination
+            if destination and owner.destination_port == ruleset.REGISTERED \
+                    and book.destination[destination][1] >= 6 \
+                    and book.destination[destination][0] >> 6 == bucket:
+                return bucket, destination, owner
+    raise RuntimeError("no bucket can take the new rules")
+
+
+class TableChange:
+    """Ordered writes of one change, None marking the switch, and the rule
+    list in force after it."""
+
+    def __init__(self, contents):
+        self.contents = contents
+        self.rows = {}
+        self.steps = []
+        self.rules = None
+        self.words = {}
+
+    def write(self, table, index, data):
+        self.steps.append((table, index, data))
+
+    def switch(self):
+        self.steps.append(None)
+
+    def row(self, bucket):
+        if bucket not in self.rows:
+            self.rows[bucket] = [self.contents[(RULES, (bucket << 5) | candidate)]
+                                 for candidate in range(CANDIDATES)]
+        return self.rows[bucket]
+
+    def set_rules(self, bucket, changed):
+        """Whole-row writes that put the changed candidates' new words."""
+        words = self.row(bucket)
+        for candidate, word in changed.items():
+            words[candidate] = word
+        for table, index, data in hitless.row_writes(words, bucket,
+                                                     {hitless.row_of(c) for c in changed}):
+            self.write(table, index, data)
+
+
+def port_and_protocol_changes(first, contents, owners, target, range_slot):
+    """Two changes after the first.  The second adds a destination port range
+    nested in the registered ports and removes a protocol with its rules, and
+    the third adds a protocol in the entry that was freed."""
+    book = first.new_book
+    port_codes = dict(book.destination_ports)
+    range_code = free_code(port_codes, ruleset.REGISTERED, 7)
+    port_codes[ADDED_RANGE] = (range_code, 7)
+
+    usage = {}
+    for bucket in range(64):
+        for owner in owners[bucket]:
+            if owner is not None and owner.protocol is not None:
+                usage.setdefault(owner.protocol, []).append(owner)
+    removed = min((number for number in usage
+                   if all(owner.destination is not None for owner in usage[number])),
+                  key=lambda number: (len(usage[number]), number))
+    removed_entry = next(index for index in range(8)
+                         if contents[(PROTOCOLS, index)] & 0xFF == removed
+                         and (contents[(PROTOCOLS, index)] >> 16) & 1)
+    protocol_codes = dict(book.protocols)
+    del protocol_codes[removed]
+    protocol_code = free_code(protocol_codes, None, 4)
+    protocol_codes[ADDED_PROTOCOL] = (protocol_code, 4)
+    book_after = Codebook(book.source, book.destination, book.source_ports, port_codes,
+                          protocol_codes)
+
+    bucket, destination, _ = target
+    free = [candidate for candidate in range(CANDIDATES) if owners[bucket][candidate] is None]
+    top = max((contents[(RULES, (bucket << 5) | candidate)] >> 47) & 0x7F
+              for candidate in range(CANDIDATES) if owners[bucket][candidate])
+    range_rule = Rule("added range", destination=destination, destination_port=ADDED_RANGE,
+                      action=251)
+    protocol_rule = Rule("added protocol", destination=destination, protocol=ADDED_PROTOCOL,
+                         action=252)
+    range_word = encode(*book_after.words(range_rule), priority=top + 1, action=251)
+    protocol_word = encode(*book_after.words(protocol_rule), priority=top + 2, action=252)
+    gone = {}
+    for row_bucket in range(64):
+        for candidate in range(CANDIDATES):
+            owner = owners[row_bucket][candidate]
+            if owner is not None and owner.protocol == removed:
+                gone.setdefault(row_bucket, []).append(candidate)
+
+    # second change, bank 1 to bank 0: level 1 of the first change copied
+    # into bank 0, the new range entry with the registered code in the active
+    # bank, the removed protocol's code cleared in the inactive bank
+    second = TableChange(contents)
+    for base in (SOURCE_TRIE, DESTINATION_TRIE):
+        for index in range(128):
+            active = contents.get((base, 128 + index))
+            if active is not None and active != contents.get((base, index)):
+                second.write(base, index, active)
+    second.write(DESTINATION_PORTS, range_slot,
+                 port_entry(ADDED_RANGE[0], ADDED_RANGE[1], range_code,
+                            port_codes[ruleset.REGISTERED][0]))
+    second.write(PROTOCOLS, removed_entry,
+                 protocol_entry(removed, 0, book.protocols[removed][0]))
+    second.write(CONTROL, 0, control_word(1, 1, 0))
+    for row_bucket, candidates in sorted(gone.items()):
+        words = second.row(row_bucket)
+        second.set_rules(row_bucket, {candidate: with_bits(words[candidate], 1, 0)
+                                      for candidate in candidates})
+    second.set_rules(bucket, {free[0]: with_bits(range_word, 0, 1)})
+    second.switch()
+    second.write(CONTROL, 0, control_word(0, 0, 1))
+    for row_bucket, candidates in sorted(gone.items()):
+        second.set_rules(row_bucket, {candidate: 0 for candidate in candidates})
+    second.set_rules(bucket, {free[0]: range_word})
+    second.write(CONTROL, 0, control_word(0, 0, 0))
+    second.write(PROTOCOLS, removed_entry, protocol_entry(removed, 0, 0, valid=0))
+    second.rules = [range_rule] + [rule for rule in first.new_rules if rule.protocol != removed]
+    second.words[range_word & RULE_BITS] = range_rule
+
+    # third change, bank 0 to bank 1: the new protocol takes the freed entry
+    # with code 0, which it gets now, in the active bank
+    third = TableChange(contents)
+    third.rows = second.rows
+    third.write(DESTINATION_PORTS, range_slot,
+                port_entry(ADDED_RANGE[0], ADDED_RANGE[1], range_code, range_code))
+    third.write(PROTOCOLS, removed_entry, protocol_entry(ADDED_PROTOCOL, 0, protocol_code))
+    third.write(CONTROL, 0, control_word(0, 1, 0))
+    third.set_rules(bucket, {free[1]: with_bits(protocol_word, 0, 1)})
+    third.switch()
+    third.write(CONTROL, 0, control_word(1, 0, 1))
+    third.set_rules(bucket, {free[1]: protocol_word})
+    third.write(CONTROL, 0, control_word(1, 0, 0))
+    third.rules = [protocol_rule] + second.rules
+    third.words[protocol_word & RULE_BITS] = protocol_rule
+    return second, third, usage[removed]
 
 
 # --------------------------------------------------------------------------
@@ -1354,7 +2017,10 @@ def emit(name, program):
         first, last = program.window
         for edge in range(first, last + 1):
             expected[edge].window = 1
-            if not (expected[edge].valid and expected[edge].kind):
+            if program.window_idle:
+                if expected[edge].valid:
+                    raise RuntimeError("%s idle window cycle %d holds a result" % (name, edge))
+            elif not (expected[edge].valid and expected[edge].kind):
                 raise RuntimeError("%s window cycle %d holds no lookup result" % (name, edge))
     (OUTPUT / (name + ".stim")).write_text(format_stimulus(cycles))
     (OUTPUT / (name + ".exp")).write_text(format_expected(expected))
@@ -1380,6 +2046,7 @@ CASES = (
     ("prefixes", case_prefixes),
     ("priority", case_priority),
     ("random", case_random),
+    ("leaves", case_leaves),
 )
 
 
