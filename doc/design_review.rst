@@ -197,23 +197,26 @@ covers each are given in the following table. Bench runs are named by their
      - Low
      - No hardware change. An entry written before the flip carries, in the
        active bank's code field, the code that its ports or protocol get
-       from the current table (Cootehill-PCE specification, section 2.6). The interface
-       specification, section 7, now says the same.
-     - ``+test=hitless`` extended with a port range and a protocol entry
-       added and removed while keys arrive every cycle.
+       from the current table (Cootehill-PCE specification, section 2.6).
+       The interface specification, section 7, now says the same.
+     - ``+test=hitless``, which adds a destination port range and a
+       protocol entry and removes a protocol inside a running change, with
+       a key every cycle. Removing a port range is not tested.
    * - DR-14
      - A leaf cannot resolve a host inside a longer prefix. Levels index
        7 + 8 + 8 = 23 address bits, and a leaf returned only a hit or a
        miss code. A level-3 leaf reached by 192.168.1.10 also serves
        192.168.0.x, so the miss code cannot be both the /24's and the
-       parent's: the DR-1 pair does not resolve (reference model, capacity
-       report).
+       parent's, and the DR-1 pair does not resolve (reference model,
+       capacity report).
      - High
      - A 4-bit outer field in the leaf selects the miss code only where the
-       upper tail bits match; other addresses keep the parent node's code
-       (interface specification, section 5.2).
-     - Model unit tests; ``+test=prefixes`` with the DR-1 pair and its
-       boundary addresses.
+       upper tail bits match, and other addresses keep the parent node's
+       code (interface specification, section 5.2).
+     - Model unit tests. ``+test=prefixes`` with the DR-1 pair and its
+       boundary addresses. ``+test=leaves``, with a leaf at each level of
+       both tries in 29 shapes, each looked up on its tail with single bits
+       changed.
    * - DR-15
      - The tries do not hold the planned prefix sets. With 600 prefixes a
        field, half of them hosts, the model's builder placed 188 source and

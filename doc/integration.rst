@@ -12,9 +12,10 @@ Cootehill-PCE integration notes
 Cootehill-PCE is the ACL classification slice of the switch. The chip
 carries 16 instances, one per pipeline, each between its parser on the west
 and its action block on the east. The slice is one hardened ASAP7 block,
-``pce``, with an estimated die of 254 x 169 um. The fragment rule revision,
-``pce_eco``, has the same outline, pins, clock tree and power grid, and
-replaces ``pce`` without change at the chip level.
+``pce``, with a die of 240.84 x 162.00 um around a core of 236.52 x
+157.68 um. It holds 25,785 standard cells and 13 SRAM macros. The fragment
+rule revision, ``pce_eco``, has the same outline, pins, clock tree and power
+grid, and replaces ``pce`` without change at the chip level.
 
 Behaviour at the ports is specified in the Cootehill-PCE interface
 specification, and the design, floorplan and budgets in the Cootehill-PCE
@@ -27,7 +28,7 @@ reset, feed and configure the block.
 The ports, their edges and the timing that the block assumes outside each
 are given in the following table. Their functions are given in the interface
 specification, section 2. The drivers and loads that the block assumes at
-its pins are in ``constraints/ports.sdc``.
+its pins are in the constraints of the hand-off views (section 8).
 
 ============== ===== ===== ============= ==========================================
 Port           Dir   Width Edge          Timing outside the block
@@ -62,8 +63,25 @@ block's registers, which is the arrival at the ``clk`` pin plus the block's
 insertion delay. The registers on port paths (key register, key clock gate,
 result register) receive the clock within 30 ps of that mean. The chip must
 therefore align the parser's output registers and the action block's input
-registers with that mean arrival, not with the ``clk`` pin. The insertion
-delay is reported by the block's timing views and has not been measured yet.
+registers with that mean arrival, not with the ``clk`` pin. The Liberty
+views carry the insertion delay of the block's own tree and no source
+latency.
+
+The clock figures measured by run R6 on the
+routed design are given in the following table. The SRAM offsets come from
+the flow's report of the same build and are estimates, because the SRAMs
+have typical views only.
+
+================================== ============ ============ ============
+Figure                             SS           TT           FF
+================================== ============ ============ ============
+Mean insertion delay, registers    235.0 ps     174.8 ps     141.5 ps
+Register skew                      39.7 ps
+Port registers from the mean       11.9 ps      11.1 ps      10.7 ps
+All registers from the mean        22.4 ps      16.0 ps      13.6 ps
+SRAM clocks ahead of the registers 56.1 ps                   36.0 ps
+(average, estimate)
+================================== ============ ============ ============
 
 The block assumes 27 ps of setup and 8 ps of hold uncertainty on ``clk``.
 Jitter and the skew between the chip's tree and the block's port registers
@@ -118,9 +136,10 @@ specification, sections 3 to 7, and software must keep to the following:
 
 The block has 8 scan chains of SDFH flops from ``scan_in[7:0]`` to
 ``scan_out[7:0]``, shifted at 100 MHz with ``scan_en`` high. Each chain
-begins and ends near the south edge. With about 7,000 flops a chain holds
-about 875 (estimate). SDFH has an inverting output, so the chip's test
-controller must take each chain's inversions from the netlist's chain order.
+begins and ends near the south edge. The 6,883 flops form five chains of 860
+and three of 861, so one load takes 861 shift cycles. SDFH has an inverting
+output, so the chip's test controller must take each chain's inversions from
+the netlist's chain order.
 ``scan_en`` must be 0 in functional mode.
 
 7 Power
@@ -132,12 +151,15 @@ points on its M9 straps. The block is designed for the following bump grid:
 
 - One VDD and one VSS bump every 40 um in both directions, with 16 um pads.
 - VDD at (20 + 40i, 20 + 40j) um and VSS at (40 + 40i, 40 + 40j) um from the
-  lower left corner of the core, 24 of each on the estimated core.
-- M9 straps of each net every 10.8 um, so that any pad lies over a strap of
-  its net.
+  lower left corner of the core.
 
-The chip team must confirm this grid and its position over the block, or
-give the real bump positions, before the drop is signed off.
+The core holds 24 VDD bumps and 15 VSS bumps of this grid. The block's M8
+and M9 mesh repeats each net every 5.4 um with 1.7 um straps, so every pad
+lies over at least two M9 straps of its net. Sign-off feeds the block at 24
+VDD and 15 VSS points, one for each bump, on the strap of its net nearest
+the bump's centre. The chip team must confirm this grid and its position
+over the block, or give the real bump positions, before the block's drop
+is taken as final.
 
 The static drop limit is 3% of the supply on each rail, and the block is
 designed for 18.9 mV (3% of 0.63 V) from its M9 feed points down to the
@@ -145,42 +167,67 @@ cells and SRAMs. Drops in a hierarchy add, so any drop in the bumps and the
 chip's redistribution above the feed points is the chip's share and comes
 on top of the block's.
 
-The SRAMs are estimated at 28.5 mW (six at 3.0 mW and seven at 1.5 mW). The
-standard-cell power, at one key a cycle and with no keys, has not been
-measured yet. With the clock running and no keys, standard-cell power is to
-be at most 15% of that at one key a cycle.
+The power and drop measured at TT are given in the following table. The
+figures come from run R6, over the stretch of one key a cycle after the
+table load and over the idle stretch of the idle run. The SRAM power is
+the macros' Liberty power plus the specification's estimates of 3.0 mW a
+rule SRAM and 1.5 mW for each other SRAM, so SRAM power, total power and
+drop are estimates.
+
+================================== =================== ===================
+Figure                             One key a cycle     No keys
+================================== =================== ===================
+Standard-cell power                15.37 mW            1.02 mW (6.6%)
+SRAM power (estimate)              69.43 mW            68.65 mW
+Total power (estimate)             84.79 mW            69.67 mW
+Static drop, VDD (estimate)        8.69 mV (1.24%)
+Static drop, VSS (estimate)        11.85 mV (1.69%)
+================================== =================== ===================
+
+With the clock running and no keys, standard-cell power must be at most 15%
+of that at one key a cycle, and it is 6.6%.
 
 8 Hand-off views
 ================
 
-Make builds the hand-off views of each revision into ``build/pce/handoff/``
-and ``build/pce_eco/handoff/``. The folder and the file names are to be
-confirmed by the flow. The views are given in the following table.
+``make handoff`` builds the hand-off views of the base revision into
+``build/pce/handoff/``. The views are given in the following table. The
+fragment rule revision will have its own folder, ``build/pce_eco/handoff/``,
+once it is built.
 
-========= ====================================================================
-View      Content
-========= ====================================================================
-GDS       the full layout, with the standard cells and SRAMs merged in
-LEF       outline, pins, obstructions and the M9 supply straps
-Liberty   pin timing at the SS, TT and FF corners, with the insertion delay
-Netlist   final Verilog netlist with scan chains and clock tree
-SPEF      parasitics extracted from the final layout
-SDC       constraints of the functional and shift modes
-========= ====================================================================
+===================== ====================================================================
+File                  Content
+===================== ====================================================================
+``pce.gds``           the full layout with the standard cells merged in. The SRAMs are
+                      references to their masters, which the kit gives as abstracts with
+                      no layout, so the chip's GDS merge must supply them.
+``pce.lef``           abstract with outline, pins, obstructions and the supply straps
+``pce.v``             final Verilog netlist with scan chains and clock tree
+``pce.spef``          parasitics extracted from the final layout
+``pce_slow.lib``      timing model at SS (0.63 V, 100 C), with the tree's insertion delay
+``pce_fast.lib``      timing model at FF (0.77 V, 0 C), with the tree's insertion delay
+``pce_func.sdc``      constraints of the functional mode, clock propagated
+``pce_shift.sdc``     constraints of the scan shift mode, clock propagated
+===================== ====================================================================
+
+There is no timing model at TT. The timing models hold no drivers at the
+inputs, so the chip's own cells at the ports are timed by the chip.
 
 9 Status
 ========
 
-Nothing is signed off yet. The RTL, the reference model, the testbench and
-the layout flow are being written, and no synthesis, layout or sign-off run
-has been made. No figure in the specification has been measured, the
-hand-off views do not exist yet, and the outline is not locked.
+The base revision passes the sign-off command. ``make signoff`` on a clean
+checkout of commit bf82610 (run R6) gave a sign-off pass, with every check that applies passing, and
+the figures of these notes come from that run unless they name another. The
+outline, the pins and the power grid are those of that run, and
+``CANDIDATES`` is 24. SRAM timing, SRAM power and the drop rest on
+typical-only SRAM views and are estimates.
+
+The fragment rule revision, ``pce_eco``, is not built yet. It will keep the
+outline, the pins, the clock tree and the power grid of ``pce``.
 
 The following are still open and can change what the chip sees:
 
-- ``CANDIDATES`` is chosen after the first synthesis among 16, 20 and 24. A
-  value other than 24 lowers the rule capacity and changes the candidate
-  range of the interface specification.
 - The latency is 14 cycles. Using one of the two spare cycles for timing
   would change it and the reset edges of the interface specification.
 - The bump grid of section 7 is this block's assumption until the chip team

@@ -24,35 +24,46 @@ winner. Configuration packets on the key bus write the tables in-band, and
 tables change without stopping lookups by the update and replace bits of the
 same paper (section 3.2).
 
-The slice is one hardened level, ``pce``, in ASAP7, with about 48,000
-standard cells and 13 SRAM macros. A second revision, ``pce_eco``, adds the
-fragment rule of section 10 as a functional ECO on the routed ``pce``
-database. Ports, packet and table formats, ordering and reset behaviour at
-the ports are specified in the Cootehill-PCE interface specification.
+The slice is one hardened level, ``pce``, in ASAP7, with 21,018 standard
+cells after synthesis, 25,785 after placement and routing, and 13 SRAM
+macros. A second revision, ``pce_eco``, adds the fragment rule of section 10
+as a functional ECO on the routed ``pce`` database. Ports, packet and table
+formats, ordering and reset behaviour at the ports are specified in the
+Cootehill-PCE interface specification.
 
 The targets of the block are given in the following table, each with the
-figure that the design is planned for. No figure has been measured yet.
+figure that the design was planned for and the figure measured on the
+routed design. The measured figures come from run R6 (``make signoff`` on a
+clean checkout of commit bf82610) unless the row names another source.
+Figures that rest on the typical-only SRAM views are marked as estimates.
 
-================================ ================================ =================== ============
+================================ ================================ =================== ==================================
 Target                           Limit                            Planned             Measured
-================================ ================================ =================== ============
-Core clock                       909 ps at SS, 0.63 V, 100 C,     909 ps              not yet
+================================ ================================ =================== ==================================
+Core clock                       909 ps at SS, 0.63 V, 100 C,     909 ps              met, worst setup slack +57.3 ps
                                  5% OCV
-Clock uncertainty                27 ps setup, 8 ps hold           as limit            not yet
-Hold corners                     SS and FF                        SS, TT and FF       not yet
-Scan shift clock                 10 ns (100 MHz)                  10 ns               not yet
-Throughput                       1,000 results per 1,000 cycles   one lookup a cycle  not yet
-Key accepted to result valid     at most 16 cycles                14 cycles           not yet
-Rule data to winner registered   at most 3 cycles                 3 cycles            not yet
-Key input delay                  410 ps outside the block         as limit            not yet
-Result output delay              455 ps outside the block         as limit            not yet
-SLVT cells                       at most 28% of cells             under 28%           not yet
-Starting utilization             50%, outline 3:2 east-west       250 x 165 um core   not yet
-Signal layers                    M1 to M7, M8 and M9 power only   M2 to M7            not yet
-Static IR drop                   3% of the supply on each rail    18.9 mV             not yet
-Idle standard-cell power         15% of power at one key a cycle  under 15%           not yet
-ECO cells added or moved         at most 400                      about 100 gates     not yet
-================================ ================================ =================== ============
+Clock uncertainty                27 ps setup, 8 ps hold           as limit            applied in both modes
+Hold corners                     SS and FF                        SS, TT and FF       worst hold slack +31.9 ps at SS,
+                                                                                      +20.5 ps at TT, +9.0 ps at FF
+Scan shift clock                 10 ns (100 MHz)                  10 ns               met, worst setup slack +4.60 ns
+Throughput                       1,000 results per 1,000 cycles   one lookup a cycle  1,000 results per 1,000 cycles
+Key accepted to result valid     at most 16 cycles                14 cycles           14 cycles
+Rule data to winner registered   at most 3 cycles                 3 cycles            3 cycles, edges 9 to 12 of the RTL
+Key input delay                  410 ps outside the block         as limit            met
+Result output delay              455 ps outside the block         as limit            met
+SLVT cells                       at most 28% of cells             under 28%           8.0% (flow's final report)
+Starting utilization             50%, outline 3:2 east-west       250 x 165 um core   48.9% at floorplan (flow's
+                                                                                      floorplan report), 50.6% routed,
+                                                                                      236.52 x 157.68 um core
+Signal layers                    M1 to M7, M8 and M9 power only   M2 to M7            M2 to M7, no signal wire on M8
+                                                                                      or M9
+Static IR drop                   3% of the supply on each rail    18.9 mV             1.69% (11.85 mV) on VSS and
+                                                                                      1.24% (8.69 mV) on VDD at TT
+                                                                                      (estimate)
+Idle standard-cell power         15% of power at one key a cycle  under 15%           6.6% (1.02 mW against 15.37 mW),
+                                                                                      (section 9)
+ECO cells added or moved         at most 400                      about 100 gates     not built yet
+================================ ================================ =================== ==================================
 
 2 Units and pipeline
 ====================
@@ -203,12 +214,12 @@ nodes on top of this.
 2.5 Rules and buckets
 ---------------------
 
-A bucket holds ``CANDIDATES`` rules (24 planned), four to a 256-bit row of
-one rule SRAM, so the rule SRAM of candidate c is c / 4. The rule table holds
-64 x 24 = 1,536 rules. The rule format and the match are specified in the
-interface specification, section 5.5. The bucket is the top 6 bits of the
-12-bit destination code, so a rule whose destination codeword is shorter than
-6 bits is stored in each bucket that it covers.
+A bucket holds ``CANDIDATES`` rules (24, section 11), four to a 256-bit
+row of one rule SRAM, so the rule SRAM of candidate c is c / 4. The rule
+table holds 64 x 24 = 1,536 rules. The rule format and the match are
+specified in the interface specification, section 5.5. The bucket is the
+top 6 bits of the 12-bit destination code, so a rule whose destination
+codeword is shorter than 6 bits is stored in each bucket that it covers.
 
 The 24 comparators compare the candidates of the bucket with the lookup's
 five codes, masked by each rule's update and replace bits and the masks that
@@ -299,7 +310,8 @@ Register groups that do not need the clock in every cycle sit behind an
 integrated clock gate (``pce_clock_gate``) whose test enable is
 ``scan_en``. A stage's enable is the slot valid of the stage before it,
 taken from that stage's register. The groups, their gates and enables are
-given in the following table. The flop counts are estimates.
+given in the following table. The flop counts by group are estimates. The
+synthesized netlist holds 6,883 flops in all.
 
 =============================== ====== ================================== =====================================
 Register group                  Flops  Gate                               Enable
@@ -336,7 +348,8 @@ would keep their power-up values through reset (DR-7).
 
 The key register's gate takes ``key_valid`` straight from the port. It is
 placed beside the key pins on a short branch of the tree, and its budget is
-given in section 8.2.
+given in section 8.2. In the routed design it lies 4.5 um from the nearest
+key pin, and no gate lies more than 17.0 um from its registers.
 
 4.3 Reset
 ---------
@@ -371,8 +384,8 @@ placement. Each chain takes one of eight strips of the core, west to east,
 with an equal share of the flops, and runs north and back south so that both
 its ends lie near the south edge.
 
-With about 7,000 flops (section 4.2) a chain holds about 875, and one load
-takes about 8.8 us at the 10 ns shift clock (estimate). ``scan_en`` drives
+The 6,883 flops form five chains of 860 and three of 861, and one load
+takes 861 shift cycles, 8.61 us at the 10 ns shift clock. ``scan_en`` drives
 the test enable of all clock gates and gets a buffer tree. The ECO's flop
 joins the chain that passes the C10 leaf.
 
@@ -383,59 +396,67 @@ joins the chain that passes the C10 leaf.
 -----------
 
 The outline is a rectangle, 3:2 east-west, sized for 50% starting
-utilization (standard cells and macros over the core). The derivation is
-given in the following table. It is an estimate that the first synthesis
-fixes, and the outline is locked at RTL freeze.
+utilization (standard cells and macros over the core). The floorplan script
+sizes it from the synthesized netlist, with its flops counted as their scan
+twins. At this cell area the tallest macro column, not the utilization,
+sets the height, so the core is as tall as that column and 1.5 times as
+wide. The derivation is given in the following table, with figures from the
+flow's floorplan report of the build of run R6.
 
 ========================= ====================== =============================================
 Item                      Figure                 Basis
 ========================= ====================== =============================================
 Macro area                14,252 um2             7 x 16.72 x 42.0 + 6 x 33.25 x 46.8
-Standard-cell area        about 6,200 um2        about 7,000 scan flops at 0.36 um2 (2,550)
-                                                 and about 41,000 other cells at an average
-                                                 of 0.09 um2 (3,690)
-Core area at 50%          about 40,900 um2       (14,252 + 6,200) / 0.50
-Core at 3:2               about 250 x 165 um     247.7 x 165.1, rounded
-Die                       about 254 x 169 um     core and a 2.16 um margin on each side
-Tallest macro column      140.4 um               three rule SRAMs of 46.8 um
+Standard-cell area        3,997 um2              synthesized netlist with scan flops
+Core at 50%               36,498 um2,            (14,252 + 3,997) / 0.50 at 3:2
+                          234.0 x 156.0 um
+Tallest macro column      157.68 um              three rule SRAMs of 46.8 um, with two 2.16 um
+                                                 halos below, between and above them
+Core                      236.52 x 157.68 um     the tallest column, and 1.5 times its height
+Die                       240.84 x 162.00 um     core and a 2.16 um margin on each side
+Utilization               48.9% at floorplan,    cells and macros over the core, and in the
+                          50.6% routed           routed design also the tap cells
 ========================= ====================== =============================================
 
 6.2 Columns
 -----------
 
 Data enters on the west and leaves on the east, and the macro columns follow
-it. The regions, west to east, are given in the following table. Widths are
-estimates for the 250 um core. The floorplan script sets the channel widths
-from the cell area of each region in the synthesized netlist, with at least
-12.6 um each, and the band's width is then checked against the global-route
-congestion map of the first placement.
+it. The regions, west to east, are given in the following table, with x
+measured from the die's left edge (the core starts at 2.16 um). The
+floorplan script sets the channel widths from the cell area of each region
+in the synthesized netlist, with at least 12.64 um each, and then snaps each
+macro column to the 0.432 um site grid. The widths of the table are those of
+the placed macros, which differ from the script's widths by up to 0.3 um.
 
-========================== ============ =============== =================================================
-Region                     Width (um)   x (um)          Content
-========================== ============ =============== =================================================
-Ingress channel            35.0         0 to 35.0       key and configuration pins, key register and its
-                                                        gate, decoder, control register, port and
-                                                        protocol translators, source trie logic
-Source trie column         16.7         35.0 to 51.7    three 256 x 64 SRAMs, R0, pins facing the
-                                                        source trie logic
-Halos between trie columns 4.3          51.7 to 56.0    halos only
-Destination trie column    16.7         56.0 to 72.8    three 256 x 64 SRAMs, MY, pins east
-Destination channel        20.0         72.8 to 92.8    destination trie logic, codes, bucket address
-West rule column           33.3         92.8 to 126.0   rule SRAMs 0 to 2 (candidates 0 to 11), MY, pins
-                                                        facing the band
-Comparator band            45.0         126.0 to 171.0  staging register, rule data registers, 24
-                                                        comparators in candidate order beside their SRAM
-                                                        quarters, priority tree to P12
-East rule column           33.3         171.0 to 204.3  rule SRAMs 3 to 5 (candidates 12 to 23), R0, pins
-                                                        facing the band
-Crossing channel           14.5         204.3 to 218.8  repeaters of the winner, action SRAM inputs
-Action SRAM                16.7         218.8 to 235.5  one 256 x 64 SRAM, R0, centred vertically
-Egress channel             14.5         235.5 to 250.0  result register, result pins
-========================== ============ =============== =================================================
+========================== ============ ================= =================================================
+Region                     Width (um)   x (um)            Content
+========================== ============ ================= =================================================
+Ingress channel            38.45        2.16 to 40.61     key and configuration pins, key register and its
+                                                          gate, decoder, control register, port and
+                                                          protocol translators, source trie logic
+Source trie column         16.72        40.61 to 57.33    three 256 x 64 SRAMs, R0, pins facing the
+                                                          source trie logic
+Halos between trie columns 4.02         57.33 to 61.34    halos only
+Destination trie column    16.72        61.34 to 78.06    three 256 x 64 SRAMs, MY, pins east
+Destination channel        16.98        78.06 to 95.04    destination trie logic, codes, bucket address
+West rule column           33.25        95.04 to 128.29   rule SRAMs 0 to 2 (candidates 0 to 11), MY, pins
+                                                          facing the band
+Comparator band            34.14        128.29 to 162.43  staging register, rule data registers, 24
+                                                          comparators in candidate order beside their SRAM
+                                                          quarters, priority tree to P12
+East rule column           33.25        162.43 to 195.68  rule SRAMs 3 to 5 (candidates 12 to 23), R0, pins
+                                                          facing the band
+Crossing channel           12.97        195.68 to 208.66  repeaters of the winner, action SRAM inputs
+Action SRAM                16.72        208.66 to 225.38  one 256 x 64 SRAM, R0, centred vertically
+Egress channel             13.30        225.38 to 238.68  result register, result pins
+========================== ============ ================= =================================================
 
-The macros of a column are stacked with equal gaps above, between and below
-them. In the trie columns 126.0 um of SRAM leave 39.0 um of gaps, and in the
-rule columns 140.4 um leave 24.6 um (estimates).
+The macros of a column are stacked with equal gaps below, between and above
+them. In the trie columns 126.0 um of SRAM leave gaps of about 7.9 um, with
+the SRAM bottoms at y = 10.08, 60.00 and 109.92 um. The rule columns are
+exactly full, with gaps of 4.32 um (two halos) and bottoms at y = 6.48,
+57.60 and 108.72 um. The action SRAM's bottom is at y = 60.00 um.
 
 The two rule columns face one band, so the 1,536 read bits, the 256-bit
 write bus to the six rule SRAMs and the bucket address meet in one region
@@ -448,10 +469,12 @@ SRAMs are where routing congests first.
 Each macro has a 2.16 um halo on all sides, on the row and track grid. The
 gaps between stacked SRAMs carry soft placement blockages, so that cells go
 there only when the placer must put them there. The band's cell density is
-capped at 40%, below the placer's target density, so that the placer cannot
-pack cells against the SRAM pin edges. The planned content of the band is
-about 1,500 um2 in 7,425 um2 (20%, estimate), so the cap leaves room for hold
-buffers on the SRAM inputs and for the ECO's cells beside the comparators.
+capped at 50% in global placement, below the placer's target density of
+62%, so that the placer cannot pack cells against the SRAM pin edges. The
+legalizer treats a blockage with a density cap as closed, so the cap is
+removed once global placement is done. The band's regions hold 1,480 um2 of
+cells at floorplan in 5,383 um2 (27%), which leaves room for hold buffers on
+the SRAM inputs and for the ECO's cells beside the comparators.
 
 6.4 Pins
 --------
@@ -487,14 +510,19 @@ M5    vertical   straps, SRAM supply   0.12        5.4, 10.8 over the
                  pins                                band
 M6    horizontal straps                0.288       5.4
 M7    vertical   straps                0.544       10.8
-M8    horizontal mesh                  1.6         10.8
-M9    vertical   mesh, feed points     1.6         10.8
+M8    horizontal mesh                  1.7         5.4
+M9    vertical   mesh, feed points     1.7         5.4
 ===== ========== ===================== =========== =====================
 
 Over each macro the M5 straps connect to its M4 supply bars. Over the band
 the M5 straps are placed at twice the pitch to free tracks for the rule
-SRAMs' buses, which the band's low current allows (estimate, confirmed by
-the first grid run).
+SRAMs' buses, which the band's low current allows.
+
+The M8 and M9 mesh carries the current sideways from bumps 40 um apart, and
+most of the drop lies there. With 1.6 um straps at 10.8 um the VSS drop over
+the workload window was 3.27% (run R5). The straps were therefore widened to
+1.7 um, the widest that keeps the 1 um spacing of wide metal, and set at
+5.4 um for each net. M8 and M9 carry no signals, so this costs no routing.
 
 7.2 Feed points
 ---------------
@@ -503,10 +531,12 @@ The block is fed from the chip's bumps directly above it, at points on its
 M9 straps, and not over the strap ends. This specification takes the
 chip's bump grid to be 40 um for each rail, square, with pads of 16 um. VDD
 bumps lie at (20 + 40i, 20 + 40j) um and VSS bumps at (40 + 40i, 40 + 40j)
-um from the lower left corner of the core. The estimated core holds 24 of
-each. The M9 straps of each net lie 10.8 um apart, so each pad covers at
-least one strap of its net. Sign-off is given one source for each pad,
-on the strap of its net nearest the pad's centre.
+um from the lower left corner of the core. The core of 236.52 x 157.68 um
+holds 24 VDD bumps (six columns of four) and 15 VSS bumps (five columns of
+three). The M9 straps of each net lie 5.4 um apart, so each pad covers at
+least two straps of its net. Sign-off is given one source for each pad, on
+the strap of its net nearest the pad's centre, which is 24 VDD and 15 VSS
+feed points.
 
 7.3 Drop budget
 ---------------
@@ -515,26 +545,38 @@ The static drop must stay within 3% of the supply on each rail. The grid is
 designed for 18.9 mV, which is 3% of the 0.63 V supply at SS. Sign-off
 measures static drop at the typical corner by default, where 3% of 0.70 V is
 21.0 mV, so the design figure is the stricter one. The loads are given in
-the following table. The SRAM figures are the estimates of the requirements,
-and the standard-cell figure is an allowance until the workload run measures
-it.
+the following table, as planned and as measured at TT over the workload
+window by run R6. The planned SRAM figures are
+the estimates of the requirements. The measured SRAM figure is the macros'
+Liberty power plus those estimates, and it is an estimate as well.
 
-============================== ========== ====================
-Load                           Power      Current at 0.63 V
-============================== ========== ====================
-Six rule SRAMs, 3.0 mW each    18.0 mW    28.6 mA
-Seven other SRAMs, 1.5 mW each 10.5 mW    16.7 mA
-Standard cells (allowance)     15.0 mW    23.8 mA
-Total                          43.5 mW    69.0 mA
-============================== ========== ====================
+============================== ======================= =======================
+Load                           Planned                 Measured
+============================== ======================= =======================
+13 SRAMs                       28.5 mW                 69.4 mW (estimate)
+Standard cells                 15.0 mW (allowance)     15.4 mW
+Total                          43.5 mW                 84.8 mW (estimate)
+Total current                  69.0 mA at 0.63 V       121 mA at 0.70 V
+                                                       (estimate)
+============================== ======================= =======================
 
-Spread over 24 feed points, 69.0 mA is about 2.9 mA a point. A rule SRAM
-draws 4.8 mA over an area of about one 40 um tile, so the points over the
-rule columns carry about twice the average. The 18.9 mV is allotted as 6 mV
-to the M8 and M9 mesh and its vias, 6 mV to M7 down to M5, and 6.9 mV to the
-rails and the SRAM supply connections. Any drop above the M9 feed points, in
-the bumps and the chip's redistribution, is outside this budget. The drop has
-not been measured yet.
+The 18.9 mV is allotted as 6 mV to the M8 and M9 mesh and its vias, 6 mV to
+M7 down to M5, and 6.9 mV to the rails and the SRAM supply connections. Any
+drop above the M9 feed points, in the bumps and the chip's redistribution,
+is outside this budget.
+
+The measured drop is given in the following table. It is an estimate,
+because it rests on the SRAM power above. Both worst points lie at the west
+edge of the band (die coordinates). VSS has 15 feed points against 24 for
+VDD, so each VSS point carries about 8.1 mA on average against 5.0 mA, and
+the VSS drop is the larger.
+
+==== ============= =========== ==================== ======================
+Rail Drop          Share       Limit at TT          Worst point (um)
+==== ============= =========== ==================== ======================
+VDD  8.69 mV       1.24%       21.0 mV (3%)         131.6, 123.9
+VSS  11.85 mV      1.69%       21.0 mV (3%)         131.2, 10.3
+==== ============= =========== ==================== ======================
 
 8 Sizes and margins
 ===================
@@ -542,11 +584,23 @@ not been measured yet.
 8.1 Cells and area
 ------------------
 
-The register count is estimated by group in section 4.2 at about 7,000
-flops, all of them scan flops. Of the 48,000 planned cells, about 41,000 are
-then logic, buffers and clock cells. Section 6.1 derives the area from these
-counts. The first synthesis sets the real count, from which ``CANDIDATES``
-is chosen (section 11) and the outline is fixed.
+The plan estimated about 7,000 flops and 48,000 cells. The design is less
+than half that size. The sizes of the routed design are given in the
+following table, from run R6 and, for the
+buffers, from the flow's final report of the same build. Section 6.1
+derives the outline from the synthesized netlist, and section 11 gives the
+trial syntheses from which ``CANDIDATES`` was chosen.
+
+============================== ============ =========================================
+Item                           Figure       Note
+============================== ============ =========================================
+Cells after synthesis          21,018       scan flops swapped in after the floorplan
+Flops                          6,883        all SDFH scan flops in the routed design
+Cells placed and routed        25,785       without taps and fill, with the clock
+                                            tree and 3,367 buffers
+Standard-cell area, routed     4,445 um2    without taps and fill
+Wire length                    346,247 um   signal and clock wires on M2 to M7
+============================== ============ =========================================
 
 8.2 Stage budgets
 -----------------
@@ -556,9 +610,10 @@ the 5% derates. The budgets assume LVT scan flops at SS (SDFHx1, clock to
 output about 75 ps, setup about 22 ps), an ICG enable setup of about 45 ps,
 and about 6 ps of derate on the part of the clock tree that launch and
 capture do not share. Each budget is the cell and wire delay, before derate,
-that fits between launch and capture. The SRAM clocks arrive 50 ps early
-(section 8.3). The budgets are given in the following table. Rows that
-involve an SRAM rest on its typical-only view and are estimates.
+that fits between launch and capture. The budgets take the SRAM clocks as
+50 ps early, and section 8.3 gives the offsets measured. The budgets are
+given in the following table. Rows that involve an SRAM rest on its
+typical-only view and are estimates.
 
 ================================ =========== ============================================== ==========================================
 Path                             Budget (ps) Derivation                                     Use
@@ -582,7 +637,27 @@ Result register to result pins   326         (909 - 455 - 27 - 6) / 1.05 - 75   
 
 Port delays count from the mean clock arrival at the registers, so the key
 register, the key gate and the result register must receive the clock within
-30 ps of that mean.
+30 ps of that mean. In run R6 the 209 registers
+on port paths receive it within 11.9 ps of the mean at SS, and all registers
+within 22.4 ps.
+
+The worst slacks that run R6 measured on the
+routed design are given in the following table. The worst setup path at SS
+runs from a rule data register of rule SRAM 0 to the first tree level, so
+the rule data to C10 budget is the one that binds, and its slack keeps the
+ECO reserve of section 8.4. The worst hold paths are scan hops. Paths that
+touch an SRAM are estimates.
+
+===== ====== ================== ================
+Mode  Corner Worst setup slack  Worst hold slack
+===== ====== ================== ================
+func  SS     +57.3 ps           +31.9 ps
+func  TT     +243.8 ps          +20.5 ps
+func  FF     +290.0 ps          +9.0 ps
+shift SS     +4.60 ns           +31.9 ps
+shift TT     +4.70 ns           +20.5 ps
+shift FF     +4.76 ns           +9.0 ps
+===== ====== ================== ================
 
 8.3 SRAM clocks and hold
 ------------------------
@@ -592,29 +667,64 @@ the 10% derate) and 8 ps of uncertainty after the SRAM's clock edge, at all
 corners. FF binds, where the earliest data from a register arrives about
 30 ps after its clock (32 ps for SDFHx1, less 5%). With the SRAM clocks at
 the register arrival each input would be about 33 ps short. That is three
-hold buffers of about 12 ps each, some 6,300 cells or 13% of the design.
+hold buffers of about 12 ps each, some 6,300 cells or a quarter of the
+placed design.
 
-The SRAM clock pins are therefore placed on the register tree about 50 ps
-early. The offset must be at least 33 ps for this hold and at most about
-178 ps for hold at the registers after the SRAMs (196 ps of early clock to
-output, less 8 ps and the flop's hold). Its size is taken from the
-register-to-SRAM budgets and given to the SRAM-to-register budgets of
-section 8.2. It is chosen at clock tree synthesis and measured. These
-figures rest on the typical-only SRAM views and are estimates.
+The SRAM clock pins are therefore placed on the register tree early. The
+offset must be at least 33 ps for this hold and at most about 178 ps for
+hold at the registers after the SRAMs (196 ps of early clock to output,
+less 8 ps and the flop's hold). Its size is taken from the register-to-SRAM
+budgets and given to the SRAM-to-register budgets of section 8.2, which
+assume 50 ps.
+
+The SRAMs are left off the tree while it is built, and each clock pin is
+then hung on the branch that comes nearest an aim of 45 ps early at the fast
+corner. The offsets measured by the flow after clock tree synthesis are
+given in the following table, against a mean register clock of 249.0 ps at
+the slow corner and 150.6 ps at the fast one. After routing they span 25.5
+to 65.1 ps at the slow corner (56.1 ps on average) and 16.5 to 42.8 ps at
+the fast corner (36.0 ps on average). These figures rest on the
+typical-only SRAM views and are estimates.
+
+=========================== ================= =================
+SRAM                        Early, slow (ps)  Early, fast (ps)
+=========================== ================= =================
+Source trie level 1         59.0              35.2
+Source trie level 2         66.5              42.9
+Source trie level 3         64.1              42.0
+Destination trie level 1    63.9              40.6
+Destination trie level 2    66.6              43.3
+Destination trie level 3    67.0              45.1
+Rule SRAM 0                 23.3              14.0
+Rule SRAM 1                 51.8              31.8
+Rule SRAM 2                 62.3              41.8
+Rule SRAM 3                 45.9              26.5
+Rule SRAM 4                 50.8              30.9
+Rule SRAM 5                 63.8              43.2
+Action                      47.3              27.8
+=========================== ================= =================
+
+Five SRAMs come out less than 33 ps early at the fast corner, rule SRAM 0
+the furthest at 14.0 ps, so the flow's hold repair makes up the rest at
+their inputs. Every SRAM stays far below the 178 ps limit.
 
 8.4 ECO reserve
 ---------------
 
 The base keeps 50 ps of setup slack at SS on all paths from the rule data
-registers through the comparators into C10, for the ECO's gate. It also
-keeps the band's density cap of section 6.3, so that the ECO's cells find
-sites beside the comparators.
+registers through the comparators into C10, for the ECO's gate. The worst
+setup path of the design is one of these, at +57.3 ps in run R6, so all of
+them keep the reserve. The band's low density (section 6.3) leaves sites
+beside the comparators for the ECO's cells.
 
 8.5 Threshold voltages
 ----------------------
 
-SLVT cells are at most 28% of all cells, and LVT is free. The flops and clock
-buffers are LVT, as the budgets of section 8.2 assume.
+SLVT cells are at most 28% of all cells, and LVT is free. SLVT cells are
+8.0% of the routed design. The clock buffers and clock gates are LVT. Most
+flops were mapped to RVT scan flops (SDFHx1), and those on the worst setup
+path are RVT, so the LVT clock to output of the budgets in section 8.2 is
+optimistic. The measured slacks of section 8.2 include the slower flops.
 
 9 Power
 =======
@@ -622,8 +732,32 @@ buffers are LVT, as the budgets of section 8.2 assume.
 Standard-cell power with the clock running and no keys must be at most 15%
 of that at one key a cycle. Both figures come from testbench activity on the
 final netlist with extracted parasitics. The workload run sends one lookup a
-cycle, and the idle run keeps ``key_valid`` low with reset released.
-Neither has been measured yet.
+cycle, and the idle run keeps ``key_valid`` low with reset released. Power
+counts over the workload window, the stretch of one lookup a cycle after the
+table load (2,848 to 5,758 ns of the workload run).
+
+The power measured at TT over the window of each run is given in the
+following table. Both come from ``make signoff`` on a clean
+checkout of commit bf82610 (run R6), over each run's window: 2,848 to
+5,758 ns of the workload run and 654 to 2,551 ns of the idle run. The SRAM figures are the macros'
+Liberty power plus the estimates of the requirements (3.0 mW a rule SRAM
+and 1.5 mW for each other SRAM), so they and the totals are estimates.
+
+=============================== ================== ==================
+Part                            One key a cycle    No keys
+                                (mW)               (mW)
+=============================== ================== ==================
+Clock network                   2.86               0.93
+Registers                       7.57               0.05
+Logic between registers         4.93               0.04
+Standard cells                  15.37              1.02
+SRAMs (estimate)                69.43              68.65
+Total (estimate)                84.79              69.67
+=============================== ================== ==================
+
+With no keys the standard cells draw 6.6% of their power at one key a
+cycle, against the limit of 15%. The clock network draws nearly all of it.
+Leakage is about 1.7 mW in both runs, SRAMs included.
 
 The clock gating of section 4.2 is what meets the target. The parts that
 toggle in each case are given in the following table.
@@ -688,26 +822,27 @@ limits with a table of what is frozen.
 ===================
 
 ``CANDIDATES`` in the package sets the rules per bucket in steps of four,
-one rule SRAM a step. 24 is planned. It is set once, from the first
-synthesis, to the value among 16, 20 and 24 whose placed cell count comes
-nearest 48,000. The customer also accepts 28, but it does not fit (DR-9).
+one rule SRAM a step. It is 24. It was set once, from a trial synthesis of
+each value among 16, 20 and 24, to the value whose cell count comes nearest
+the planned 48,000 (run R1). All three came out far below that figure, so 24
+is the nearest. The customer also accepts 28, but it does not fit (DR-9).
 
-The candidates are given in the following table, with estimates of about
-1,500 cells and 225 um2 of cell area (320 flops and about 1,200 other cells)
-for each step of four.
+The candidates are given in the following table, with the cell counts of
+the trial syntheses. The tallest column holds the macros of one column with
+two halos below, between and above them (section 6.1).
 
 ========== ====== ======== ============ =========== ============== ================ ======
-Candidates Rules  Rule     Rule columns Macro area  Cells          Core at 3:2, 50% Fits
-                  SRAMs    (um)         (um2)                      (um)
+Candidates Rules  Rule     Rule columns Macro area  Cells, trial   Tallest column   Fits
+                  SRAMs    (um)         (um2)       synthesis      (um)
 ========== ====== ======== ============ =========== ============== ================ ======
-16         1,024  4        93.6, 93.6   11,140      about 45,000   225 x 150        yes
-20         1,280  5        140.4, 93.6  12,696      about 46,500   237 x 158        yes
-24         1,536  6        140.4, 140.4 14,252      about 48,000   248 x 165        yes
-28         1,792  7        187.2, 140.4 15,808      about 49,500   258 x 172        no
+16         1,024  4        93.6, 93.6   11,140      19,540         143.28 (trie)    yes
+20         1,280  5        140.4, 93.6  12,696      20,571         157.68 (rule)    yes
+24         1,536  6        140.4, 140.4 14,252      21,739         157.68 (rule)    yes
+28         1,792  7        187.2, 140.4 15,808      not run        208.80 (rule)    no
 ========== ====== ======== ============ =========== ============== ================ ======
 
-With 28 candidates the west rule column holds four SRAMs, 187.2 um tall,
-against a core height of about 172 um, so 28 would need a new floorplan and
-review. A value other than 24 changes the candidate range of the interface
-specification (sections 4 and 5.5) and the rule columns, which hold three
-and two SRAMs for 20 and two and two for 16.
+With 28 candidates the west rule column holds four SRAMs, 187.2 um tall. A
+core that holds it would be about 209 um tall and far below 50% utilization,
+so 28 would need a new floorplan and review. A value other than 24 changes the candidate
+range of the interface specification (sections 4 and 5.5) and the rule
+columns, which hold three and two SRAMs for 20 and two and two for 16.

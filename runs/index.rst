@@ -12,7 +12,8 @@ Cootehill-PCE runs
 Each run that decided something has a record beside this file. The figures
 of every run are given in the following table. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, hold at the
-fast corner with 8 ps; "ideal" marks timing before the clock tree. Area is
+fast corner with 8 ps; "ideal" marks timing before the clock tree, and a
+figure in parentheses is the worst slack where WNS is 0. Area is
 standard-cell area without taps, macros excluded.
 
 ===== ======== ========= ============ ========= ========== ========= ======== ===== ========== ===========================
@@ -21,4 +22,7 @@ Run   Commit   Stage     WNS (ps)     TNS (ps)  Hold (ps)  Overflow  DRC      Ce
 R1    68ec1db  synthesis 0 (estimate) 0         not run    not run   not run  21739 2862       001-candidates.rst
 R2    a984204  model     n/a          n/a       n/a        n/a       n/a      n/a   n/a        002-trie-capacity.rst
 R3    c9af0d5  placement 0            0         -4.2 ideal none      not run  23414 4230       003-first-placement.rst
+R4    ae22e35  sign-off  0 (+28.8)    0         +9.0       none      0        25838 4476       004-first-route.rst
+R5    b8d52f5  power, IR n/a          n/a       n/a        n/a       n/a      25785 4445       005-ir-drop.rst
+R6    bf82610  sign-off  0 (+57.3)    0         +9.0       none      0        25785 4445       006-signoff.rst
 ===== ======== ========= ============ ========= ========== ========= ======== ===== ========== ===========================
