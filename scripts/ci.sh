@@ -10,25 +10,7 @@ cd "$(dirname "$0")/.."
 PYTHON=${PYTHON:-python3}
 LOGS=build/ci
 mkdir -p "$LOGS"
-passed=0
-failed=0
-failures=()
-
-step() {
-    local name=$1
-    shift
-    local start=$(date +%s)
-    echo "==== $name: $*"
-    if "$@" > "$LOGS/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name ($(( $(date +%s) - start )) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL  $name ($(( $(date +%s) - start )) s), last lines of $LOGS/$name.log:"
-        tail -25 "$LOGS/$name.log"
-    fi
-}
+source scripts/steps.sh
 
 # A sign-off run passes only with its expected verdict on the last line.
 signoff_step() {
@@ -53,7 +35,6 @@ step flow         make --no-print-directory ci-flow
 step equivalence  make --no-print-directory equivalence
 step early        signoff_step PARTIAL signoff/pce.toml --early build/pce/place/pce.def --out build/signoff/ci-early
 step floorplan    make --no-print-directory floorplan-check
+step scan_shift   make --no-print-directory scan-shift
 
-[ $failed -eq 0 ] || echo "failed steps: ${failures[*]}"
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+tally

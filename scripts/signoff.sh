@@ -11,25 +11,8 @@ PYTHON=${PYTHON:-python3}
 OUT=build/signoff
 LOGS=$OUT/logs
 mkdir -p "$LOGS"
-passed=0
-failed=0
-failures=()
-
-step() {
-    local name=$1
-    shift
-    local start=$(date +%s)
-    echo "==== $name: $*"
-    if "$@" > "$LOGS/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name ($(( $(date +%s) - start )) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL  $name ($(( $(date +%s) - start )) s)"
-    fi
-    grep -E "^(PASS|FAIL|SIGNOFF)|passed, .* failed" "$LOGS/$name.log" | tail -40
-}
+STEP_SUMMARY="^(PASS|FAIL|SIGNOFF)|passed, .* failed"
+source scripts/steps.sh
 
 # The command's verdict is its last line. OPEN passes here only because every
 # miss is listed in signoff/pending, which the README reports.
@@ -53,6 +36,4 @@ step floorplan    make --no-print-directory floorplan-check
 step reset_x      make --no-print-directory reset-x
 step scan_shift   make --no-print-directory scan-shift SCAN_NETLIST=build/pce/final/pce.v
 
-[ $failed -eq 0 ] || echo "failed steps: ${failures[*]}"
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+tally
