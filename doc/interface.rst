@@ -83,7 +83,9 @@ Bits        Field
 75:64       Entry index
 79:76       Table number (section 4)
 80          1 for a write, 0 for a read
-126:81      Reserved, must be zero
+81          Read half: 0 returns entry bits 31:0, 1 returns
+            bits 63:32 (ignored by a write)
+126:82      Reserved, must be zero
 127         1
 =========== =====================================================
 
@@ -93,7 +95,7 @@ returns no result.
 
 A write to an undefined table number, or to an entry index beyond the size
 of its table, changes no state and returns no result. A read of either
-returns a result whose data is zero.
+returns a read result (section 6.2) whose entry bits are zero.
 
 4 Tables
 ========
@@ -144,8 +146,9 @@ Bits   Field             Meaning
                          codeword set
 1      ``update_mask``   1: rules with the update bit set may match
 2      ``replace_mask``  1: rules with the replace bit set may match
-3      ``frag_rule``     Reserved for the fragment rule; reads 0, writes
-                         ignored in the base revision
+3      ``frag_rule``     Fragment rule (section 5.5). Reads 0 and ignores
+                         writes in the base revision ``pce``; written and
+                         read like bits 2:0 in ``pce_eco``
 63:4   reserved          Reads 0, writes ignored
 ====== ================= ===================================================
 
@@ -167,7 +170,10 @@ Bits    Field       Meaning
                     9 to 15 act as 8)
 28:24   shift       Right shift of the address before the stride bits are
                     taken
-61:29   unused      Stored and read back, ignored by lookups
+33:29   guard shift Right shift of the address before the guard compare
+38:34   guard       Guard length (0 to 23; 24 to 31 act as 23)
+        length
+61:39   guard       Guard bits compared with the address
 63:62   ``01``
 ======= =========== ========================================================
 
@@ -192,14 +198,22 @@ The walk for address ``A`` (32 bits) with bank ``b`` is:
 2. At each level, by the entry's kind:
 
    - empty: the walk ends; ``code`` keeps its value.
-   - node: ``code`` takes the entry's code. At levels 1 and 2 the next
-     level is read at index
+   - node: ``code`` takes the entry's code. With ``g = min(guard length,
+     23)``, the walk ends if
+     ``((A >> guard shift) ^ guard) & ((1 << g) - 1)`` is not zero. Guard
+     bits that lie above address bit 31 are compared with zeros. Otherwise,
+     at levels 1 and 2, the next level is read at index
      ``(base + ((A >> shift) & ((1 << min(stride, 8)) - 1))) mod 256``.
      At level 3 the walk ends.
    - leaf: with ``n = min(length, 24)``, ``k = min(outer, n)`` and
      ``d = ((A >> shift) ^ tail) & ((1 << n) - 1)``, ``code`` takes the
      hit code if ``d == 0``, else the miss code if ``(d >> (n - k)) == 0``,
      else it keeps its value. The walk ends.
+
+The guard lets a node skip address bits that every prefix below it
+shares, and checks them, so that the next level can index bits further
+down. A node pointer that selects low bits with ``shift`` without a guard
+leaves the skipped bits unchecked until a leaf tail covers them.
 
 A leaf therefore tells three sets of addresses apart: the tail (a host,
 say), the outer part of the tail (the network that holds the host) and
@@ -295,6 +309,13 @@ A candidate matches a lookup when all five fields match its codes and
 ``(replace == 0 or replace_mask == 1)``, with the masks from the control
 register value that the lookup sampled.
 
+In the ``pce_eco`` revision a candidate also needs
+``frag_rule == 0 or fragment == 0 or (src port == 1000_0000 and dst port
+== 1000_0000)``, with ``fragment`` the key's bit 104 and ``frag_rule`` the
+control register's bit 3 as written by the last control write ahead of the
+lookup in key order. A port field of all zeros never matches, so only the
+bare marker counts as a wildcard here.
+
 The bucket of a lookup is bits 11:6 of its destination code. The lookup
 compares the 24 candidates of its bucket. The winner is the matching
 candidate with the largest priority; among equal priorities the lowest
@@ -328,9 +349,26 @@ Bits    Field
 6.2 Configuration results
 -------------------------
 
-A configuration read returns the addressed 64-bit entry as ``res_data``
-with ``res_valid`` high. A configuration write returns no result:
-``res_valid`` stays low in its slot.
+A configuration read returns one half of the addressed 64-bit entry, as
+the read half bit of the packet selects, with ``res_valid`` high. The read
+result is laid out as follows, so that a receiver of results can tell it
+from a lookup result by the hit bit and the candidate field alone.
+
+======= ==================================================================
+Bits    Field
+======= ==================================================================
+63      0 (no hit)
+62      0
+61:56   0
+55:51   31, the read code (no lookup result carries it)
+50:32   0
+31:0    Entry bits 31:0 (read half 0) or 63:32 (read half 1)
+======= ==================================================================
+
+A lookup result carries a candidate of 0 to 23 on a hit and 0 on a miss,
+so the read code 31 never appears in one. Software reads a whole entry with
+two reads. A configuration write returns no result: ``res_valid`` stays
+low in its slot.
 
 6.3 Latency
 -----------
@@ -359,8 +397,9 @@ Lookup before a write                       Sees the old entry
 Read after a write of the same entry        Returns the new entry
 Two writes of one entry                     The later one stays
 Control write between two lookups           The first lookup uses the old
-                                            bank and masks throughout, the
-                                            second the new ones throughout
+                                            bank, masks and fragment rule
+                                            throughout, the second the new
+                                            ones throughout
 Rule quarter write, row not complete        Lookups and reads see the old row
 Rule quarter write completing the row       Lookups and reads after it see
                                             the whole new row
@@ -433,8 +472,8 @@ edge that samples it high again (n is at least 1).
 - Packets accepted at edges E-11 to E-1 return no result. Whether their
   table writes take effect is not defined.
 - ``res_valid`` is low after every edge from E+3 to E+n+16.
-- Reset clears the control register (bank 0, both masks 0) and empties
-  the rule staging register. It does not change SRAM contents or flop
+- Reset clears the control register (bank 0, both masks 0, and
+  ``frag_rule`` 0 in ``pce_eco``) and empties the rule staging register. It does not change SRAM contents or flop
   tables.
 
 After power-up, outputs are unknown until rst_n has been held low for at

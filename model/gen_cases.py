@@ -15,18 +15,22 @@ from bisect import bisect_right
 from pathlib import Path
 
 import pic
+import rules as rule_table
 import ruleset
 import trie
 import update as hitless
 from pce_model import (ACTIONS, CANDIDATES, CONTROL, DESTINATION_PORTS, DESTINATION_TRIE,
-                       LATENCY, MASK64, PROTOCOLS, RULES, SOURCE_PORTS, SOURCE_TRIE,
-                       TABLE_ENTRIES, Cycle, Slice,
+                       LATENCY, MASK32, MASK64, MAX_GUARD, NODE, PROTOCOLS, RULES,
+                       SOURCE_PORTS, SOURCE_TRIE, TABLE_ENTRIES, Cycle, Slice,
                        config_packet, control_word, format_expected, format_stimulus,
                        leaf_entry, lookup_key, node_entry, port_entry, protocol_entry, run,
                        split_key)
 from rules import WILDCARD, Codebook, Rule, encode, first_match, with_bits
 
 OUTPUT = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+RESERVED_LOW = 82
+HALF_MARKS = (1 << 63) | (1 << 31)
 
 CASE_LIMIT = 12000
 TOTAL_LIMIT = 60000
@@ -69,8 +73,9 @@ class Program:
     def write(self, table, index, data):
         self.send(config_packet(table, index, 1, data))
 
-    def read(self, table, index):
-        self.send(config_packet(table, index, 0))
+    def read(self, table, index, half=None):
+        for part in (0, 1) if half is None else (half,):
+            self.send(config_packet(table, index, 0, half=part))
 
     def load(self, writes):
         for table, index, data in writes:
@@ -182,6 +187,21 @@ class ReviewSets:
         self.destination_fit = ruleset.fit_prefixes(self.destination_set, self.planner,
                                                     ruleset.DR1_PREFIXES)
         self._acl = None
+        self._clustered = None
+
+    def clustered(self):
+        """(name, offered prefixes, fit) of the clustered-host and nested sets."""
+        if self._clustered is None:
+            offered = [("exact", list(ruleset.EXACT_SET)),
+                       ("nested", list(ruleset.NESTED_CHAIN))]
+            for count in (8, 32, 128):
+                offered.append(("hosts %d" % count,
+                                ruleset.subnet_hosts(random.Random(count), ruleset.EXACT_SUBNET,
+                                                     count)))
+            offered.append(("subnets", ruleset.clustered_subnets(random.Random(1))))
+            self._clustered = [(name, prefixes, ruleset.fit_prefixes(prefixes, self.planner))
+                               for name, prefixes in offered]
+        return self._clustered
 
     def acl(self):
         if self._acl is None:
@@ -323,6 +343,12 @@ def case_prefixes(sets):
             budget -= 1
     observe(program, RuleCheck(words, lambda edge: group_rules[group_of_edge[edge]],
                                phase_start, program.edge - 1))
+
+    # clustered hosts and nested subnets, one set at a time
+    for name, offered, fit_result in sets.clustered():
+        if name in DIRECTED_SETS:
+            directed_phase(program, rng, offered, fit_result,
+                           ruleset.EXACT_PROBES if name == "exact" else ())
     program.drain()
 
     # both phases must have looked up every DR-1 boundary address
@@ -334,6 +360,34 @@ def case_prefixes(sets):
         if not wanted <= sent:
             raise RuntimeError("DR-1 boundary addresses missing from the %s phase" % field)
     return program
+
+
+DIRECTED_SETS = ("exact", "nested", "hosts 128", "subnets")
+
+
+def directed_phase(program, rng, offered, fit_result, probes=()):
+    """Load one prefix set into the destination trie, one rule a prefix, and
+    look up every boundary address of the offered prefixes."""
+    accepted = fit_result.accepted
+    rule_list = [Rule(("directed", prefix), destination=prefix, action=prefix[1] + 1)
+                 for prefix in sorted(accepted, key=lambda item: (-item[1], item[0]))]
+    codes = pic.assign_bucketed(accepted, {prefix: 1 for prefix in accepted}, 0, CANDIDATES)
+    if codes is None:
+        raise RuntimeError("the directed rules do not fit the buckets")
+    table = rule_table.fill(rule_list, Codebook({}, codes, {}, {}, {}), rng, ties=0)
+    _, writes = trie.pack(fit_result, codes, 0)
+    for level, index, word in writes:
+        program.write(DESTINATION_TRIE + level - 1, index, word)
+    buckets = sorted({code >> 6 for code, _ in codes.values()} | {0})
+    for index, word in rule_table.table_writes(table, buckets):
+        program.write(RULES, index, word)
+
+    first = program.edge
+    addresses = {address for prefix in offered for address in trie.boundary_addresses(prefix)}
+    for address in sorted(addresses | set(probes)):
+        program.send(lookup_key(rng.getrandbits(32), address, rng.randrange(65536),
+                                rng.randrange(65536), rng.choice([6, 17])))
+    observe(program, RuleCheck(table_words(table), rule_list, first, program.edge - 1))
 
 
 # --------------------------------------------------------------------------
@@ -521,19 +575,55 @@ def case_config(sets):
 
     # malformed packets: each reserved bit alone, reads and writes
     program.write(CONTROL, 0, 0)
-    for bit in range(81, 127):
-        reserved = 1 << (bit - 81)
+    for bit in range(RESERVED_LOW, 127):
+        reserved = 1 << (bit - RESERVED_LOW)
         program.send(config_packet(CONTROL, 0, 1, 0x7, reserved))
-        program.send(config_packet(CONTROL, 0, 0, 0, reserved))
+        program.send(config_packet(CONTROL, 0, 0, 0, reserved, half=bit & 1))
         if bit % 8 == 0:
             program.send(config_packet(ACTIONS, 0, 1, MASK64, reserved))
-            program.send(config_packet(DESTINATION_PORTS, 0, 1, 0, reserved))
+            program.send(config_packet(DESTINATION_PORTS, 0, 1, 0, reserved, half=1))
             lookups(1)
-    program.send(config_packet(CONTROL, 0, 1, 0x7, (1 << 46) - 1))
+    program.send(config_packet(CONTROL, 0, 1, 0x7, (1 << (127 - RESERVED_LOW)) - 1))
     program.read(CONTROL, 0)
     program.read(ACTIONS, 0)
     program.read(DESTINATION_PORTS, 0)
     lookups(6)
+
+    # the read half bit is ignored by a write and picks the half of a read
+    program.send(config_packet(CONTROL, 0, 1, 0x5, half=1))
+    program.read(CONTROL, 0, 1)
+    program.read(CONTROL, 0, 0)
+    program.write(CONTROL, 0, 0)
+    for table, index, restore in ((SOURCE_PORTS, 3, setup.source_ports[3]),
+                                  (PROTOCOLS, 2, setup.protocols[2]),
+                                  (ACTIONS, unused_actions[1], None)):
+        program.send(config_packet(table, index, 1, rng.getrandbits(64) | HALF_MARKS, half=1))
+        program.read(table, index, 1)
+        lookups(1)
+        program.read(table, index, 0)
+        program.read(table, index)
+        if restore is not None:
+            program.write(table, index, restore)
+    lookups(4)
+
+    # read results of entries with bits 63 and 31 set, a lookup in every
+    # cycle between them
+    marked = []
+    for base, image in ((SOURCE_TRIE, setup.source_image),
+                        (DESTINATION_TRIE, setup.destination_image)):
+        for level in (2, 3):
+            free = [index for index in range(256) if image.table(level)[index] is None]
+            marked += [(base + level - 1, index) for index in rng.sample(free, 3)]
+    marked += [(ACTIONS, index) for index in unused_actions[2:6]]
+    for candidate in range(4, 8):
+        marked.append((RULES, (spare_bucket << 5) | candidate))
+    for table, index in marked:
+        program.write(table, index, rng.getrandbits(64) | HALF_MARKS)
+    for table, index in marked:
+        for half in (0, 1, 1, 0):
+            lookups(1)
+            program.read(table, index, half)
+    lookups(1)
     program.drain()
     return program
 
@@ -1447,8 +1537,70 @@ def case_leaves(sets):
             program.send(lookup_key(address, (32 + leaf // 8) << 25, rng.randrange(65536),
                                     rng.randrange(65536), rng.randrange(256),
                                     rng.randrange(2)))
+
+    # node guards in bank 0 of the destination trie
+    program.write(CONTROL, 0, control_word(0))
+    for address in guard_tries(program, rng):
+        program.send(lookup_key(0, address, rng.randrange(65536), rng.randrange(65536),
+                                rng.randrange(256), rng.randrange(2)))
     program.drain()
     return program
+
+
+# (length, shift) of the guards.  A length above 23 acts as 23, and guard
+# bits above address bit 31 compare with zero.
+GUARD_SHAPES = ((23, 0), (23, 2), (31, 1), (24, 0), (17, 8), (8, 12), (1, 24), (1, 0),
+                (4, 21), (12, 20), (23, 20), (0, 5))
+
+
+def guard_tries(program, rng):
+    """A guarded node of every shape at levels 1 and 2, each behind its own
+    destination region, with a leaf below that gives the pass code.
+
+    Returns the probe addresses: one that passes, one for each guard bit
+    flipped alone, and the bits just outside the guard flipped.
+    """
+    probes = []
+    rows = {}
+    for number, (length, shift) in enumerate(GUARD_SHAPES * 2):
+        level = 1 if number < len(GUARD_SHAPES) else 2
+        region = 90 + number
+        bucket = 20 + number // 12
+        fail = (bucket << 6) | (2 * (number % 12) + 1)
+        passed = fail + 1
+        compared = min(length, MAX_GUARD)
+        guard = rng.getrandbits(MAX_GUARD)
+        for offset in range(compared):
+            bit = shift + offset
+            if bit >= 32:
+                guard &= ~(1 << offset)
+            elif bit >= 25:
+                guard = (guard & ~(1 << offset)) | (((region >> (bit - 25)) & 1) << offset)
+        node = node_entry(fail, 160 + number, 0, 0, guard, shift, length)
+        if level == 1:
+            program.write(DESTINATION_TRIE, region, node)
+        else:
+            program.write(DESTINATION_TRIE, region, node_entry(0, 160 + number))
+            program.write(DESTINATION_TRIE + 1, 160 + number, node)
+        program.write(DESTINATION_TRIE + level, 160 + number,
+                      leaf_entry(0, 0, 0, passed, passed))
+        row = rows.setdefault(bucket, [0] * CANDIDATES)
+        for code in (fail, passed):
+            candidate = (code & 63) - 1
+            row[candidate] = encode(WILDCARD, (code, 12), WILDCARD, WILDCARD, WILDCARD,
+                                    50 + candidate, candidate + 1)
+
+        field = (((1 << compared) - 1) << shift) & ((1 << 25) - 1)
+        address = (region << 25) | (rng.getrandbits(25) & ~field) \
+            | (((guard << shift) & MASK32) & field)
+        probes.append(address)
+        for bit in range(25):
+            if (field >> bit) & 1 or bit in (shift - 1, shift + compared, shift + length):
+                probes.append(address ^ (1 << bit))
+    for bucket, row in sorted(rows.items()):
+        for candidate in range(CANDIDATES):
+            program.write(RULES, (bucket << 5) | candidate, row[candidate])
+    return probes
 
 
 # --------------------------------------------------------------------------
@@ -1462,8 +1614,11 @@ def random_trie_entry(rng):
     if draw < 0.2:
         return (3 << 62) | rng.getrandbits(62)
     if draw < 0.6:
+        spread = rng.random()
+        length = 0 if spread < 0.5 else rng.randint(1, 4) if spread < 0.8 \
+            else rng.randint(5, 31)
         return node_entry(rng.getrandbits(12), rng.getrandbits(8), rng.choice(range(16)),
-                          rng.randrange(32), rng.getrandbits(33))
+                          rng.randrange(32), rng.getrandbits(23), rng.randrange(32), length)
     return leaf_entry(rng.getrandbits(24), rng.randrange(32), rng.randrange(32),
                       rng.getrandbits(12), rng.getrandbits(12), rng.getrandbits(4))
 
@@ -1493,36 +1648,76 @@ def random_port(rng):
                       rng.random() < 0.8) | (rng.getrandbits(17) << 47)
 
 
+def guided_address(rng, tries, first_table, bank):
+    """A random address with the bits that each node's guard compares set to
+    pass it, where the walk has not used them already."""
+    address = rng.getrandbits(32)
+    decided = 0xFE000000
+    index = (bank << 7) | (address >> 25)
+    for level in range(3):
+        entry = tries[first_table + level][index]
+        if entry >> 62 != NODE:
+            break
+        length = min((entry >> 34) & 0x1F, MAX_GUARD)
+        guard_shift = (entry >> 29) & 0x1F
+        free = (((1 << length) - 1) << guard_shift) & MASK32 & ~decided
+        address = (address & ~free) | (((entry >> 39) << guard_shift) & free)
+        decided |= free
+        stride = min((entry >> 20) & 0xF, 8)
+        shift = (entry >> 24) & 0x1F
+        decided |= (((1 << stride) - 1) << shift) & MASK32
+        index = (((entry >> 12) & 0xFF) + ((address >> shift) & ((1 << stride) - 1))) & 0xFF
+    return address
+
+
 def case_random(sets):
     rng = random.Random(1009)
     program = Program()
     program.start()
+    tries = {table: [0] * 256 for table in range(1, 7)}
+    bank = 0
+
+    def write(table, index, data):
+        nonlocal bank
+        if 1 <= table <= 6 and index < 256:
+            tries[table][index] = data
+        elif table == CONTROL and index == 0:
+            bank = data & 1
+        program.write(table, index, data)
+
     for table in range(1, 7):
         for index in range(256):
-            program.write(table, index, random_trie_entry(rng))
+            write(table, index, random_trie_entry(rng))
     for table in (SOURCE_PORTS, DESTINATION_PORTS):
         for index in range(24):
-            program.write(table, index, random_port(rng))
+            write(table, index, random_port(rng))
     for index in range(8):
-        program.write(PROTOCOLS, index, protocol_entry(rng.choice([6, 17, 1, rng.randrange(256)]),
-                                                       rng.getrandbits(4), rng.getrandbits(4),
-                                                       rng.random() < 0.8)
-                      | (rng.getrandbits(47) << 17))
+        write(PROTOCOLS, index, protocol_entry(rng.choice([6, 17, 1, rng.randrange(256)]),
+                                               rng.getrandbits(4), rng.getrandbits(4),
+                                               rng.random() < 0.8)
+              | (rng.getrandbits(47) << 17))
     for index in range(64 * 32):
         if index & 0x1F < CANDIDATES:
-            program.write(RULES, index, random_rule(rng))
+            write(RULES, index, random_rule(rng))
     for index in range(256):
-        program.write(ACTIONS, index, rng.getrandbits(64))
-    program.write(CONTROL, 0, 0)
+        write(ACTIONS, index, rng.getrandbits(64))
+    write(CONTROL, 0, 0)
     steps = 0
     while steps < 5200:
         draw = rng.random()
-        if draw < 0.55:
+        if draw < 0.3:
             program.send(random_key(rng))
+        elif draw < 0.55:
+            fields = split_key(random_key(rng))
+            program.send(lookup_key(guided_address(rng, tries, SOURCE_TRIE, bank),
+                                    guided_address(rng, tries, DESTINATION_TRIE, bank),
+                                    fields["source_port"], fields["destination_port"],
+                                    fields["protocol"], fields["fragment"], rng.getrandbits(22)))
         elif draw < 0.7:
             table = rng.choice(range(16))
             program.read(table, rng.randrange(4096) if rng.random() < 0.1
-                         else rng.randrange(table_size(table)))
+                         else rng.randrange(table_size(table)),
+                         None if rng.random() < 0.6 else rng.randrange(2))
         elif draw < 0.9:
             table = rng.choice([0, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 10, 10, 11, 12, 15])
             if table == RULES and rng.random() < 0.7:
@@ -1531,7 +1726,7 @@ def case_random(sets):
                 order = rng.sample(range(4), 4) if rng.random() < 0.6 else \
                     [rng.randrange(4) for _ in range(rng.randrange(1, 4))]
                 for quarter in order:
-                    program.write(RULES, (bucket << 5) | (row * 4 + quarter), random_rule(rng))
+                    write(RULES, (bucket << 5) | (row * 4 + quarter), random_rule(rng))
                     steps += 1
                 continue
             if table == CONTROL:
@@ -1546,10 +1741,11 @@ def case_random(sets):
                 data = rng.getrandbits(64)
             index = rng.randrange(4096) if rng.random() < 0.05 \
                 else rng.randrange(table_size(table))
-            program.write(table, index, data)
+            write(table, index, data)
         elif draw < 0.93:
             program.send(config_packet(rng.randrange(16), rng.randrange(4096), rng.randrange(2),
-                                       rng.getrandbits(64), 1 << rng.randrange(46)))
+                                       rng.getrandbits(64), 1 << rng.randrange(127 - RESERVED_LOW),
+                                       rng.randrange(2)))
         else:
             program.idle(rng.choice([1, 1, 2, 3, 7, 20]))
         steps += 1
@@ -1876,6 +2072,16 @@ LENGTH_CLASSES = ((0, 16, "/0 to /16"), (17, 24, "/17 to /24"), (25, 31, "/25 to
                   (32, 32, "/32"))
 
 
+CLUSTERED_LABELS = {
+    "exact": "10.1.1.0/24, 10.1.1.1 and 10.1.1.2",
+    "nested": "10.0.0.0/8 down to two /32 (a chain)",
+    "hosts 8": "10.1.1.0/24 and 8 hosts",
+    "hosts 32": "10.1.1.0/24 and 32 hosts",
+    "hosts 128": "10.1.1.0/24 and 128 hosts",
+    "subnets": "ten /24 of 10.0.0.0/8, 20 hosts each",
+}
+
+
 def limit_list():
     limits = ["%g" % limit for limit in trie.INSERT_LIMITS if limit is not None]
     return ", ".join(limits[:-1]) + " and " + limits[-1]
@@ -1885,7 +2091,7 @@ def capacity_report(sets):
     acl = sets.acl()
     lines = [
         "=" * 74,
-        "capacity.txt : trie capacity for the DR-1 prefix sets",
+        "capacity.txt : trie capacity of the review and clustered prefix sets",
         "=" * 74,
         "",
         "Each field offers 600 prefixes, half of them /32, including",
@@ -1900,11 +2106,13 @@ def capacity_report(sets):
         "",
         "A leaf gives the hit code on its tail, the miss code on the outer",
         "tail bits and the parent's code elsewhere, so a host shares one leaf",
-        "with the subnet that holds it.  When a network also holds that subnet,",
-        "the leaf's parent must give the network's code, so the walk must",
-        "select every bit of the network before the leaf (nine bits below",
-        "level 1 for a /16).  A node window of 2**s entries must hold no used",
-        "entry of another window, so its empty entries are mostly lost.",
+        "with the subnet that holds it.  A node's guard checks the bits that",
+        "every prefix below it shares, so the walk skips the bits of a network",
+        "that holds subnets and hosts.  A guarded node gives the default of its",
+        "region when the guard fails and passes the same code to its children,",
+        "so every child whose default is another prefix needs an entry of its",
+        "own.  A node window of 2**s entries must hold no used entry of another",
+        "window, so its empty entries are mostly lost.",
         "",
     ]
     for name, offered, fit_result, image in (
@@ -1963,6 +2171,14 @@ def capacity_report(sets):
         lines.append("  %-24s %8d %8d %8d" % (name, hosts, len(fit_result.accepted) - hosts,
                                               len(fit_result.accepted)))
     lines.append("")
+    lines.append("Clustered hosts and nested subnets")
+    lines.append("  Each set is fitted alone, shortest first, in the same passes.")
+    lines.append("  %-40s %8s %8s %8s %8s" % ("set", "offered", "fit", "level 2", "level 3"))
+    for name, offered, fit_result in sets.clustered():
+        lines.append("  %-40s %8d %8d %8d %8d" % (
+            CLUSTERED_LABELS[name], len(offered), len(fit_result.accepted),
+            fit_result.layout.pools[2].count(), fit_result.layout.pools[3].count()))
+    lines.append("")
     lines.append("Access-list rule set on the fitted prefixes")
     used = sum(acl.table.load(bucket) for bucket in range(64))
     lines.append("  %-24s %8d" % ("rules", len(acl.rules)))
@@ -1997,7 +2213,7 @@ def count_kinds(program):
         if cycle.rst_n and cycle.key_valid:
             if not cycle.key_data >> 127:
                 counts["lookup"] += 1
-            elif (cycle.key_data >> 81) & ((1 << 46) - 1):
+            elif (cycle.key_data >> 82) & ((1 << 45) - 1):
                 counts["other"] += 1
             elif (cycle.key_data >> 80) & 1:
                 counts["write"] += 1

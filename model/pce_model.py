@@ -45,6 +45,12 @@ EMPTY = 0
 NODE = 1
 LEAF = 2
 
+MAX_GUARD = 23
+GUARD_MASK = (1 << MAX_GUARD) - 1
+
+# Candidate code of a read result, which no lookup result carries
+READ_CANDIDATE = 31
+
 # Field positions of a rule: name, lowest bit, width
 RULE_FIELDS = (
     ("source", 0, 13),
@@ -80,9 +86,10 @@ def lookup_key(source=0, destination=0, source_port=0, destination_port=0,
     return key
 
 
-def config_packet(table, index, write, data=0, reserved=0):
+def config_packet(table, index, write, data=0, reserved=0, half=0):
     key = 1 << 127
-    key |= (reserved & ((1 << 46) - 1)) << 81
+    key |= (reserved & ((1 << 45) - 1)) << 82
+    key |= (half & 1) << 81
     key |= (write & 1) << 80
     key |= (table & 0xF) << 76
     key |= (index & 0xFFF) << 64
@@ -105,10 +112,17 @@ def split_key(key):
 # Entry encoding
 # --------------------------------------------------------------------------
 
-def node_entry(code, base=0, stride=0, shift=0, unused=0):
-    return ((NODE << 62) | ((unused & ((1 << 33) - 1)) << 29)
-            | ((shift & 0x1F) << 24) | ((stride & 0xF) << 20)
-            | ((base & 0xFF) << 12) | (code & 0xFFF))
+def node_entry(code, base=0, stride=0, shift=0, guard=0, guard_shift=0, guard_length=0):
+    return ((NODE << 62) | ((guard & GUARD_MASK) << 39) | ((guard_length & 0x1F) << 34)
+            | ((guard_shift & 0x1F) << 29) | ((shift & 0x1F) << 24)
+            | ((stride & 0xF) << 20) | ((base & 0xFF) << 12) | (code & 0xFFF))
+
+
+def guard_holds(entry, address):
+    """A node's guard bits equal the address bits that they cover."""
+    length = min((entry >> 34) & 0x1F, MAX_GUARD)
+    shift = (entry >> 29) & 0x1F
+    return ((address >> shift) ^ (entry >> 39)) & ((1 << length) - 1) == 0
 
 
 def leaf_entry(tail, shift, length, hit, miss, outer=0):
@@ -169,6 +183,11 @@ def lookup_result(hit, fragment, index, action):
         | (action & ((1 << 51) - 1))
 
 
+def read_result(value, half):
+    """Hit 0, candidate code 31 and one half of the entry in bits 31:0."""
+    return (READ_CANDIDATE << 51) | ((value >> (32 * (half & 1))) & MASK32)
+
+
 # --------------------------------------------------------------------------
 # Slice state and packet semantics
 # --------------------------------------------------------------------------
@@ -200,12 +219,14 @@ class Slice:
     def decode(key):
         if not (key >> 127) & 1:
             return ("lookup",)
-        if (key >> 81) & ((1 << 46) - 1):
+        if (key >> 82) & ((1 << 45) - 1):
             return ("malformed",)
         write = (key >> 80) & 1
         table = (key >> 76) & 0xF
         index = (key >> 64) & 0xFFF
-        return ("write" if write else "read", table, index, key & MASK64)
+        if not write:
+            return ("read", table, index, (key >> 81) & 1)
+        return ("write", table, index, key & MASK64)
 
     @staticmethod
     def in_range(table, index):
@@ -228,9 +249,8 @@ class Slice:
             if self.in_range(table, index):
                 self.write(table, index, data)
             return None
-        if not self.in_range(table, index):
-            return ("read", 0)
-        return ("read", self.read(table, index))
+        value = self.read(table, index) if self.in_range(table, index) else 0
+        return ("read", read_result(value, data))
 
     def write(self, table, index, data):
         if table == CONTROL:
@@ -289,7 +309,7 @@ class Slice:
             kind = entry >> 62
             if kind == NODE:
                 code = entry & 0xFFF
-                if level == 2:
+                if level == 2 or not guard_holds(entry, address):
                     return code
                 base = (entry >> 12) & 0xFF
                 stride = min((entry >> 20) & 0xF, 8)

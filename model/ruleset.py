@@ -98,6 +98,38 @@ def prefix_set(rng, total=600, host_share=0.5):
     return chosen
 
 
+# --------------------------------------------------------------------------
+# Clustered hosts and nested subnets
+# --------------------------------------------------------------------------
+
+EXACT_SUBNET = (address(10, 1, 1, 0), 24)
+EXACT_SET = (EXACT_SUBNET, (address(10, 1, 1, 1), 32), (address(10, 1, 1, 2), 32))
+EXACT_PROBES = (address(10, 1, 1, 1), address(10, 1, 1, 2), address(10, 1, 1, 3),
+                address(10, 1, 1, 0), address(10, 1, 1, 255), address(10, 1, 2, 1),
+                address(10, 1, 0, 1), address(11, 1, 1, 1))
+
+NESTED_CHAIN = ((address(10, 0, 0, 0), 8), (address(10, 1, 0, 0), 16),
+                (address(10, 1, 16, 0), 20), (address(10, 1, 17, 0), 24),
+                (address(10, 1, 17, 16), 28), (address(10, 1, 17, 17), 32),
+                (address(10, 1, 17, 18), 32))
+
+
+def subnet_hosts(rng, subnet, count):
+    """A subnet and count hosts drawn from it."""
+    offsets = rng.sample(range(1 << (32 - subnet[1])), count)
+    return [subnet] + [(subnet[0] + offset, 32) for offset in offsets]
+
+
+def clustered_subnets(rng, subnets=10, hosts=20):
+    """Subnets of 10.0.0.0/8, each holding hosts."""
+    chosen = []
+    for _ in range(subnets):
+        subnet = (address(10, rng.randrange(256), rng.randrange(256), 0), 24)
+        chosen.append(subnet)
+        chosen += [(subnet[0] + offset, 32) for offset in rng.sample(range(256), hosts)]
+    return chosen
+
+
 def fit_order(prefixes):
     """Shorter prefixes first, so a prefix is kept before what it holds."""
     return sorted(prefixes, key=lambda item: (item[1], item[0]))

@@ -10,7 +10,7 @@ import rules as rule_table
 import ruleset
 import trie
 import update as hitless
-from pce_model import (ACTIONS, CONTROL, DESTINATION_PORTS, DESTINATION_TRIE, PROTOCOLS,
+from pce_model import (ACTIONS, CONTROL, DESTINATION_PORTS, DESTINATION_TRIE, MASK32, PROTOCOLS,
                        RULES, SOURCE_PORTS, SOURCE_TRIE, Cycle, ResetShadowWrite, Slice,
                        config_packet, control_word, field_matches, leaf_code, leaf_entry,
                        lookup_key, node_entry, port_entry, protocol_entry, run, split_key)
@@ -185,7 +185,6 @@ class TrieTests(unittest.TestCase):
                       and (word >> 34) & 0xFFF == codes[ruleset.DR1_HOST][0]]
             self.assertEqual(len(leaves), 1)
             self.assertEqual((leaves[0] >> 46) & 0xFFF, codes[ruleset.DR1_SUBNET][0])
-            self.assertGreater((leaves[0] >> 58) & 0xF, 0)
         self.assertEqual(fit_result.layout.pools[2].count() + fit_result.layout.pools[3].count(),
                          sum(1 for level in (2, 3) for word in image.table(level) if word))
 
@@ -214,6 +213,91 @@ class TrieTests(unittest.TestCase):
             address = rng.getrandbits(32)
             self.assertEqual(model.walk(address, DESTINATION_TRIE, 1),
                              trie.walk(image, address, 1))
+
+    def test_guard_failure_ends_the_walk(self):
+        model = Slice()
+        model.reset()
+        subnet = ruleset.address(10, 1, 1, 0)
+        model.write(1, subnet >> 25, node_entry(0x100, 40, 2, 6, guard=(subnet >> 8) & 0x1FFFF,
+                                                guard_shift=8, guard_length=17))
+        for offset in range(4):
+            model.write(2, 40 + offset, node_entry(0x200 + offset, 80 + offset, 0, 0,
+                                                   guard=offset, guard_shift=0, guard_length=2))
+            model.write(3, 80 + offset, leaf_entry(0, 0, 0, 0x300 + offset, 0x300 + offset))
+        image = trie.Image()
+        for level in (1, 2, 3):
+            image.table(level)[:] = [0 if word is None else word for word in model.tries[level]]
+        outcomes = [(subnet | 0x00, 0x300), (subnet | 0x41, 0x301), (subnet | 0x43, 0x201),
+                    (subnet | 0xFF, 0x303), (subnet | 0xFD, 0x203),
+                    (ruleset.address(10, 1, 2, 1), 0x100), (ruleset.address(10, 0, 1, 0), 0x100),
+                    (ruleset.address(11, 1, 1, 0), 0x100)]
+        for address, expected in outcomes:
+            self.assertEqual(model.walk(address, 1, 0), expected, hex(address))
+            self.assertEqual(trie.walk(image, address, 0), expected, hex(address))
+
+    def test_guard_length_and_shift_limits(self):
+        model = Slice()
+        model.reset()
+        model.write(2, 0, leaf_entry(0, 0, 0, 0x0F0, 0x0F0))
+        for length, shift, guard, address, expected in (
+                (31, 0, 0x7FFFFF, 0x057FFFFF, 0x0F0), (24, 0, 0x7FFFFF, 0x04FFFFFF, 0x0F0),
+                (23, 1, 0x7FFFFF, 0x04FFFFFF, 0x0F0), (23, 1, 0x7FFFFF, 0x04FFFFFE, 0x0F0),
+                (23, 1, 0x7FFFFF, 0x04FFFFFD, 0x123), (23, 20, 0x000FFF, 0xFFF00000, 0x0F0),
+                (23, 20, 0x001FFF, 0xFFF00000, 0x123), (5, 30, 0x3, 0xC0000000, 0x0F0),
+                (5, 30, 0x7, 0xC0000000, 0x123), (0, 0, 0x7FFFFF, 0x12345678, 0x0F0)):
+            model.write(1, address >> 25, node_entry(0x123, 0, 0, 0, guard, shift, length))
+            self.assertEqual(model.walk(address, 1, 0), expected, (length, shift, hex(address)))
+            image = trie.Image()
+            for level in (1, 2, 3):
+                image.table(level)[:] = [0 if word is None else word
+                                         for word in model.tries[level]]
+            self.assertEqual(trie.walk(image, address, 0), expected)
+
+    def test_random_entries_walk_alike(self):
+        rng = random.Random(13)
+        model = Slice()
+        model.reset()
+        image = trie.Image()
+        for level in (1, 2, 3):
+            for index in range(256):
+                draw = rng.random()
+                if draw < 0.1:
+                    word = rng.getrandbits(64)
+                elif draw < 0.6:
+                    length = 0 if rng.random() < 0.5 else rng.randrange(32)
+                    word = node_entry(rng.getrandbits(12), rng.getrandbits(8), rng.randrange(16),
+                                      rng.randrange(32), rng.getrandbits(23), rng.randrange(32),
+                                      length)
+                else:
+                    word = leaf_entry(rng.getrandbits(24), rng.randrange(32), rng.randrange(32),
+                                      rng.getrandbits(12), rng.getrandbits(12), rng.getrandbits(4))
+                model.write(level, index, word)
+                image.table(level)[index] = word
+        for _ in range(20000):
+            address = rng.getrandbits(32)
+            bank = rng.randrange(2)
+            self.assertEqual(model.walk(address, 1, bank), trie.walk(image, address, bank))
+
+    def test_builder_writes_guards_the_model_follows(self):
+        rng = random.Random(14)
+        prefixes = ruleset.clustered_subnets(random.Random(2), subnets=4, hosts=12) \
+            + ruleset.subnet_hosts(random.Random(3), (ruleset.address(172, 16, 9, 0), 24), 16) \
+            + random_prefixes(rng, 120)
+        fit_result = ruleset.fit_prefixes(sorted(set(prefixes)))
+        codes = pic.assign_prefixes(fit_result.accepted)
+        image, writes = trie.pack(fit_result, codes, 1)
+        guarded = [word for level, _, word in writes
+                   if word >> 62 == 1 and (word >> 34) & 0x1F]
+        self.assertGreater(len(guarded), 3)
+        model = loaded_slice([(DESTINATION_TRIE + level - 1, index, word)
+                              for level, index, word in writes])
+        addresses = [address for prefix in prefixes for address in trie.boundary_addresses(prefix)]
+        addresses += [rng.getrandbits(32) for _ in range(3000)]
+        for address in addresses:
+            self.assertEqual(model.walk(address, DESTINATION_TRIE, 1),
+                             lpm_code(fit_result.accepted, codes, address), hex(address))
+            self.assertEqual(trie.walk(image, address, 1),
+                             lpm_code(fit_result.accepted, codes, address), hex(address))
 
     def test_leaf_example_of_the_specification(self):
         host, subnet, network = 0x0A1, 0x0A0, 0x080
@@ -301,6 +385,57 @@ class TrieTests(unittest.TestCase):
         self.assertEqual(model.walk((5 << 25) | 0x0B, 1, 0), 0x123)
         model.write(1, 5, (3 << 62) | 0x777)
         self.assertEqual(model.walk((5 << 25) | 0x0B, 1, 0), 0)
+
+
+# --------------------------------------------------------------------------
+# Clustered hosts and nested subnets
+# --------------------------------------------------------------------------
+
+class ClusteredSetTests(unittest.TestCase):
+
+    def load(self, prefixes, probes=()):
+        """Fit, pack and load a set; every probe and every address of a /24
+        or longer must walk to its longest match in the model and the builder."""
+        fit_result = ruleset.fit_prefixes(prefixes)
+        codes = pic.assign_prefixes(fit_result.accepted)
+        image, writes = trie.pack(fit_result, codes, 0)
+        model = loaded_slice([(SOURCE_TRIE + level - 1, index, word)
+                              for level, index, word in writes])
+        addresses = set(probes)
+        for prefix in prefixes:
+            addresses.update(trie.boundary_addresses(prefix))
+            if prefix[1] >= 24:
+                addresses.update(range(prefix[0], prefix[0] + (1 << (32 - prefix[1]))))
+        for address in sorted(addresses):
+            expected = lpm_code(fit_result.accepted, codes, address)
+            self.assertEqual(model.walk(address, SOURCE_TRIE, 0), expected, hex(address))
+            self.assertEqual(trie.walk(image, address, 0), expected, hex(address))
+        return fit_result, codes, model
+
+    def test_subnet_with_two_hosts(self):
+        fit_result, codes, model = self.load(list(ruleset.EXACT_SET), ruleset.EXACT_PROBES)
+        self.assertEqual(sorted(fit_result.accepted), sorted(ruleset.EXACT_SET))
+        subnet, first, second = (codes[prefix][0] for prefix in ruleset.EXACT_SET)
+        expected = (first, second, subnet, subnet, subnet, 0, 0, 0)
+        for address, code in zip(ruleset.EXACT_PROBES, expected):
+            self.assertEqual(model.walk(address, SOURCE_TRIE, 0), code, hex(address))
+
+    def test_nested_chain(self):
+        fit_result, _, _ = self.load(list(ruleset.NESTED_CHAIN))
+        self.assertTrue(set(ruleset.NESTED_CHAIN[:5]) <= set(fit_result.accepted))
+
+    def test_subnet_with_many_hosts(self):
+        for count in (8, 32, 128):
+            prefixes = ruleset.subnet_hosts(random.Random(count), ruleset.EXACT_SUBNET, count)
+            fit_result, _, _ = self.load(prefixes)
+            self.assertEqual(len(fit_result.accepted), count + 1, count)
+
+    def test_clustered_subnets(self):
+        prefixes = ruleset.clustered_subnets(random.Random(1))
+        fit_result, _, _ = self.load(prefixes)
+        accepted = set(fit_result.accepted)
+        self.assertTrue(all(prefix in accepted for prefix in prefixes if prefix[1] == 24))
+        self.assertGreaterEqual(len(accepted), 85)
 
 
 # --------------------------------------------------------------------------
@@ -414,19 +549,51 @@ class ConfigTests(unittest.TestCase):
         for table, expected in ((CONTROL, 0x7), (SOURCE_PORTS, (1 << 47) - 1),
                                 (PROTOCOLS, (1 << 17) - 1)):
             model.execute(config_packet(table, 0, 1, (1 << 64) - 1))
-            self.assertEqual(model.execute(config_packet(table, 0, 0)), ("read", expected))
+            for half in (0, 1):
+                self.assertEqual(model.execute(config_packet(table, 0, 0, half=half)),
+                                 ("read", (31 << 51) | ((expected >> (32 * half)) & MASK32)))
+
+    def test_read_result_layout(self):
+        model = Slice()
+        model.reset()
+        word = 0x8765_4321_F0E1_D2C3
+        model.write(ACTIONS, 9, word)
+        low = model.execute(config_packet(ACTIONS, 9, 0, (1 << 64) - 1))[1]
+        high = model.execute(config_packet(ACTIONS, 9, 0, half=1))[1]
+        self.assertEqual(low, (31 << 51) | 0xF0E1_D2C3)
+        self.assertEqual(high, (31 << 51) | 0x8765_4321)
+        for data in (low, high):
+            self.assertEqual(data >> 63, 0)
+            self.assertEqual((data >> 51) & 0x1F, 31)
+            self.assertEqual((data >> 32) & ((1 << 19) - 1), 0)
+            self.assertEqual((data >> 56) & 0xFF, 0)
+
+    def test_half_bit_of_a_write_is_ignored(self):
+        model = Slice()
+        model.reset()
+        self.assertIsNone(model.execute(config_packet(ACTIONS, 3, 1, 0x1234_5678_9ABC_DEF0,
+                                                      half=1)))
+        self.assertEqual(model.read(ACTIONS, 3), 0x1234_5678_9ABC_DEF0)
+        model.execute(config_packet(CONTROL, 0, 1, 0x5, half=1))
+        self.assertEqual(model.control, 0x5)
 
     def test_malformed_and_beyond(self):
         model = Slice()
         model.reset()
         model.write(ACTIONS, 0, 11)
-        self.assertIsNone(model.execute(config_packet(ACTIONS, 0, 1, 12, 1 << 45)))
-        self.assertIsNone(model.execute(config_packet(ACTIONS, 0, 0, 0, 1)))
+        for bit in range(82, 127):
+            reserved = 1 << (bit - 82)
+            self.assertEqual(Slice.decode(config_packet(ACTIONS, 0, 1, 12, reserved)),
+                             ("malformed",), bit)
+            self.assertIsNone(model.execute(config_packet(ACTIONS, 0, 1, 12, reserved)))
+            self.assertIsNone(model.execute(config_packet(ACTIONS, 0, 0, 0, reserved, half=1)))
         self.assertEqual(model.read(ACTIONS, 0), 11)
         for table, index in ((12, 0), (15, 4095), (CONTROL, 1), (SOURCE_PORTS, 24),
                              (PROTOCOLS, 8), (RULES, 24), (RULES, 2048), (ACTIONS, 256)):
             self.assertIsNone(model.execute(config_packet(table, index, 1, 5)))
-            self.assertEqual(model.execute(config_packet(table, index, 0)), ("read", 0))
+            for half in (0, 1):
+                self.assertEqual(model.execute(config_packet(table, index, 0, half=half)),
+                                 ("read", 31 << 51))
         self.assertEqual(model.read(CONTROL, 0), 0)
 
     def test_staging_rules(self):

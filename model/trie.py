@@ -8,8 +8,17 @@
 # meet a region without holding it are its inner prefixes, and the longest
 # prefix that holds it is its default.  Every inner prefix lies inside the
 # default.
+#
+# A node's guard compares a run of address bits that every inner prefix of
+# its region fixes to the same values.  The walk ends with the node's code
+# when they differ, so a guarded node must carry the default, and its
+# children see the run as selected.
 
-from pce_model import LEAF, NODE, leaf_code, leaf_entry, node_entry
+from collections import Counter
+from itertools import accumulate
+from operator import or_
+
+from pce_model import LEAF, MAX_GUARD, NODE, leaf_code, leaf_entry, node_entry
 from pic import prefix_tree
 
 LEVEL1_BITS = 7
@@ -20,7 +29,10 @@ MAX_OUTER = 15
 
 EMPTY = ("empty",)
 
+ADDRESS_MASK = (1 << 32) - 1
 PREFIX_MASK = [((1 << length) - 1) << (32 - length) for length in range(33)]
+
+NO_GUARD = (0, 0, 0)
 
 
 def bit_span(bits):
@@ -89,9 +101,11 @@ LEVEL3_WEIGHT = 1.3
 ZERO_COST = (0, 0, 0, 0)
 
 # A level 1 node with many inner prefixes is planned in full only for the
-# windows that rank best by an estimate, to bound the search.
+# windows that rank best by an estimate, to bound the search.  When none of
+# them gives a plan, the search goes on down the ranking to a hard limit.
 EXHAUSTIVE_LIMIT = 3
 LEVEL1_TRIALS = 8
+LEVEL1_SEARCH = 32
 
 
 def cost_key(cost):
@@ -105,13 +119,22 @@ def add_cost(first, second):
             first[3] + second[3])
 
 
+def floor_cost(level, stride):
+    """Least cost of a node: one used child and the others empty."""
+    entries = 1 + EMPTY_WEIGHT * ((1 << stride) - 1)
+    return entries if level == 1 else LEVEL3_WEIGHT * entries
+
+
 class Partition:
     """Inner prefixes and default of every child of a window."""
 
-    def __init__(self, mask, value, inner, default, shift, stride):
+    def __init__(self, mask, value, inner, default, shift, stride, guard=NO_GUARD):
         window = ((1 << stride) - 1) << shift
         self.shift = shift
         self.stride = stride
+        self.guard = guard
+        self.guarded_twin = False
+        self.value = value
         self.mask = mask | window
         fixed = (mask & window) >> shift
         fixed_value = (value & window) >> shift
@@ -132,14 +155,22 @@ class Partition:
         self.reachable = [index for index in range(size) if index & fixed == fixed_value]
 
     def codes(self, default):
-        """Node codes worth trying: the default and the commonest child default."""
+        """Node codes worth trying: the default and the commonest child default.
+
+        The same window behind a guard sees more bits selected, so it plans
+        the default code at least as well, and its twin without the guard
+        tries only the other code.
+        """
+        if self.guard[1]:
+            return [default]
         counts = {}
         for index in self.reachable:
             if self.cover[index] != default:
                 counts[self.cover[index]] = counts.get(self.cover[index], 0) + 1
-        if not counts:
-            return [default]
-        return [default, max(sorted(counts), key=lambda cls: counts[cls])]
+        codes = [] if self.guarded_twin else [default]
+        if counts:
+            codes.append(max(sorted(counts), key=lambda cls: counts[cls]))
+        return codes
 
 
 class Planner:
@@ -163,38 +194,69 @@ class Planner:
             return (ZERO_COST, entry)
         if level == 3:
             return None
+        options = guard_options(mask, value, inner)
         if level == 2:
-            partitions = self.level2_partitions(mask, value, inner, default)
-        else:
-            ranked = sorted(windows(mask, inner),
-                            key=lambda window: (estimate(mask, value, inner, *window),
-                                                window[1], window[0]))
-            if len(inner) > EXHAUSTIVE_LIMIT:
-                ranked = ranked[:LEVEL1_TRIALS]
-            partitions = [Partition(mask, value, inner, default, shift, stride)
-                          for shift, stride in ranked]
+            return self.level2(options, inner, default)
+        return self.level1(options, inner, default)
+
+    def level1(self, options, inner, default):
+        """Windows in the order of their estimate, guarded ones first on a tie."""
+        groups = length_groups(inner)
+        ranked = sorted((estimate(mask, value, groups, shift, stride), stride, shift,
+                         not guard[1], number)
+                        for number, (mask, value, guard) in enumerate(options)
+                        for shift, stride in windows(mask, inner))
+        limit = LEVEL1_TRIALS if len(inner) > EXHAUSTIVE_LIMIT else len(ranked)
+        guarded = set()
         best = None
-        for partition in partitions:
-            if best is not None and \
-                    EMPTY_WEIGHT * (1 << partition.stride) >= cost_key(best[0]):
-                if level == 2:
-                    break
+        for tried, (_, stride, shift, _, number) in enumerate(ranked):
+            if tried >= limit and (best is not None or tried >= LEVEL1_SEARCH):
+                break
+            if best is not None and floor_cost(1, stride) >= cost_key(best[0]):
                 continue
-            for code in partition.codes(default):
-                option = self.node(level, value, partition, code)
-                if option is not None and (best is None
-                                           or cost_key(option[0]) < cost_key(best[0])):
-                    best = option
+            mask, value, guard = options[number]
+            partition = Partition(mask, value, inner, default, shift, stride, guard)
+            if guard[1]:
+                guarded.add((shift, stride))
+            else:
+                partition.guarded_twin = (shift, stride) in guarded
+            best = self.cheaper(1, partition, default, best)
         return best
 
-    @staticmethod
-    def level2_partitions(mask, value, inner, default):
-        """Windows whose children hold at most two prefixes, narrow ones first."""
-        for shift, stride in windows(mask, inner):
-            if not crowded(mask, value, inner, shift, stride):
-                yield Partition(mask, value, inner, default, shift, stride)
+    def level2(self, options, inner, default):
+        """Narrow windows first, while a wider one could still cost less.
 
-    def node(self, level, value, partition, code):
+        A guard only adds selected bits, so a window that is crowded behind
+        the guard is crowded without it too.
+        """
+        plain = options[0]
+        guarded = options[1] if len(options) > 1 else None
+        guarded_windows = set(windows(guarded[0], inner)) if guarded else set()
+        best = None
+        for shift, stride in sorted(windows(plain[0], inner),
+                                    key=lambda window: (window[1], window[0])):
+            if best is not None and floor_cost(2, stride) >= cost_key(best[0]):
+                break
+            twin = (shift, stride) in guarded_windows
+            if twin:
+                if crowded(guarded[0], guarded[1], inner, shift, stride):
+                    continue
+                best = self.cheaper(2, Partition(guarded[0], guarded[1], inner, default, shift,
+                                                 stride, guarded[2]), default, best)
+            if not crowded(plain[0], plain[1], inner, shift, stride):
+                partition = Partition(plain[0], plain[1], inner, default, shift, stride)
+                partition.guarded_twin = twin
+                best = self.cheaper(2, partition, default, best)
+        return best
+
+    def cheaper(self, level, partition, default, best):
+        for code in partition.codes(default):
+            option = self.node(level, partition, code)
+            if option is not None and (best is None or cost_key(option[0]) < cost_key(best[0])):
+                best = option
+        return best
+
+    def node(self, level, partition, code):
         size = 1 << partition.stride
         children = [EMPTY] * size
         cost = ZERO_COST
@@ -205,7 +267,8 @@ class Planner:
                 if cover != code:
                     children[index] = constant(cover)
                 continue
-            result = self.plan(level + 1, partition.mask, value | (index << partition.shift),
+            result = self.plan(level + 1, partition.mask,
+                               partition.value | (index << partition.shift),
                                tuple(group), cover, code)
             if result is None:
                 return None
@@ -216,58 +279,144 @@ class Planner:
             cost = add_cost(cost, (used, 0, size - used, 0))
         else:
             cost = add_cost(cost, (0, used, 0, size - used))
-        return (cost, ("node", code, partition.shift, partition.stride, tuple(children)))
+        return (cost, ("node", code, partition.shift, partition.stride, tuple(children),
+                       partition.guard))
 
 
-def estimate(mask, value, inner, shift, stride):
-    """Cost of a level 1 window with a guess for the nodes below it."""
+def guard_options(mask, value, inner):
+    """(mask, value, guard) of the plain node and of the guarded one.
+
+    The guard takes the run of bits that every inner prefix fixes alike
+    which holds the most open bits, at most MAX_GUARD long.  Selected bits
+    inside the run are compared with the region's value.
+    """
+    options = [(mask, value, NO_GUARD)]
+    if not inner:
+        return options
+    first = inner[0][0]
+    common = ADDRESS_MASK & ~mask
+    for prefix in inner:
+        common &= PREFIX_MASK[prefix[1]] & ~(prefix[0] ^ first)
+    usable = common | mask
+    best = None
+    bit = 31
+    while bit >= 0:
+        if not (common >> bit) & 1:
+            bit -= 1
+            continue
+        top = bit
+        while bit >= 0 and (usable >> bit) & 1:
+            bit -= 1
+        for low in range(bit + 1, top + 1):
+            run = common & ((2 << min(top, low + MAX_GUARD - 1)) - (1 << low))
+            if best is None or (run.bit_count(), run) > (best.bit_count(), best):
+                best = run
+    if best is None:
+        return options
+    low, top = bit_span(best)
+    length = top - low
+    bits = (((value & mask) | (first & common)) >> low) & ((1 << length) - 1)
+    options.append((mask | best, value | (first & best), (low, length, bits)))
+    return options
+
+
+def length_groups(inner):
+    """Values of the inner prefixes, by length."""
+    groups = {}
+    for prefix_value, length in inner:
+        groups.setdefault(length, []).append(prefix_value)
+    return sorted(groups.items())
+
+
+def estimate(mask, value, groups, shift, stride):
+    """Cost of a level 1 window with a guess for the nodes below it.
+
+    A prefix that fixes every window bit lands on one child.  A shorter one
+    covers a run of children, and the runs are counted by adding up their
+    starts and ends.
+    """
     window = ((1 << stride) - 1) << shift
     child_mask = mask | window
+    size = 1 << stride
+    open_ends = [0] * (size + 1)
+    held_ends = [0] * (size + 1)
+    open_single = Counter()
+    held_single = Counter()
+    for length, values in groups:
+        prefix_mask = PREFIX_MASK[length]
+        below_open = prefix_mask & ~child_mask
+        if 32 - length <= shift:
+            single = open_single if below_open else held_single
+            single.update([(prefix_value >> shift) & (size - 1) for prefix_value in values])
+            continue
+        ends = open_ends if below_open else held_ends
+        spread = ((window & ~prefix_mask) >> shift) + 1
+        for prefix_value in values:
+            first = (prefix_value & window) >> shift
+            ends[first] += 1
+            ends[first + spread] -= 1
+    open_counts = list(accumulate(open_ends[:size]))
+    held_counts = list(accumulate(held_ends[:size]))
+    for counts, single in ((open_counts, open_single), (held_counts, held_single)):
+        for index, count in single.items():
+            counts[index] += count
     fixed = (mask & window) >> shift
-    fixed_value = (value & window) >> shift
-    counts = {}
-    for prefix in inner:
-        prefix_mask = PREFIX_MASK[prefix[1]]
-        weight = 0 if not prefix_mask & ~child_mask else 1
-        first = (prefix[0] & window) >> shift
-        for index in range(first, first + ((window & ~prefix_mask) >> shift) + 1):
-            if index & fixed == fixed_value:
-                counts[index] = counts.get(index, 0) + weight
-    below = sum(1.5 * count for count in counts.values() if count > 2)
-    used = len(counts)
-    return used + EMPTY_WEIGHT * ((1 << stride) - used) + below
+    if fixed:
+        fixed_value = (value & window) >> shift
+        reachable = [index for index in range(size) if index & fixed == fixed_value]
+        open_counts = [open_counts[index] for index in reachable]
+        held_counts = [held_counts[index] for index in reachable]
+    below = 1.5 * sum(count for count in open_counts if count > 2)
+    used = sum(map(bool, map(or_, open_counts, held_counts)))
+    return used + EMPTY_WEIGHT * (size - used) + below
 
 
 def crowded(mask, value, inner, shift, stride):
-    """True when a reachable child would hold more than two inner prefixes."""
+    """True when a reachable child would hold two inner prefixes that no leaf
+    can tell apart: more than two, or two that do not nest.
+
+    Each prefix covers an aligned block of children, so the blocks nest and
+    a sweep in order of their first child sees every overlap.
+    """
+    if len(inner) < 2:
+        return False
     window = ((1 << stride) - 1) << shift
     child_mask = mask | window
-    fixed = (mask & window) >> shift
-    fixed_value = (value & window) >> shift
-    counts = [0] * (1 << stride)
-    for prefix in inner:
-        prefix_mask = PREFIX_MASK[prefix[1]]
-        if not prefix_mask & ~child_mask:
-            continue
-        first = (prefix[0] & window) >> shift
-        for index in range(first, first + ((window & ~prefix_mask) >> shift) + 1):
-            if index & fixed == fixed_value:
-                counts[index] += 1
-                if counts[index] > 2:
-                    return True
+    open_inner = [prefix for prefix in inner if PREFIX_MASK[prefix[1]] & ~child_mask]
+    if len(open_inner) < 2:
+        return False
+    if len(open_inner) > 2 << (stride - (mask & window).bit_count()):
+        return True
+    blocks = sorted(((prefix[0] & window) >> shift,
+                     -((window & ~PREFIX_MASK[prefix[1]]) >> shift), prefix)
+                    for prefix in open_inner)
+    holding = []
+    for first, spread, prefix in blocks:
+        while holding and holding[-1][0] < first:
+            holding.pop()
+        if len(holding) == 2 or (holding and not nested(holding[-1][1], prefix)):
+            return True
+        holding.append((first - spread, prefix))
     return False
 
 
 def windows(mask, inner):
-    """(shift, stride) of every window that selects an open bit."""
+    """(shift, stride) of every window whose end bits some inner prefix fixes.
+
+    A window with an end bit that no inner prefix fixes, or that is already
+    selected, splits the region as the window without it does, over twice
+    the entries.
+    """
     selectable = 0
     for prefix in inner:
         selectable |= open_bits(prefix, mask)
+    if not selectable:
+        return []
     low, top = bit_span(selectable)
     found = []
     for stride in range(1, min(MAX_STRIDE, top - low) + 1):
         for shift in range(low, top - stride + 1):
-            if selectable & (((1 << stride) - 1) << shift):
+            if (selectable >> shift) & 1 and (selectable >> (shift + stride - 1)) & 1:
                 found.append((shift, stride))
     return found
 
@@ -326,15 +475,18 @@ class Pool:
     def place(self, entry):
         """Place a window where it covers the fewest free positions."""
         used, span = window_masks(entry)
+        covered = self.covered | (self.covered << POOL_ENTRIES)
+        taken = self.used | (self.used << POOL_ENTRIES)
         best = None
         for base in range(POOL_ENTRIES):
-            if not (rotate(used, base) & self.covered) \
-                    and not (rotate(span, base) & self.used):
-                fresh = bin(rotate(span, base) & ~self.covered).count("1")
-                if best is None or fresh < best[0]:
-                    best = (fresh, base)
-                    if not fresh:
-                        break
+            covered_here = covered >> base
+            if used & covered_here or span & (taken >> base):
+                continue
+            fresh = (span & ~covered_here).bit_count()
+            if best is None or fresh < best[0]:
+                best = (fresh, base)
+                if not fresh:
+                    break
         if best is None:
             return None
         self.mark(used, span, best[1])
@@ -357,7 +509,7 @@ class Pool:
                 self.covered &= ~(1 << position)
 
     def count(self):
-        return bin(self.used).count("1")
+        return self.used.bit_count()
 
 
 class Layout:
@@ -518,8 +670,9 @@ def leaf_word(entry, codes):
 
 
 def node_word(entry, codes, base):
-    _, code, shift, stride, _ = entry
-    return node_entry(code_of(codes, code), base, stride, shift)
+    _, code, shift, stride, _, (guard_shift, guard_length, guard) = entry
+    return node_entry(code_of(codes, code), base, stride, shift, guard, guard_shift,
+                      guard_length)
 
 
 class Image:
@@ -590,7 +743,10 @@ def walk(image, address, bank, trace=None):
             trace.append(level)
         if kind == NODE:
             code = entry & 0xFFF
-            if level == 3:
+            guard_length = min((entry >> 34) & 0x1F, MAX_GUARD)
+            guard_shift = (entry >> 29) & 0x1F
+            if level == 3 or ((address >> guard_shift) ^ (entry >> 39)) \
+                    & ((1 << guard_length) - 1):
                 return code
             base = (entry >> 12) & 0xFF
             stride = min((entry >> 20) & 0xF, 8)
