@@ -65,6 +65,8 @@ module pce
 
   logic [CANDIDATES-1:0][RULE_WIDTH-1:0]     rules;
   logic [RULE_WIDTH-1:0]                     rule_read_data;
+  // Kept as named nets because the fragment-rule ECO gates each match here.
+  (* keep *)
   logic [CANDIDATES-1:0]                     match;
   logic [CANDIDATES-1:0][PRIORITY_WIDTH-1:0] rule_priority;
   logic [CANDIDATES-1:0][ACTION_WIDTH-1:0]   action;
@@ -421,6 +423,7 @@ module pce
     .lookup_a13       (result_slot),
     .config_read_a13  (config_valid[13] & !config_slot[13].write),
     .config_table_a13 (config_slot[13].table_number),
+    .config_half_a13  (config_slot[13].half),
     .config_data_a13  (config_slot[13].data),
     .res_valid        (res_valid),
     .res_data         (res_data)

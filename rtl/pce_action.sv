@@ -16,6 +16,7 @@ module pce_action
   input  result_slot_t            lookup_a13,
   input  logic                    config_read_a13,
   input  logic [3:0]              config_table_a13,
+  input  logic                    config_half_a13,
   input  logic [63:0]             config_data_a13,
   output logic                    res_valid,
   output logic [63:0]             res_data
@@ -23,6 +24,8 @@ module pce_action
 
   logic        access;
   logic [63:0] action_data;
+  logic [63:0] read_data;
+  logic [31:0] read_half;
   logic        result_valid;
   logic [63:0] result;
   logic        result_clk;
@@ -48,13 +51,14 @@ module pce_action
 
   assign result_valid = lookup_valid_a13 | config_read_a13;
 
+  assign read_data = config_table_a13 == TABLE_ACTIONS ? action_data : config_data_a13;
+  assign read_half = config_half_a13 ? read_data[63:32] : read_data[31:0];
+
   always_comb begin
     if (lookup_valid_a13) begin
       result = {lookup_a13.hit, lookup_a13.fragment, lookup_a13.rule_index, action_data[RESULT_ACTION_WIDTH-1:0]};
-    end else if (config_table_a13 == TABLE_ACTIONS) begin
-      result = action_data;
     end else begin
-      result = config_data_a13;
+      result = {1'b0, 1'b0, 6'd0, 5'(READ_CANDIDATE), 19'd0, read_half};
     end
   end
 

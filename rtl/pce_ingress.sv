@@ -99,6 +99,7 @@ module pce_ingress
   assign config_next.table_number = in_range ? table_number : TABLE_NONE;
   assign config_next.index        = index[10:0];
   assign config_next.data         = key[CONFIG_DATA +: 64];
+  assign config_next.half         = key[CONFIG_HALF];
 
   assign table_write             = config_start & write;
   assign control_write           = table_write & (config_next.table_number == TABLE_CONTROL);

@@ -38,8 +38,9 @@ package pce_pkg;
   localparam int CONFIG_INDEX            = 64;
   localparam int CONFIG_TABLE            = 76;
   localparam int CONFIG_WRITE            = 80;
-  localparam int CONFIG_RESERVED         = 81;
-  localparam int CONFIG_RESERVED_WIDTH   = 46;
+  localparam int CONFIG_HALF             = 81;
+  localparam int CONFIG_RESERVED         = 82;
+  localparam int CONFIG_RESERVED_WIDTH   = 45;
 
   // --------------------------------------------------------------------------
   // Table numbers
@@ -67,17 +68,20 @@ package pce_pkg;
   // Trie entry
   // --------------------------------------------------------------------------
 
-  localparam int ENTRY_CODE      = 0;
-  localparam int ENTRY_BASE      = 12;
-  localparam int ENTRY_STRIDE    = 20;
-  localparam int ENTRY_SHIFT     = 24;
-  localparam int ENTRY_TAIL      = 0;
-  localparam int ENTRY_LENGTH    = 29;
-  localparam int ENTRY_HIT_CODE  = 34;
-  localparam int ENTRY_MISS_CODE = 46;
-  localparam int ENTRY_OUTER     = 58;
-  localparam int ENTRY_FIELDS    = 62;
-  localparam int ENTRY_KIND      = 62;
+  localparam int ENTRY_CODE         = 0;
+  localparam int ENTRY_BASE         = 12;
+  localparam int ENTRY_STRIDE       = 20;
+  localparam int ENTRY_SHIFT        = 24;
+  localparam int ENTRY_GUARD_SHIFT  = 29;
+  localparam int ENTRY_GUARD_LENGTH = 34;
+  localparam int ENTRY_GUARD        = 39;
+  localparam int ENTRY_TAIL         = 0;
+  localparam int ENTRY_LENGTH       = 29;
+  localparam int ENTRY_HIT_CODE     = 34;
+  localparam int ENTRY_MISS_CODE    = 46;
+  localparam int ENTRY_OUTER        = 58;
+  localparam int ENTRY_FIELDS       = 62;
+  localparam int ENTRY_KIND         = 62;
 
   localparam logic [1:0] KIND_NODE = 2'b01;
   localparam logic [1:0] KIND_LEAF = 2'b10;
@@ -101,6 +105,7 @@ package pce_pkg;
   // --------------------------------------------------------------------------
 
   localparam int RESULT_ACTION_WIDTH = 51;
+  localparam int READ_CANDIDATE      = 31;
 
   // --------------------------------------------------------------------------
   // Flop table entries, laid out as on the key bus
@@ -129,6 +134,7 @@ package pce_pkg;
   // --------------------------------------------------------------------------
 
   typedef struct packed {
+    logic        half;
     logic        write;
     logic [3:0]  table_number;
     logic [10:0] index;

@@ -169,7 +169,10 @@ module pce_trie
     end
 
     if (level < TRIE_LEVELS - 1) begin : g_descend
-      logic [7:0] stride_mask;
+      logic [7:0]  stride_mask;
+      logic [22:0] guarded;
+      logic [22:0] guard_mask;
+      logic        guard_match;
 
       always_comb begin
         for (int bit_index = 0; bit_index < 8; bit_index++) begin
@@ -177,9 +180,19 @@ module pce_trie
         end
       end
 
+      assign guarded = 23'(fields_address >> fields[ENTRY_GUARD_SHIFT +: 5]);
+
+      always_comb begin
+        for (int bit_index = 0; bit_index < 23; bit_index++) begin
+          guard_mask[bit_index] = fields[ENTRY_GUARD_LENGTH +: 5] > 5'(bit_index);
+        end
+      end
+
+      assign guard_match = ((guarded ^ fields[ENTRY_GUARD +: 23]) & guard_mask) == '0;
+
       assign entry_address[level] = fields_address;
       assign code_after[level]    = level_code;
-      assign walk_after[level]    = walk_before && kind == KIND_NODE;
+      assign walk_after[level]    = walk_before && kind == KIND_NODE && guard_match;
       assign child_index[level]   = fields[ENTRY_BASE +: 8] + (shifted[7:0] & stride_mask);
     end else begin : g_last
       logic code_clk;
