@@ -53,7 +53,7 @@ FLOORPLAN_DIR = $(PROJECT_BUILD)/floorplan
 -include $(FLOORPLAN_DIR)/outline.mk
 
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/floorplan.tcl
-export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/post_floorplan.tcl
 export TAPCELL_TCL         = $(PROJECT_ROOT)/flow/tapcell.tcl
 export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn.tcl
 
