@@ -40,7 +40,7 @@ $(STAMPS)/$(1).sha: $(3) FORCE
 endef
 
 SYNTH_INPUTS     = $(RTL) $(wildcard constraints/*.sdc) tools/synth.tcl tools/flow.mk flow/config.mk
-FLOORPLAN_INPUTS = $(BUILD)/synth/pce.v flow/floorplan.py flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS = $(BUILD)/synth/pce.v flow/floorplan.py flow/post_floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl \
                    flow/parasitics.tcl flow/config.mk tools/flow.mk
 PLACE_INPUTS     = flow/scan_stitch.tcl flow/release_cap.tcl flow/report.tcl flow/config.mk tools/flow.mk
 CHECK_INPUTS     = flow/checks.tcl flow/picture.tcl $(wildcard constraints/*.sdc) tools/flow.mk
@@ -184,6 +184,17 @@ floorplan-check: $(BUILD)/place.done
 	    asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeram7_64x256,--lef $(PLATFORM_LEF)/$(lef).lef) \
 	  | tee $(REPORTS)/floorplan_check.txt
 
+# What the fragment-rule ECO needs in the base netlist, the placed one unless
+# PROVISIONS_NETLIST names another
+PROVISIONS_NETLIST ?= $(BUILD)/place/pce.v
+PROVISIONS_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT, \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))
+.PHONY: eco-provisions
+eco-provisions:
+	$(PYTHON) scripts/check_eco_provisions.py --netlist $(PROVISIONS_NETLIST) --package rtl/pce_pkg.sv \
+	  --liberty $(PROVISIONS_LIBERTY) --candidates $$(sed -n 's/.*CANDIDATES *= *\([0-9]*\).*/\1/p' rtl/pce_pkg.sv) \
+	  --macros fakeram7_64x256 fakeram_256x64 | tee $(REPORTS)/eco_provisions.txt
+
 # Four-state reset check of the outputs
 reset-x:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash scripts/check_reset_x.sh
@@ -211,3 +222,6 @@ readme-picture: $(BUILD)/final.done
 
 clean:
 	@rm -rf $(BUILD)/*
+
+# Fragment-rule revision on the routed base
+include flow/eco.mk

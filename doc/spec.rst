@@ -810,9 +810,16 @@ change lookups that are ahead of the write (DR-6). The gates, about 100 in
 all, go between each comparator's match and the first tree level. The flop
 joins the C10 clock leaf and the scan chain that passes it.
 
-The base reserves bit 3, which reads as zero, ORs reset into the C10 leaf's
-gate enable, keeps 50 ps of setup slack on the match path and leaves room in
-the band (section 8.4). Macros, pins, the clock tree and the power grid are
+The base reserves bit 3, which reads as zero, keeps 50 ps of setup slack on
+the match path and leaves room in the band (section 8.4). It also holds what
+the ECO's flop needs to be written and clocked, because none of it can be
+added once the base is frozen. Every slot carries the whole configuration
+field (write flag, table number, index and data) from T1 to A13, so that a
+control write can be told apart at R9. The C10 leaf's gate opens for every
+lookup and configuration slot at R9 and during reset. Each candidate's
+match is kept as a named net, where the ECO's gate is inserted. The check
+``make eco-provisions`` holds the placed and the final netlists to these
+three points, evaluating the gate enable over its whole input cone (DR-18). Macros, pins, the clock tree and the power grid are
 frozen, and at most 400 cells are added or moved. The ECO is a script on the
 routed base database, and its RTL and test changes are a patch applied to a
 copy, so that the base still rebuilds unchanged. Its sign-off uses the same

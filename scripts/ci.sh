@@ -35,6 +35,12 @@ step flow         make --no-print-directory ci-flow
 step equivalence  make --no-print-directory equivalence
 step early        signoff_step PARTIAL signoff/pce.toml --early build/pce/place/pce.def --out build/signoff/ci-early
 step floorplan    make --no-print-directory floorplan-check
+step eco_provisions make --no-print-directory eco-provisions
 step scan_shift   make --no-print-directory scan-shift
+
+# ---- Fragment-rule revision, from its patched sources ----------------------
+step eco_synth    make --no-print-directory eco-synth
+step eco_function signoff_step PARTIAL signoff/pce_eco.toml --only design,bench,coverage --out build/signoff/ci-eco-function
+step eco_early    signoff_step PARTIAL signoff/pce_eco.toml --early build/pce_eco/synth/pce.v --out build/signoff/ci-eco-early
 
 tally

@@ -35,5 +35,15 @@ step vt_share     "$PYTHON" scripts/check_vt_share.py --def build/pce/final/pce.
 step floorplan    make --no-print-directory floorplan-check
 step reset_x      make --no-print-directory reset-x
 step scan_shift   make --no-print-directory scan-shift SCAN_NETLIST=build/pce/final/pce.v
+step eco_provisions make --no-print-directory eco-provisions PROVISIONS_NETLIST=build/pce/final/pce.v
+
+# ---- Fragment-rule revision ------------------------------------------------
+step eco          make --no-print-directory eco
+step signoff_eco  verdict "PASS|OPEN" signoff/pce_eco.toml --out $OUT/pce_eco "${record[@]}"
+step idle_power_run_eco verdict PARTIAL signoff/pce_eco.toml --only power -D workload=test=idle --out $OUT/pce_eco-idle
+step idle_power_eco "$PYTHON" scripts/power_ratio.py --full $OUT/pce_eco/report.json --idle $OUT/pce_eco-idle/report.json
+step vt_share_eco "$PYTHON" scripts/check_vt_share.py --def build/pce_eco/final/pce.def
+step reset_x_eco  make --no-print-directory eco-reset-x
+step scan_shift_eco make --no-print-directory eco-scan-shift
 
 tally

@@ -1,0 +1,145 @@
+# ==========================================================================
+# pce_eco.toml : sign-off configuration of the fragment-rule revision
+# ==========================================================================
+
+name    = "pce_eco"
+include = "signoff/pce.limits.toml"
+design  = "build/pce_eco/design.json"
+
+# The run whose activity gives power; the idle run takes -D workload=test=idle.
+# A run is named after its plusargs, and the cases folder by its last part.
+[vars]
+workload = "test=workload"
+
+# --------------------------------------------------------------------------
+# Built views
+# --------------------------------------------------------------------------
+# The netlist is the patched RTL's synthesis, the reference of equivalence.
+[files]
+synth = "build/pce_eco/synth/pce.v"
+def   = "build/pce_eco/final/pce.def"
+gds   = "build/pce_eco/final/pce.gds"
+
+# --------------------------------------------------------------------------
+# Frozen base
+# --------------------------------------------------------------------------
+# Macros, pins, the clock tree and the power grid stay as the routed base has
+# them. M8 and M9 carry power alone, and V7 joins them to the M7 straps.
+[frozen]
+start  = "build/pce/final/pce.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["V7", "M8", "V8", "M9"]
+except = ["frag_rule*"]
+reason = "the fragment-rule flop is a new sink of the C10 clock leaf"
+
+# At most 400 cells are added or moved
+[[goal]]
+figure = "eco_cells_changed"
+value  = "cells_added + cells_moved"
+max    = 400
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+# The kit ships no usable model of the rule SRAM, so both use the own models.
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# --------------------------------------------------------------------------
+# Drivers and loads
+# --------------------------------------------------------------------------
+# The parser's flops abut the key pins; the action block is about 60 um east.
+[[timing.port]]
+name   = "clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "key_*"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name    = "res_*"
+load_ff = 12
+
+[[timing.port]]
+name   = "rst_n"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name    = "scan_*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# --------------------------------------------------------------------------
+# Budgets outside the locked ones
+# --------------------------------------------------------------------------
+# Reset and scan get half the cycle outside in both modes; key and result
+# keep their functional budgets in shift mode.
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.4545]
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name     = "key_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.410]
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4545]
+output_ns = [0.0, 0.4545]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# --------------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------------
+# The base's feed points, since the grid is frozen. Power counts over the
+# workload window of the revision's own cases.
+[power]
+workload = "$workload,cases=cases"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+sources.VDD = [["M9", 23.76, 22.16], ["M9", 61.56, 22.16], ["M9", 104.76, 22.16], ["M9", 142.56, 22.16], ["M9", 180.36, 22.16], ["M9", 223.56, 22.16], ["M9", 23.76, 62.16], ["M9", 61.56, 62.16], ["M9", 104.76, 62.16], ["M9", 142.56, 62.16], ["M9", 180.36, 62.16], ["M9", 223.56, 62.16], ["M9", 23.76, 102.16], ["M9", 61.56, 102.16], ["M9", 104.76, 102.16], ["M9", 142.56, 102.16], ["M9", 180.36, 102.16], ["M9", 223.56, 102.16], ["M9", 23.76, 142.16], ["M9", 61.56, 142.16], ["M9", 104.76, 142.16], ["M9", 142.56, 142.16], ["M9", 180.36, 142.16], ["M9", 223.56, 142.16]]
+sources.VSS = [["M9", 42.66, 42.16], ["M9", 80.46, 42.16], ["M9", 123.66, 42.16], ["M9", 161.46, 42.16], ["M9", 204.66, 42.16], ["M9", 42.66, 82.16], ["M9", 80.46, 82.16], ["M9", 123.66, 82.16], ["M9", 161.46, 82.16], ["M9", 204.66, 82.16], ["M9", 42.66, 122.16], ["M9", 80.46, 122.16], ["M9", 123.66, 122.16], ["M9", 161.46, 122.16], ["M9", 204.66, 122.16]]
