@@ -300,7 +300,7 @@ def check_scan(report, design, lef):
                 loads[net].append((inst, pin))
 
     def is_repeater(master):
-        return re.match(r"^(BUF|INV|HB)", master) is not None
+        return re.match(r"^(BUF|INV|HB|CKINV|CKBUF)", master) is not None
 
     def next_scan(net):
         """SI pins and scan outputs reached from a net through repeaters."""
