@@ -22,6 +22,12 @@ Findings DR-14 and DR-15 come from the reference model's capacity run. They
 were worked and fixed in the same way, and the change of DR-14 to the trie
 entry format was reviewed against DR-1 and DR-2 again.
 
+Findings DR-16 to DR-19 come from a second review of the plan against the
+requirements, made after the base revision was signed off. Each case was
+turned into a test or check and run on the design as it then stood. Cases
+that the design already handled are kept, with the test that shows it,
+because they held for the plan.
+
 2 Findings
 ==========
 
@@ -229,3 +235,67 @@ covers each are given in the following table. Bench runs are named by their
        360 of 600 fit, with the DR-1 set. The specification states this
        capacity (section 2.4).
      - ``tests/cases/capacity.txt``, written by the case generator.
+   * - DR-16
+     - Trie cannot load clustered hosts and nested subnets. Node pointers
+       could index any bits but not check the ones they skipped, and a leaf
+       resolves three outcomes, so the unchecked bits fell to one leaf tail
+       of at most 24 bits. 10.1.1.0/24 with 10.1.1.1 and 10.1.1.2 loaded
+       (the node's shift separated the hosts), but a /24 with 8 random
+       hosts fitted 8 of 9 prefixes, with 32 hosts 16 of 33, a chain from
+       10.0.0.0/8 down to two hosts 4 of 7, and ten /24s with 20 hosts each
+       69 of 210.
+     - High
+     - A node entry carries a guard of up to 23 bits that every prefix below
+       it shares, checked beside the child index add; a miss ends the walk
+       with the node's code (interface specification, section 5.2). The
+       /24 with 8, 32 or 128 hosts now fits whole, and the 600-prefix sets
+       fit 456 and 455 (was 361 and 360). Still open: the chain fits 5 of 7
+       and the ten clustered /24s 89 of 210, because a guarded node's code
+       is both its miss code and its children's default, so every child
+       below the guarded prefix needs an entry of its own.
+     - Model unit tests. ``+test=prefixes`` with the three-prefix case, the
+       chain, a /24 with 128 hosts and the clustered set, every boundary
+       address looked up. ``+test=leaves`` with guards at levels 1 and 2,
+       each guard bit changed alone. ``tests/cases/capacity.txt``.
+   * - DR-17
+     - Configuration reads look like lookup results. A read of an entry whose
+       bit 63 is 1 returned the raw entry, which the action block, seeing
+       only ``res_valid`` and the result layout, takes as a hit with an
+       action. The sender knows the read slots, the receiver does not.
+     - High
+     - A read returns one half of the entry in bits 31:0, chosen by packet
+       bit 81, with hit 0 and candidate code 31 in bits 55:51. No lookup
+       result carries that code: a hit names candidates 0 to 23 and a miss
+       names 0 (interface specification, section 6.2).
+     - ``+test=config``, which reads trie, rule and action entries with bits
+       63 and 31 set, both halves, between lookups every cycle. Every read
+       result of every bench run is compared in full. The reset X check.
+   * - DR-18
+     - The frozen base may lack what the ECO flop needs. A base that decodes
+       the table number early carries only an action-access flag past R8,
+       so at R9 a control write cannot be told from another write, and a
+       C10 gate enabled by lookup valids alone gives the new flop no clock
+       in a configuration slot.
+     - Medium
+     - Already handled in the base: every slot carries the write flag, the
+       table number, the index and the data to A13, and the C10 gate opens
+       for every R9 slot and in reset. The match nets are now also kept by
+       name for the ECO's gates.
+     - ``make eco-provisions`` on the placed netlist in CI and on the final
+       netlist at sign-off, which evaluates the C10 gate enable over its
+       cone. The ``pce_eco`` build and its sign-off on the frozen base.
+   * - DR-19
+     - A key accepted at the first edge after reset is lost in the reset
+       tree. With K0 valid as ``key_valid`` AND ``rst_n``, a key at the
+       first edge that samples ``rst_n`` high is accepted while later
+       stages are still held in reset, and each tree level added later
+       loses one more key.
+     - Medium
+     - Already handled as DR-12: the tree depth is fixed at three registers
+       for every leaf (Cootehill-PCE specification, section 4.3), K0 valid
+       also needs one register of each level released, and the first
+       accepting edge is E+n+3 (interface specification, section 8).
+     - ``+test=reset``, with resets of one, two, three and five edges,
+       writes offered in the three cycles after each, which must be
+       dropped, and the first accepted packet read back. The reset X check
+       reads the control register at E+n+3.

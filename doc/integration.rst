@@ -13,7 +13,7 @@ Cootehill-PCE is the ACL classification slice of the switch. The chip
 carries 16 instances, one per pipeline, each between its parser on the west
 and its action block on the east. The slice is one hardened ASAP7 block,
 ``pce``, with a die of 240.84 x 162.00 um around a core of 236.52 x
-157.68 um. It holds 25,785 standard cells and 13 SRAM macros. The fragment
+157.68 um. It holds 27,923 standard cells and 13 SRAM macros. The fragment
 rule revision, ``pce_eco``, has the same outline, pins, clock tree and power
 grid, and replaces ``pce`` without change at the chip level.
 
@@ -67,7 +67,7 @@ registers with that mean arrival, not with the ``clk`` pin. The Liberty
 views carry the insertion delay of the block's own tree and no source
 latency.
 
-The clock figures measured by run R6 on the
+The clock figures measured by run R7 on the
 routed design are given in the following table. The SRAM offsets come from
 the flow's report of the same build and are estimates, because the SRAMs
 have typical views only.
@@ -75,11 +75,11 @@ have typical views only.
 ================================== ============ ============ ============
 Figure                             SS           TT           FF
 ================================== ============ ============ ============
-Mean insertion delay, registers    235.0 ps     174.8 ps     141.5 ps
-Register skew                      39.7 ps
-Port registers from the mean       11.9 ps      11.1 ps      10.7 ps
-All registers from the mean        22.4 ps      16.0 ps      13.6 ps
-SRAM clocks ahead of the registers 56.1 ps                   36.0 ps
+Mean insertion delay, registers    226.7 ps     168.9 ps     137.1 ps
+Register skew                      63.8 ps
+Port registers from the mean       20.4 ps      14.8 ps      12.0 ps
+All registers from the mean        39.8 ps      27.4 ps      20.7 ps
+SRAM clocks ahead of the registers 36.7 ps                   24.2 ps
 (average, estimate)
 ================================== ============ ============ ============
 
@@ -110,8 +110,11 @@ clear the tables, which must all be written again before lookups are sent
 
 Software configures the block through the key bus. A configuration packet
 (``key_data[127]`` set) reads or writes one 64-bit entry of one table. A
-read returns the entry in the result slot 14 cycles later, and a write
-returns no result, so software knows which result slots carry read data.
+read returns half of the entry, as packet bit 81 selects, in the result slot
+14 cycles later, and a write returns no result. A read result has hit 0 and
+candidate code 31 in bits 55:51, which no lookup result carries, so the
+action block must drop every result with that code. Software reads a whole
+entry with two reads.
 Packets take effect in key order, so a lookup sees every earlier write and
 no later one. The formats and rules are given in the interface
 specification, sections 3 to 7, and software must keep to the following:
@@ -168,7 +171,7 @@ chip's redistribution above the feed points is the chip's share and comes
 on top of the block's.
 
 The power and drop measured at TT are given in the following table. The
-figures come from run R6, over the stretch of one key a cycle after the
+figures come from run R7, over the stretch of one key a cycle after the
 table load and over the idle stretch of the idle run. The SRAM power is
 the macros' Liberty power plus the specification's estimates of 3.0 mW a
 rule SRAM and 1.5 mW for each other SRAM, so SRAM power, total power and
@@ -177,23 +180,23 @@ drop are estimates.
 ================================== =================== ===================
 Figure                             One key a cycle     No keys
 ================================== =================== ===================
-Standard-cell power                15.37 mW            1.02 mW (6.6%)
-SRAM power (estimate)              69.43 mW            68.65 mW
-Total power (estimate)             84.79 mW            69.67 mW
-Static drop, VDD (estimate)        8.69 mV (1.24%)
-Static drop, VSS (estimate)        11.85 mV (1.69%)
+Standard-cell power                16.42 mW            0.89 mW (5.4%)
+SRAM power (estimate)              69.44 mW            68.65 mW
+Total power (estimate)             85.86 mW            69.53 mW
+Static drop, VDD (estimate)        9.41 mV (1.34%)
+Static drop, VSS (estimate)        10.62 mV (1.52%)
 ================================== =================== ===================
 
 With the clock running and no keys, standard-cell power must be at most 15%
-of that at one key a cycle, and it is 6.6%.
+of that at one key a cycle, and it is 5.4%.
 
 8 Hand-off views
 ================
 
 ``make handoff`` builds the hand-off views of the base revision into
 ``build/pce/handoff/``. The views are given in the following table. The
-fragment rule revision will have its own folder, ``build/pce_eco/handoff/``,
-once it is built.
+fragment rule revision has the same views in its own folder,
+``build/pce_eco/handoff/``, built by ``make eco``.
 
 ===================== ====================================================================
 File                  Content
@@ -216,15 +219,20 @@ inputs, so the chip's own cells at the ports are timed by the chip.
 9 Status
 ========
 
-The base revision passes the sign-off command. ``make signoff`` on a clean
-checkout of commit bf82610 (run R6) gave a sign-off pass, with every check that applies passing, and
-the figures of these notes come from that run unless they name another. The
-outline, the pins and the power grid are those of that run, and
-``CANDIDATES`` is 24. SRAM timing, SRAM power and the drop rest on
-typical-only SRAM views and are estimates.
+Both revisions pass the sign-off command. ``make signoff`` on a clean
+checkout of commit 695be2d gave a sign-off pass for ``pce`` (run R7) and for
+``pce_eco`` (run E1), with every check that applies passing, and the
+figures of these notes come from those runs unless they name another. The
+outline, the pins and the power grid are those of R7, and ``CANDIDATES`` is
+24. SRAM timing, SRAM power and the drop rest on typical-only SRAM views and
+are estimates.
 
-The fragment rule revision, ``pce_eco``, is not built yet. It will keep the
-outline, the pins, the clock tree and the power grid of ``pce``.
+The fragment rule revision, ``pce_eco``, keeps the outline, the pins, the
+clock tree, the placement of every base cell and the power grid of ``pce``,
+which its sign-off's frozen check confirmed. It adds 209 cells. Its timing
+views differ from the base's only on the paths into the first tree level,
+inside the block, and its functional difference is control register bit 3
+(interface specification, sections 5.1 and 5.5).
 
 The following are still open and can change what the chip sees:
 

@@ -24,8 +24,8 @@ winner. Configuration packets on the key bus write the tables in-band, and
 tables change without stopping lookups by the update and replace bits of the
 same paper (section 3.2).
 
-The slice is one hardened level, ``pce``, in ASAP7, with 21,018 standard
-cells after synthesis, 25,785 after placement and routing, and 13 SRAM
+The slice is one hardened level, ``pce``, in ASAP7, with 21,648 standard
+cells after synthesis, 27,923 after placement and routing, and 13 SRAM
 macros. A second revision, ``pce_eco``, adds the fragment rule of section 10
 as a functional ECO on the routed ``pce`` database. Ports, packet and table
 formats, ordering and reset behaviour at the ports are specified in the
@@ -33,36 +33,35 @@ Cootehill-PCE interface specification.
 
 The targets of the block are given in the following table, each with the
 figure that the design was planned for and the figure measured on the
-routed design. The measured figures come from run R6 (``make signoff`` on a
-clean checkout of commit bf82610) unless the row names another source.
+routed design. The measured figures come from run R7 (``make signoff`` on a
+clean checkout of commit 695be2d) unless the row names another source.
 Figures that rest on the typical-only SRAM views are marked as estimates.
 
 ================================ ================================ =================== ==================================
 Target                           Limit                            Planned             Measured
 ================================ ================================ =================== ==================================
-Core clock                       909 ps at SS, 0.63 V, 100 C,     909 ps              met, worst setup slack +57.3 ps
+Core clock                       909 ps at SS, 0.63 V, 100 C,     909 ps              met, worst setup slack +38.1 ps
                                  5% OCV
 Clock uncertainty                27 ps setup, 8 ps hold           as limit            applied in both modes
-Hold corners                     SS and FF                        SS, TT and FF       worst hold slack +31.9 ps at SS,
-                                                                                      +20.5 ps at TT, +9.0 ps at FF
+Hold corners                     SS and FF                        SS, TT and FF       worst hold slack +37.5 ps at SS,
+                                                                                      +21.6 ps at TT, +9.4 ps at FF
 Scan shift clock                 10 ns (100 MHz)                  10 ns               met, worst setup slack +4.60 ns
 Throughput                       1,000 results per 1,000 cycles   one lookup a cycle  1,000 results per 1,000 cycles
 Key accepted to result valid     at most 16 cycles                14 cycles           14 cycles
 Rule data to winner registered   at most 3 cycles                 3 cycles            3 cycles, edges 9 to 12 of the RTL
 Key input delay                  410 ps outside the block         as limit            met
 Result output delay              455 ps outside the block         as limit            met
-SLVT cells                       at most 28% of cells             under 28%           8.0% (flow's final report)
-Starting utilization             50%, outline 3:2 east-west       250 x 165 um core   48.9% at floorplan (flow's
-                                                                                      floorplan report), 50.6% routed,
-                                                                                      236.52 x 157.68 um core
+SLVT cells                       at most 28% of cells             under 28%           3.2% (flow's final report)
+Starting utilization             50%, outline 3:2 east-west       250 x 165 um core   50.2% placed (floorplan check),
+                                                                                      51.1% routed, 236.52 x 157.68 um
+                                                                                      core
 Signal layers                    M1 to M7, M8 and M9 power only   M2 to M7            M2 to M7, no signal wire on M8
                                                                                       or M9
-Static IR drop                   3% of the supply on each rail    18.9 mV             1.69% (11.85 mV) on VSS and
-                                                                                      1.24% (8.69 mV) on VDD at TT
+Static IR drop                   3% of the supply on each rail    18.9 mV             1.52% (10.6 mV) on VSS and
+                                                                                      1.34% (9.4 mV) on VDD at TT
                                                                                       (estimate)
-Idle standard-cell power         15% of power at one key a cycle  under 15%           6.6% (1.02 mW against 15.37 mW),
-                                                                                      (section 9)
-ECO cells added or moved         at most 400                      about 100 gates     not built yet
+Idle standard-cell power         15% of power at one key a cycle  under 15%           5.4% (section 9)
+ECO cells added or moved         at most 400                      about 100 gates     209 added, 0 moved (run E1)
 ================================ ================================ =================== ==================================
 
 2 Units and pipeline
@@ -163,7 +162,10 @@ Number Table                                 Storage   Stage
 
 Write data travels with its packet to the table's stage, and read data
 travels from there to the result register, in one 64-bit configuration field
-whose registers are clocked only in configuration slots. The rule SRAMs have
+whose registers are clocked only in configuration slots. The result stage
+selects the half that the packet asked for and marks the read with hit 0
+and candidate code 31, which no lookup result carries, so that the action
+block can tell read results from lookups (DR-17). The rule SRAMs have
 no write mask, so 64-bit rule writes gather in a staging register at R8. It is
 tagged with the SRAM, the bucket and a mask of the quarters received, and the
 row is written when the fourth quarter of one row arrives (interface
@@ -176,40 +178,67 @@ Each address translator walks a three-level trie with the entry formats and
 walk of the interface specification, section 5.2. A node entry carries the
 code of the longest prefix matched so far, a child base and a stride, and the
 next address is the base plus up to 8 address bits (an 8-bit add). A node's
-shift lets it index any address bits, not only the next ones. A leaf
-compares a tail of up to 24 address bits and gives one of three codes: the
-hit code on the whole tail, the miss code on its outer bits and the parent
-node's code elsewhere, so a host and the subnet that holds it share one
-leaf (DR-14). The levels of one translator are given in the following table.
+shift lets it index any address bits, not only the next ones, and its guard
+checks up to 23 address bits that every prefix below it shares, so that a
+node can skip to the bits that tell its hosts apart (DR-16). A failed guard
+ends the walk with the node's code. A leaf compares a tail of up to 24
+address bits and gives one of three codes: the hit code on the whole tail,
+the miss code on its outer bits and the parent node's code elsewhere, so a
+host and the subnet that holds it share one leaf (DR-14). The levels of one
+translator are given in the following table.
 
 ===== ===================== ============================ ==================================
 Level Entries               Index                        Use
 ===== ===================== ============================ ==================================
 1     2 banks of 128        ``{bank, A[31:25]}``         one entry per /7 block and bank
-2     256                   parent base plus up to 8     node pool used by both banks  
+2     256                   parent base plus up to 8     node pool used by both banks
                             address bits
-3     256                   as level 2                   node pool used by both banks  
+3     256                   as level 2                   node pool used by both banks
 ===== ===================== ============================ ==================================
+
+The guard compare runs in the entry stage beside the child index add (a
+5-bit shift, a 23-bit compare and an OR tree), and a failed guard also keeps
+the next level's SRAM disabled.
 
 Capacity depends on how prefixes spread over the address space, because a
 node of stride s owns a window of 2^s pool entries (DR-15). The reference
 model builds tries from sets sized to the rule capacity, 600 prefixes a
 field with half of them hosts and the DR-1 set (192.168.0.0/16,
 192.168.1.0/24 and 192.168.1.10/32) among them, and keeps a prefix while its
-region can still be planned. Its capacity report (``tests/cases/capacity.txt``)
-gives the result of commit a984204 in the following table.
+region can still be planned. Its capacity report (``tests/cases/capacity.txt``,
+written by the case generator at commit a16810f) gives the following figures.
 
 =========== ======== ====== ========== ============ ============
 Field       Offered  Fit    Hosts fit  Level 2 used Level 3 used
 =========== ======== ====== ========== ============ ============
-Source      600      361    100        192 of 256   230 of 256
-Destination 600      360    95         184 of 256   233 of 256
+Source      600      456    177        232 of 256   239 of 256
+Destination 600      455    178        232 of 256   231 of 256
 =========== ======== ====== ========== ============ ============
 
 The DR-1 set resolves at level 3 in both fields. The translators therefore
-hold about 360 prefixes a field of this kind, not the 600 that the rule
+hold about 455 prefixes a field of this kind, not the 600 that the rule
 capacity would allow. A hitless change needs free entries for its copied
 nodes on top of this.
+
+Clustered hosts and nested subnets, fitted alone, are given in the
+following table, from the same report.
+
+========================================== ======== ====
+Set                                        Offered  Fit
+========================================== ======== ====
+10.1.1.0/24, 10.1.1.1 and 10.1.1.2         3        3
+10.1.1.0/24 and 8 hosts                    9        9
+10.1.1.0/24 and 32 hosts                   33       33
+10.1.1.0/24 and 128 hosts                  129      129
+10.0.0.0/8 down to two hosts (a chain)     7        5
+Ten /24s of 10.0.0.0/8, 20 hosts each      210      89
+========================================== ======== ====
+
+Deep chains and many host-holding subnets under one /7 still fit only in
+part. A guarded node's code serves both as the code of a failed guard and
+as the default of its children, so each child whose default is the guarded
+prefix needs an entry of its own. A separate miss code would lift this, but
+the node entry has no bits left for it.
 
 2.5 Rules and buckets
 ---------------------
@@ -401,21 +430,21 @@ sizes it from the synthesized netlist, with its flops counted as their scan
 twins. At this cell area the tallest macro column, not the utilization,
 sets the height, so the core is as tall as that column and 1.5 times as
 wide. The derivation is given in the following table, with figures from the
-flow's floorplan report of the build of run R6.
+flow's floorplan report of the build of run R7.
 
 ========================= ====================== =============================================
 Item                      Figure                 Basis
 ========================= ====================== =============================================
 Macro area                14,252 um2             7 x 16.72 x 42.0 + 6 x 33.25 x 46.8
-Standard-cell area        3,997 um2              synthesized netlist with scan flops
-Core at 50%               36,498 um2,            (14,252 + 3,997) / 0.50 at 3:2
-                          234.0 x 156.0 um
+Standard-cell area        4,064 um2              synthesized netlist with scan flops
+Core at 50%               36,632 um2,            (14,252 + 4,064) / 0.50 at 3:2
+                          234.4 x 156.3 um
 Tallest macro column      157.68 um              three rule SRAMs of 46.8 um, with two 2.16 um
                                                  halos below, between and above them
 Core                      236.52 x 157.68 um     the tallest column, and 1.5 times its height
 Die                       240.84 x 162.00 um     core and a 2.16 um margin on each side
-Utilization               48.9% at floorplan,    cells and macros over the core, and in the
-                          50.6% routed           routed design also the tap cells
+Utilization               49.1% at floorplan,    cells and macros over the core, and in the
+                          51.1% routed           routed design also the tap cells
 ========================= ====================== =============================================
 
 6.2 Columns
@@ -437,12 +466,12 @@ Ingress channel            38.45        2.16 to 40.61     key and configuration 
                                                           protocol translators, source trie logic
 Source trie column         16.72        40.61 to 57.33    three 256 x 64 SRAMs, R0, pins facing the
                                                           source trie logic
-Halos between trie columns 4.02         57.33 to 61.34    halos only
-Destination trie column    16.72        61.34 to 78.06    three 256 x 64 SRAMs, MY, pins east
-Destination channel        16.98        78.06 to 95.04    destination trie logic, codes, bucket address
-West rule column           33.25        95.04 to 128.29   rule SRAMs 0 to 2 (candidates 0 to 11), MY, pins
+Halos between trie columns 4.45         57.33 to 61.78    halos only
+Destination trie column    16.72        61.78 to 78.50    three 256 x 64 SRAMs, MY, pins east
+Destination channel        16.98        78.50 to 95.47    destination trie logic, codes, bucket address
+West rule column           33.25        95.47 to 128.72   rule SRAMs 0 to 2 (candidates 0 to 11), MY, pins
                                                           facing the band
-Comparator band            34.14        128.29 to 162.43  staging register, rule data registers, 24
+Comparator band            33.71        128.72 to 162.43  staging register, rule data registers, 24
                                                           comparators in candidate order beside their SRAM
                                                           quarters, priority tree to P12
 East rule column           33.25        162.43 to 195.68  rule SRAMs 3 to 5 (candidates 12 to 23), R0, pins
@@ -546,7 +575,7 @@ designed for 18.9 mV, which is 3% of the 0.63 V supply at SS. Sign-off
 measures static drop at the typical corner by default, where 3% of 0.70 V is
 21.0 mV, so the design figure is the stricter one. The loads are given in
 the following table, as planned and as measured at TT over the workload
-window by run R6. The planned SRAM figures are
+window by run R7. The planned SRAM figures are
 the estimates of the requirements. The measured SRAM figure is the macros'
 Liberty power plus those estimates, and it is an estimate as well.
 
@@ -554,9 +583,9 @@ Liberty power plus those estimates, and it is an estimate as well.
 Load                           Planned                 Measured
 ============================== ======================= =======================
 13 SRAMs                       28.5 mW                 69.4 mW (estimate)
-Standard cells                 15.0 mW (allowance)     15.4 mW
-Total                          43.5 mW                 84.8 mW (estimate)
-Total current                  69.0 mA at 0.63 V       121 mA at 0.70 V
+Standard cells                 15.0 mW (allowance)     16.4 mW
+Total                          43.5 mW                 85.9 mW (estimate)
+Total current                  69.0 mA at 0.63 V       123 mA at 0.70 V
                                                        (estimate)
 ============================== ======================= =======================
 
@@ -567,15 +596,15 @@ is outside this budget.
 
 The measured drop is given in the following table. It is an estimate,
 because it rests on the SRAM power above. Both worst points lie at the west
-edge of the band (die coordinates). VSS has 15 feed points against 24 for
+edge of the band, at the clock tree's root buffer (die coordinates). VSS has 15 feed points against 24 for
 VDD, so each VSS point carries about 8.1 mA on average against 5.0 mA, and
 the VSS drop is the larger.
 
 ==== ============= =========== ==================== ======================
 Rail Drop          Share       Limit at TT          Worst point (um)
 ==== ============= =========== ==================== ======================
-VDD  8.69 mV       1.24%       21.0 mV (3%)         131.6, 123.9
-VSS  11.85 mV      1.69%       21.0 mV (3%)         131.2, 10.3
+VDD  9.41 mV       1.34%       21.0 mV (3%)         131.6, 87.2
+VSS  10.62 mV      1.52%       21.0 mV (3%)         131.6, 86.9
 ==== ============= =========== ==================== ======================
 
 8 Sizes and margins
@@ -584,9 +613,9 @@ VSS  11.85 mV      1.69%       21.0 mV (3%)         131.2, 10.3
 8.1 Cells and area
 ------------------
 
-The plan estimated about 7,000 flops and 48,000 cells. The design is less
-than half that size. The sizes of the routed design are given in the
-following table, from run R6 and, for the
+The plan estimated about 7,000 flops and 48,000 cells. The design has
+about as many flops and well under that number of cells. The sizes of the routed design are given in the
+following table, from run R7 and, for the
 buffers, from the flow's final report of the same build. Section 6.1
 derives the outline from the synthesized netlist, and section 11 gives the
 trial syntheses from which ``CANDIDATES`` was chosen.
@@ -594,12 +623,12 @@ trial syntheses from which ``CANDIDATES`` was chosen.
 ============================== ============ =========================================
 Item                           Figure       Note
 ============================== ============ =========================================
-Cells after synthesis          21,018       scan flops swapped in after the floorplan
-Flops                          6,883        all SDFH scan flops in the routed design
-Cells placed and routed        25,785       without taps and fill, with the clock
-                                            tree and 3,367 buffers
-Standard-cell area, routed     4,445 um2    without taps and fill
-Wire length                    346,247 um   signal and clock wires on M2 to M7
+Cells after synthesis          21,648       scan flops swapped in after the floorplan
+Flops                          6,896        all SDFH scan flops in the routed design
+Cells placed and routed        27,923       without taps and fill, with the clock
+                                            tree and 4,360 buffers
+Standard-cell area, routed     4,648 um2    without taps and fill
+Wire length                    384,404 um   signal and clock wires on M2 to M7
 ============================== ============ =========================================
 
 8.2 Stage budgets
@@ -637,26 +666,26 @@ Result register to result pins   326         (909 - 455 - 27 - 6) / 1.05 - 75   
 
 Port delays count from the mean clock arrival at the registers, so the key
 register, the key gate and the result register must receive the clock within
-30 ps of that mean. In run R6 the 209 registers
-on port paths receive it within 11.9 ps of the mean at SS, and all registers
-within 22.4 ps.
+30 ps of that mean. In run R7 the 209 registers
+on port paths receive it within 20.4 ps of the mean at SS, and all registers
+within 39.8 ps.
 
-The worst slacks that run R6 measured on the
+The worst slacks that run R7 measured on the
 routed design are given in the following table. The worst setup path at SS
-runs from a rule data register of rule SRAM 0 to the first tree level, so
-the rule data to C10 budget is the one that binds, and its slack keeps the
-ECO reserve of section 8.4. The worst hold paths are scan hops. Paths that
+runs from the destination trie's level 1 entry through the shift and the
+8-bit add to the level 2 SRAM address, so the register to SRAM input
+budget is the one that binds. The worst hold paths are scan hops. Paths that
 touch an SRAM are estimates.
 
 ===== ====== ================== ================
 Mode  Corner Worst setup slack  Worst hold slack
 ===== ====== ================== ================
-func  SS     +57.3 ps           +31.9 ps
-func  TT     +243.8 ps          +20.5 ps
-func  FF     +290.0 ps          +9.0 ps
-shift SS     +4.60 ns           +31.9 ps
-shift TT     +4.70 ns           +20.5 ps
-shift FF     +4.76 ns           +9.0 ps
+func  SS     +38.1 ps           +37.5 ps
+func  TT     +203.0 ps          +21.6 ps
+func  FF     +261.9 ps          +9.4 ps
+shift SS     +4.60 ns           +37.5 ps
+shift TT     +4.71 ns           +21.6 ps
+shift FF     +4.76 ns           +9.4 ps
 ===== ====== ================== ================
 
 8.3 SRAM clocks and hold
@@ -679,49 +708,52 @@ assume 50 ps.
 
 The SRAMs are left off the tree while it is built, and each clock pin is
 then hung on the branch that comes nearest an aim of 45 ps early at the fast
-corner. The offsets measured by the flow after clock tree synthesis are
-given in the following table, against a mean register clock of 249.0 ps at
-the slow corner and 150.6 ps at the fast one. After routing they span 25.5
-to 65.1 ps at the slow corner (56.1 ps on average) and 16.5 to 42.8 ps at
-the fast corner (36.0 ps on average). These figures rest on the
+corner. The offsets measured by the flow after clock tree synthesis in run
+R7 are given in the following table, against a mean register clock of
+237.2 ps at the slow corner and 144.4 ps at the fast one. After routing they
+span 24.5 to 56.2 ps at the slow corner (36.7 ps on average) and 15.5 to
+37.7 ps at the fast corner (24.2 ps on average). These figures rest on the
 typical-only SRAM views and are estimates.
 
 =========================== ================= =================
 SRAM                        Early, slow (ps)  Early, fast (ps)
 =========================== ================= =================
-Source trie level 1         59.0              35.2
-Source trie level 2         66.5              42.9
-Source trie level 3         64.1              42.0
-Destination trie level 1    63.9              40.6
-Destination trie level 2    66.6              43.3
-Destination trie level 3    67.0              45.1
-Rule SRAM 0                 23.3              14.0
-Rule SRAM 1                 51.8              31.8
-Rule SRAM 2                 62.3              41.8
-Rule SRAM 3                 45.9              26.5
-Rule SRAM 4                 50.8              30.9
-Rule SRAM 5                 63.8              43.2
-Action                      47.3              27.8
+Source trie level 1         41.9              24.1
+Source trie level 2         45.1              26.9
+Source trie level 3         55.0              36.5
+Destination trie level 1    29.4              13.8
+Destination trie level 2    28.2              19.1
+Destination trie level 3    55.8              37.1
+Rule SRAM 0                 24.4              15.2
+Rule SRAM 1                 30.9              21.8
+Rule SRAM 2                 35.8              26.6
+Rule SRAM 3                 23.6              14.4
+Rule SRAM 4                 35.3              26.0
+Rule SRAM 5                 38.3              28.7
+Action                      32.2              23.0
 =========================== ================= =================
 
-Five SRAMs come out less than 33 ps early at the fast corner, rule SRAM 0
-the furthest at 14.0 ps, so the flow's hold repair makes up the rest at
-their inputs. Every SRAM stays far below the 178 ps limit.
+Eleven SRAMs come out less than 33 ps early at the fast corner, the
+destination trie's level 1 the furthest at 13.8 ps, because the branches
+within reach of the aim were few in this build. The flow's hold repair makes
+up the rest at their inputs, and every SRAM stays far below the 178 ps
+limit.
 
 8.4 ECO reserve
 ---------------
 
 The base keeps 50 ps of setup slack at SS on all paths from the rule data
-registers through the comparators into C10, for the ECO's gate. The worst
-setup path of the design is one of these, at +57.3 ps in run R6, so all of
-them keep the reserve. The band's low density (section 6.3) leaves sites
+registers through the comparators into C10, for the ECO's gate. In run R7
+the worst path through a match net has +58.1 ps at SS, and +30.2 ps once the
+ECO's gate is in (both measured with the static timer on each revision's
+final netlist and parasitics, with the functional constraints). The band's low density (section 6.3) leaves sites
 beside the comparators for the ECO's cells.
 
 8.5 Threshold voltages
 ----------------------
 
 SLVT cells are at most 28% of all cells, and LVT is free. SLVT cells are
-8.0% of the routed design. The clock buffers and clock gates are LVT. Most
+3.2% of the routed design. The clock buffers and clock gates are LVT. Most
 flops were mapped to RVT scan flops (SDFHx1), and those on the worst setup
 path are RVT, so the LVT clock to output of the budgets in section 8.2 is
 optimistic. The measured slacks of section 8.2 include the slower flops.
@@ -734,12 +766,12 @@ of that at one key a cycle. Both figures come from testbench activity on the
 final netlist with extracted parasitics. The workload run sends one lookup a
 cycle, and the idle run keeps ``key_valid`` low with reset released. Power
 counts over the workload window, the stretch of one lookup a cycle after the
-table load (2,848 to 5,758 ns of the workload run).
+table load (2,855 to 5,765 ns of the workload run).
 
 The power measured at TT over the window of each run is given in the
 following table. Both come from ``make signoff`` on a clean
-checkout of commit bf82610 (run R6), over each run's window: 2,848 to
-5,758 ns of the workload run and 654 to 2,551 ns of the idle run. The SRAM figures are the macros'
+checkout of commit 695be2d (run R7), over each run's window: 2,855 to
+5,765 ns of the workload run and 663 to 2,560 ns of the idle run. The SRAM figures are the macros'
 Liberty power plus the estimates of the requirements (3.0 mW a rule SRAM
 and 1.5 mW for each other SRAM), so they and the totals are estimates.
 
@@ -747,15 +779,15 @@ and 1.5 mW for each other SRAM), so they and the totals are estimates.
 Part                            One key a cycle    No keys
                                 (mW)               (mW)
 =============================== ================== ==================
-Clock network                   2.86               0.93
-Registers                       7.57               0.05
-Logic between registers         4.93               0.04
-Standard cells                  15.37              1.02
-SRAMs (estimate)                69.43              68.65
-Total (estimate)                84.79              69.67
+Clock network                   2.97               0.82
+Registers                       7.65               0.05
+Logic between registers         5.81               0.02
+Standard cells                  16.42              0.89
+SRAMs (estimate)                69.44              68.65
+Total (estimate)                85.86              69.53
 =============================== ================== ==================
 
-With no keys the standard cells draw 6.6% of their power at one key a
+With no keys the standard cells draw 5.4% of their power at one key a
 cycle, against the limit of 15%. The clock network draws nearly all of it.
 Leakage is about 1.7 mW in both runs, SRAMs included.
 
@@ -788,12 +820,11 @@ no keys.
 10 Fragment rule revision
 =========================
 
-This section describes a planned change. Non-first IP fragments carry no
-port numbers, and one customer requires that they never match a rule with
-non-wildcard port fields. The base revision goes without this rule until the
-customer approves its semantics, and both revisions are delivered. The
-change is a functional ECO on the routed base database, delivered as
-``pce_eco``.
+Non-first IP fragments carry no port numbers, and one customer requires
+that they never match a rule with non-wildcard port fields. The base
+revision goes without this rule until the customer approves its semantics,
+and both revisions are delivered. The change is a functional ECO on the
+routed base database, delivered as ``pce_eco``.
 
 A new control bit, ``frag_rule`` (control register bit 3, interface
 specification section 5.1), enables the rule. With it set, a candidate whose
@@ -819,11 +850,30 @@ control write can be told apart at R9. The C10 leaf's gate opens for every
 lookup and configuration slot at R9 and during reset. Each candidate's
 match is kept as a named net, where the ECO's gate is inserted. The check
 ``make eco-provisions`` holds the placed and the final netlists to these
-three points, evaluating the gate enable over its whole input cone (DR-18). Macros, pins, the clock tree and the power grid are
-frozen, and at most 400 cells are added or moved. The ECO is a script on the
-routed base database, and its RTL and test changes are a patch applied to a
-copy, so that the base still rebuilds unchanged. Its sign-off uses the same
-limits with a table of what is frozen.
+three points, evaluating the gate enable over its whole input cone (DR-18).
+
+Macros, pins, the clock tree and the power grid are frozen, and at most 400
+cells are added or moved. The ECO is built in four steps by ``make eco``:
+
+1. Every patch in ``eco/`` is applied to a copy of the sources. The RTL
+   patch adds the flop, its read-back and one gate a candidate, and the
+   case patch adds a generator that writes every base case under the ECO's
+   semantics and a ``fragment`` case.
+2. The patched copy is synthesized with the base's settings. This netlist
+   is the reference of the ECO's equivalence check.
+3. The new cells between the base's registers and kept nets and the new
+   ones are taken from that netlist (``eco/cones.py``) and inserted into the
+   routed base database (``eco/eco.tcl``). Every base cell is locked while
+   the new cells are legalized, the flop is clocked from the C10 leaf's
+   gated net and stitched into the nearest scan chain, and only the
+   touched nets are routed again.
+4. The flow's final step writes the GDS, netlist and parasitics, and the
+   hand-off views follow.
+
+The ECO's sign-off configuration (``signoff/pce_eco.toml``) includes the
+same limits, compares ports, pins, outline, clock tree, placement and the
+power layers with the base's final DEF, and bounds the cells added and
+moved at 400.
 
 11 Sizing parameter
 ===================

@@ -9,7 +9,8 @@ Cootehill-PCE runs
 1 Runs
 ======
 
-Each run that decided something has a record beside this file. The figures
+Each run that decided something has a record beside this file. Runs
+named E are of the fragment-rule revision ``pce_eco``. The figures
 of every run are given in the following table. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, hold at the
 fast corner with 8 ps; "ideal" marks timing before the clock tree, and a
@@ -25,4 +26,6 @@ R3    c9af0d5  placement 0            0         -4.2 ideal none      not run  23
 R4    ae22e35  sign-off  0 (+28.8)    0         +9.0       none      0        25838 4476       004-first-route.rst
 R5    b8d52f5  power, IR n/a          n/a       n/a        n/a       n/a      25785 4445       005-ir-drop.rst
 R6    bf82610  sign-off  0 (+57.3)    0         +9.0       none      0        25785 4445       006-signoff.rst
+R7    695be2d  sign-off  0 (+38.1)    0         +9.4       none      0        27923 4648       007-second-review.rst
+E1    695be2d  sign-off  0 (+38.1)    0         +9.4       none      0        28132 4667       008-eco.rst
 ===== ======== ========= ============ ========= ========== ========= ======== ===== ========== ===========================

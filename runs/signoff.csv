@@ -1,17 +1,34 @@
 name,figure,value
 pce,bench_latency_cycles,14
 pce,bench_lookups_per_kcycle,1000
-pce,bench_workload_end_ns,5758
-pce,bench_workload_start_ns,2848
-pce,cell_area_um2,4445.03
+pce,bench_workload_end_ns,5765
+pce,bench_workload_start_ns,2855
+pce,cell_area_um2,4647.9
 pce,core_area_um2,37294.5
 pce,die_area_um2,39016.1
 pce,excepted_endpoints,0
 pce,exceptions,1
-pce,hold_slack_ns,0.00904
+pce,hold_slack_ns,0.009432
 pce,period_ns,0.909
-pce,power_mw,84.7924
-pce,setup_slack_ns,0.057251
-pce,synth_cells,21018
-pce,timed_endpoints,39104
-pce,wire_length_um,346247
+pce,power_mw,85.8576
+pce,setup_slack_ns,0.038057
+pce,synth_cells,21648
+pce,timed_endpoints,39169
+pce,wire_length_um,384404
+pce_eco,bench_latency_cycles,14
+pce_eco,bench_lookups_per_kcycle,1000
+pce_eco,bench_workload_end_ns,5765
+pce_eco,bench_workload_start_ns,2855
+pce_eco,cell_area_um2,4667.09
+pce_eco,core_area_um2,37294.5
+pce_eco,die_area_um2,39016.1
+pce_eco,eco_cells_changed,209
+pce_eco,excepted_endpoints,0
+pce_eco,exceptions,1
+pce_eco,hold_slack_ns,0.009425
+pce_eco,period_ns,0.909
+pce_eco,power_mw,85.9547
+pce_eco,setup_slack_ns,0.038148
+pce_eco,synth_cells,21831
+pce_eco,timed_endpoints,39174
+pce_eco,wire_length_um,388826
