@@ -75,3 +75,10 @@ out; the script therefore sizes and buffers only the new cells. Three of the
 24 match nets had also lost their names in placement, where inverter pairs
 were removed, so the base now keeps them with dont_touch from the floorplan
 on.
+
+R8 repeated ``make signoff``, without recording, on a clean checkout of
+commit 0ec7f9a, which changes only the floorplan check and documents. It
+gave ``SIGNOFF PASS pce`` (29 passed) and ``SIGNOFF PASS pce_eco`` (30
+passed) with the record check passing for both, the project's own checks
+passed 15 of 15, and every figure of both reports equalled R7's and E1's
+but the simulation time. The layout build is repeatable from the checkout.

@@ -28,4 +28,5 @@ R5    b8d52f5  power, IR n/a          n/a       n/a        n/a       n/a      25
 R6    bf82610  sign-off  0 (+57.3)    0         +9.0       none      0        25785 4445       006-signoff.rst
 R7    695be2d  sign-off  0 (+38.1)    0         +9.4       none      0        27923 4648       007-second-review.rst
 E1    695be2d  sign-off  0 (+38.1)    0         +9.4       none      0        28132 4667       008-eco.rst
+R8    0ec7f9a  sign-off  0 (+38.1)    0         +9.4       none      0        27923 4648       008-eco.rst
 ===== ======== ========= ============ ========= ========== ========= ======== ===== ========== ===========================
