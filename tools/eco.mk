@@ -60,10 +60,11 @@ endef
 # mode's constraints, with the LEF abstract from the slow session.
 define run_eco_handoff
 	for view in slow fast func shift; do \
-	  sdc=$$view; case $$view in slow|fast) sdc=func; corners=$$view;; *) corners="slow fast";; esac; \
+	  sdc=$$view; case $$view in slow|fast) sdc=flow; corners=$$view;; *) corners="slow fast";; esac; \
 	  $(ECO_LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$$view \
 	    CORNERS="$$corners" HANDOFF_VIEW=$$view HANDOFF_SDC=$(CURDIR)/constraints/$$sdc.sdc \
 	    > $(ECO_BUILD)/logs/handoff_$$view.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/handoff_$$view.log; exit 1; }; \
 	done
 	cp $(ECO_BUILD)/final/pce.gds $(ECO_BUILD)/final/pce.v $(ECO_BUILD)/handoff/
+	cp $(ECO_REPORTS)/scan_chains.txt $(ECO_BUILD)/handoff/pce_scan_chains.txt
 endef

@@ -114,15 +114,17 @@ endef
 
 # Views for the integrating level: a timing view for each corner from a
 # session that loads that corner alone, the LEF abstract, and the
-# constraints of each mode
+# constraints of each mode. The timing views take the flow's constraints,
+# which leave scan_en free, so that the chip can time scan_en into the slice.
 define run_handoff
 	for view in slow fast func shift; do \
-	  sdc=$$view; case $$view in slow|fast) sdc=func; corners=$$view;; *) corners="slow fast";; esac; \
+	  sdc=$$view; case $$view in slow|fast) sdc=flow; corners=$$view;; *) corners="slow fast";; esac; \
 	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$$view \
 	    CORNERS="$$corners" HANDOFF_VIEW=$$view HANDOFF_SDC=$(CURDIR)/constraints/$$sdc.sdc \
 	    > $(BUILD)/logs/handoff_$$view.log 2>&1 || { tail -20 $(BUILD)/logs/handoff_$$view.log; exit 1; }; \
 	done
 	cp $(BUILD)/final/pce.gds $(BUILD)/final/pce.v $(BUILD)/handoff/
+	cp $(REPORTS)/scan_chains.txt $(BUILD)/handoff/pce_scan_chains.txt
 endef
 
 # --------------------------------------------------------------------------
