@@ -38,8 +38,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # Flops must map to DFFHQN, whose scan twin is SDFH. The platform sets this
-# list with a plain assignment, so it is overridden here.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# list with a plain assignment, so it is overridden here. The clock inverters
+# (CKINVDC) stay off data paths, so that every clock cell in the netlist
+# belongs to the clock network.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* CKINVDC*
 
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/parasitics.tcl
 
