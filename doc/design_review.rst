@@ -207,7 +207,8 @@ covers each are given in the following table. Bench runs are named by their
        The interface specification, section 7, now says the same.
      - ``+test=hitless``, which adds a destination port range and a
        protocol entry and removes a protocol inside a running change, with
-       a key every cycle. Removing a port range is not tested.
+       a key every cycle, then removes a destination port range and gives
+       its code to another range.
    * - DR-14
      - A leaf cannot resolve a host inside a longer prefix. Levels index
        7 + 8 + 8 = 23 address bits, and a leaf returned only a hit or a

@@ -457,6 +457,11 @@ or protocol already get, so that lookups before the flip are unchanged. A
 new nested range needs a free entry at a lower index than the range that
 encloses it.
 
+A range or protocol that a change removes keeps its entry valid through the
+flip. In step 1 its inactive code field takes the code of the range that
+encloses it, or 0 for a protocol or a range that no other range holds, and
+the entry is written invalid after the flip.
+
 8 Reset
 =======
 

@@ -6,9 +6,11 @@ tests/cases/capacity.txt with the trie capacity figures.
 
 A .stim line holds the inputs that one edge samples and the matching .exp
 line holds the outputs expected just after it.  Every seed is fixed, so two
-runs write identical files.  One summary line is printed per case.
+runs write identical files.  One summary line is printed per case, and
+one more for the lookups around the last flip of the hitless case.
 """
 
+import itertools
 import random
 import sys
 from bisect import bisect_right
@@ -1865,13 +1867,68 @@ def case_hitless(sets):
         for _ in range(200):
             program.send(later_key())
         words.update(later.words)
+
+    # Removal of a destination port range.  Its code goes to the added range,
+    # so that a lookup that took its port code from the old bank after the
+    # flip would match the wrong rule.
+    fourth, removed_rules = range_removal(last_writes(program), words, third.book, third.rules,
+                                          range_rule)
+    words.update(fourth.words)
+
+    def removal_key(turn, inside=False):
+        if turn % 4 == 3:
+            return later_key()
+        span = ADDED_RANGE if turn % 4 == 0 else REMOVED_RANGE
+        ports = edge_ports(span)
+        if inside:
+            ports = [port for port in ports if span[0] <= port <= span[1]]
+        port = rng.choice(ports + [rng.randint(*span)])
+        key = key_for(rng, range_rule if turn % 4 < 2 else rng.choice(removed_rules))
+        return (key & ~(0xFFFF << 80)) | (port << 80)
+
+    def port_group(key):
+        port = split_key(key)["destination_port"]
+        for span, group in ((REMOVED_RANGE, "removed range"), (ADDED_RANGE, "recoded range")):
+            if span[0] <= port <= span[1]:
+                return group
+        return "other ports"
+
+    # The same keys go on both sides of the flip, on consecutive edges.  The
+    # first eight hold ports inside the ranges, so that a bank change that
+    # reaches the port tables a cycle late is seen.
+    flip_keys = [removal_key(turn, turn < 8) for turn in range(FLIP_LOOKUPS)]
+    turns = itertools.count(FLIP_LOOKUPS)
+
+    def writes_with_keys(steps):
+        for step in steps:
+            program.write(*step)
+            for _ in range(rng.choice([1, 1, 2])):
+                program.send(removal_key(next(turns)))
+
+    def flip_lookups():
+        edges = list(range(program.edge, program.edge + FLIP_LOOKUPS))
+        for key in flip_keys:
+            program.send(key)
+        return edges
+
+    switch = fourth.steps.index(None)
+    writes_with_keys(fourth.steps[:switch])
+    before = flip_lookups()
+    switches.append(program.edge)
+    program.write(*fourth.steps[switch + 1])
+    after = flip_lookups()
+    writes_with_keys(fourth.steps[switch + 2:])
+    for _ in range(200):
+        program.send(removal_key(next(turns)))
     program.drain()
-    rule_lists = (change.old_rules, change.new_rules, second.rules, third.rules)
+    rule_lists = (change.old_rules, change.new_rules, second.rules, third.rules, fourth.rules)
 
     def rule_list(edge):
         return rule_lists[bisect_right(switches, edge)]
 
     observe(program, RuleCheck(words, rule_list))
+    observe(program, FlipCheck(before, after, [port_group(key) for key in flip_keys],
+                               "hitless"))
     return program
 
 
@@ -1941,7 +1998,7 @@ def spare_bucket(book, owners, contents, avoid):
 
 class TableChange:
     """Ordered writes of one change, None marking the switch, and the rule
-    list in force after it."""
+    list and codebook in force after it."""
 
     def __init__(self, contents):
         self.contents = contents
@@ -1949,6 +2006,7 @@ class TableChange:
         self.steps = []
         self.rules = None
         self.words = {}
+        self.book = None
 
     def write(self, table, index, data):
         self.steps.append((table, index, data))
@@ -2061,7 +2119,204 @@ def port_and_protocol_changes(first, contents, owners, target, range_slot):
     third.write(CONTROL, 0, control_word(1, 0, 0))
     third.rules = [protocol_rule] + second.rules
     third.words[protocol_word & RULE_BITS] = protocol_rule
+    third.book = book_after
     return second, third, usage[removed]
+
+
+# --------------------------------------------------------------------------
+# Case: hitless, removal of a port range
+# --------------------------------------------------------------------------
+
+REMOVED_RANGE = (6000, 6063)
+FLIP_LOOKUPS = 48
+
+
+def port_spans(contents, table):
+    """(low, high) of every valid entry of a port table, None for a free one."""
+    spans = []
+    for index in range(table_size(table)):
+        entry = contents[(table, index)]
+        spans.append((entry & 0xFFFF, (entry >> 16) & 0xFFFF) if (entry >> 46) & 1 else None)
+    return spans
+
+
+def enclosing_entry(spans, index):
+    """Index of the first valid entry above `index` that holds its whole range."""
+    low, high = spans[index]
+    return next((other for other in range(index + 1, len(spans))
+                 if spans[other] and spans[other][0] <= low and high <= spans[other][1]), None)
+
+
+def with_code(table, entry, bank, code):
+    low, width = (8, 4) if table == PROTOCOLS else (32, 7)
+    shift = low + width * bank
+    return (entry & ~(((1 << width) - 1) << shift)) | (code << shift)
+
+
+def code_of(table, entry, bank):
+    low, width = (8, 4) if table == PROTOCOLS else (32, 7)
+    return (entry >> (low + width * bank)) & ((1 << width) - 1)
+
+
+def edge_ports(span):
+    low, high = span
+    return [port for port in (low - 1, low, low + 1, high - 1, high, high + 1)
+            if 0 <= port <= 65535]
+
+
+def range_removal(contents, words, book, rules_before, recoded_rule):
+    """A change that removes a destination port range with its rules and
+    gives its code to the range of `recoded_rule`, whose rule is copied with
+    the new codeword.  The removed entry stays valid through the flip with
+    the enclosing range's code in the inactive bank."""
+    bank = contents[(CONTROL, 0)] & 1
+    new_bank = 1 - bank
+    spans = port_spans(contents, DESTINATION_PORTS)
+    removed = spans.index(REMOVED_RANGE)
+    recoded = spans.index(recoded_rule.destination_port)
+    for index in (removed, recoded):
+        if any(span and span != spans[index] and spans[index][0] <= span[0]
+               and span[1] <= spans[index][1] for span in spans):
+            raise RuntimeError("port range %r holds another range" % (spans[index],))
+    enclosing = enclosing_entry(spans, removed)
+    if enclosing_entry(spans, recoded) != enclosing:
+        raise RuntimeError("the recoded range lies in another enclosing range")
+    removed_word = contents[(DESTINATION_PORTS, removed)]
+    freed_code = code_of(DESTINATION_PORTS, removed_word, bank)
+    if book.destination_ports[REMOVED_RANGE] != (freed_code, 7):
+        raise RuntimeError("the removed range has no code of full length")
+    enclosing_code = 0 if enclosing is None else \
+        code_of(DESTINATION_PORTS, contents[(DESTINATION_PORTS, enclosing)], bank)
+    port_codes = dict(book.destination_ports)
+    del port_codes[REMOVED_RANGE]
+    port_codes[recoded_rule.destination_port] = (freed_code, 7)
+    new_book = Codebook(book.source, book.destination, book.source_ports, port_codes,
+                        book.protocols)
+
+    change = TableChange(contents)
+    change.book = new_book
+
+    # inactive bank: level 1 and every code as now, but the two changed ranges
+    for base in (SOURCE_TRIE, DESTINATION_TRIE):
+        for index in range(128):
+            active = contents[(base, (bank << 7) | index)]
+            if active != contents[(base, (new_bank << 7) | index)]:
+                change.write(base, (new_bank << 7) | index, active)
+    for table in (SOURCE_PORTS, DESTINATION_PORTS, PROTOCOLS):
+        for index in range(table_size(table)):
+            entry = contents[(table, index)]
+            code = code_of(table, entry, bank)
+            if table == DESTINATION_PORTS and index == removed:
+                code = enclosing_code
+            elif table == DESTINATION_PORTS and index == recoded:
+                code = freed_code
+            written = with_code(table, entry, new_bank, code)
+            if written != entry:
+                change.write(table, index, written)
+
+    # rules on the removed range, and the recoded rule with its copies
+    gone = {}
+    copies = {}
+    for bucket in range(64):
+        row = change.row(bucket)
+        for candidate in range(CANDIDATES):
+            word = row[candidate]
+            owner = words.get(word & RULE_BITS) if word else None
+            if word and owner is None:
+                raise RuntimeError("bucket %d candidate %d holds an unknown rule"
+                                   % (bucket, candidate))
+            if owner is not None and owner.destination_port == REMOVED_RANGE:
+                gone.setdefault(bucket, []).append(candidate)
+            elif owner is recoded_rule:
+                copies.setdefault(bucket, []).append(candidate)
+    for bucket, originals in copies.items():
+        spare = [candidate for candidate in range(CANDIDATES)
+                 if change.row(bucket)[candidate] == 0]
+        if len(spare) < len(originals):
+            raise RuntimeError("bucket %d has too few spare candidates" % bucket)
+        copies[bucket] = [(original, slot, encode(*new_book.words(recoded_rule),
+                                                  priority=(change.row(bucket)[original] >> 47)
+                                                  & 0x7F, action=recoded_rule.action))
+                          for original, slot in zip(originals, spare)]
+
+    change.write(CONTROL, 0, control_word(bank, 1, 0))
+    for bucket in sorted(set(gone) | set(copies)):
+        row = change.row(bucket)
+        marked = gone.get(bucket, []) + [original for original, _, _ in copies.get(bucket, [])]
+        change.set_rules(bucket, {candidate: with_bits(row[candidate], 1, 0)
+                                  for candidate in marked})
+    for bucket, placed in sorted(copies.items()):
+        change.set_rules(bucket, {slot: with_bits(word, 0, 1) for _, slot, word in placed})
+    change.switch()
+    change.write(CONTROL, 0, control_word(new_bank, 0, 1))
+
+    # cleanup, then the removed entry is freed and both banks agree
+    for bucket, placed in sorted(copies.items()):
+        change.set_rules(bucket, {original: word for original, _, word in placed})
+        change.set_rules(bucket, {slot: 0 for _, slot, _ in placed})
+    for bucket, candidates in sorted(gone.items()):
+        change.set_rules(bucket, {candidate: 0 for candidate in candidates})
+    change.write(CONTROL, 0, control_word(new_bank, 0, 0))
+    change.write(DESTINATION_PORTS, removed,
+                 port_entry(REMOVED_RANGE[0], REMOVED_RANGE[1], 0, 0, valid=0))
+    recoded_entry = contents[(DESTINATION_PORTS, recoded)]
+    for either in (0, 1):
+        recoded_entry = with_code(DESTINATION_PORTS, recoded_entry, either, freed_code)
+    change.write(DESTINATION_PORTS, recoded, recoded_entry)
+
+    change.rules = [rule for rule in rules_before if rule.destination_port != REMOVED_RANGE]
+    for placed in copies.values():
+        for _, _, word in placed:
+            change.words[word & RULE_BITS] = recoded_rule
+    removed_rules = {words[change.contents[(RULES, (bucket << 5) | candidate)] & RULE_BITS]
+                     for bucket, candidates in gone.items() for candidate in candidates}
+    return change, sorted(removed_rules, key=lambda rule: str(rule.name))
+
+
+class FlipCheck:
+    """Pair the lookups sent just before a flip with the same keys sent just
+    after it, and require results to change in both groups of ports."""
+
+    def __init__(self, before, after, groups, label):
+        self.before = {edge: position for position, edge in enumerate(before)}
+        self.after = {edge: position for position, edge in enumerate(after)}
+        self.last = after[-1]
+        self.groups = groups
+        self.label = label
+        self.results = [None] * len(before)
+        self.compared = 0
+        self.changed = {group: 0 for group in groups}
+        self.done = False
+
+    def __call__(self, edge, key, result, model):
+        if edge in self.before:
+            self.results[self.before[edge]] = result
+        elif edge in self.after:
+            position = self.after[edge]
+            if self.results[position] is None or result is None:
+                raise AssertionError("edge %d: a lookup of the flip has no result" % edge)
+            self.compared += 1
+            if result != self.results[position]:
+                self.changed[self.groups[position]] += 1
+        if edge >= self.last:
+            self.finish()
+
+    def finish(self):
+        if self.done:
+            return
+        self.done = True
+        if self.compared != len(self.results):
+            raise AssertionError("%d of %d lookups after the flip were compared"
+                                 % (self.compared, len(self.results)))
+        counts = ", ".join("%s %d" % (group, self.changed[group])
+                           for group in sorted(self.changed))
+        print("%-9s %6d lookups on each side of the last flip, %d results change (%s)"
+              % (self.label, len(self.results), sum(self.changed.values()), counts))
+        missing = [group for group in ("removed range", "recoded range")
+                   if not self.changed.get(group)]
+        if missing:
+            raise AssertionError("no result changes at the flip for the %s"
+                                 % " or ".join(missing))
 
 
 # --------------------------------------------------------------------------
@@ -2229,6 +2484,9 @@ def emit(name, program):
     if any(cycle.rst_n for cycle in cycles[:4]):
         raise RuntimeError("%s does not begin with four reset cycles" % name)
     expected, _ = run(cycles, observer=observer_of(program))
+    for check in program.checks:
+        if hasattr(check, "finish"):
+            check.finish()
     if program.window is not None:
         first, last = program.window
         for edge in range(first, last + 1):
