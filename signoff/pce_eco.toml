@@ -143,3 +143,69 @@ from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 sources.VDD = [["M9", 23.76, 22.16], ["M9", 61.56, 22.16], ["M9", 104.76, 22.16], ["M9", 142.56, 22.16], ["M9", 180.36, 22.16], ["M9", 223.56, 22.16], ["M9", 23.76, 62.16], ["M9", 61.56, 62.16], ["M9", 104.76, 62.16], ["M9", 142.56, 62.16], ["M9", 180.36, 62.16], ["M9", 223.56, 62.16], ["M9", 23.76, 102.16], ["M9", 61.56, 102.16], ["M9", 104.76, 102.16], ["M9", 142.56, 102.16], ["M9", 180.36, 102.16], ["M9", 223.56, 102.16], ["M9", 23.76, 142.16], ["M9", 61.56, 142.16], ["M9", 104.76, 142.16], ["M9", 142.56, 142.16], ["M9", 180.36, 142.16], ["M9", 223.56, 142.16]]
 sources.VSS = [["M9", 42.66, 42.16], ["M9", 80.46, 42.16], ["M9", 123.66, 42.16], ["M9", 161.46, 42.16], ["M9", 204.66, 42.16], ["M9", 42.66, 82.16], ["M9", 80.46, 82.16], ["M9", 123.66, 82.16], ["M9", 161.46, 82.16], ["M9", 204.66, 82.16], ["M9", 42.66, 122.16], ["M9", 80.46, 122.16], ["M9", 123.66, 122.16], ["M9", 161.46, 122.16], ["M9", 204.66, 122.16]]
+
+# --------------------------------------------------------------------------
+# Planted faults
+# --------------------------------------------------------------------------
+# Each patch breaks one part of the fragment rule in the patched copy, which
+# the fragment run must catch.
+
+# Source port decode misses bit 6
+[[fault]]
+patch = "tests/faults/eco_source_port_decode.patch"
+fails = "bench:run/test=fragment,cases=cases"
+
+# Destination port decode one bit high
+[[fault]]
+patch = "tests/faults/eco_destination_port_decode.patch"
+fails = "bench:run/test=fragment,cases=cases"
+
+# Candidate 13 bypasses its gate
+[[fault]]
+patch = "tests/faults/eco_candidate_gate.patch"
+fails = "bench:run/test=fragment,cases=cases"
+
+# Gate decodes the neighbour's port fields
+[[fault]]
+patch = "tests/faults/eco_candidate_neighbour.patch"
+fails = "bench:run/test=fragment,cases=cases"
+
+# Fragment flag taken from the R8 key
+[[fault]]
+patch = "tests/faults/eco_fragment_flag_stage.patch"
+fails = "bench:run/test=fragment,cases=cases"
+
+# Rule bit written by every table write
+[[fault]]
+patch = "tests/faults/eco_write_enable_table.patch"
+fails = "bench:run/test=fragment,cases=cases"
+
+# Rule bit written by control reads
+[[fault]]
+patch = "tests/faults/eco_write_enable_read.patch"
+fails = "bench:run/test=fragment,cases=cases"
+
+# Rule bit written from data bit 2
+[[fault]]
+patch = "tests/faults/eco_write_data_bit.patch"
+fails = "bench:run/test=fragment,cases=cases"
+
+# Rule bit written from the R8 field
+[[fault]]
+patch = "tests/faults/eco_write_data_stage.patch"
+fails = "bench:run/test=fragment,cases=cases"
+
+# Rule bit not reset
+[[fault]]
+patch = "tests/faults/eco_rule_reset.patch"
+fails = "bench:run/test=fragment,cases=cases"
+
+# Control read returns the packet's bit 3
+[[fault]]
+patch = "tests/faults/eco_read_back.patch"
+fails = "bench:run/test=fragment,cases=cases"
+
+# Gate blocks wildcard-port rules instead
+[[fault]]
+patch = "tests/faults/eco_gate_polarity.patch"
+fails = "bench:run/test=fragment,cases=cases"
