@@ -71,7 +71,7 @@ stop_clock = touch $(REPORTS)/stage_times.txt; sed -i '/^$(1) /d' $(REPORTS)/sta
 # Stages
 # --------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route final handoff checks ci-flow equivalence early floorplan-check reset-x readme-picture ci signoff clean
+.PHONY: synth floorplan place cts route final handoff checks ci-flow equivalence early floorplan-check reset-x readme-picture ci signoff release clean
 
 synth: $(BUILD)/synth.done
 floorplan: $(BUILD)/floorplan.done
@@ -215,6 +215,10 @@ ci:
 signoff: $(BUILD)/final.done $(BUILD)/handoff.done
 	PYTHON="$(PYTHON)" bash scripts/signoff.sh
 
+# The same build and checks at the command's release bars
+release: $(BUILD)/final.done $(BUILD)/handoff.done
+	PYTHON="$(PYTHON)" RELEASE=1 bash scripts/signoff.sh
+
 # Scaled copy of the layout picture for the README
 readme-picture: $(BUILD)/final.done
 	mkdir -p doc/images
@@ -225,3 +229,26 @@ clean:
 
 # Fragment-rule revision on the routed base
 include flow/eco.mk
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+# Pins, clock, corners, supplies and constraints of each revision's views,
+# against the integration notes
+HANDOFF_EXPECT = --edge west=key_valid,key_data --edge east=res_valid,res_data \
+  --edge south=clk,rst_n --edge south=scan_en,scan_in,scan_out --centre clk,rst_n \
+  --layer M4=key_valid,key_data,res_valid,res_data --layer M5=clk,rst_n,scan_en,scan_in,scan_out \
+  --middle key_valid,key_data --middle res_valid,res_data --order key_data,res_data \
+  --supply VDD=POWER --supply VSS=GROUND --feed-layer M9 --blocked M1,M2,M3,M4,M5,M6,M7,M8,M9 \
+  --corner slow=0.63,100 --corner fast=0.77,0 --compare-output res_data \
+  --mode func=909,constraints/func.sdc --mode shift=10000,constraints/shift.sdc
+
+.PHONY: handoff-check eco-handoff-check
+handoff-check: $(BUILD)/handoff.done
+	$(PYTHON) scripts/check_handoff.py --folder $(BUILD)/handoff --def $(BUILD)/final/pce.def $(HANDOFF_EXPECT) \
+	  | tee $(REPORTS)/handoff_check.txt
+
+eco-handoff-check: $(ECO_BUILD)/handoff.done
+	$(PYTHON) scripts/check_handoff.py --folder $(ECO_BUILD)/handoff --def $(ECO_BUILD)/final/pce.def $(HANDOFF_EXPECT) \
+	  | tee $(ECO_REPORTS)/handoff_check.txt
