@@ -879,27 +879,31 @@ moved at 400.
 ===================
 
 ``CANDIDATES`` in the package sets the rules per bucket in steps of four,
-one rule SRAM a step. It is 24. It was set once, from a trial synthesis of
-each value among 16, 20 and 24, to the value whose cell count comes nearest
-the planned 48,000 (run R1). All three came out far below that figure, so 24
-is the nearest. The customer also accepts 28, but it does not fit (DR-9).
+one rule SRAM a step. It is 24. It was first set from a trial synthesis of
+16, 20 and 24 (run R1), and every accepted value, 28 included, was
+synthesized again at RTL freeze (run R9). The plan's estimate of 48,000
+cells was far above every value, so the planned size is now the measured
+one of 24, 21,451 synthesized cells (section 8.1).
 
 The candidates are given in the following table, with the cell counts of
-the trial syntheses. The tallest column holds the macros of one column with
-two halos below, between and above them (section 6.1).
+run R9 (standard cells without SRAMs). The tallest column holds the macros
+of one column with two halos below, between and above them (section 6.1).
 
-========== ====== ======== ============ =========== ============== ================ ======
-Candidates Rules  Rule     Rule columns Macro area  Cells, trial   Tallest column   Fits
-                  SRAMs    (um)         (um2)       synthesis      (um)
-========== ====== ======== ============ =========== ============== ================ ======
-16         1,024  4        93.6, 93.6   11,140      19,540         143.28 (trie)    yes
-20         1,280  5        140.4, 93.6  12,696      20,571         157.68 (rule)    yes
-24         1,536  6        140.4, 140.4 14,252      21,739         157.68 (rule)    yes
-28         1,792  7        187.2, 140.4 15,808      not run        208.80 (rule)    no
-========== ====== ======== ============ =========== ============== ================ ======
+========== ====== ===== ====== ============ =========== ====== ================ ======
+Candidates Rules  Rule  SRAMs  Rule columns Macro area  Cells  Tallest column   Fits
+                  SRAMs        (um)         (um2)              (um)
+========== ====== ===== ====== ============ =========== ====== ================ ======
+16         1,024  4     11     93.6, 93.6   11,140      19,321 143.28 (trie)    yes
+20         1,280  5     12     140.4, 93.6  12,696      20,511 157.68 (rule)    yes
+24         1,536  6     13     140.4, 140.4 14,252      21,451 157.68 (rule)    yes
+28         1,792  7     14     187.2, 140.4 15,808      22,553 208.80 (rule)    no
+========== ====== ===== ====== ============ =========== ====== ================ ======
 
-With 28 candidates the west rule column holds four SRAMs, 187.2 um tall. A
-core that holds it would be about 209 um tall and far below 50% utilization,
-so 28 would need a new floorplan and review. A value other than 24 changes the candidate
+24 is kept because it is the only value that gives the 13 SRAMs of the
+requirements, and because 28 does not fit the outline (DR-9). With 28
+candidates the west rule column holds four SRAMs, 187.2 um tall without
+halos. A 3:2 core at 50% utilization would be about 163 um tall, so the core
+would have to grow to 313.2 x 208.8 um at about 31% utilization, outside
+the specification's outline. A value other than 24 changes the candidate
 range of the interface specification (sections 4 and 5.5) and the rule
 columns, which hold three and two SRAMs for 20 and two and two for 16.

@@ -28,3 +28,41 @@ Nothing was added or removed to approach the planned count.
 A long path was found and fixed in this run: the trie level 1 write data
 passed through the T1 read multiplexer of the flop tables. It now comes from
 the key register, and read data enters the T1 slot through its load port.
+
+R9 Trial synthesis of every accepted value at RTL freeze
+========================================================
+
+R1 left out 28, the largest value the requirements accept. At RTL freeze
+all four values were synthesized again by the project's synthesis step
+(``make synth``), with the RTL frozen at commit b45f9c7 and the synthesis
+settings of run R10, and with only ``CANDIDATES`` changed in the package.
+The results are given in the following table. Cells are standard cells
+without the SRAMs, and area includes the SRAMs.
+
+========== ====== ========= ============= =========== ====== ===========
+CANDIDATES Cells  Registers Area          Rule SRAMs  SRAMs  Clock gates
+========== ====== ========= ============= =========== ====== ===========
+16         19,321 6,297     14,107 um2    4           11     111
+20         20,511 6,606     15,799 um2    5           12     112
+24         21,451 6,896     17,471 um2    6           13     113
+28         22,553 7,205     19,162 um2    7           14     114
+========== ====== ========= ============= =========== ====== ===========
+
+``CANDIDATES`` stays at 24, for the following reasons.
+
+- The requirements name 13 SRAMs, which only 24 gives (six trie, six rule
+  and one action SRAM). 28 gives 14.
+- Seven rule SRAMs put four in one column, 4 x 46.8 um with five 4.32 um
+  halos, or 208.8 um. A 3:2 core at 50% utilization with 28 candidates
+  (15,808 um2 of macros and about 4,220 um2 of cells with scan flops,
+  scaled from the 24 build) is about 163 um tall. The core would have to
+  grow to 313.2 x 208.8 um, at about 31% utilization, and the die would
+  leave the outline of the specification's limits (38,600 to 39,400 um2).
+  The floorplan script stops on seven rule SRAMs, because its columns hold
+  at most three.
+- 28 adds 1,102 cells (5%) over 24. No value comes near the estimate of
+  48,000 cells, so the planned size is now the measured one of 24:
+  21,451 synthesized cells.
+
+With the synthesis settings of R8 (clock inverters allowed on data paths),
+24 gave 21,648 cells and 28 gave 22,556.
