@@ -52,9 +52,8 @@ Rule data to winner registered   at most 3 cycles                 3 cycles      
 Key input delay                  410 ps outside the block         as limit            met
 Result output delay              455 ps outside the block         as limit            met
 SLVT cells                       at most 28% of cells             under 28%           3.2% (flow's final report)
-Starting utilization             50%, outline 3:2 east-west       250 x 165 um core   50.2% placed (floorplan check),
-                                                                                      51.1% routed, 236.52 x 157.68 um
-                                                                                      core
+Starting utilization             50%, outline 3:2 east-west       250 x 165 um core   49.1% (section 6.1), 236.52 x
+                                                                                      157.68 um core
 Signal layers                    M1 to M7, M8 and M9 power only   M2 to M7            M2 to M7, no signal wire on M8
                                                                                       or M9
 Static IR drop                   3% of the supply on each rail    18.9 mV             1.52% (10.6 mV) on VSS and
@@ -425,12 +424,15 @@ joins the chain that passes the C10 leaf.
 -----------
 
 The outline is a rectangle, 3:2 east-west, sized for 50% starting
-utilization (standard cells and macros over the core). The floorplan script
-sizes it from the synthesized netlist, with its flops counted as their scan
-twins. At this cell area the tallest macro column, not the utilization,
-sets the height, so the core is as tall as that column and 1.5 times as
-wide. The derivation is given in the following table, with figures from the
-flow's floorplan report of the build of run R7.
+utilization. Starting utilization is the area of the standard cells of the
+synthesized netlist, with its flops counted as their scan twins, plus the
+area of the 13 SRAMs, over the core area, at the floorplan. Taps, fill,
+the clock tree and repair buffers are not counted. This is the only
+utilization figure that the documents give. The floorplan script sizes the
+outline from it. At this cell area the tallest macro column, not the
+utilization, sets the height, so the core is as tall as that column and 1.5
+times as wide. The derivation is given in the following table, with figures
+from the flow's floorplan report of the build of run R11.
 
 ========================= ====================== =============================================
 Item                      Figure                 Basis
@@ -442,9 +444,9 @@ Core at 50%               36,632 um2,            (14,252 + 4,064) / 0.50 at 3:2
 Tallest macro column      157.68 um              three rule SRAMs of 46.8 um, with two 2.16 um
                                                  halos below, between and above them
 Core                      236.52 x 157.68 um     the tallest column, and 1.5 times its height
-Die                       240.84 x 162.00 um     core and a 2.16 um margin on each side
-Utilization               49.1% at floorplan,    cells and macros over the core, and in the
-                          51.1% routed           routed design also the tap cells
+Die                       240.84 x 162.00 um,    core and a 2.16 um margin on each side,
+                          39,016 um2             within the specification's 38,600 to 39,400
+Starting utilization      49.1%                  (14,252 + 4,064) / (236.52 x 157.68)
 ========================= ====================== =============================================
 
 6.2 Columns
@@ -883,7 +885,7 @@ one rule SRAM a step. It is 24. It was first set from a trial synthesis of
 16, 20 and 24 (run R1), and every accepted value, 28 included, was
 synthesized again at RTL freeze (run R9). The plan's estimate of 48,000
 cells was far above every value, so the planned size is now the measured
-one of 24, 21,451 synthesized cells (section 8.1).
+one of 24, 21,648 synthesized cells (section 8.1).
 
 The candidates are given in the following table, with the cell counts of
 run R9 (standard cells without SRAMs). The tallest column holds the macros
@@ -893,10 +895,10 @@ of one column with two halos below, between and above them (section 6.1).
 Candidates Rules  Rule  SRAMs  Rule columns Macro area  Cells  Tallest column   Fits
                   SRAMs        (um)         (um2)              (um)
 ========== ====== ===== ====== ============ =========== ====== ================ ======
-16         1,024  4     11     93.6, 93.6   11,140      19,321 143.28 (trie)    yes
-20         1,280  5     12     140.4, 93.6  12,696      20,511 157.68 (rule)    yes
-24         1,536  6     13     140.4, 140.4 14,252      21,451 157.68 (rule)    yes
-28         1,792  7     14     187.2, 140.4 15,808      22,553 208.80 (rule)    no
+16         1,024  4     11     93.6, 93.6   11,140      19,312 143.28 (trie)    yes
+20         1,280  5     12     140.4, 93.6  12,696      20,524 157.68 (rule)    yes
+24         1,536  6     13     140.4, 140.4 14,252      21,648 157.68 (rule)    yes
+28         1,792  7     14     187.2, 140.4 15,808      22,556 208.80 (rule)    no
 ========== ====== ===== ====== ============ =========== ====== ================ ======
 
 24 is kept because it is the only value that gives the 13 SRAMs of the

@@ -38,10 +38,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # Flops must map to DFFHQN, whose scan twin is SDFH. The platform sets this
-# list with a plain assignment, so it is overridden here. The clock inverters
-# (CKINVDC) stay off data paths, so that every clock cell in the netlist
-# belongs to the clock network.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* CKINVDC*
+# list with a plain assignment, so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# The clock inverters (CKINVDC) stay usable on data paths. The tree is built
+# from the BUF cells of CTS_BUF_LIST alone, so none of them belongs to the
+# clock network, and the timer treats them as any inverter. With them barred
+# (run R10), the worst path through a match net fell from +57.2 to +49.5 ps,
+# under the 50 ps kept for the fragment-rule ECO.
 
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/parasitics.tcl
 

@@ -34,18 +34,18 @@ R9 Trial synthesis of every accepted value at RTL freeze
 
 R1 left out 28, the largest value the requirements accept. At RTL freeze
 all four values were synthesized again by the project's synthesis step
-(``make synth``), with the RTL frozen at commit b45f9c7 and the synthesis
-settings of run R10, and with only ``CANDIDATES`` changed in the package.
+(``make synth``), with the RTL and settings of commit b45f9c7 (those of
+runs R8 and R11), and with only ``CANDIDATES`` changed in the package.
 The results are given in the following table. Cells are standard cells
 without the SRAMs, and area includes the SRAMs.
 
 ========== ====== ========= ============= =========== ====== ===========
 CANDIDATES Cells  Registers Area          Rule SRAMs  SRAMs  Clock gates
 ========== ====== ========= ============= =========== ====== ===========
-16         19,321 6,297     14,107 um2    4           11     111
-20         20,511 6,606     15,799 um2    5           12     112
-24         21,451 6,896     17,471 um2    6           13     113
-28         22,553 7,205     19,162 um2    7           14     114
+16         19,312 6,297     14,108 um2    4           11     111
+20         20,524 6,606     15,799 um2    5           12     112
+24         21,648 6,896     17,481 um2    6           13     113
+28         22,556 7,205     19,161 um2    7           14     114
 ========== ====== ========= ============= =========== ====== ===========
 
 ``CANDIDATES`` stays at 24, for the following reasons.
@@ -60,9 +60,9 @@ CANDIDATES Cells  Registers Area          Rule SRAMs  SRAMs  Clock gates
   leave the outline of the specification's limits (38,600 to 39,400 um2).
   The floorplan script stops on seven rule SRAMs, because its columns hold
   at most three.
-- 28 adds 1,102 cells (5%) over 24. No value comes near the estimate of
+- 28 adds 908 cells (4%) over 24. No value comes near the estimate of
   48,000 cells, so the planned size is now the measured one of 24:
-  21,451 synthesized cells.
+  21,648 synthesized cells.
 
-With the synthesis settings of R8 (clock inverters allowed on data paths),
-24 gave 21,648 cells and 28 gave 22,556.
+With the clock inverters barred from data paths, as in run R10, the four
+values gave 19,321, 20,511, 21,451 and 22,553 cells.
