@@ -127,6 +127,18 @@ define run_handoff
 	cp $(REPORTS)/scan_chains.txt $(BUILD)/handoff/pce_scan_chains.txt
 endef
 
+# Setup slack through the match nets of a routed database, in a session that
+# loads the slow corner alone. Arguments: the flow command, the report and
+# the least slack in ps. The flow's run step drops the script's exit status,
+# so the verdict is read from the report.
+define run_match_slack
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/match_slack.tcl RUN_LOG_NAME_STEM=7_match_slack CORNERS=slow \
+	  MATCH_SDC=$(CURDIR)/constraints/func.sdc MATCH_NETS='match[*]' MATCH_MIN=$(3) \
+	  MATCH_REPORT=$(abspath $(2)) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+	cat $(2)
+	grep -q "^MATCH SLACK PASS" $(2)
+endef
+
 # --------------------------------------------------------------------------
 # Equivalence of the placed netlist and the RTL
 # --------------------------------------------------------------------------
