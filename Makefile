@@ -252,3 +252,16 @@ handoff-check: $(BUILD)/handoff.done
 eco-handoff-check: $(ECO_BUILD)/handoff.done
 	$(PYTHON) scripts/check_handoff.py --folder $(ECO_BUILD)/handoff --def $(ECO_BUILD)/final/pce.def $(HANDOFF_EXPECT) \
 	  | tee $(ECO_REPORTS)/handoff_check.txt
+
+# --------------------------------------------------------------------------
+# ECO reserve
+# --------------------------------------------------------------------------
+
+# The base keeps 50 ps of setup slack through the match nets for the ECO's
+# gate; the revision must keep a positive slack there.
+.PHONY: match-slack eco-match-slack
+match-slack: $(BUILD)/final.done
+	$(call run_match_slack,$(LAYOUT_FLOW),$(REPORTS)/match_slack.txt,50)
+
+eco-match-slack: $(ECO_BUILD)/final.done
+	$(call run_match_slack,$(ECO_LAYOUT_FLOW),$(ECO_REPORTS)/match_slack.txt,0)

@@ -44,6 +44,7 @@ step reset_x      make --no-print-directory reset-x
 step scan_shift   make --no-print-directory scan-shift SCAN_NETLIST=build/pce/final/pce.v
 step eco_provisions make --no-print-directory eco-provisions PROVISIONS_NETLIST=build/pce/final/pce.v
 step handoff      make --no-print-directory handoff-check
+step match_slack  make --no-print-directory match-slack
 
 # ---- Fragment-rule revision ------------------------------------------------
 step eco          make --no-print-directory eco
@@ -54,5 +55,6 @@ step vt_share_eco "$PYTHON" scripts/check_vt_share.py --def build/pce_eco/final/
 step reset_x_eco  make --no-print-directory eco-reset-x
 step scan_shift_eco make --no-print-directory eco-scan-shift
 step handoff_eco  make --no-print-directory eco-handoff-check
+step match_slack_eco make --no-print-directory eco-match-slack
 
 tally
