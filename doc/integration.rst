@@ -15,7 +15,8 @@ and its action block on the east. The slice is one hardened ASAP7 block,
 ``pce``, with a die of 240.84 x 162.00 um around a core of 236.52 x
 157.68 um. It holds 27,923 standard cells and 13 SRAM macros. The fragment
 rule revision, ``pce_eco``, has the same outline, pins, clock tree and power
-grid, and replaces ``pce`` without change at the chip level.
+grid, and replaces ``pce`` at the chip level. Only its scan chain 6 is one
+flop longer (section 6).
 
 Behaviour at the ports is specified in the Cootehill-PCE interface
 specification, and the design, floorplan and budgets in the Cootehill-PCE
@@ -46,10 +47,29 @@ Port           Dir   Width Edge          Timing outside the block
 ============== ===== ===== ============= ==========================================
 
 The key pins lie in bit order over the middle 80% of the west edge, and the
-result pins over the middle 80% of the east edge, on M4. Clock, reset and
-scan pins are on M5. The exact pin positions are in the LEF view. The block
-uses M1 to M7 for signals and M8 and M9 for its power mesh, so no chip wire
-can cross it.
+result pins over the middle 80% of the east edge, on M4, with bit 0 at the
+south end of each bus (``key_data[0]`` at y = 16.72 um, ``res_data[0]`` at
+y = 17.20 um). The parser abuts the west edge, and its key pins face the
+slice's key pins in the same order, so the key bus needs no routing
+channel. Clock, reset and scan pins are on M5 near the centre of the south
+edge. The exact pin positions are in the LEF view. The block uses M1 to M7
+for signals and M8 and M9 for its power mesh, so no chip wire can cross
+it.
+
+The budgets outside the block in each mode are given in the following
+table. A budget counts from the mean clock arrival at the block's registers
+(section 3) and is the longest delay outside the block; the shortest is 0
+in every case.
+
+============================= ================== ================
+Ports                         Functional, 909 ps Shift, 10 ns
+============================= ================== ================
+``key_valid``, ``key_data``   410 ps             410 ps
+``res_valid``, ``res_data``   455 ps             455 ps
+``rst_n``                     454.5 ps           5 ns
+``scan_en``, ``scan_in``      454.5 ps           5 ns
+``scan_out``                  454.5 ps           5 ns
+============================= ================== ================
 
 3 Clock
 =======
@@ -138,11 +158,16 @@ specification, sections 3 to 7, and software must keep to the following:
 ======
 
 The block has 8 scan chains of SDFH flops from ``scan_in[7:0]`` to
-``scan_out[7:0]``, shifted at 100 MHz with ``scan_en`` high. Each chain
-begins and ends near the south edge. The 6,883 flops form five chains of 860
-and three of 861, so one load takes 861 shift cycles. SDFH has an inverting
-output, so the chip's test controller must take each chain's inversions from
-the netlist's chain order.
+``scan_out[7:0]``, shifted at 100 MHz with ``scan_en`` high. Chain i runs
+from ``scan_in[i]`` to ``scan_out[i]``, and each chain begins and ends near
+the south edge. In ``pce`` the 6,896 flops form 8 chains of 862, so one
+load takes 862 shift cycles. ``pce_eco`` adds its one flop to chain 6,
+which then holds 863, so a load of ``pce_eco`` takes 863 shift cycles and
+the chip's test controller must be set for the revision it drives. The
+order of each chain, from its input to its output, is in
+``pce_scan_chains.txt`` in each revision's hand-off folder. SDFH has an
+inverting output, so the chip's test controller must take each chain's
+inversions from that order and the netlist.
 ``scan_en`` must be 0 in functional mode.
 
 7 Power
@@ -194,27 +219,46 @@ of that at one key a cycle, and it is 5.4%.
 ================
 
 ``make handoff`` builds the hand-off views of the base revision into
-``build/pce/handoff/``. The views are given in the following table. The
-fragment rule revision has the same views in its own folder,
-``build/pce_eco/handoff/``, built by ``make eco``.
+``build/pce/handoff/``, and ``make eco`` builds the same views of the
+fragment rule revision into ``build/pce_eco/handoff/``. The views are given
+in the following table.
 
-===================== ====================================================================
-File                  Content
-===================== ====================================================================
-``pce.gds``           the full layout with the standard cells merged in. The SRAMs are
-                      references to their masters, which the kit gives as abstracts with
-                      no layout, so the chip's GDS merge must supply them.
-``pce.lef``           abstract with outline, pins, obstructions and the supply straps
-``pce.v``             final Verilog netlist with scan chains and clock tree
-``pce.spef``          parasitics extracted from the final layout
-``pce_slow.lib``      timing model at SS (0.63 V, 100 C), with the tree's insertion delay
-``pce_fast.lib``      timing model at FF (0.77 V, 0 C), with the tree's insertion delay
-``pce_func.sdc``      constraints of the functional mode, clock propagated
-``pce_shift.sdc``     constraints of the scan shift mode, clock propagated
-===================== ====================================================================
+========================= ====================================================================
+File                      Content
+========================= ====================================================================
+``pce.gds``               the full layout with the standard cells merged in. The SRAMs are
+                          references to their masters, which the kit gives as abstracts with
+                          no layout, so the chip's GDS merge must supply them.
+``pce.lef``               abstract with the outline, the signal pins, VDD and VSS as pins on
+                          their M9 straps, and every layer from M1 to M9 blocked over the die
+``pce.v``                 final Verilog netlist with scan chains and clock tree
+``pce.spef``              parasitics extracted from the final layout
+``pce_slow.lib``          timing model at SS (0.63 V, 100 C), with the tree's insertion delay
+``pce_fast.lib``          timing model at FF (0.77 V, 0 C), with the tree's insertion delay
+``pce_func.sdc``          constraints of the functional mode, clock propagated
+``pce_shift.sdc``         constraints of the scan shift mode, clock propagated
+``pce_scan_chains.txt``   the flops of each scan chain in shift order
+========================= ====================================================================
 
-There is no timing model at TT. The timing models hold no drivers at the
-inputs, so the chip's own cells at the ports are timed by the chip.
+Each timing model is written in a session that loads its own corner alone,
+so that the fast model cannot take the slow corner's delays. The models are
+written from the flow's constraints at 909 ps, which leave ``scan_en``
+free, so every input has setup and hold arcs (``scan_en`` included) and
+every output a clock-to-output arc. They hold no drivers at the inputs and
+no source latency, so the chip's own cells at the ports are timed by the
+chip. There is no timing model at TT.
+
+The written SDC files hold only SDC commands. Their port budgets refer to
+the clock pin of one of the block's registers, as the mean arrival of
+section 3, so they apply with the block's netlist and not to the abstract
+alone. The LEF's M9 obstruction covers the whole die and so also the
+supply pins. The chip connects to those pins from its bumps at the feed
+points of section 7. Whether the chip's own grid tools accept a supply pin
+under an obstruction of the same layer has not been tried.
+
+``make handoff-check`` and ``make eco-handoff-check`` hold each folder to
+the pins, layers, supplies, corners, arcs and constraints that these notes
+give (verification plan, section 12).
 
 9 Status
 ========
