@@ -15,7 +15,7 @@ and its action block on the east. The slice is one hardened ASAP7 block,
 ``pce``, with a die of 240.84 x 162.00 um around a core of 236.52 x
 157.68 um. It holds 27,923 standard cells and 13 SRAM macros. The fragment
 rule revision, ``pce_eco``, has the same outline, pins, clock tree and power
-grid, and replaces ``pce`` at the chip level. Only its scan chain 6 is one
+grid, and replaces ``pce`` at the chip level. Only its scan chain 4 is one
 flop longer (section 6).
 
 Behaviour at the ports is specified in the Cootehill-PCE interface
@@ -161,7 +161,7 @@ The block has 8 scan chains of SDFH flops from ``scan_in[7:0]`` to
 ``scan_out[7:0]``, shifted at 100 MHz with ``scan_en`` high. Chain i runs
 from ``scan_in[i]`` to ``scan_out[i]``, and each chain begins and ends near
 the south edge. In ``pce`` the 6,896 flops form 8 chains of 862, so one
-load takes 862 shift cycles. ``pce_eco`` adds its one flop to chain 6,
+load takes 862 shift cycles. ``pce_eco`` adds its one flop to chain 4,
 which then holds 863, so a load of ``pce_eco`` takes 863 shift cycles and
 the chip's test controller must be set for the revision it drives. The
 order of each chain, from its input to its output, is in
