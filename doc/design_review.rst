@@ -153,7 +153,9 @@ covers each are given in the following table. Bench runs are named by their
      - ``CANDIDATES`` is chosen among 16, 20 and 24. 28 would need a new
        floorplan and review.
      - The first synthesis cell count, and the run record that sets
-       ``CANDIDATES``.
+       ``CANDIDATES``. Run R9 synthesized 28 too (22,556 cells, 14 SRAMs)
+       and found its rule column 208.8 um tall with halos, against about
+       163 um at 3:2 and 50% utilization.
    * - DR-10
      - Last tree stage crosses the east rule column. Two tree levels (about
        305 ps each in LVT at SS), 130 um over the east rule SRAMs, clock to

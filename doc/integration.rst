@@ -87,10 +87,10 @@ registers with that mean arrival, not with the ``clk`` pin. The Liberty
 views carry the insertion delay of the block's own tree and no source
 latency.
 
-The clock figures measured by run R7 on the
-routed design are given in the following table. The SRAM offsets come from
-the flow's report of the same build and are estimates, because the SRAMs
-have typical views only.
+The clock figures measured by run R11 on the routed design, which equal
+those of run R7, are given in the following table. The SRAM offsets were
+measured after routing on the R7 database, which R11 rebuilt unchanged, and
+are estimates, because the SRAMs have typical views only.
 
 ================================== ============ ============ ============
 Figure                             SS           TT           FF
@@ -196,7 +196,7 @@ chip's redistribution above the feed points is the chip's share and comes
 on top of the block's.
 
 The power and drop measured at TT are given in the following table. The
-figures come from run R7, over the stretch of one key a cycle after the
+figures come from run R11 and equal those of run R7, over the stretch of one key a cycle after the
 table load and over the idle stretch of the idle run. The SRAM power is
 the macros' Liberty power plus the specification's estimates of 3.0 mW a
 rule SRAM and 1.5 mW for each other SRAM, so SRAM power, total power and
@@ -263,9 +263,10 @@ give (verification plan, section 12).
 9 Status
 ========
 
-Both revisions pass the sign-off command. ``make signoff`` on a clean
-checkout of commit 695be2d gave a sign-off pass for ``pce`` (run R7) and for
-``pce_eco`` (run E1), with every check that applies passing, and the
+Both revisions are released as 1.0. ``make release`` on a clean checkout of
+commit 2d379ae gave a sign-off pass at the release bars for ``pce`` and
+``pce_eco`` (run R12), with every check that applies passing, and ``make
+signoff RECORD=1`` on the same commit (run R11) gave the same figures. The
 figures of these notes come from those runs unless they name another. The
 outline, the pins and the power grid are those of R7, and ``CANDIDATES`` is
 24. SRAM timing, SRAM power and the drop rest on typical-only SRAM views and
@@ -276,7 +277,8 @@ clock tree, the placement of every base cell and the power grid of ``pce``,
 which its sign-off's frozen check confirmed. It adds 209 cells. Its timing
 views differ from the base's only on the paths into the first tree level,
 inside the block, and its functional difference is control register bit 3
-(interface specification, sections 5.1 and 5.5).
+(interface specification, sections 5.1 and 5.5). Its scan chain 4 is one
+flop longer.
 
 The following are still open and can change what the chip sees:
 
@@ -284,3 +286,5 @@ The following are still open and can change what the chip sees:
   would change it and the reset edges of the interface specification.
 - The bump grid of section 7 is this block's assumption until the chip team
   confirms it.
+- The LEF's M9 obstruction over the supply pins (section 8) has not been
+  tried with the chip's grid tools.

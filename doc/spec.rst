@@ -33,8 +33,9 @@ Cootehill-PCE interface specification.
 
 The targets of the block are given in the following table, each with the
 figure that the design was planned for and the figure measured on the
-routed design. The measured figures come from run R7 (``make signoff`` on a
-clean checkout of commit 695be2d) unless the row names another source.
+routed design. The measured figures come from run R11 (``make signoff`` on
+a clean checkout of commit 2d379ae), which gave the same figures as run R7,
+unless the row names another source.
 Figures that rest on the typical-only SRAM views are marked as estimates.
 
 ================================ ================================ =================== ==================================
@@ -54,13 +55,16 @@ Result output delay              455 ps outside the block         as limit      
 SLVT cells                       at most 28% of cells             under 28%           3.2% (flow's final report)
 Starting utilization             50%, outline 3:2 east-west       250 x 165 um core   49.1% (section 6.1), 236.52 x
                                                                                       157.68 um core
+Die area                         38,600 to 39,400 um2             39,016 um2          39,016 um2 (240.84 x 162.00 um)
+Synthesized size                 44,000 cells, which sign-off     21,648 cells        21,639 cells without buffers and
+                                 allows 1.5 times                                     ties (sign-off), 21,648 in all
 Signal layers                    M1 to M7, M8 and M9 power only   M2 to M7            M2 to M7, no signal wire on M8
                                                                                       or M9
 Static IR drop                   3% of the supply on each rail    18.9 mV             1.52% (10.6 mV) on VSS and
                                                                                       1.34% (9.4 mV) on VDD at TT
                                                                                       (estimate)
 Idle standard-cell power         15% of power at one key a cycle  under 15%           5.4% (section 9)
-ECO cells added or moved         at most 400                      about 100 gates     209 added, 0 moved (run E1)
+ECO cells added or moved         at most 400                      about 100 gates     209 added, 0 moved (run E3)
 ================================ ================================ =================== ==================================
 
 2 Units and pipeline
@@ -429,7 +433,9 @@ synthesized netlist, with its flops counted as their scan twins, plus the
 area of the 13 SRAMs, over the core area, at the floorplan. Taps, fill,
 the clock tree and repair buffers are not counted. This is the only
 utilization figure that the documents give. The floorplan script sizes the
-outline from it. At this cell area the tallest macro column, not the
+outline from it. The floorplan check of CI measures the placed design
+instead, taps and repair buffers included, and accepts 48 to 53% of the
+core; that share is a bound of the check, not the starting utilization. At this cell area the tallest macro column, not the
 utilization, sets the height, so the core is as tall as that column and 1.5
 times as wide. The derivation is given in the following table, with figures
 from the flow's floorplan report of the build of run R11.
@@ -615,12 +621,13 @@ VSS  10.62 mV      1.52%       21.0 mV (3%)         131.6, 86.9
 8.1 Cells and area
 ------------------
 
-The plan estimated about 7,000 flops and 48,000 cells. The design has
-about as many flops and well under that number of cells. The sizes of the routed design are given in the
-following table, from run R7 and, for the
-buffers, from the flow's final report of the same build. Section 6.1
-derives the outline from the synthesized netlist, and section 11 gives the
-trial syntheses from which ``CANDIDATES`` was chosen.
+The plan estimated about 7,000 flops and 48,000 cells. Trial synthesis
+of every accepted ``CANDIDATES`` value (run R9, section 11) came out far
+below that estimate, so the planned size is the measured one: 21,648 cells
+after synthesis. The specification's limits cap synthesized size at 44,000
+cells. The sizes of the routed design are given in the following table,
+from run R11 and, for the buffers, from the flow's final report of the same
+build. Section 6.1 derives the outline from the synthesized netlist.
 
 ============================== ============ =========================================
 Item                           Figure       Note
@@ -745,10 +752,12 @@ limit.
 ---------------
 
 The base keeps 50 ps of setup slack at SS on all paths from the rule data
-registers through the comparators into C10, for the ECO's gate. In run R7
-the worst path through a match net has +58.1 ps at SS, and +30.2 ps once the
-ECO's gate is in (both measured with the static timer on each revision's
-final netlist and parasitics, with the functional constraints). The band's low density (section 6.3) leaves sites
+registers through the comparators into C10, for the ECO's gate. In run R11
+the worst path through a match net has +57.2 ps at SS, and +29.1 ps once the
+ECO's gate is in. Both come from ``make match-slack`` and ``make
+eco-match-slack``, which time each revision's routed database and
+parasitics at SS alone with the functional constraints, and fail under 50 ps
+and 0 ps. The band's low density (section 6.3) leaves sites
 beside the comparators for the ECO's cells.
 
 8.5 Threshold voltages

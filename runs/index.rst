@@ -15,7 +15,9 @@ of every run are given in the following table. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, hold at the
 fast corner with 8 ps; "ideal" marks timing before the clock tree, and a
 figure in parentheses is the worst slack where WNS is 0. Area is
-standard-cell area without taps, macros excluded.
+standard-cell area without taps, macros excluded. An ECO run routes its
+changed nets incrementally and reports no global-route overflow of its own,
+so its overflow is marked "not read".
 
 ===== ======== ========= ============ ========= ========== ========= ======== ===== ========== ===========================
 Run   Commit   Stage     WNS (ps)     TNS (ps)  Hold (ps)  Overflow  DRC      Cells Area (um2) Record
@@ -29,4 +31,11 @@ R6    bf82610  sign-off  0 (+57.3)    0         +9.0       none      0        25
 R7    695be2d  sign-off  0 (+38.1)    0         +9.4       none      0        27923 4648       007-second-review.rst
 E1    695be2d  sign-off  0 (+38.1)    0         +9.4       none      0        28132 4667       008-eco.rst
 R8    0ec7f9a  sign-off  0 (+38.1)    0         +9.4       none      0        27923 4648       008-eco.rst
+R9    b45f9c7  synthesis n/a          n/a       not run    not run   not run  21648 3229       001-candidates.rst
+R10   375e79d  sign-off  0 (+37.7)    0         +8.2       1 (M6)    0        28205 4689       009-freeze.rst
+E2    375e79d  sign-off  0 (+15.8)    0         +7.8       not read  0        28413 4708       009-freeze.rst
+R11   2d379ae  sign-off  0 (+38.1)    0         +9.4       none      0        27923 4648       009-freeze.rst
+E3    2d379ae  sign-off  0 (+38.1)    0         +9.4       not read  0        28132 4667       009-freeze.rst
+R12   2d379ae  release   0 (+38.1)    0         +9.4       none      0        27923 4648       010-release.rst
+E4    2d379ae  release   0 (+38.1)    0         +9.4       not read  0        28132 4667       010-release.rst
 ===== ======== ========= ============ ========= ========== ========= ======== ===== ========== ===========================
