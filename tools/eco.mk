@@ -29,11 +29,10 @@ endef
 define run_eco_layout
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ECO_LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_START=$(CURDIR)/$(BUILD)/final/pce.odb ECO_CONES=$(CURDIR)/$(ECO_BUILD)/layout/cones.tcl \
-	  ECO_CHAINS=$(CURDIR)/$(REPORTS)/scan_chains.txt ECO_OUT=$(CURDIR)/$(ECO_BUILD)/layout \
+	$(ECO_LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/spare_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_START=$(CURDIR)/$(BUILD)/final/pce.odb ECO_PLAN=$(CURDIR)/$(ECO_BUILD)/layout/plan.tcl \
 	  > $(ECO_BUILD)/logs/eco.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/eco.log; exit 1; }
-	grep -h "^eco:" $(ECO_BUILD)/logs/eco.log | tee $(ECO_REPORTS)/eco_summary.txt
+	grep -h "^spare_eco:" $(ECO_BUILD)/logs/eco.log | tee $(ECO_REPORTS)/eco_summary.txt
 	grep -h "Number of violations\|DRT-0198" $(ECO_BUILD)/logs/eco.log | tail -2 | tee $(ECO_REPORTS)/route_counts.txt
 	grep -h "Number of violations" $(ECO_BUILD)/logs/eco.log | tail -1 | grep -q "= 0\.$$" \
 	  || { echo "eco: the detailed route left violations"; exit 1; }

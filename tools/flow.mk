@@ -139,6 +139,32 @@ define run_match_slack
 	grep -q "^MATCH SLACK PASS" $(2)
 endef
 
+# Fragment logic mapped onto the spare types. Arguments: the flow command,
+# the module and the netlist to write.
+define run_spare_map
+	$(1) pce-spare-map SPARE_MAP="$(abspath $(2)) $(abspath $(3)) $(SPARE_MAP_MASTERS)" \
+	  > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+	grep -h "cells, 0 of them registers" $(3).log
+endef
+
+# Clock arrivals of the SRAMs against the registers' mean on a routed
+# database, in one session for each corner that loads that corner alone.
+# Arguments: the flow command and the report. Each corner must also leave
+# its pass line in its own report.
+define run_sram_clock_offsets
+	rm -f $(2)
+	for corner in slow fast; do \
+	  report=$(basename $(abspath $(2)))_$$corner.txt; rm -f $$report; \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/sram_clock_offsets.tcl RUN_LOG_NAME_STEM=7_sram_clock_offsets_$$corner \
+	    CORNERS=$$corner OFFSETS_SDC=$(CURDIR)/constraints/flow.sdc OFFSETS_REPORT=$$report \
+	    > $(basename $(2))_$$corner.log 2>&1 || { tail -20 $(basename $(2))_$$corner.log; exit 1; }; \
+	  grep -q "^SRAM CLOCK OFFSETS PASS $$corner:" $$report \
+	    || { echo "sram-clock-offsets: no pass at $$corner"; tail -n 3 $$report $(basename $(2))_$$corner.log; exit 1; }; \
+	  cat $$report >> $(2); \
+	done
+	grep "^SRAM CLOCK OFFSETS" $(2)
+endef
+
 # --------------------------------------------------------------------------
 # Equivalence of the placed netlist and the RTL
 # --------------------------------------------------------------------------
@@ -199,3 +225,9 @@ export POST_DETAIL_ROUTE_TCL = $(CURDIR)/tools/route_repair.tcl
 .PHONY: pce-gatesyn
 pce-gatesyn:
 	$(GATESYN) $(CURDIR)/tools/synth.tcl $(PROJECT_BUILD)/synth
+
+# The fragment logic mapped onto the spare types: SPARE_MAP holds the
+# module, the netlist to write and the masters that may be used.
+.PHONY: pce-spare-map
+pce-spare-map:
+	$(GATESYN) $(CURDIR)/tools/spare_map.tcl $(SPARE_MAP)
