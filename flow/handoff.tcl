@@ -44,7 +44,45 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name pce_$view -cell_name pce $out/pce_$view.lib
 
-if { $view eq "slow" } {
-  write_abstract_lef -bloat_occupied_layers $out/pce.lef
-  file copy -force $::env(RESULTS_DIR)/6_final.spef $out/pce.spef
+if { $view ne "slow" } {
+  exit
 }
+file copy -force $::env(RESULTS_DIR)/6_final.spef $out/pce.spef
+
+# --------------------------------------------------------------------------
+# Abstract
+# --------------------------------------------------------------------------
+
+# The bloated abstract blocks every layer over the whole die, the supply
+# straps on M9 included, so a chip grid could not reach them. The M9
+# obstruction is cut back from each strap by the spacing that the layer's
+# table gives for the widest strap along its full length.
+set supply_layer M9
+set layer [[ord::get_db_tech] findLayer $supply_layer]
+set block [ord::get_db_block]
+set width 0
+set length 0
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] ni {POWER GROUND} } {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if { [$box getTechLayer] eq $layer } {
+        set width [expr {max($width, min([$box getDX], [$box getDY]))}]
+        set length [expr {max($length, [$box getDX], [$box getDY])}]
+      }
+    }
+  }
+}
+if { $width == 0 } {
+  error "handoff: no supply pin on $supply_layer"
+}
+set spacing [expr {[$layer findV55Spacing $width $length] / double([$block getDbUnitsPerMicron])}]
+
+# The old abstract goes first, so that a failed cut cannot leave it behind.
+file delete -force $out/pce.lef
+write_abstract_lef -bloat_occupied_layers $out/pce_bloated.lef
+puts [exec python3 [file dirname [file normalize [info script]]]/open_supply_pins.py --lef $out/pce_bloated.lef \
+  --out $out/pce.lef --layer $supply_layer --spacing $spacing]
+file delete $out/pce_bloated.lef

@@ -20,6 +20,7 @@ EDGE_TOLERANCE = 0.05             # um between a pin shape and the die edge
 CENTRE_SHARE = 1.0 / 3.0          # clock and reset within the middle third
 SIZE_TOLERANCE = 0.001            # um between the LEF size and the die
 COVERED = 0.99                    # share of the die that a blocked layer covers
+GAP_TOLERANCE = 0.0005            # um, half a database unit
 
 VIEWS = {
     "gds": "{design}.gds",
@@ -276,6 +277,75 @@ def pin_box(shapes):
             max(s[3] for s in shapes), max(s[4] for s in shapes))
 
 
+def read_spacing(path, layer):
+    """Spacing rules of a routing layer in a technology LEF: plain SPACING
+    values and a PARALLELRUNLENGTH table as (runs, [(width, values)])."""
+    with open(path) as handle:
+        text = re.sub(r"#.*", "", handle.read())
+    found = re.search(rf"^\s*LAYER\s+{re.escape(layer)}\s*$(.*?)^\s*END\s+{re.escape(layer)}\s*$", text, re.M | re.S)
+    if not found:
+        raise ValueError(f"no LAYER {layer} in {path}")
+    plain = []
+    table = None
+    for statement in found.group(1).split(";"):
+        words = statement.split()
+        if words[:1] == ["SPACING"] and len(words) == 2:
+            plain.append(float(words[1]))
+        elif words[:1] == ["SPACING"]:
+            raise ValueError(f"{layer}: spacing rule not read: {' '.join(words)}")
+        elif words[:2] == ["SPACINGTABLE", "PARALLELRUNLENGTH"]:
+            head = words[2:words.index("WIDTH")]
+            runs = [float(v) for v in head]
+            rows = []
+            rest = words[len(head) + 2:]
+            while rest:
+                if rest[0] != "WIDTH" or len(rest) < len(runs) + 2:
+                    raise ValueError(f"{layer}: spacing table row not read: {' '.join(rest[:8])}")
+                rows.append((float(rest[1]), [float(v) for v in rest[2:len(runs) + 2]]))
+                rest = rest[len(runs) + 2:]
+            table = (runs, rows)
+        elif words[:1] == ["SPACINGTABLE"]:
+            raise ValueError(f"{layer}: spacing table not read: {' '.join(words[:3])}")
+    if not plain and table is None:
+        raise ValueError(f"{layer}: no spacing rule in {path}")
+    return plain, table
+
+
+def spacing_for(rules, width, run):
+    """Spacing between two shapes, the wider of them width um wide, that run
+    alongside each other for run um (0 or less where they face corner to corner)."""
+    plain, table = rules
+    needed = max(plain, default=0.0)
+    if table:
+        runs, rows = table
+        values = rows[0][1]
+        for row_width, row in rows[1:]:
+            if width > row_width:
+                values = row
+        column = 0
+        for index, low in enumerate(runs[1:], 1):
+            if run > low:
+                column = index
+        needed = max(needed, values[column])
+    return needed
+
+
+def clearance(shape, obstruction, rules):
+    """Gap between a pin shape and an obstruction, and the spacing needed."""
+    _, x0, y0, x1, y1 = shape
+    _, a0, b0, a1, b1 = obstruction
+    dx = max(a0 - x1, x0 - a1, 0.0)
+    dy = max(b0 - y1, y0 - b1, 0.0)
+    if dx > 0 and dy == 0:
+        run = min(y1, b1) - max(y0, b0)
+    elif dy > 0 and dx == 0:
+        run = min(x1, a1) - max(x0, a0)
+    else:
+        run = 0.0
+    width = max(min(x1 - x0, y1 - y0), min(a1 - a0, b1 - b0))
+    return math.hypot(dx, dy), spacing_for(rules, width, run), width, run
+
+
 def check_lef(report, path, design, die, args):
     macros = read_lef(path)
     macro = macros.get(design)
@@ -360,15 +430,61 @@ def check_lef(report, path, design, die, args):
                     f"USE {pin['use']}, {held}; feed layers {','.join(args.feed_layer)} "
                     + ("present" if not missing else f"missing {missing}"))
 
+    # Spacing of the feed layers
+    spacing = {}
+    for layer in args.feed_layer:
+        if not args.tech_lef:
+            report.item(f"lef_spacing_{layer}", False, "no technology LEF given")
+            continue
+        try:
+            spacing[layer] = read_spacing(args.tech_lef, layer)
+        except (OSError, ValueError, IndexError) as error:
+            report.item(f"lef_spacing_{layer}", False, f"could not read or parse: {error}")
+
     # Obstructions
+    # Beside a supply shape, within the spacing that a wire running along it
+    # would need, no wire fits, so that band counts as closed.
     die_area = width * height
     supply_shapes = [shape for net, _ in args.supply for shape in macro.pins.get(net, {"shapes": []})["shapes"]]
     for layer in args.blocked:
         obstruction = [shape[1:] for shape in macro.obstructions if shape[0] == layer]
-        straps = [shape[1:] for shape in supply_shapes if shape[0] == layer]
+        straps = []
+        for _, x0, y0, x1, y1 in (shape for shape in supply_shapes if shape[0] == layer):
+            band = spacing_for(spacing[layer], min(x1 - x0, y1 - y0), max(x1 - x0, y1 - y0)) \
+                if layer in spacing else 0.0
+            straps.append((x0 - band, y0 - band, x1 + band, y1 + band))
         share = union_area(obstruction + straps) / die_area
         report.item(f"lef_blocked_{layer}", share >= COVERED,
                     f"{share:.1%} of the die covered ({len(obstruction)} OBS, {len(straps)} supply shapes)")
+
+    # Supply shapes clear of the obstruction
+    for layer in args.feed_layer:
+        if layer not in spacing:
+            continue
+        shapes = [(net, shape) for net, _ in args.supply
+                  for shape in macro.pins.get(net, {"shapes": []})["shapes"] if shape[0] == layer]
+        obstruction = [shape for shape in macro.obstructions if shape[0] == layer]
+        close = []
+        closest = None
+        for net, shape in shapes:
+            for block in obstruction:
+                gap, needed, wide, run = clearance(shape, block, spacing[layer])
+                if closest is None or gap - needed < closest[0] - closest[1]:
+                    closest = (gap, needed, wide, run)
+                if gap < needed - GAP_TOLERANCE:
+                    where = "overlaps" if gap == 0 else f"{gap:.3f} um from"
+                    close.append(f"{net} at {shape[1]:g},{shape[2]:g} {where} OBS at {block[1]:g},{block[2]:g}")
+                    break
+        if closest is None:
+            least = "no OBS on the layer"
+        elif closest[0] == 0:
+            least = "a shape overlaps or touches the OBS"
+        else:
+            least = f"least margin at a gap of {closest[0]:.3f} um where {closest[1]:.3f} um is needed " \
+                    f"(width {closest[2]:.3f} um, run {closest[3]:.3f} um)"
+        report.item(f"lef_supply_clear_{layer}", bool(shapes) and not close,
+                    f"{len(shapes) - len(close)} of {len(shapes)} supply shapes clear of {len(obstruction)} OBS; "
+                    f"{least}" + (f"; {close[:2]}" if close else ""))
     return {name: pin["direction"].lower() for name, pin in signal.items()}
 
 
@@ -683,6 +799,7 @@ def main():
     parser.add_argument("--order", type=names, default=[], help="buses in bit order along their edge")
     parser.add_argument("--supply", type=pair, action="append", default=[], help="NET=POWER or NET=GROUND")
     parser.add_argument("--feed-layer", type=names, default=[], help="layers that hold supply pin shapes")
+    parser.add_argument("--tech-lef", help="technology LEF, for the spacing on the feed layers")
     parser.add_argument("--blocked", type=names, default=[], help="layers that the abstract closes to the chip")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--corner", type=pair, action="append", default=[], help="slow=VOLTAGE,TEMPERATURE")
