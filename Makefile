@@ -42,13 +42,14 @@ endef
 SYNTH_INPUTS     = $(RTL) $(wildcard constraints/*.sdc) tools/synth.tcl tools/flow.mk flow/config.mk
 FLOORPLAN_INPUTS = $(BUILD)/synth/pce.v flow/floorplan.py flow/post_floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl \
                    flow/parasitics.tcl flow/config.mk tools/flow.mk
-PLACE_INPUTS     = flow/scan_stitch.tcl flow/release_cap.tcl flow/report.tcl flow/config.mk tools/flow.mk
+PLACE_INPUTS     = flow/first_placement.tcl flow/spares.tcl flow/spare_anchors.tcl flow/spare_set.txt flow/scan_stitch.tcl \
+                   flow/global_placement.tcl flow/release_cap.tcl flow/spares_follow.tcl flow/report.tcl flow/config.mk tools/flow.mk
 CHECK_INPUTS     = flow/checks.tcl flow/picture.tcl $(wildcard constraints/*.sdc) tools/flow.mk
 CTS_INPUTS       = flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl flow/cts_repair.tcl \
                    flow/stage_report.tcl flow/picture.tcl $(wildcard constraints/*.sdc) flow/config.mk tools/flow.mk
 ROUTE_INPUTS     = flow/stage_report.tcl flow/picture.tcl flow/config.mk tools/flow.mk
 FINAL_INPUTS     = flow/stage_report.tcl flow/picture.tcl flow/config.mk tools/flow.mk
-HANDOFF_INPUTS   = flow/handoff.tcl $(wildcard constraints/*.sdc) tools/flow.mk
+HANDOFF_INPUTS   = flow/handoff.tcl flow/open_supply_pins.py $(wildcard constraints/*.sdc) tools/flow.mk
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS),,))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(BUILD)/synth.done,))
@@ -187,13 +188,15 @@ floorplan-check: $(BUILD)/place.done
 # What the fragment-rule ECO needs in the base netlist, the placed one unless
 # PROVISIONS_NETLIST names another
 PROVISIONS_NETLIST ?= $(BUILD)/place/pce.v
+PROVISIONS_DEF ?= $(BUILD)/place/pce.def
 PROVISIONS_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))
 .PHONY: eco-provisions
 eco-provisions:
 	$(PYTHON) scripts/check_eco_provisions.py --netlist $(PROVISIONS_NETLIST) --package rtl/pce_pkg.sv \
 	  --liberty $(PROVISIONS_LIBERTY) --candidates $$(sed -n 's/.*CANDIDATES *= *\([0-9]*\).*/\1/p' rtl/pce_pkg.sv) \
-	  --macros fakeram7_64x256 fakeram_256x64 | tee $(REPORTS)/eco_provisions.txt
+	  --macros fakeram7_64x256 fakeram_256x64 --def $(PROVISIONS_DEF) \
+	  --spare-set flow/spare_set.txt --scan-chains $(REPORTS)/scan_chains.txt | tee $(REPORTS)/eco_provisions.txt
 
 # Four-state reset check of the outputs
 reset-x:
@@ -240,7 +243,8 @@ HANDOFF_EXPECT = --edge west=key_valid,key_data --edge east=res_valid,res_data \
   --edge south=clk,rst_n --edge south=scan_en,scan_in,scan_out --centre clk,rst_n \
   --layer M4=key_valid,key_data,res_valid,res_data --layer M5=clk,rst_n,scan_en,scan_in,scan_out \
   --middle key_valid,key_data --middle res_valid,res_data --order key_data,res_data \
-  --supply VDD=POWER --supply VSS=GROUND --feed-layer M9 --blocked M1,M2,M3,M4,M5,M6,M7,M8,M9 \
+  --supply VDD=POWER --supply VSS=GROUND --feed-layer M9 --tech-lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+  --blocked M1,M2,M3,M4,M5,M6,M7,M8,M9 \
   --corner slow=0.63,100 --corner fast=0.77,0 --compare-output res_data \
   --mode func=909,constraints/func.sdc --mode shift=10000,constraints/shift.sdc
 
@@ -265,3 +269,15 @@ match-slack: $(BUILD)/final.done
 
 eco-match-slack: $(ECO_BUILD)/final.done
 	$(call run_match_slack,$(ECO_LAYOUT_FLOW),$(ECO_REPORTS)/match_slack.txt,0)
+
+# --------------------------------------------------------------------------
+# SRAM clocks after routing
+# --------------------------------------------------------------------------
+
+# Each SRAM's clock arrival against the registers' mean, at both corners
+.PHONY: sram-clock-offsets eco-sram-clock-offsets
+sram-clock-offsets: $(BUILD)/final.done
+	$(call run_sram_clock_offsets,$(LAYOUT_FLOW),$(REPORTS)/sram_clock_offsets.txt)
+
+eco-sram-clock-offsets: $(ECO_BUILD)/final.done
+	$(call run_sram_clock_offsets,$(ECO_LAYOUT_FLOW),$(ECO_REPORTS)/sram_clock_offsets.txt)

@@ -9,6 +9,7 @@ lacks, back to what the base has. Cell and net names are the revision's.
 """
 
 import argparse
+import json
 import re
 import sys
 
@@ -131,6 +132,7 @@ def main():
     parser.add_argument("--base-kept", action="append", required=True,
                         help="pattern of the kept nets of the base")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--json", help="the same data, with pin directions, for the spare mapping")
     arguments = parser.parse_args()
 
     directions = read_directions(arguments.lef)
@@ -293,6 +295,25 @@ def main():
             out.write("  %s %s\n" % (braced(net), braced(leaf)))
         out.write("}\n\n")
         out.write("set eco_changed {%s}\n" % " ".join(braced(name) for name in sorted(changed)))
+
+    if arguments.json:
+        def described(master, pins):
+            return {"master": master,
+                    "pins": {pin: {"net": resolve(net), "direction": directions[master].get(pin, "")}
+                             for pin, net in sorted(pins.items())}}
+        data = {
+            "netlist": arguments.netlist,
+            "cells": {name: described(*cells[name]) for name in sorted(cells)},
+            "registers": {name: dict(described(*instances[name]),
+                                     gate=drivers.get(resolve(instances[name][1].get("CLK", "")), ("", ""))[0])
+                          for name in new_registers},
+            "leaves": {net: list(leaves[net]) for net in sorted(leaves)},
+            "kept": kept,
+            "takes": [[net, leaf] for net, leaf in takes],
+            "changed": {name: resolve(instances[name][1]["D"]) for name in sorted(changed)},
+        }
+        with open(arguments.json, "w") as out:
+            json.dump(data, out, indent=1, sort_keys=True)
 
     print("cones: %d cells, %d new registers, %d kept nets, %d leaves, changed registers %s"
           % (len(cells), len(new_registers), len(kept), len(leaves), " ".join(changed) or "none"))

@@ -67,8 +67,17 @@ export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn.tcl
 # Placement
 # --------------------------------------------------------------------------
 
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/release_cap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/first_placement.tcl
+export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/global_placement.tcl
+
+# Spare cells of the fragment-rule change. The spare flops join the C10
+# clock gate's net beside the configuration field register that the new
+# bit is read back into.
+export SPARE_SET        = $(PROJECT_ROOT)/flow/spare_set.txt
+export SPARE_TIE        = TIELOx1_ASAP7_75t_R L
+export SPARE_TIE_LOADS  = 16
+export SPARE_FLOP_GATE  = u_priority.u_c10_gate.u_cell
+export SPARE_FLOP_NEAR  = u_slot_c10.config_out[3]
 
 export IO_PLACER_H            = M4
 export IO_PLACER_V            = M5

@@ -22,6 +22,47 @@ ECO_KEPT      = gated_match* control_read
 include tools/eco.mk
 
 # --------------------------------------------------------------------------
+# Spare types
+# --------------------------------------------------------------------------
+
+# The fragment logic is mapped onto these cells alone. The match gate is a
+# fast pair of its own beside the match net's loads, as is the select of
+# the read-back register beside it. Wide nets are split behind buffers, and
+# the new bit is a spare flop.
+SPARE_MAP_MASTERS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx4_ASAP7_75t_R \
+                    AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R \
+                    XOR2x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R
+SPARE_TYPES = nand2=NAND2x1_ASAP7_75t_R nor2=NOR2x1_ASAP7_75t_R inv=INVx1_ASAP7_75t_R \
+              aoi21=AOI21x1_ASAP7_75t_R oai21=OAI21x1_ASAP7_75t_R aoi22=AOI22x1_ASAP7_75t_R \
+              oai22=OAI22x1_ASAP7_75t_R xor2=XOR2x1_ASAP7_75t_R xnor2=XNOR2x1_ASAP7_75t_R \
+              buf=BUFx4_ASAP7_75t_R gate_nand2=NAND2x2_ASAP7_75t_SL gate_inv=INVx2_ASAP7_75t_SL \
+              select_nand2=NAND2x2_ASAP7_75t_SL flop=SDFHx1_ASAP7_75t_R
+SPARE_ROLES = --gate gate_nand2 gate_inv --buffer buf --flop flop --select select_nand2
+CELL_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib*)) \
+               $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_[LS]*VT_SS_nldm_2*.lib*))
+ECO_LEFS = $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a \
+             asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeram7_64x256,--lef $(PLATFORM_LEF)/$(lef).lef)
+
+# Cones of the revision against a base netlist, the module of the fragment
+# logic and its mapping. Arguments: the base netlist and the output folder.
+define map_fragment_logic
+	mkdir -p $(2)
+	$(PYTHON) eco/cones.py --netlist $(ECO_BUILD)/synth/pce.v --base $(1) $(ECO_LEFS) \
+	  $(foreach net,$(ECO_KEPT),--kept '$(net)') $(foreach net,$(ECO_BASE_KEPT),--base-kept '$(net)') \
+	  --out $(2)/cones.tcl --json $(2)/cones.json | tee $(2)/mapping.txt
+	$(PYTHON) eco/logic.py --cones $(2)/cones.json --liberty $(CELL_LIBERTY) --select control_read \
+	  --module $(2)/logic.v --ports $(2)/ports.json | tee -a $(2)/mapping.txt
+	$(call run_spare_map,$(ECO_LAYOUT_FLOW),$(2)/logic.v,$(2)/mapped.v) | tee -a $(2)/mapping.txt
+endef
+
+# The spare set of the base, from the mapping. The result is committed.
+.PHONY: spare-set
+spare-set: $(ECO_BUILD)/synth.done
+	$(call map_fragment_logic,$(BUILD)/synth/pce.v,$(ECO_BUILD)/spare_set)
+	$(PYTHON) eco/spare_set.py --mapped $(ECO_BUILD)/spare_set/mapped.v --ports $(ECO_BUILD)/spare_set/ports.json \
+	  --types $(SPARE_TYPES) $(SPARE_ROLES) --out flow/spare_set.txt
+
+# --------------------------------------------------------------------------
 # Input stamps
 # --------------------------------------------------------------------------
 
@@ -37,12 +78,12 @@ endef
 ECO_SOURCE_INPUTS = $(RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv model/*.py tests/cases/*)) design.json \
                     $(ECO_PATCHES) eco/design.py
 ECO_SYNTH_INPUTS  = $(wildcard constraints/*.sdc) tools/synth.tcl tools/flow.mk tools/eco.mk flow/config.mk
-ECO_LAYOUT_INPUTS = $(BUILD)/final/pce.odb $(REPORTS)/scan_chains.txt eco/cones.py eco/eco.tcl \
-                    flow/stage_report.tcl flow/config.mk tools/flow.mk tools/eco.mk
+ECO_LAYOUT_INPUTS = $(BUILD)/final/pce.odb $(REPORTS)/scan_chains.txt eco/cones.py eco/logic.py eco/assign.py \
+                    eco/spare_eco.tcl tools/spare_map.tcl flow/stage_report.tcl flow/config.mk tools/flow.mk tools/eco.mk
 
 $(eval $(call eco_stamp,sources,$(ECO_SOURCE_INPUTS),,))
 $(eval $(call eco_stamp,synth,$(ECO_SYNTH_INPUTS),$(ECO_BUILD)/sources.done,sources))
-ECO_HANDOFF_INPUTS = flow/handoff.tcl $(wildcard constraints/*.sdc) tools/eco.mk
+ECO_HANDOFF_INPUTS = flow/handoff.tcl flow/open_supply_pins.py $(wildcard constraints/*.sdc) tools/eco.mk
 
 $(eval $(call eco_stamp,layout,$(ECO_LAYOUT_INPUTS),$(BUILD)/final.done $(ECO_BUILD)/synth.done,synth))
 $(eval $(call eco_stamp,handoff,$(ECO_HANDOFF_INPUTS),$(ECO_BUILD)/final.done,layout))
@@ -85,11 +126,11 @@ $(ECO_BUILD)/synth.done: $(ECO_STAMPS)/synth.sha
 $(ECO_BUILD)/final.done: $(ECO_STAMPS)/layout.sha
 	@mkdir -p $(ECO_BUILD)/layout $(ECO_BUILD)/final
 	$(start_eco_clock)
-	$(PYTHON) eco/cones.py --netlist $(ECO_BUILD)/synth/pce.v --base $(BUILD)/final/pce.v \
-	  $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a \
-	    asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeram7_64x256,--lef $(PLATFORM_LEF)/$(lef).lef) \
-	  $(foreach net,$(ECO_KEPT),--kept '$(net)') $(foreach net,$(ECO_BASE_KEPT),--base-kept '$(net)') \
-	  --out $(ECO_BUILD)/layout/cones.tcl | tee $(ECO_REPORTS)/cones.txt
+	$(call map_fragment_logic,$(BUILD)/final/pce.v,$(ECO_BUILD)/layout)
+	$(PYTHON) eco/assign.py --mapped $(ECO_BUILD)/layout/mapped.v --ports $(ECO_BUILD)/layout/ports.json \
+	  --def $(BUILD)/final/pce.def $(SPARE_ROLES) --out $(ECO_BUILD)/layout/plan.tcl \
+	  --report $(ECO_REPORTS)/spare_assignment.txt | tee -a $(ECO_BUILD)/layout/mapping.txt
+	cp $(ECO_BUILD)/layout/mapping.txt $(ECO_REPORTS)/cones.txt
 	$(call stop_eco_clock,cones)
 	$(start_eco_clock)
 	$(run_eco_layout)
@@ -97,7 +138,7 @@ $(ECO_BUILD)/final.done: $(ECO_STAMPS)/layout.sha
 	$(start_eco_clock)
 	$(run_eco_final)
 	$(call stop_eco_clock,final)
-	cp $(ECO_BUILD)/layout/scan_chains.txt $(ECO_REPORTS)/scan_chains.txt
+	cp $(REPORTS)/scan_chains.txt $(ECO_REPORTS)/scan_chains.txt
 	touch $@
 
 $(ECO_BUILD)/handoff.done: $(ECO_STAMPS)/handoff.sha

@@ -42,9 +42,10 @@ step vt_share     "$PYTHON" scripts/check_vt_share.py --def build/pce/final/pce.
 step floorplan    make --no-print-directory floorplan-check
 step reset_x      make --no-print-directory reset-x
 step scan_shift   make --no-print-directory scan-shift SCAN_NETLIST=build/pce/final/pce.v
-step eco_provisions make --no-print-directory eco-provisions PROVISIONS_NETLIST=build/pce/final/pce.v
+step eco_provisions make --no-print-directory eco-provisions PROVISIONS_NETLIST=build/pce/final/pce.v PROVISIONS_DEF=build/pce/final/pce.def
 step handoff      make --no-print-directory handoff-check
 step match_slack  make --no-print-directory match-slack
+step sram_clocks  make --no-print-directory sram-clock-offsets
 
 # ---- Fragment-rule revision ------------------------------------------------
 step eco          make --no-print-directory eco
@@ -56,5 +57,6 @@ step reset_x_eco  make --no-print-directory eco-reset-x
 step scan_shift_eco make --no-print-directory eco-scan-shift
 step handoff_eco  make --no-print-directory eco-handoff-check
 step match_slack_eco make --no-print-directory eco-match-slack
+step sram_clocks_eco make --no-print-directory eco-sram-clock-offsets
 
 tally

@@ -23,16 +23,17 @@ gds   = "build/pce_eco/final/pce.gds"
 # --------------------------------------------------------------------------
 # Frozen base
 # --------------------------------------------------------------------------
-# Macros, pins, the clock tree and the power grid stay as the routed base has
-# them. M8 and M9 carry power alone, and V7 joins them to the M7 straps.
+# A metal-only change: the base's cells, fill included, stay in their places,
+# and only signal wires on M1 to M7 change. M8 and M9 carry power alone, and
+# V7 joins them to the M7 straps. The new bit is a spare flop that the base
+# already has on the C10 clock leaf.
 [frozen]
 start  = "build/pce/final/pce.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["frag_rule*"]
-reason = "the fragment-rule flop is a new sink of the C10 clock leaf"
 
-# At most 400 cells are added or moved
+# At most 400 cells are added or moved, and a metal-only change adds or
+# moves none
 [[goal]]
 figure = "eco_cells_changed"
 value  = "cells_added + cells_moved"
