@@ -43,7 +43,7 @@ SYNTH_INPUTS     = $(RTL) $(wildcard constraints/*.sdc) tools/synth.tcl tools/fl
 FLOORPLAN_INPUTS = $(BUILD)/synth/pce.v flow/floorplan.py flow/post_floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl \
                    flow/parasitics.tcl flow/config.mk tools/flow.mk
 PLACE_INPUTS     = flow/first_placement.tcl flow/spares.tcl flow/spare_anchors.tcl flow/spare_set.txt flow/scan_stitch.tcl \
-                   flow/global_placement.tcl flow/release_cap.tcl flow/spares_follow.tcl flow/report.tcl flow/config.mk tools/flow.mk
+                   flow/global_placement.tcl flow/release_cap.tcl flow/spares_follow.tcl flow/spare_padding.tcl flow/report.tcl flow/config.mk tools/flow.mk
 CHECK_INPUTS     = flow/checks.tcl flow/picture.tcl $(wildcard constraints/*.sdc) tools/flow.mk
 CTS_INPUTS       = flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl flow/cts_repair.tcl \
                    flow/stage_report.tcl flow/picture.tcl $(wildcard constraints/*.sdc) flow/config.mk tools/flow.mk

@@ -69,6 +69,7 @@ export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn.tcl
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/first_placement.tcl
 export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/global_placement.tcl
+export PRE_DETAIL_PLACE_TCL          = $(PROJECT_ROOT)/flow/spare_padding.tcl
 
 # Spare cells of the fragment-rule change. The spare flops join the C10
 # clock gate's net beside the configuration field register that the new
