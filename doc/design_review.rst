@@ -28,6 +28,11 @@ turned into a test or check and run on the design as it then stood. Cases
 that the design already handled are kept, with the test that shows it,
 because they held for the plan.
 
+Findings DR-20 to DR-22 concern release 1.1, which adds spare cells to the
+base so that the fragment rule can be made in metal only (Cootehill-PCE
+specification, section 10). They were worked in the same way, on trial
+builds of the metal-only revision.
+
 2 Findings
 ==========
 
@@ -302,3 +307,52 @@ covers each are given in the following table. Bench runs are named by their
        writes offered in the three cycles after each, which must be
        dropped, and the first accepted packet read back. The reset X check
        reads the control register at E+n+3.
+   * - DR-20
+     - A spare flop on the wrong leaf cannot become the fragment-rule bit.
+       On a rule-data leaf, whose gate opens only for a lookup or read of
+       its SRAM, a control write followed by an idle slot finds the gate
+       closed at edge 10, so the bit is never written and reset never
+       clears it. Moving its clock pin would break the frozen clock tree.
+     - High
+     - Two spare flops are sinks of the C10 gate's output net, created
+       before clock tree synthesis beside the C10 configuration field
+       register (``u_slot_c10.config_out[3]``), with the data input tied
+       low and stitched into the scan chains. The revision turns one of
+       them into the bit by metal alone.
+     - ``make eco-provisions``, which traces both spare flops through the
+       clock tree to the C10 gate and checks their tie, scan enable and
+       chain, and failed on the release 1.0 base and on a copy with one
+       flop moved to another leaf. The ``fragment`` run and the sign-off
+       (equiv, rtl, frozen clock tree) of the metal-only revision.
+   * - DR-21
+     - The match-net reserve is not measured through a spare, and is thin.
+       A spare placed before the comparators have a place sits far from
+       the match net's loads, and its detour spends the reserve unseen
+       until the base is frozen.
+     - High
+     - The spares are created after the first global placement and follow
+       their anchors after the timing-driven placement. The match gate is
+       a fast NAND2 and inverter pair beside each match net's loads. The
+       port-field decode sits beside the candidate's rule registers, since
+       trial E5, with the decode at the loads, loaded those registers'
+       outputs, which also start the comparator paths, with wires of up to
+       100 um, and the match paths fell to -130.1 ps. The 1.1 base was
+       frozen only after trial E8 reached +41.2 ps through the match nets
+       at SS and +9.2 ps of hold at FF.
+     - ``make eco-match-slack`` (at least 0 ps at SS) and hold at FF in
+       the trials E5 to E8 and in the release run (run record 011), and
+       the distances that ``make eco-provisions`` bounds.
+   * - DR-22
+     - A general spare pool serves no function and blurs the size. Spares
+       spread over other regions serve no change of either revision, and
+       counting them in the size and utilization makes the project's
+       figures disagree with the sign-off command's size.
+     - Medium
+     - No general pool. The set is derived from the fragment change mapped
+       onto the spare types, half again of each type in each cluster
+       (``flow/spare_set.txt``, written by ``make spare-set``). Spares are
+       reported on a line of their own in the placement report, outside
+       the synthesized size and the starting utilization.
+     - The spare report and the spare count of ``make eco-provisions``
+       against the mapped change, in the release run's record. Synthesized
+       size (21,648) and starting utilization (49.1%) unchanged.

@@ -87,19 +87,23 @@ registers with that mean arrival, not with the ``clk`` pin. The Liberty
 views carry the insertion delay of the block's own tree and no source
 latency.
 
-The clock figures measured by run R11 on the routed design, which equal
-those of run R7, are given in the following table. The SRAM offsets were
-measured after routing on the R7 database, which R11 rebuilt unchanged, and
-are estimates, because the SRAMs have typical views only.
+The clock figures of run R14 on the routed base are given in the following
+table. The arrivals and offsets from the mean come from the sign-off
+command's clock check (port registers in the functional mode, all registers
+in shift mode), the register skew from the flow's final report, and the
+SRAM offsets from ``make sram-clock-offsets``, in one session for each
+corner. The SRAM offsets are estimates, because the SRAMs have typical
+views only. ``pce_eco`` has the same tree, and its figures differ by 0.1 ps
+at most.
 
 ================================== ============ ============ ============
 Figure                             SS           TT           FF
 ================================== ============ ============ ============
-Mean insertion delay, registers    226.7 ps     168.9 ps     137.1 ps
-Register skew                      63.8 ps
-Port registers from the mean       20.4 ps      14.8 ps      12.0 ps
-All registers from the mean        39.8 ps      27.4 ps      20.7 ps
-SRAM clocks ahead of the registers 36.7 ps                   24.2 ps
+Mean insertion delay, registers    226.6 ps     170.5 ps     139.3 ps
+Register skew                      49.2 ps                   25.4 ps
+Port registers from the mean       13.0 ps      10.0 ps      8.5 ps
+All registers from the mean        26.8 ps      15.7 ps      13.0 ps
+SRAM clocks ahead of the registers 39.1 ps                   25.5 ps
 (average, estimate)
 ================================== ============ ============ ============
 
@@ -160,12 +164,12 @@ specification, sections 3 to 7, and software must keep to the following:
 The block has 8 scan chains of SDFH flops from ``scan_in[7:0]`` to
 ``scan_out[7:0]``, shifted at 100 MHz with ``scan_en`` high. Chain i runs
 from ``scan_in[i]`` to ``scan_out[i]``, and each chain begins and ends near
-the south edge. In ``pce`` the 6,896 flops form 8 chains of 862, so one
-load takes 862 shift cycles. ``pce_eco`` adds its one flop to chain 4,
-which then holds 863, so a load of ``pce_eco`` takes 863 shift cycles and
-the chip's test controller must be set for the revision it drives. The
-order of each chain, from its input to its output, is in
-``pce_scan_chains.txt`` in each revision's hand-off folder. SDFH has an
+the south edge. The 6,896 flops of the design and its two spare flops form
+six chains of 862 and two of 863 (chains 3 and 7), so one load takes 863
+shift cycles. ``pce_eco`` makes one of the spare flops its fragment-rule
+bit without changing any chain, so both revisions have the same chains and
+the same load length. The order of each chain, from its input to its
+output, is in ``pce_scan_chains.txt`` in each revision's hand-off folder. SDFH has an
 inverting output, so the chip's test controller must take each chain's
 inversions from that order and the netlist.
 ``scan_en`` must be 0 in functional mode.
@@ -196,24 +200,25 @@ chip's redistribution above the feed points is the chip's share and comes
 on top of the block's.
 
 The power and drop measured at TT are given in the following table. The
-figures come from run R11 and equal those of run R7, over the stretch of one key a cycle after the
+figures come from run R14, over the stretch of one key a cycle after the
 table load and over the idle stretch of the idle run. The SRAM power is
 the macros' Liberty power plus the specification's estimates of 3.0 mW a
 rule SRAM and 1.5 mW for each other SRAM, so SRAM power, total power and
-drop are estimates.
+drop are estimates. The spare cells add leakage only, and ``pce_eco`` draws
+0.13 mW more at one key a cycle.
 
 ================================== =================== ===================
 Figure                             One key a cycle     No keys
 ================================== =================== ===================
-Standard-cell power                16.42 mW            0.89 mW (5.4%)
-SRAM power (estimate)              69.44 mW            68.65 mW
-Total power (estimate)             85.86 mW            69.53 mW
-Static drop, VDD (estimate)        9.41 mV (1.34%)
-Static drop, VSS (estimate)        10.62 mV (1.52%)
+Standard-cell power                16.23 mW            0.96 mW (5.9%)
+SRAM power (estimate)              69.45 mW            68.65 mW
+Total power (estimate)             85.68 mW            69.61 mW
+Static drop, VDD (estimate)        9.02 mV (1.29%)
+Static drop, VSS (estimate)        12.01 mV (1.72%)
 ================================== =================== ===================
 
 With the clock running and no keys, standard-cell power must be at most 15%
-of that at one key a cycle, and it is 5.4%.
+of that at one key a cycle, and it is 5.9%.
 
 8 Hand-off views
 ================
@@ -230,7 +235,8 @@ File                      Content
                           references to their masters, which the kit gives as abstracts with
                           no layout, so the chip's GDS merge must supply them.
 ``pce.lef``               abstract with the outline, the signal pins, VDD and VSS as pins on
-                          their M9 straps, and every layer from M1 to M9 blocked over the die
+                          their M9 straps, M1 to M8 blocked over the die, and M9 blocked
+                          except within 1.0 um of the supply straps
 ``pce.v``                 final Verilog netlist with scan chains and clock tree
 ``pce.spef``              parasitics extracted from the final layout
 ``pce_slow.lib``          timing model at SS (0.63 V, 100 C), with the tree's insertion delay
@@ -251,10 +257,15 @@ chip. There is no timing model at TT.
 The written SDC files hold only SDC commands. Their port budgets refer to
 the clock pin of one of the block's registers, as the mean arrival of
 section 3, so they apply with the block's netlist and not to the abstract
-alone. The LEF's M9 obstruction covers the whole die and so also the
-supply pins. The chip connects to those pins from its bumps at the feed
-points of section 7. Whether the chip's own grid tools accept a supply pin
-under an obstruction of the same layer has not been tried.
+alone.
+
+The LEF's M9 obstruction leaves every VDD and VSS strap open, with 1.0 um
+of clearance on each side. That is the M9 spacing of the technology LEF for
+shapes over 1.0 um wide that run alongside each other for more than 1.8 um.
+The straps are 1.0 um apart, so no obstruction remains between them, and
+M9 stays blocked along the die edges. The chip connects to the straps from
+its bumps at the feed points of section 7. The chip's own grid tools have
+not yet been tried on the abstract.
 
 ``make handoff-check`` and ``make eco-handoff-check`` hold each folder to
 the pins, layers, supplies, corners, arcs and constraints that these notes
@@ -263,22 +274,26 @@ give (verification plan, section 12).
 9 Status
 ========
 
-Both revisions are released as 1.0. ``make release`` on a clean checkout of
-commit 2d379ae gave a sign-off pass at the release bars for ``pce`` and
-``pce_eco`` (run R12), with every check that applies passing, and ``make
-signoff RECORD=1`` on the same commit (run R11) gave the same figures. The
-figures of these notes come from those runs unless they name another. The
-outline, the pins and the power grid are those of R7, and ``CANDIDATES`` is
-24. SRAM timing, SRAM power and the drop rest on typical-only SRAM views and
-are estimates.
+Both revisions are released as 1.1. ``make signoff RECORD=1`` on a clean
+checkout of commit fc95bf0 gave a sign-off pass for ``pce`` and ``pce_eco``
+(run R14), with every check that applies passing. The
+figures of these notes come from R14 unless they name another run. The
+outline, the pins, the pin order and the power grid are those of release
+1.0, and ``CANDIDATES`` is 24. SRAM timing, SRAM power and the drop rest on
+typical-only SRAM views and are estimates. Release 1.0 is rebuilt from
+commit 2d379ae.
 
-The fragment rule revision, ``pce_eco``, keeps the outline, the pins, the
-clock tree, the placement of every base cell and the power grid of ``pce``,
-which its sign-off's frozen check confirmed. It adds 209 cells. Its timing
-views differ from the base's only on the paths into the first tree level,
-inside the block, and its functional difference is control register bit 3
-(interface specification, sections 5.1 and 5.5). Its scan chain 4 is one
-flop longer.
+The base carries 703 spare cells and 100 tie cells for the fragment rule,
+placed beside the comparators (Cootehill-PCE specification, section 10.1).
+They have tied inputs and open outputs and change nothing that the chip
+sees. The fragment rule revision, ``pce_eco``, is wired from them in metal
+alone. It keeps the outline, the pins, the clock tree, every base cell in
+its place, the fill and the power grid of ``pce``, which its sign-off's
+frozen check confirmed, and changes only signal wires and vias on M1 to
+M7. Its timing views differ from the base's only on the paths into the
+first tree level and into the C10 configuration field, inside the block,
+and its functional difference is control register bit 3 (interface
+specification, sections 5.1 and 5.5). Its scan chains are the base's.
 
 The following are still open and can change what the chip sees:
 
@@ -286,5 +301,5 @@ The following are still open and can change what the chip sees:
   would change it and the reset edges of the interface specification.
 - The bump grid of section 7 is this block's assumption until the chip team
   confirms it.
-- The LEF's M9 obstruction over the supply pins (section 8) has not been
+- The LEF with its supply straps open on M9 (section 8) has not been
   tried with the chip's grid tools.

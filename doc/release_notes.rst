@@ -1,32 +1,80 @@
 .. ==========================================================================
-.. release_notes.rst : release 1.0 of the slice
+.. release_notes.rst : releases 1.1 and 1.0 of the slice
 .. ==========================================================================
 
-=================================
-Cootehill-PCE release 1.0 notes
-=================================
+==========================================
+Cootehill-PCE release notes, 1.1 and 1.0
+==========================================
 
-1 Release
-=========
+1 Release 1.1
+=============
 
-Release 1.0 delivers the ACL classification slice in two revisions: the
-base ``pce`` and the fragment-rule revision ``pce_eco``, which is built as a
-functional ECO on the routed base and has the same outline, pins, clock
-tree and power grid. The sources signed off are those of commit 2d379ae.
-Later commits change only documents and run records. Both revisions passed
-the sign-off command at its release bars in run R12 (``make release`` on a
-clean checkout of commit 2d379ae), with every check that applies passing
-and nothing listed as pending:
+Release 1.1 delivers the ACL classification slice in two revisions: the
+base ``pce``, which now carries spare cells for the fragment rule, and the
+fragment-rule revision ``pce_eco``, which is wired from those spares in
+metal alone. The revision adds, moves and resizes no cell, keeps the base's
+fill, and changes only signal wires and vias on M1 to M7, so that the rule,
+once the customer approves it, costs metal masks only. Both revisions have
+the same outline, pins, clock tree and power grid. The RTL is frozen, and
+the fragment rule's RTL patch is that of release 1.0.
+
+The sources signed off are those of commit fc95bf0. Later commits change
+only documents, run records, the recorded figures and a CI step. ``make
+signoff RECORD=1`` on a clean checkout of fc95bf0 (run R14) gave:
 
 ::
 
-  SIGNOFF PASS pce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-  SIGNOFF PASS pce_eco: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS pce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS pce_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-All 19 steps of the run passed, the project's own checks among them. Run R11 (``make
-signoff RECORD=1`` on another clean checkout of the same commit) gave the
-same verdicts without the release bars and recorded the figures in
-``runs/signoff.csv``.
+All 21 steps of the run passed, the project's own checks among them, and
+the figures were recorded in ``runs/signoff.csv``.
+
+The frozen check of the revision compared its layout with the base's final
+DEF and found no change in each of its items:
+
+::
+
+  ports, pins, pin_order, outline, clock_tree, placement, base_layers,
+  layer/V7, layer/M8, layer/V8, layer/M9: 0 changes
+  cells_added 0, cells_moved 0, cells_removed 0, cells_resized 0
+
+1.1 Spare cells
+---------------
+
+The spare set is derived from the fragment change mapped onto the spare
+types, with half again of each type in each cluster (Cootehill-PCE
+specification, section 10.1). It holds 703 spares and 100 tie cells in 24
+decode clusters at the candidates' port-field registers, 24 match clusters
+at the match nets' loads and one cluster beside the C10 configuration
+field register, 67.6 um2 in all. The revision uses 407 of them, and the
+new control bit is the spare flop ``spare_c10_flop_0``. The spares by type
+are given in the following table, from the placement report and the
+revision's assignment report of R14.
+
+======================= ============ ======== ========
+Cell                    Clusters     Spares   Used
+======================= ============ ======== ========
+NAND2x1 (RVT)           decode, C10  344      221
+NOR2x1 (RVT)            decode, C10  131      79
+INVx1 (RVT)             decode, C10  51       26
+OAI21x1 (RVT)           decode, C10  50       25
+BUFx4 (RVT)             decode, C10  26       5
+NAND2x2 (SLVT)          match, C10   51       26
+INVx2 (SLVT)            match        48       24
+SDFHx1 (RVT)            C10          2        1
+TIELOx1 (RVT)           all          100      ties
+======================= ============ ======== ========
+
+The synthesized size and the starting utilization leave the spares out, as
+before, and the placement report gives them on a line of their own.
+
+1.2 Release 1.0
+---------------
+
+Release 1.0 is rebuilt from commit 2d379ae (runs R11 and R12, run records
+009 and 010). In it the revision added 209 cells to the routed base, so any
+change, the fragment rule included, needed new base layers.
 
 2 Deliverables
 ==============
@@ -52,37 +100,45 @@ Scan chain order      ``handoff/pce_scan_chains.txt``  ``make handoff``         
 
 The files lie under ``build/pce/`` and ``build/pce_eco/``. ``make
 handoff-check`` and ``make eco-handoff-check`` hold each set of views to the
-integration notes (pins and their edges, supply pins, arcs and corners of
-the timing views, self-contained constraints), and both passed 58 of 58 in
-R12. The Cootehill-PCE integration notes describe the views, the clock,
-reset, scan, power feed and port budgets.
+integration notes, and both passed 59 of 59 in R14. The LEF abstract now
+leaves every VDD and VSS strap open on M9, with 1.0 um of clearance, where
+release 1.0's obstruction covered the whole die. Both revisions have the
+same scan chains, since the new bit is a spare flop. The Cootehill-PCE
+integration notes describe the views, the clock, reset, scan, power feed
+and port budgets.
 
 3 Figures against the targets
 =============================
 
-The figures of R12 against each target are given in the following table.
+The figures of R14 against each target are given in the following table.
 SRAM timing, SRAM power and the IR drop rest on typical-only SRAM views and
 are estimates.
 
 ================================ ============================== ========================= =========================
 Target                           Limit                          ``pce``                   ``pce_eco``
 ================================ ============================== ========================= =========================
-Setup at SS with 5% OCV, func    slack at least 0 at 909 ps     +38.1 ps                  +38.1 ps
-Setup at SS, shift               slack at least 0 at 10 ns      +4.60 ns                  +4.60 ns
-Hold, func and shift             slack at least 0               +37.5 ps SS, +21.6 ps TT, +37.5 ps SS, +21.6 ps TT,
-                                                                +9.4 ps FF                +9.4 ps FF
+Setup at SS with 5% OCV, func    slack at least 0 at 909 ps     +56.8 ps                  +25.8 ps
+Setup at TT and FF, func         slack at least 0               +240.6 ps, +280.5 ps      +240.4 ps, +280.3 ps
+Setup at SS, shift               slack at least 0 at 10 ns      +4.63 ns                  +4.63 ns
+Hold, func and shift             slack at least 0               +34.0 ps SS, +19.7 ps TT, +34.0 ps SS, +19.7 ps TT,
+                                                                +8.1 ps FF                +8.2 ps FF
 Throughput                       1,000 per 1,000 cycles         1,000                     1,000
 Latency                          at most 16 cycles              14 cycles                 14 cycles
-Port skew at SS, func            at most 45.5 ps                20.4 ps                   20.2 ps
+Port skew at SS, func            at most 45.5 ps                13.0 ps                   13.1 ps
 Die area                         38,600 to 39,400 um2           39,016 um2                39,016 um2
 Synthesized cells                44,000 (1.5 times at sign-off) 21,639                    21,822
-Placed cells                     none                           27,923                    28,132
-Static IR drop at TT             at most 3% a rail              1.52% VSS, 1.34% VDD      1.52% VSS, 1.35% VDD
-Idle standard-cell power         at most 15% of full            5.4%                      5.4%
-SLVT share                       at most 28% of cells           3.2%                      3.3%
-ECO cells added or moved         at most 400                    n/a                       209 added, 0 moved
-Frozen base                      unchanged                      n/a                       unchanged
-Slack through the match nets     50 ps in the base, above 0     +57.2 ps                  +29.1 ps
+Placed cells, spares included    none                           27,534                    27,534
+Spare cells                      half again of the change       703, 100 ties             407 used
+Static IR drop at TT             at most 3% a rail              1.72% VSS, 1.29% VDD      1.72% VSS, 1.30% VDD
+Power at TT, one key a cycle     none (estimate)                85.68 mW                  85.82 mW
+Idle standard-cell power         at most 15% of full            5.9%                      5.9%
+SLVT share                       at most 28% of cells           4.5%                      4.5%
+ECO cells added or moved         at most 400                    n/a                       0 added, 0 moved
+Frozen base                      unchanged                      n/a                       unchanged, base layers
+                                                                                          included
+Slack through the match nets     50 ps in the base, above 0     +74.8 ps                  +41.2 ps
+SRAM clocks early, SS and FF     aim 45 ps at FF                25.3 to 55.3, 12.9 to     25.3 to 55.4, 12.9 to
+                                                                34.9 ps                   34.9 ps
 Routing, DRC, LVS                0 violations, 0 markers, pass  0, 0, pass                0, 0, pass
 Coverage and mutants             90%; 26 of 30, 14 of 20        100%; 30, 20              100%; 30, 20
 ================================ ============================== ========================= =========================
@@ -100,5 +156,7 @@ Coverage and mutants             90%; 26 of 30, 14 of 20        100%; 30, 20    
   power and the IR drop are estimates.
 - The bump grid that the IR figures assume is the block's assumption until
   the chip team confirms it (integration notes, section 7).
-- The LEF's M9 obstruction covers the supply pins. Whether the chip's grid
-  tools accept that has not been tried.
+- The LEF with its supply straps open on M9 has not been tried with the
+  chip's grid tools.
+- The spares serve the fragment rule alone. Any other late change still
+  needs new base layers.

@@ -25,34 +25,34 @@ tables change without stopping lookups by the update and replace bits of the
 same paper (section 3.2).
 
 The slice is one hardened level, ``pce``, in ASAP7, with 21,648 standard
-cells after synthesis, 27,923 after placement and routing, and 13 SRAM
-macros. A second revision, ``pce_eco``, adds the fragment rule of section 10
-as a functional ECO on the routed ``pce`` database. Ports, packet and table
+cells after synthesis, 27,534 after placement and routing (703 spare cells
+among them), and 13 SRAM macros. A second revision, ``pce_eco``, adds the
+fragment rule of section 10 as a metal-only change on the routed ``pce``
+database, wired from its spare cells. Ports, packet and table
 formats, ordering and reset behaviour at the ports are specified in the
 Cootehill-PCE interface specification.
 
 The targets of the block are given in the following table, each with the
 figure that the design was planned for and the figure measured on the
-routed design. The measured figures come from run R11 (``make signoff`` on
-a clean checkout of commit 2d379ae), which gave the same figures as run R7,
-unless the row names another source.
+routed design. The measured figures come from run R14 (``make signoff`` on
+a clean checkout of commit fc95bf0), unless the row names another source.
 Figures that rest on the typical-only SRAM views are marked as estimates.
 
 ================================ ================================ =================== ==================================
 Target                           Limit                            Planned             Measured
 ================================ ================================ =================== ==================================
-Core clock                       909 ps at SS, 0.63 V, 100 C,     909 ps              met, worst setup slack +38.1 ps
+Core clock                       909 ps at SS, 0.63 V, 100 C,     909 ps              met, worst setup slack +56.8 ps
                                  5% OCV
 Clock uncertainty                27 ps setup, 8 ps hold           as limit            applied in both modes
-Hold corners                     SS and FF                        SS, TT and FF       worst hold slack +37.5 ps at SS,
-                                                                                      +21.6 ps at TT, +9.4 ps at FF
-Scan shift clock                 10 ns (100 MHz)                  10 ns               met, worst setup slack +4.60 ns
+Hold corners                     SS and FF                        SS, TT and FF       worst hold slack +34.0 ps at SS,
+                                                                                      +19.7 ps at TT, +8.1 ps at FF
+Scan shift clock                 10 ns (100 MHz)                  10 ns               met, worst setup slack +4.63 ns
 Throughput                       1,000 results per 1,000 cycles   one lookup a cycle  1,000 results per 1,000 cycles
 Key accepted to result valid     at most 16 cycles                14 cycles           14 cycles
 Rule data to winner registered   at most 3 cycles                 3 cycles            3 cycles, edges 9 to 12 of the RTL
 Key input delay                  410 ps outside the block         as limit            met
 Result output delay              455 ps outside the block         as limit            met
-SLVT cells                       at most 28% of cells             under 28%           3.2% (flow's final report)
+SLVT cells                       at most 28% of cells             under 28%           4.5% (own check on the final DEF)
 Starting utilization             50%, outline 3:2 east-west       250 x 165 um core   49.1% (section 6.1), 236.52 x
                                                                                       157.68 um core
 Die area                         38,600 to 39,400 um2             39,016 um2          39,016 um2 (240.84 x 162.00 um)
@@ -60,11 +60,11 @@ Synthesized size                 44,000 cells, which sign-off     21,648 cells  
                                  allows 1.5 times                                     ties (sign-off), 21,648 in all
 Signal layers                    M1 to M7, M8 and M9 power only   M2 to M7            M2 to M7, no signal wire on M8
                                                                                       or M9
-Static IR drop                   3% of the supply on each rail    18.9 mV             1.52% (10.6 mV) on VSS and
-                                                                                      1.34% (9.4 mV) on VDD at TT
+Static IR drop                   3% of the supply on each rail    18.9 mV             1.72% (12.0 mV) on VSS and
+                                                                                      1.29% (9.0 mV) on VDD at TT
                                                                                       (estimate)
-Idle standard-cell power         15% of power at one key a cycle  under 15%           5.4% (section 9)
-ECO cells added or moved         at most 400                      about 100 gates     209 added, 0 moved (run E3)
+Idle standard-cell power         15% of power at one key a cycle  under 15%           5.9% (section 9)
+ECO cells added or moved         at most 400                      none, metal only    0 added, 0 moved (run R14)
 ================================ ================================ =================== ==================================
 
 2 Units and pipeline
@@ -416,10 +416,11 @@ placement. Each chain takes one of eight strips of the core, west to east,
 with an equal share of the flops, and runs north and back south so that both
 its ends lie near the south edge.
 
-The 6,883 flops form five chains of 860 and three of 861, and one load
-takes 861 shift cycles, 8.61 us at the 10 ns shift clock. ``scan_en`` drives
-the test enable of all clock gates and gets a buffer tree. The ECO's flop
-joins the chain that passes the C10 leaf.
+The 6,896 flops of the design and the two spare flops of section 10.1 form
+six chains of 862 and two of 863, and one load takes 863 shift cycles,
+8.63 us at the 10 ns shift clock. ``scan_en`` drives the test enable of all
+clock gates and gets a buffer tree. The revision's new bit is one of the
+spare flops, so its chains are those of the base.
 
 6 Floorplan
 ===========
@@ -438,7 +439,7 @@ instead, taps and repair buffers included, and accepts 48 to 53% of the
 core; that share is a bound of the check, not the starting utilization. At this cell area the tallest macro column, not the
 utilization, sets the height, so the core is as tall as that column and 1.5
 times as wide. The derivation is given in the following table, with figures
-from the flow's floorplan report of the build of run R11.
+from the flow's floorplan report of the build of run R14.
 
 ========================= ====================== =============================================
 Item                      Figure                 Basis
@@ -511,7 +512,8 @@ capped at 50% in global placement, below the placer's target density of
 legalizer treats a blockage with a density cap as closed, so the cap is
 removed once global placement is done. The band's regions hold 1,480 um2 of
 cells at floorplan in 5,383 um2 (27%), which leaves room for hold buffers on
-the SRAM inputs and for the ECO's cells beside the comparators.
+the SRAM inputs and for the spare clusters of section 10.1 (68 um2 with
+their ties) beside the comparators.
 
 6.4 Pins
 --------
@@ -583,17 +585,17 @@ designed for 18.9 mV, which is 3% of the 0.63 V supply at SS. Sign-off
 measures static drop at the typical corner by default, where 3% of 0.70 V is
 21.0 mV, so the design figure is the stricter one. The loads are given in
 the following table, as planned and as measured at TT over the workload
-window by run R7. The planned SRAM figures are
+window by run R14. The planned SRAM figures are
 the estimates of the requirements. The measured SRAM figure is the macros'
 Liberty power plus those estimates, and it is an estimate as well.
 
 ============================== ======================= =======================
 Load                           Planned                 Measured
 ============================== ======================= =======================
-13 SRAMs                       28.5 mW                 69.4 mW (estimate)
-Standard cells                 15.0 mW (allowance)     16.4 mW
-Total                          43.5 mW                 85.9 mW (estimate)
-Total current                  69.0 mA at 0.63 V       123 mA at 0.70 V
+13 SRAMs                       28.5 mW                 69.5 mW (estimate)
+Standard cells                 15.0 mW (allowance)     16.2 mW
+Total                          43.5 mW                 85.7 mW (estimate)
+Total current                  69.0 mA at 0.63 V       122 mA at 0.70 V
                                                        (estimate)
 ============================== ======================= =======================
 
@@ -625,19 +627,20 @@ The plan estimated about 7,000 flops and 48,000 cells. Trial synthesis
 of every accepted ``CANDIDATES`` value (run R9, section 11) came out far
 below that estimate, so the planned size is the measured one: 21,648 cells
 after synthesis. The specification's limits cap synthesized size at 44,000
-cells. The sizes of the routed design are given in the following table,
-from run R11 and, for the buffers, from the flow's final report of the same
+cells. The sizes of the routed base are given in the following table, from
+run R14 and, for the buffers, from the flow's final report of the same
 build. Section 6.1 derives the outline from the synthesized netlist.
 
 ============================== ============ =========================================
 Item                           Figure       Note
 ============================== ============ =========================================
 Cells after synthesis          21,648       scan flops swapped in after the floorplan
-Flops                          6,896        all SDFH scan flops in the routed design
-Cells placed and routed        27,923       without taps and fill, with the clock
-                                            tree and 4,360 buffers
-Standard-cell area, routed     4,648 um2    without taps and fill
-Wire length                    384,404 um   signal and clock wires on M2 to M7
+Flops                          6,896        all SDFH scan flops, spares aside
+Spare cells                    703          and 100 tie cells, 67.6 um2 (section 10.1)
+Cells placed and routed        27,534       without taps and fill, with the clock
+                                            tree, 3,890 buffers and the spares
+Standard-cell area, routed     4,651 um2    without taps and fill, spares included
+Wire length                    376,232 um   signal and clock wires on M2 to M7
 ============================== ============ =========================================
 
 8.2 Stage budgets
@@ -675,26 +678,28 @@ Result register to result pins   326         (909 - 455 - 27 - 6) / 1.05 - 75   
 
 Port delays count from the mean clock arrival at the registers, so the key
 register, the key gate and the result register must receive the clock within
-30 ps of that mean. In run R7 the 209 registers
-on port paths receive it within 20.4 ps of the mean at SS, and all registers
-within 39.8 ps.
+30 ps of that mean. In run R14 the 209 registers
+on port paths receive it within 13.0 ps of the mean at SS, and all registers
+within 26.8 ps.
 
-The worst slacks that run R7 measured on the
-routed design are given in the following table. The worst setup path at SS
-runs from the destination trie's level 1 entry through the shift and the
-8-bit add to the level 2 SRAM address, so the register to SRAM input
-budget is the one that binds. The worst hold paths are scan hops. Paths that
-touch an SRAM are estimates.
+The worst slacks that run R14 measured on the routed base are given in the
+following table. The worst setup path at SS runs from the key register
+through the packet decode into the T1 slot's configuration field
+(``u_slot_t1.config_out[19]``). In ``pce_eco`` it runs from the R9 slot's
+configuration field through the read-back logic into the C10 slot's
+(+25.8 ps), and the other figures of the table differ by 0.2 ps at most.
+The worst hold path at FF is inside the source trie. Paths that touch an
+SRAM are estimates.
 
 ===== ====== ================== ================
 Mode  Corner Worst setup slack  Worst hold slack
 ===== ====== ================== ================
-func  SS     +38.1 ps           +37.5 ps
-func  TT     +203.0 ps          +21.6 ps
-func  FF     +261.9 ps          +9.4 ps
-shift SS     +4.60 ns           +37.5 ps
-shift TT     +4.71 ns           +21.6 ps
-shift FF     +4.76 ns           +9.4 ps
+func  SS     +56.8 ps           +34.0 ps
+func  TT     +240.6 ps          +19.7 ps
+func  FF     +280.5 ps          +8.1 ps
+shift SS     +4.63 ns           +34.0 ps
+shift TT     +4.72 ns           +19.7 ps
+shift FF     +4.77 ns           +8.1 ps
 ===== ====== ================== ================
 
 8.3 SRAM clocks and hold
@@ -717,33 +722,34 @@ assume 50 ps.
 
 The SRAMs are left off the tree while it is built, and each clock pin is
 then hung on the branch that comes nearest an aim of 45 ps early at the fast
-corner. The offsets measured by the flow after clock tree synthesis in run
-R7 are given in the following table, against a mean register clock of
-237.2 ps at the slow corner and 144.4 ps at the fast one. After routing they
-span 24.5 to 56.2 ps at the slow corner (36.7 ps on average) and 15.5 to
-37.7 ps at the fast corner (24.2 ps on average). These figures rest on the
-typical-only SRAM views and are estimates.
+corner. ``make sram-clock-offsets`` measures the offsets after routing, in
+one session for each corner. Its figures on the routed base of run R14 are
+given in the following table, against a mean register clock of 226.2 ps at
+the slow corner and 138.7 ps at the fast one. They span 25.3 to 55.3 ps at
+the slow corner (39.1 ps on average) and 12.9 to 34.9 ps at the fast corner
+(25.5 ps on average). These figures rest on the typical-only SRAM views and
+are estimates.
 
 =========================== ================= =================
 SRAM                        Early, slow (ps)  Early, fast (ps)
 =========================== ================= =================
-Source trie level 1         41.9              24.1
-Source trie level 2         45.1              26.9
-Source trie level 3         55.0              36.5
-Destination trie level 1    29.4              13.8
-Destination trie level 2    28.2              19.1
-Destination trie level 3    55.8              37.1
-Rule SRAM 0                 24.4              15.2
-Rule SRAM 1                 30.9              21.8
-Rule SRAM 2                 35.8              26.6
-Rule SRAM 3                 23.6              14.4
-Rule SRAM 4                 35.3              26.0
-Rule SRAM 5                 38.3              28.7
-Action                      32.2              23.0
+Source trie level 1         27.2              14.6
+Source trie level 2         55.3              34.9
+Source trie level 3         54.9              34.4
+Destination trie level 1    25.3              12.9
+Destination trie level 2    40.3              30.2
+Destination trie level 3    43.4              33.2
+Rule SRAM 0                 33.1              20.3
+Rule SRAM 1                 39.7              26.5
+Rule SRAM 2                 41.9              28.5
+Rule SRAM 3                 32.9              20.1
+Rule SRAM 4                 38.1              24.8
+Rule SRAM 5                 38.1              28.1
+Action                      37.8              22.6
 =========================== ================= =================
 
-Eleven SRAMs come out less than 33 ps early at the fast corner, the
-destination trie's level 1 the furthest at 13.8 ps, because the branches
+Ten SRAMs come out less than 33 ps early at the fast corner, the
+destination trie's level 1 the furthest at 12.9 ps, because the branches
 within reach of the aim were few in this build. The flow's hold repair makes
 up the rest at their inputs, and every SRAM stays far below the 178 ps
 limit.
@@ -751,20 +757,24 @@ limit.
 8.4 ECO reserve
 ---------------
 
-The base keeps 50 ps of setup slack at SS on all paths from the rule data
-registers through the comparators into C10, for the ECO's gate. In run R11
-the worst path through a match net has +57.2 ps at SS, and +29.1 ps once the
-ECO's gate is in. Both come from ``make match-slack`` and ``make
-eco-match-slack``, which time each revision's routed database and
-parasitics at SS alone with the functional constraints, and fail under 50 ps
-and 0 ps. The band's low density (section 6.3) leaves sites
-beside the comparators for the ECO's cells.
+A metal-only change can't add, move or resize a cell, so the base keeps the
+slack that the change spends, and the reserve is measured through the
+assigned spares. The 1.1 base was frozen once a trial metal-only revision
+on it had at least 0 ps of setup at SS through the match nets and at least
+0 ps of hold at FF. In trial E8, on the base that was released, the worst
+path through a match net has +74.8 ps at SS in the base and +41.2 ps
+through the spare gate pair in the revision, and the revision's hold at FF
+is +9.2 ps. The figures come from
+``make match-slack`` and ``make eco-match-slack``, which time each
+revision's routed database and parasitics at SS alone with the functional
+constraints, and fail under 50 ps and 0 ps. Hold in the change would be
+mended by routing or spare buffers only, and none was needed.
 
 8.5 Threshold voltages
 ----------------------
 
 SLVT cells are at most 28% of all cells, and LVT is free. SLVT cells are
-3.2% of the routed design. The clock buffers and clock gates are LVT. Most
+4.5% of the routed base (run R14), the 99 SLVT spares included. The clock buffers and clock gates are LVT. Most
 flops were mapped to RVT scan flops (SDFHx1), and those on the worst setup
 path are RVT, so the LVT clock to output of the budgets in section 8.2 is
 optimistic. The measured slacks of section 8.2 include the slower flops.
@@ -780,27 +790,29 @@ counts over the workload window, the stretch of one lookup a cycle after the
 table load (2,855 to 5,765 ns of the workload run).
 
 The power measured at TT over the window of each run is given in the
-following table. Both come from ``make signoff`` on a clean
-checkout of commit 695be2d (run R7), over each run's window: 2,855 to
-5,765 ns of the workload run and 663 to 2,560 ns of the idle run. The SRAM figures are the macros'
-Liberty power plus the estimates of the requirements (3.0 mW a rule SRAM
-and 1.5 mW for each other SRAM), so they and the totals are estimates.
+following table. Both come from ``make signoff`` on a clean checkout of
+commit fc95bf0 (run R14), over each run's window: 2,855 to 5,765 ns of the
+workload run and 663 to 2,560 ns of the idle run. The SRAM figures are the
+macros' Liberty power plus the estimates of the requirements (3.0 mW a rule
+SRAM and 1.5 mW for each other SRAM), so they and the totals are estimates.
 
 =============================== ================== ==================
 Part                            One key a cycle    No keys
                                 (mW)               (mW)
 =============================== ================== ==================
-Clock network                   2.97               0.82
-Registers                       7.65               0.05
-Logic between registers         5.81               0.02
-Standard cells                  16.42              0.89
-SRAMs (estimate)                69.44              68.65
-Total (estimate)                85.86              69.53
+Clock network                   2.88               0.88
+Registers                       7.64               0.05
+Logic between registers         5.71               0.03
+Standard cells                  16.23              0.96
+SRAMs (estimate)                69.45              68.65
+Total (estimate)                85.68              69.61
 =============================== ================== ==================
 
-With no keys the standard cells draw 5.4% of their power at one key a
+With no keys the standard cells draw 5.9% of their power at one key a
 cycle, against the limit of 15%. The clock network draws nearly all of it.
-Leakage is about 1.7 mW in both runs, SRAMs included.
+Leakage is about 1.7 mW in both runs, SRAMs included, and the spare cells
+add leakage only. ``pce_eco`` draws 16.36 mW in its standard cells at one
+key a cycle and 0.96 mW with none (5.9%).
 
 The clock gating of section 4.2 is what meets the target. The parts that
 toggle in each case are given in the following table.
@@ -848,43 +860,122 @@ writes it from the configuration field as the slot passes C10, and a control
 read's slot reads it back there into the same field, so lookups keep key
 order with one flop. A copy sampled at T1 would need nine
 more flops to reach C10, and reading the control register live at C10 would
-change lookups that are ahead of the write (DR-6). The gates, about 100 in
-all, go between each comparator's match and the first tree level. The flop
-joins the C10 clock leaf and the scan chain that passes it.
+change lookups that are ahead of the write (DR-6). One gate a candidate goes
+between its comparator's match and the first tree level, enabled by a
+decode of the rule's port fields. The flop sits on the C10 clock leaf and in
+a scan chain.
 
-The base reserves bit 3, which reads as zero, keeps 50 ps of setup slack on
-the match path and leaves room in the band (section 8.4). It also holds what
-the ECO's flop needs to be written and clocked, because none of it can be
-added once the base is frozen. Every slot carries the whole configuration
-field (write flag, table number, index and data) from T1 to A13, so that a
-control write can be told apart at R9. The C10 leaf's gate opens for every
-lookup and configuration slot at R9 and during reset. Each candidate's
-match is kept as a named net, where the ECO's gate is inserted. The check
-``make eco-provisions`` holds the placed and the final netlists to these
-three points, evaluating the gate enable over its whole input cone (DR-18).
+The base reserves bit 3, which reads as zero, and holds what the change
+needs to be written and clocked, because none of it can be added once the
+base is frozen. Every slot carries the whole configuration field (write
+flag, table number, index and data) from T1 to A13, so that a control write
+can be told apart at R9. The C10 leaf's gate opens for every lookup and
+configuration slot at R9 and during reset. Each candidate's match is kept as
+a named net, where the change's gate goes. The check ``make
+eco-provisions`` holds the placed and the final netlists to these three
+points, evaluating the gate enable over its whole input cone (DR-18).
 
-Macros, pins, the clock tree and the power grid are frozen, and at most 400
-cells are added or moved. The ECO is built in four steps by ``make eco``:
+Release 1.1 makes the change in metal only. The base carries spare cells
+for it (section 10.1), and ``pce_eco`` wires them in on the routed base
+without adding, moving or resizing a cell (section 10.2). Release 1.0 added
+209 cells instead, and is rebuilt from commit 2d379ae.
+
+10.1 Spare cells
+----------------
+
+The spares serve the fragment rule alone, so their set is derived from that
+change. ``make spare-set`` takes the new logic from the revision's
+synthesized netlist (``eco/cones.py``), writes it as one module
+(``eco/logic.py``) and maps it onto the spare types alone: two-input NAND
+and NOR, inverter, buffer, AOI21, OAI21, AOI22, OAI22, XOR and XNOR, all x1
+RVT but the buffer (BUFx4). Two parts are left out of the mapping because a
+late signal passes them. Each match net meets its enable in a NAND2x2 and
+INVx2 pair in SLVT, and the read-back register's old data input passes two
+NAND2x2 in SLVT. The new bit is a spare SDFHx1. Nets with more than six
+loads are split by place behind buffers, which a root buffer beside the
+driver feeds.
+
+The set holds half again of each type that the mapping uses, in each
+cluster, and is written to ``flow/spare_set.txt``. The clusters are given
+in the following table, with the cells that the mapped change uses in one
+cluster and the spares. Decode and match clusters repeat for each of the 24
+candidates.
+
+========= ========================= ========== ====== ============================
+Cluster   Type                      Used       Spares Place
+========= ========================= ========== ====== ============================
+decode    NAND2x1 (RVT)             9          14     the candidate's port-field
+decode    NOR2x1 (RVT)              3          5      registers, 14 bits
+decode    INVx1 (RVT)               1          2
+decode    OAI21x1 (RVT)             1          2
+decode    BUFx4 (RVT)               4 in all   1
+match     NAND2x2 (SLVT)            1          2      the match net's loads
+match     INVx2 (SLVT)              1          2
+C10       NAND2x1 (RVT)             5          8      the configuration field
+C10       NOR2x1 (RVT)              7          11     register
+                                                      ``u_slot_c10.config_out[3]``
+C10       INVx1 (RVT)               2          3
+C10       OAI21x1 (RVT)             1          2
+C10       BUFx4 (RVT)               1          2
+C10       NAND2x2 (SLVT), select    2          3
+C10       SDFHx1 (RVT), flop        1          2
+========= ========================= ========== ====== ============================
+
+That is 703 spares for a change of 407 cells, and 100 TIELOx1 cells, one
+for up to 16 spare inputs of a cluster. Gate inputs are tied low, outputs
+are left open, and every spare gate and tie is kept from the flow's repair
+by dont_touch. Every spare's instance name begins with ``spare_`` and names
+its cluster and type. There is no general pool, so a change elsewhere
+remains a base-layer change.
+
+The spares are created in the hook after the first global placement, ahead
+of scan stitching (``flow/spares.tcl``), because before placement the
+comparators have no place. The timing-driven placement that follows starts
+from the centre, so each cluster is taken to its anchor again before
+legalization (``flow/spares_follow.tcl``). A match cluster stands at the
+mean place of its match net's loads. A decode cluster stands at its
+candidate's 14 port-field registers, which ``flow/spare_set.txt`` names,
+and not at the match net's loads, which lie up to 100 um away. The decode
+reads those registers, whose outputs also start the comparator paths, and
+in a trial with the decode at the loads (run E5) their longer wires took
+the worst path through the match nets to -130.1 ps. The two spare flops are
+sinks of the C10 gate's output net, so that clock tree synthesis builds
+them into the C10 leaf, and scan stitching puts them into the chains with
+the other flops (DR-20).
+
+The placement report gives the spares on a line of their own, by region
+and type. The synthesized size and the starting utilization (section 6.1)
+count the synthesized netlist as before, without them (DR-22).
+
+10.2 Metal-only change
+----------------------
+
+The macros, pins, pin order, outline, clock tree, the placement of every
+base cell, fill included, and the power layers V7 to M9 are frozen. ``make
+eco`` builds the change in four steps:
 
 1. Every patch in ``eco/`` is applied to a copy of the sources. The RTL
    patch adds the flop, its read-back and one gate a candidate, and the
-   case patch adds a generator that writes every base case under the ECO's
+   case patch adds a generator that writes every base case under the new
    semantics and a ``fragment`` case.
 2. The patched copy is synthesized with the base's settings. This netlist
-   is the reference of the ECO's equivalence check.
-3. The new cells between the base's registers and kept nets and the new
-   ones are taken from that netlist (``eco/cones.py``) and inserted into the
-   routed base database (``eco/eco.tcl``). Every base cell is locked while
-   the new cells are legalized, the flop is clocked from the C10 leaf's
-   gated net and stitched into the nearest scan chain, and only the
-   touched nets are routed again.
+   is the reference of the revision's equivalence check.
+3. The new logic is taken from that netlist and mapped onto the spare
+   types as for the spare set. ``eco/assign.py`` puts each match gate pair
+   and the read-back select beside its late input, draws every other cell
+   to the middle of the pins on its nets, and gives it the nearest free
+   spare of its cell. ``eco/spare_eco.tcl`` takes the assigned spares off
+   their ties, wires them in, moves each match net's loads to its gate
+   pair, and routes only the touched nets again on M2 to M7. The new bit is
+   the spare flop ``spare_c10_flop_0``, already on the C10 leaf and in
+   chain 7, so the chains do not change.
 4. The flow's final step writes the GDS, netlist and parasitics, and the
    hand-off views follow.
 
-The ECO's sign-off configuration (``signoff/pce_eco.toml``) includes the
-same limits, compares ports, pins, outline, clock tree, placement and the
-power layers with the base's final DEF, and bounds the cells added and
-moved at 400.
+The revision's sign-off configuration (``signoff/pce_eco.toml``) includes
+the same limits, freezes the items above against the base's final DEF,
+including ``base_layers`` and ``placement``, and holds the cells added and
+moved to the goal of at most 400. Both are zero.
 
 11 Sizing parameter
 ===================

@@ -17,7 +17,8 @@ fast corner with 8 ps; "ideal" marks timing before the clock tree, and a
 figure in parentheses is the worst slack where WNS is 0. Area is
 standard-cell area without taps, macros excluded. An ECO run routes its
 changed nets incrementally and reports no global-route overflow of its own,
-so its overflow is marked "not read".
+so its overflow is marked "not read". An ECO trial's figures are those of
+the flow's final stage report, and its overflow is that of its base.
 
 ===== ======== ========= ============ ========= ========== ========= ======== ===== ========== ===========================
 Run   Commit   Stage     WNS (ps)     TNS (ps)  Hold (ps)  Overflow  DRC      Cells Area (um2) Record
@@ -38,4 +39,11 @@ R11   2d379ae  sign-off  0 (+38.1)    0         +9.4       none      0        27
 E3    2d379ae  sign-off  0 (+38.1)    0         +9.4       not read  0        28132 4667       009-freeze.rst
 R12   2d379ae  release   0 (+38.1)    0         +9.4       none      0        27923 4648       010-release.rst
 E4    2d379ae  release   0 (+38.1)    0         +9.4       not read  0        28132 4667       010-release.rst
+E5    none     ECO trial -182.2       -18576.3  +9.3       1 (M2)    0        27939 4684       011-spares.rst
+E6    none     ECO trial 0 (+12.0)    0         +10.0      not read  0        n/a   n/a        011-spares.rst
+E7    81cd001  ECO trial 0 (+35.3)    0         +7.7       1 (M2)    0        28450 4697       011-spares.rst
+E8    fc95bf0  ECO trial 0 (+20.4)    0         +9.2       none      0        27534 4651       011-spares.rst
+R13   81cd001  sign-off  pass, base   not kept  not kept   1 (M2)    0        28450 4697       011-spares.rst
+R14   fc95bf0  sign-off  0 (+56.8)    0         +8.1       none      0        27534 4651       011-spares.rst
+E9    fc95bf0  sign-off  0 (+25.8)    0         +8.2       not read  0        27534 4651       011-spares.rst
 ===== ======== ========= ============ ========= ========== ========= ======== ===== ========== ===========================

@@ -3,32 +3,32 @@ pce,bench_latency_cycles,14
 pce,bench_lookups_per_kcycle,1000
 pce,bench_workload_end_ns,5765
 pce,bench_workload_start_ns,2855
-pce,cell_area_um2,4647.9
+pce,cell_area_um2,4651.4
 pce,core_area_um2,37294.5
 pce,die_area_um2,39016.1
 pce,excepted_endpoints,0
 pce,exceptions,1
-pce,hold_slack_ns,0.009432
+pce,hold_slack_ns,0.008089
 pce,period_ns,0.909
-pce,power_mw,85.8576
-pce,setup_slack_ns,0.038057
+pce,power_mw,85.6774
+pce,setup_slack_ns,0.056834
 pce,synth_cells,21648
-pce,timed_endpoints,39169
-pce,wire_length_um,384404
+pce,timed_endpoints,39175
+pce,wire_length_um,376232
 pce_eco,bench_latency_cycles,14
 pce_eco,bench_lookups_per_kcycle,1000
 pce_eco,bench_workload_end_ns,5765
 pce_eco,bench_workload_start_ns,2855
-pce_eco,cell_area_um2,4667.09
+pce_eco,cell_area_um2,4651.4
 pce_eco,core_area_um2,37294.5
 pce_eco,die_area_um2,39016.1
-pce_eco,eco_cells_changed,209
+pce_eco,eco_cells_changed,0
 pce_eco,excepted_endpoints,0
 pce_eco,exceptions,1
-pce_eco,hold_slack_ns,0.009425
+pce_eco,hold_slack_ns,0.008177
 pce_eco,period_ns,0.909
-pce_eco,power_mw,85.9547
-pce_eco,setup_slack_ns,0.038148
+pce_eco,power_mw,85.8159
+pce_eco,setup_slack_ns,0.02582
 pce_eco,synth_cells,21831
-pce_eco,timed_endpoints,39174
-pce_eco,wire_length_um,388826
+pce_eco,timed_endpoints,39177
+pce_eco,wire_length_um,381068

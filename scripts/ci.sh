@@ -24,6 +24,11 @@ cases_current() {
     "$PYTHON" model/gen_cases.py && git diff --exit-code --stat -- tests/cases
 }
 
+# The committed spare set must equal what the mapping of the revision gives.
+spare_set_current() {
+    make --no-print-directory spare-set && git diff --exit-code --stat -- flow/spare_set.txt
+}
+
 # ---- Model and function ----------------------------------------------------
 step model        "$PYTHON" model/test_model.py
 step cases        cases_current
@@ -40,6 +45,7 @@ step scan_shift   make --no-print-directory scan-shift
 
 # ---- Fragment-rule revision, from its patched sources ----------------------
 step eco_synth    make --no-print-directory eco-synth
+step spare_set    spare_set_current
 step eco_function signoff_step PARTIAL signoff/pce_eco.toml --only design,bench,coverage --out build/signoff/ci-eco-function
 step eco_early    signoff_step PARTIAL signoff/pce_eco.toml --early build/pce_eco/synth/pce.v --out build/signoff/ci-eco-early
 
