@@ -276,7 +276,9 @@ give (verification plan, section 12).
 
 Both revisions are released as 1.1. ``make signoff RECORD=1`` on a clean
 checkout of commit fc95bf0 gave a sign-off pass for ``pce`` and ``pce_eco``
-(run R14), with every check that applies passing. The
+(run R14), with every check that applies passing, and ``make release`` on
+a clean checkout of commit c10614f gave the same at the release bars (run
+R15). The
 figures of these notes come from R14 unless they name another run. The
 outline, the pins, the pin order and the power grid are those of release
 1.0, and ``CANDIDATES`` is 24. SRAM timing, SRAM power and the drop rest on

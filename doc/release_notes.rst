@@ -28,7 +28,15 @@ signoff RECORD=1`` on a clean checkout of fc95bf0 (run R14) gave:
   SIGNOFF PASS pce_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
 
 All 21 steps of the run passed, the project's own checks among them, and
-the figures were recorded in ``runs/signoff.csv``.
+the figures were recorded in ``runs/signoff.csv``. ``make release`` on a
+clean checkout of commit c10614f (run R15), which holds that record, gave
+the following at the release bars, with all 21 steps passing, nothing
+listed as pending and every figure equal to R14's:
+
+::
+
+  SIGNOFF PASS pce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pce_eco: 31 passed; not applicable: antenna, rebuilt, levels
 
 The frozen check of the revision compared its layout with the base's final
 DEF and found no change in each of its items:

@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 =================================================
-E5 to E8, R13 and R14 Spares and metal-only ECO
+E5 to E8, R13 to R15 Spares and metal-only ECO
 =================================================
 
 1 Trials
@@ -174,3 +174,23 @@ The ECO provisions check of the final base gave:
 
 Nothing failed and nothing was waived. Simulation with cell delays was not
 run, as before.
+
+4 Release run
+=============
+
+R15 is ``make release`` on a clean checkout of commit c10614f, which adds to
+fc95bf0 only R14's record, the documents and a CI step. It builds both
+revisions and their hand-off views as ``make signoff`` does, runs the
+sign-off command with ``--release`` on each, and runs the project's own
+checks. Nothing stood in ``signoff/pending``. The command gave:
+
+::
+
+  SIGNOFF PASS pce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pce_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+The record check held both revisions to R14's ``runs/signoff.csv`` and
+passed every figure. The run ended with ``21 passed, 0 failed`` over its
+steps, in 38.3 minutes. Every figure of R15 equals the one of R14. CI from
+a clean clone of c10614f with an empty HOME passed 14 of 14 steps in 10.4
+minutes.

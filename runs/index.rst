@@ -46,4 +46,6 @@ E8    fc95bf0  ECO trial 0 (+20.4)    0         +9.2       none      0        27
 R13   81cd001  sign-off  pass, base   not kept  not kept   1 (M2)    0        28450 4697       011-spares.rst
 R14   fc95bf0  sign-off  0 (+56.8)    0         +8.1       none      0        27534 4651       011-spares.rst
 E9    fc95bf0  sign-off  0 (+25.8)    0         +8.2       not read  0        27534 4651       011-spares.rst
+R15   c10614f  release   0 (+56.8)    0         +8.1       none      0        27534 4651       011-spares.rst
+E10   c10614f  release   0 (+25.8)    0         +8.2       not read  0        27534 4651       011-spares.rst
 ===== ======== ========= ============ ========= ========== ========= ======== ===== ========== ===========================
