@@ -2,7 +2,29 @@
 # Makefile : build stages of the pce slice
 # ==========================================================================
 
-BUILD   = build/pce
+# A speed grade is built with GRADE set, from its own constraints and flow
+# settings, in a folder of its own. Without GRADE, the 1.1 GHz grade.
+GRADE ?=
+ifeq ($(GRADE),)
+LEVEL         = pce
+CONSTRAINTS   = constraints
+FLOW_CONFIG   = flow/config.mk
+FLOW_SETTINGS = flow/config.mk
+DESIGN_FILE   = design.json
+SPARE_SET_FILE = flow/spare_set.txt
+else ifeq ($(GRADE),g12)
+LEVEL         = pce_g12
+CONSTRAINTS   = constraints/g12
+FLOW_CONFIG   = flow/g12/config.mk
+FLOW_SETTINGS = flow/config.mk flow/g12/config.mk
+DESIGN_FILE   = design_g12.json
+SPARE_SET_FILE = flow/g12/spare_set.txt
+else
+$(error GRADE=$(GRADE): the grades are g12 and the default)
+endif
+PERIOD_PS := $(shell sed -n 's/^set clock_period \([0-9]*\).*/\1/p' $(CONSTRAINTS)/func.sdc)
+
+BUILD   = build/$(LEVEL)
 REPORTS = $(BUILD)/reports
 STAMPS  = $(BUILD)/stamps
 
@@ -31,28 +53,42 @@ comma := ,
 
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stamp holds a hash of the stage's input files and of the stamp before
-# it, and is rewritten only when that hash changes.
+# it, and is rewritten only when that hash changes. The new hash goes to a
+# file of the shell's own, since both grades' builds read the 1.1 stamps.
 define stamp
 $(STAMPS)/$(1).sha: $(3) FORCE
 	@mkdir -p $(STAMPS)
-	cat $(2) $(foreach before,$(4),$(STAMPS)/$(before).sha) | sha256sum > $$@.new
-	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	cat $(2) $(foreach before,$(4),$(STAMPS)/$(before).sha) | sha256sum > $$@.$$$$
+	if cmp -s $$@.$$$$ $$@; then rm $$@.$$$$; else mv $$@.$$$$ $$@; echo "$(1): inputs changed"; fi
 endef
 
-SYNTH_INPUTS     = $(RTL) $(wildcard constraints/*.sdc) tools/synth.tcl tools/flow.mk flow/config.mk
+SYNTH_INPUTS     = $(RTL) $(wildcard $(CONSTRAINTS)/*.sdc) tools/synth.tcl tools/flow.mk $(FLOW_SETTINGS)
 FLOORPLAN_INPUTS = $(BUILD)/synth/pce.v flow/floorplan.py flow/post_floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl \
-                   flow/parasitics.tcl flow/config.mk tools/flow.mk
-PLACE_INPUTS     = flow/first_placement.tcl flow/spares.tcl flow/spare_anchors.tcl flow/spare_set.txt flow/scan_stitch.tcl \
-                   flow/global_placement.tcl flow/release_cap.tcl flow/spares_follow.tcl flow/spare_padding.tcl flow/report.tcl flow/config.mk tools/flow.mk
-CHECK_INPUTS     = flow/checks.tcl flow/picture.tcl $(wildcard constraints/*.sdc) tools/flow.mk
+                   flow/parasitics.tcl $(FLOW_SETTINGS) tools/flow.mk
+PLACE_INPUTS     = flow/first_placement.tcl flow/spares.tcl flow/spare_anchors.tcl $(SPARE_SET_FILE) flow/scan_stitch.tcl \
+                   flow/global_placement.tcl flow/release_cap.tcl flow/spares_follow.tcl flow/spare_padding.tcl flow/report.tcl $(FLOW_SETTINGS) tools/flow.mk
+CHECK_INPUTS     = flow/checks.tcl flow/picture.tcl $(wildcard $(CONSTRAINTS)/*.sdc) tools/flow.mk
 CTS_INPUTS       = flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl flow/cts_repair.tcl \
-                   flow/stage_report.tcl flow/picture.tcl $(wildcard constraints/*.sdc) flow/config.mk tools/flow.mk
-ROUTE_INPUTS     = flow/stage_report.tcl flow/picture.tcl flow/config.mk tools/flow.mk
-FINAL_INPUTS     = flow/stage_report.tcl flow/picture.tcl flow/config.mk tools/flow.mk
-HANDOFF_INPUTS   = flow/handoff.tcl flow/open_supply_pins.py $(wildcard constraints/*.sdc) tools/flow.mk
+                   flow/stage_report.tcl flow/picture.tcl $(wildcard $(CONSTRAINTS)/*.sdc) $(FLOW_SETTINGS) tools/flow.mk
+ROUTE_INPUTS     = flow/stage_report.tcl flow/picture.tcl $(FLOW_SETTINGS) tools/flow.mk
+FINAL_INPUTS     = flow/stage_report.tcl flow/picture.tcl $(FLOW_SETTINGS) tools/flow.mk
+HANDOFF_INPUTS   = flow/handoff.tcl flow/open_supply_pins.py $(wildcard $(CONSTRAINTS)/*.sdc) tools/flow.mk
+
+# A grade's outline, channels, macros and pins are those of the 1.1 GHz
+# grade's placed design, which is built first.
+ifneq ($(GRADE),)
+REFERENCE = build/pce
+FLOORPLAN_REFERENCE = --outline-netlist $(REFERENCE)/synth/pce.v --pin-def $(REFERENCE)/place/pce.def
+FLOORPLAN_INPUTS += $(REFERENCE)/synth/pce.v $(REFERENCE)/place/pce.def
+FLOORPLAN_CHECK_REFERENCE = --reference-def $(REFERENCE)/place/pce.def
+HANDOFF_CHECK_REFERENCE = --reference-def $(REFERENCE)/final/pce.def
+.PHONY: reference-place
+reference-place:
+	$(MAKE) --no-print-directory GRADE= place
+endif
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS),,))
-$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(BUILD)/synth.done,))
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(BUILD)/synth.done $(if $(GRADE),reference-place),))
 $(eval $(call stamp,place,$(PLACE_INPUTS),$(BUILD)/floorplan.done,floorplan))
 $(eval $(call stamp,checks,$(CHECK_INPUTS),$(BUILD)/place.done,place))
 $(eval $(call stamp,cts,$(CTS_INPUTS),$(BUILD)/place.done,place))
@@ -96,7 +132,7 @@ $(BUILD)/floorplan.done: $(STAMPS)/floorplan.sha
 	@mkdir -p $(BUILD)/floorplan
 	$(start_clock)
 	$(PYTHON) flow/floorplan.py --netlist $(BUILD)/synth/pce.v --platform $(FLOW_HOME)/platforms/asap7 \
-	  --out $(BUILD)/floorplan
+	  --out $(BUILD)/floorplan $(FLOORPLAN_REFERENCE)
 	$(run_floorplan)
 	$(call stop_clock,floorplan)
 	cp $(BUILD)/floorplan/floorplan.txt $(REPORTS)/floorplan.txt
@@ -157,6 +193,20 @@ $(BUILD)/checks.done: $(STAMPS)/checks.sha
 	$(call stop_clock,pictures)
 	touch $@
 
+# Global route alone, for trials that are judged before detailed routing
+.PHONY: grt path-classes
+grt: $(BUILD)/cts.done
+	@$(start_clock)
+	$(run_grt)
+	$(call stop_clock,grt)
+	$(call run_pictures,cts,global)
+	cat $(REPORTS)/grt_path_classes.txt
+
+# Setup paths of the routed design at the slow corner by class, with the
+# functional constraints
+path-classes: $(BUILD)/final.done
+	$(call run_path_classes,$(BUILD)/final/pce.odb,$(BUILD)/final/pce.spef,final,50)
+
 # --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
@@ -183,7 +233,7 @@ floorplan-check: $(BUILD)/place.done
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/pce.def --config flow/config.mk \
 	  $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a \
 	    asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeram7_64x256,--lef $(PLATFORM_LEF)/$(lef).lef) \
-	  | tee $(REPORTS)/floorplan_check.txt
+	  $(FLOORPLAN_CHECK_REFERENCE) | tee $(REPORTS)/floorplan_check.txt
 
 # What the fragment-rule ECO needs in the base netlist, the placed one unless
 # PROVISIONS_NETLIST names another
@@ -196,7 +246,7 @@ eco-provisions:
 	$(PYTHON) scripts/check_eco_provisions.py --netlist $(PROVISIONS_NETLIST) --package rtl/pce_pkg.sv \
 	  --liberty $(PROVISIONS_LIBERTY) --candidates $$(sed -n 's/.*CANDIDATES *= *\([0-9]*\).*/\1/p' rtl/pce_pkg.sv) \
 	  --macros fakeram7_64x256 fakeram_256x64 --def $(PROVISIONS_DEF) \
-	  --spare-set flow/spare_set.txt --scan-chains $(REPORTS)/scan_chains.txt | tee $(REPORTS)/eco_provisions.txt
+	  --spare-set $(SPARE_SET_FILE) --scan-chains $(REPORTS)/scan_chains.txt | tee $(REPORTS)/eco_provisions.txt
 
 # Four-state reset check of the outputs
 reset-x:
@@ -214,13 +264,25 @@ scan-shift:
 ci:
 	bash scripts/ci.sh
 
-# The whole sign-off of the routed design, with the project's own checks
+# The whole sign-off of both grades' routed designs, with the project's own
+# checks. The revisions are built by their own steps.
 signoff: $(BUILD)/final.done $(BUILD)/handoff.done
+	$(MAKE) --no-print-directory GRADE=g12 final handoff
 	PYTHON="$(PYTHON)" bash scripts/signoff.sh
 
 # The same build and checks at the command's release bars
 release: $(BUILD)/final.done $(BUILD)/handoff.done
+	$(MAKE) --no-print-directory GRADE=g12 final handoff
 	PYTHON="$(PYTHON)" RELEASE=1 bash scripts/signoff.sh
+
+# The 1.1 GHz grade's synthesized netlist, routed netlist and DEF must equal
+# those of release 1.1, whose hashes were taken from the release run's build
+# with sha256sum.
+.PHONY: release11-unchanged
+release11-unchanged:
+	@test -z "$(GRADE)" || { echo "release11-unchanged: the 1.1 GHz grade's check"; exit 1; }
+	$(MAKE) --no-print-directory final
+	sha256sum --strict --check runs/release_1.1.sha256
 
 # Scaled copy of the layout picture for the README
 readme-picture: $(BUILD)/final.done
@@ -246,16 +308,16 @@ HANDOFF_EXPECT = --edge west=key_valid,key_data --edge east=res_valid,res_data \
   --supply VDD=POWER --supply VSS=GROUND --feed-layer M9 --tech-lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
   --blocked M1,M2,M3,M4,M5,M6,M7,M8,M9 \
   --corner slow=0.63,100 --corner fast=0.77,0 --compare-output res_data \
-  --mode func=909,constraints/func.sdc --mode shift=10000,constraints/shift.sdc
+  --mode func=$(PERIOD_PS),$(CONSTRAINTS)/func.sdc --mode shift=10000,$(CONSTRAINTS)/shift.sdc
 
 .PHONY: handoff-check eco-handoff-check
 handoff-check: $(BUILD)/handoff.done
 	$(PYTHON) scripts/check_handoff.py --folder $(BUILD)/handoff --def $(BUILD)/final/pce.def $(HANDOFF_EXPECT) \
-	  | tee $(REPORTS)/handoff_check.txt
+	  $(HANDOFF_CHECK_REFERENCE) | tee $(REPORTS)/handoff_check.txt
 
 eco-handoff-check: $(ECO_BUILD)/handoff.done
 	$(PYTHON) scripts/check_handoff.py --folder $(ECO_BUILD)/handoff --def $(ECO_BUILD)/final/pce.def $(HANDOFF_EXPECT) \
-	  | tee $(ECO_REPORTS)/handoff_check.txt
+	  $(HANDOFF_CHECK_REFERENCE) | tee $(ECO_REPORTS)/handoff_check.txt
 
 # --------------------------------------------------------------------------
 # ECO reserve
@@ -281,3 +343,11 @@ sram-clock-offsets: $(BUILD)/final.done
 
 eco-sram-clock-offsets: $(ECO_BUILD)/final.done
 	$(call run_sram_clock_offsets,$(ECO_LAYOUT_FLOW),$(ECO_REPORTS)/sram_clock_offsets.txt)
+
+# --------------------------------------------------------------------------
+# Speed grades
+# --------------------------------------------------------------------------
+
+# The 1.2 GHz grade's stages and checks, as make g12-final, g12-eco and so on
+g12-%:
+	$(MAKE) --no-print-directory GRADE=g12 $*

@@ -2,7 +2,7 @@
 # eco.mk : fragment-rule revision built on the routed base
 # ==========================================================================
 
-ECO_BUILD   = build/pce_eco
+ECO_BUILD   = build/$(LEVEL)_eco
 ECO_SOURCES = $(ECO_BUILD)/src
 ECO_REPORTS = $(ECO_BUILD)/reports
 ECO_STAMPS  = $(ECO_BUILD)/stamps
@@ -10,7 +10,7 @@ ECO_STAMPS  = $(ECO_BUILD)/stamps
 # Every patch in eco/ applies to a copy of the sources, in name order, so
 # that the checkout and the base stay as they are.
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_COPIED  = rtl tb model tests design.json
+ECO_COPIED  = rtl tb model tests $(DESIGN_FILE)
 ECO_CASES   = model/gen_eco_cases.py
 ECO_RTL     = $(ECO_SOURCES)/rtl/pce_pkg.sv $(filter-out %/pce_pkg.sv,$(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv)))
 
@@ -60,7 +60,7 @@ endef
 spare-set: $(ECO_BUILD)/synth.done
 	$(call map_fragment_logic,$(BUILD)/synth/pce.v,$(ECO_BUILD)/spare_set)
 	$(PYTHON) eco/spare_set.py --mapped $(ECO_BUILD)/spare_set/mapped.v --ports $(ECO_BUILD)/spare_set/ports.json \
-	  --types $(SPARE_TYPES) $(SPARE_ROLES) --out flow/spare_set.txt
+	  --types $(SPARE_TYPES) $(SPARE_ROLES) --out $(SPARE_SET_FILE)
 
 # --------------------------------------------------------------------------
 # Input stamps
@@ -71,19 +71,19 @@ spare-set: $(ECO_BUILD)/synth.done
 define eco_stamp
 $(ECO_STAMPS)/$(1).sha: $(3) FORCE
 	@mkdir -p $(ECO_STAMPS)
-	cat $(2) $(foreach before,$(4),$(ECO_STAMPS)/$(before).sha) | sha256sum > $$@.new
-	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco $(1): inputs changed"; fi
+	cat $(2) $(foreach before,$(4),$(ECO_STAMPS)/$(before).sha) | sha256sum > $$@.$$$$
+	if cmp -s $$@.$$$$ $$@; then rm $$@.$$$$; else mv $$@.$$$$ $$@; echo "eco $(1): inputs changed"; fi
 endef
 
-ECO_SOURCE_INPUTS = $(RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv model/*.py tests/cases/*)) design.json \
+ECO_SOURCE_INPUTS = $(RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv model/*.py tests/cases/*)) $(DESIGN_FILE) \
                     $(ECO_PATCHES) eco/design.py
-ECO_SYNTH_INPUTS  = $(wildcard constraints/*.sdc) tools/synth.tcl tools/flow.mk tools/eco.mk flow/config.mk
+ECO_SYNTH_INPUTS  = $(wildcard $(CONSTRAINTS)/*.sdc) tools/synth.tcl tools/flow.mk tools/eco.mk $(FLOW_SETTINGS)
 ECO_LAYOUT_INPUTS = $(BUILD)/final/pce.odb $(REPORTS)/scan_chains.txt eco/cones.py eco/logic.py eco/assign.py \
-                    eco/spare_eco.tcl tools/spare_map.tcl flow/stage_report.tcl flow/config.mk tools/flow.mk tools/eco.mk
+                    eco/spare_eco.tcl tools/spare_map.tcl flow/stage_report.tcl $(FLOW_SETTINGS) tools/flow.mk tools/eco.mk
 
 $(eval $(call eco_stamp,sources,$(ECO_SOURCE_INPUTS),,))
 $(eval $(call eco_stamp,synth,$(ECO_SYNTH_INPUTS),$(ECO_BUILD)/sources.done,sources))
-ECO_HANDOFF_INPUTS = flow/handoff.tcl flow/open_supply_pins.py $(wildcard constraints/*.sdc) tools/eco.mk
+ECO_HANDOFF_INPUTS = flow/handoff.tcl flow/open_supply_pins.py $(wildcard $(CONSTRAINTS)/*.sdc) tools/eco.mk
 
 $(eval $(call eco_stamp,layout,$(ECO_LAYOUT_INPUTS),$(BUILD)/final.done $(ECO_BUILD)/synth.done,synth))
 $(eval $(call eco_stamp,handoff,$(ECO_HANDOFF_INPUTS),$(ECO_BUILD)/final.done,layout))
@@ -109,7 +109,7 @@ $(ECO_BUILD)/sources.done: $(ECO_STAMPS)/sources.sha
 	done
 	test -f $(ECO_SOURCES)/$(ECO_CASES) || { echo "eco: no $(ECO_CASES) in the patched copy"; exit 1; }
 	(cd $(ECO_SOURCES) && $(PYTHON) $(ECO_CASES))
-	$(PYTHON) eco/design.py --design $(ECO_SOURCES)/design.json --copy $(ECO_SOURCES) \
+	$(PYTHON) eco/design.py --design $(ECO_SOURCES)/$(DESIGN_FILE) --copy $(ECO_SOURCES) \
 	  --out $(ECO_BUILD)/design.json
 	touch $@
 

@@ -302,7 +302,30 @@ proc bus { name width } {
 """
 
 
-def write_tcl(path, floorplan, trie_size, rule_size):
+def read_pins(def_path, names):
+    """Layer and placed origin of each named pin of a placed DEF, in microns."""
+    with open(def_path) as text:
+        body = text.read()
+    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", body).group(1))
+    section = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", body, re.M | re.S).group(1)
+    pins = {}
+    for chunk in section.split(";")[:-1]:
+        found = re.search(r"-\s+(\S+)", chunk)
+        if not found:
+            continue
+        name = found.group(1).replace("\\", "")
+        if name not in names:
+            continue
+        layer = re.search(r"\+\s+LAYER\s+(\w+)", chunk).group(1)
+        x, y = re.search(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", chunk).groups()
+        pins[name] = (layer, int(x) / units, int(y) / units)
+    missing = sorted(set(names) - set(pins))
+    if missing:
+        sys.exit(f"floorplan: {len(missing)} pins not placed in {def_path}, {missing[0]} first")
+    return pins
+
+
+def write_tcl(path, floorplan, trie_size, rule_size, scan_pins=None):
     trie_width, trie_height = trie_size
     rule_width, rule_height = rule_size
     width = floorplan["width"] + 2 * CORE_MARGIN
@@ -372,9 +395,15 @@ def write_tcl(path, floorplan, trie_size, rule_size):
     add("# Clock and reset at the south centre")
     add(f"place_edge {{rst_n clk}} M5 south {centre - 1.0:.3f} {centre + 1.0:.3f}")
     add("")
-    add("# Scan ports go on the south edge once the chains are stitched by place.")
-    add(f"set_io_pin_constraint -pin_names [concat scan_en [bus scan_in 8] [bus scan_out 8]] "
-        f"-region bottom:{margin:.3f}-{width - margin:.3f}")
+    if scan_pins is None:
+        add("# Scan ports go on the south edge once the chains are stitched by place.")
+        add(f"set_io_pin_constraint -pin_names [concat scan_en [bus scan_in 8] [bus scan_out 8]] "
+            f"-region bottom:{margin:.3f}-{width - margin:.3f}")
+    else:
+        add("# Scan ports where the reference layout has them")
+        for name, (layer, x, y) in sorted(scan_pins.items()):
+            escaped = name.replace("[", "\\[").replace("]", "\\]")
+            add(f"place_pin -pin_name {escaped} -layer {layer} -location {{{x:.3f} {y:.3f}}} -force_to_die_boundary")
     add("")
 
     with open(path, "w") as out:
@@ -400,15 +429,20 @@ def write_outline(path, floorplan):
         out.write("\n".join(lines))
 
 
-def write_summary(path, floorplan, areas):
+def write_summary(path, floorplan, areas, outline_netlist=None):
     width = floorplan["width"]
     height = floorplan["height"]
+    cell_area = sum(areas.values())
     lines = [
         f"core            {width:.3f} x {height:.3f} um",
         f"die             {width + 2 * CORE_MARGIN:.3f} x {height + 2 * CORE_MARGIN:.3f} um",
-        f"cell area       {floorplan['cell_area']:.1f} um2 (with scan flops)",
+        f"cell area       {cell_area:.1f} um2 (with scan flops)",
         f"macro area      {floorplan['macro_area']:.1f} um2",
-        f"utilization     {100 * (floorplan['cell_area'] + floorplan['macro_area']) / (width * height):.1f} %",
+        f"utilization     {100 * (cell_area + floorplan['macro_area']) / (width * height):.1f} %",
+    ]
+    if outline_netlist:
+        lines.append(f"outline from    {outline_netlist}, {floorplan['cell_area']:.1f} um2 of cells")
+    lines += [
         "",
         "region          cell area (um2)",
     ]
@@ -431,6 +465,9 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--outline-netlist",
+                        help="netlist whose region areas fix the outline, channels and macros (default: --netlist)")
+    parser.add_argument("--pin-def", help="placed DEF whose scan pin positions are kept")
     arguments = parser.parse_args()
 
     libraries = sorted(glob.glob(os.path.join(arguments.platform, "lib/NLDM/asap7sc7p5t_*_SS_*.lib*")))
@@ -453,12 +490,19 @@ def main():
         sys.exit(f"floorplan: expected 7 {TRIE_MASTER} and 4 to 6 {RULE_MASTER}, found {trie_count} and {rule_count}")
 
     areas = region_areas(instances, cells, scan_twins)
-    floorplan = plan(areas, trie_size, rule_size, rule_count)
+    outline_areas = areas
+    if arguments.outline_netlist:
+        outline_areas = region_areas(read_netlist(arguments.outline_netlist), cells, scan_twins)
+    floorplan = plan(outline_areas, trie_size, rule_size, rule_count)
+    scan_pins = None
+    if arguments.pin_def:
+        names = ["scan_en"] + [f"scan_{kind}[{bit}]" for kind in ("in", "out") for bit in range(8)]
+        scan_pins = read_pins(arguments.pin_def, names)
 
     os.makedirs(arguments.out, exist_ok=True)
     write_outline(os.path.join(arguments.out, "outline.mk"), floorplan)
-    write_tcl(os.path.join(arguments.out, "floorplan.tcl"), floorplan, trie_size, rule_size)
-    write_summary(os.path.join(arguments.out, "floorplan.txt"), floorplan, areas)
+    write_tcl(os.path.join(arguments.out, "floorplan.tcl"), floorplan, trie_size, rule_size, scan_pins)
+    write_summary(os.path.join(arguments.out, "floorplan.txt"), floorplan, areas, arguments.outline_netlist)
 
 
 if __name__ == "__main__":

@@ -1,0 +1,19 @@
+# ==========================================================================
+# clock.sdc : 1.2 GHz grade, core clock, its margins and on-chip variation
+# ==========================================================================
+
+# Core clock
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# The chip's clock tree ends in a buffer of moderate drive at the pin.
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have a typical view only, so they carry twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
