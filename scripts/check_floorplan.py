@@ -365,6 +365,159 @@ def check_scan(report, design, lef):
 
 
 # --------------------------------------------------------------------------
+# Reference floorplan
+# --------------------------------------------------------------------------
+
+# Offset of a pin shape from its location, by DEF orientation
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y),
+    "W": lambda x, y: (-y, x),
+    "S": lambda x, y: (-x, -y),
+    "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FW": lambda x, y: (y, x),
+    "FS": lambda x, y: (x, -y),
+    "FE": lambda x, y: (-y, -x),
+}
+
+
+def pin_shapes(words):
+    """Name of a PINS statement, whether every port is placed, and its
+    shapes as (layer, x0, y0, x1, y1) in database units on the die."""
+    tokens = " ".join(words).replace("(", " ( ").replace(")", " ) ").split()
+    name = tokens[1].replace("\\", "")
+    ports = [[[], None]]
+    index = 2
+    while index < len(tokens):
+        word = tokens[index]
+        if word == "PORT" and (ports[-1][0] or ports[-1][1]):
+            ports.append([[], None])
+        elif word == "LAYER":
+            layer = tokens[index + 1]
+            index = tokens.index("(", index)
+            numbers = [int(tokens[index + offset]) for offset in (1, 2, 5, 6)]
+            ports[-1][0].append((layer, *numbers))
+            index += 7
+            continue
+        elif word in ("PLACED", "FIXED", "COVER"):
+            ports[-1][1] = (int(tokens[index + 2]), int(tokens[index + 3]), tokens[index + 5])
+            index += 6
+            continue
+        elif word in ("POLYGON", "VIA"):
+            raise ValueError(f"pin {name}: {word} shapes are not read")
+        index += 1
+
+    placed = True
+    shapes = []
+    for port, location in ports:
+        if location is None:
+            placed = False
+            shapes += port
+            continue
+        x, y, orient = location
+        if orient not in ORIENTATIONS:
+            raise ValueError(f"pin {name}: orientation {orient}")
+        turn = ORIENTATIONS[orient]
+        for layer, x0, y0, x1, y1 in port:
+            (a0, b0), (a1, b1) = turn(x0, y0), turn(x1, y1)
+            shapes.append((layer, x + min(a0, a1), y + min(b0, b1), x + max(a0, a1), y + max(b0, b1)))
+    return name, (placed, tuple(sorted(shapes)))
+
+
+def read_frame(path):
+    """Units, die outline and pins of a DEF, in database units."""
+    units = None
+    die = None
+    pins = None
+    declared = None
+    statement = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if pins is None:
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    units = int(float(words[3]))
+                elif words[:1] == ["DIEAREA"]:
+                    die = tuple(int(value) for value in re.findall(r"-?\d+", line))
+                elif words[:1] == ["PINS"]:
+                    pins = {}
+                    declared = int(words[1])
+                continue
+            if words[:2] == ["END", "PINS"]:
+                break
+            statement += words
+            if statement and statement[-1].endswith(";"):
+                name, shape = pin_shapes(statement)
+                pins[name] = shape
+                statement = []
+    if units is None or not die or pins is None:
+        raise ValueError(f"{path} lacks UNITS, DIEAREA or PINS")
+    if len(pins) != declared:
+        raise ValueError(f"{path} declares {declared} pins and holds {len(pins)}")
+    return units, die, pins
+
+
+def points(outline):
+    return " ".join(f"( {x} {y} )" for x, y in zip(outline[0::2], outline[1::2]))
+
+
+def shape_text(shapes):
+    return "; ".join(f"{layer} {x0},{y0} {x1},{y1}" for layer, x0, y0, x1, y1 in shapes) or "no shape"
+
+
+def check_reference(report, design, frame, reference, reference_frame, lef):
+    units, die, pins = frame
+    reference_units, reference_die, reference_pins = reference_frame
+
+    # Die and core
+    same = (units, die) == (reference_units, reference_die)
+    detail = f"DIEAREA {points(die)} at {units} per um"
+    report.item("reference_die", same,
+                detail + (", as the reference" if same else f", reference {points(reference_die)} at {reference_units}"))
+
+    core = tuple(round(value * units) for value in design.core())
+    reference_core = tuple(round(value * reference_units) for value in reference.core())
+    same = core == reference_core
+    detail = f"rows span {points(core)}"
+    report.item("reference_core", same, detail + (", as the reference" if same else f", reference {points(reference_core)}"))
+
+    # Macros
+    def blocks(source, scale):
+        return {name: (c.master, round(c.x * scale), round(c.y * scale), c.orient)
+                for name, c in source.components.items()
+                if c.master in MACRO_COUNT or (c.master in lef and lef[c.master].cls.startswith("BLOCK"))}
+
+    macros = blocks(design, units)
+    reference_macros = blocks(reference, reference_units)
+    moved = [f"{name} {macros[name][1]},{macros[name][2]} {macros[name][3]}, reference "
+             f"{reference_macros[name][1]},{reference_macros[name][2]} {reference_macros[name][3]}"
+             for name in sorted(macros.keys() & reference_macros.keys()) if macros[name] != reference_macros[name]]
+    missing = sorted(reference_macros.keys() - macros.keys())
+    extra = sorted(macros.keys() - reference_macros.keys())
+    kept = len(reference_macros) - len(moved) - len(missing)
+    report.item("reference_macros", bool(reference_macros) and not moved and not missing and not extra,
+                f"{kept} of {len(reference_macros)} macros at the reference location and orientation"
+                f"; moved {moved[:3] or 'none'}, missing {missing[:4] or 'none'}, extra {extra[:4] or 'none'}")
+
+    # Pins
+    moved = []
+    for name in sorted(pins.keys() & reference_pins.keys()):
+        (placed, shapes), (reference_placed, reference_shapes) = pins[name], reference_pins[name]
+        if (placed, shapes) == (reference_placed, reference_shapes):
+            continue
+        ours = sorted(set(shapes) - set(reference_shapes))[:1]
+        theirs = sorted(set(reference_shapes) - set(shapes))[:1]
+        moved.append(f"{name} {shape_text(ours)}{'' if placed else ' unplaced'}, reference "
+                     f"{shape_text(theirs)}{'' if reference_placed else ' unplaced'}")
+    missing = sorted(reference_pins.keys() - pins.keys())
+    extra = sorted(pins.keys() - reference_pins.keys())
+    kept = len(reference_pins) - len(moved) - len(missing)
+    report.item("reference_pins", bool(reference_pins) and not moved and not missing and not extra,
+                f"{kept} of {len(reference_pins)} pins with the reference layer, location and shape"
+                f"; differ {moved[:3] or 'none'}, missing {missing[:4] or 'none'}, extra {extra[:4] or 'none'}")
+
+
+# --------------------------------------------------------------------------
 # Main
 # --------------------------------------------------------------------------
 
@@ -373,6 +526,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--lef", action="append", required=True, help="LEF files: technology, cells, macros")
     parser.add_argument("--config", required=True, help="flow settings (config.mk)")
+    parser.add_argument("--reference-def", help="DEF whose die, core, macros and pins the placed DEF keeps")
     args = parser.parse_args()
 
     report = Report()
@@ -394,6 +548,14 @@ def main():
         check_pins(report, design)
         check_layers(report, design, settings)
         check_scan(report, design, lef)
+        if args.reference_def:
+            try:
+                frame = read_frame(args.def_file)
+                reference = read_def(args.reference_def)
+                reference_frame = read_frame(args.reference_def)
+                check_reference(report, design, frame, reference, reference_frame, lef)
+            except (OSError, ValueError, IndexError) as error:
+                report.item("reference_def", False, f"could not read: {error}")
     print(f"{report.passed} passed, {report.failed} failed")
     return 0 if report.failed == 0 else 1
 

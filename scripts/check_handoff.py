@@ -16,6 +16,8 @@ import struct
 import subprocess
 import sys
 
+from check_floorplan import read_frame, shape_text
+
 EDGE_TOLERANCE = 0.05             # um between a pin shape and the die edge
 CENTRE_SHARE = 1.0 / 3.0          # clock and reset within the middle third
 SIZE_TOLERANCE = 0.001            # um between the LEF size and the die
@@ -488,6 +490,46 @@ def check_lef(report, path, design, die, args):
     return {name: pin["direction"].lower() for name, pin in signal.items()}
 
 
+def check_reference(report, path, design, reference):
+    macro = read_lef(path).get(design)
+    if macro is None:
+        raise ValueError(f"no MACRO {design} in {path}")
+    units, die, pins = read_frame(reference)
+    left, bottom = min(die[0::2]), min(die[1::2])
+    width, height = max(die[0::2]) - left, max(die[1::2]) - bottom
+
+    # A LEF figure that does not fall on the DEF grid stays fractional and
+    # so never matches.
+    def scaled(value):
+        exact = value * units
+        return round(exact) if abs(exact - round(exact)) < 1e-6 else exact
+
+    size = tuple(scaled(value) for value in macro.size or (0.0, 0.0))
+    report.item("reference_size", size == (width, height),
+                f"SIZE {size[0]} x {size[1]}, reference die {width} x {height} in DEF units")
+
+    # Pins
+    abstract = {name: tuple(sorted((layer, *(scaled(value) for value in box)) for layer, *box in pin["shapes"]))
+                for name, pin in macro.pins.items()}
+    placed = {name: tuple(sorted((layer, x0 - left, y0 - bottom, x1 - left, y1 - bottom)
+                                 for layer, x0, y0, x1, y1 in shapes)) if is_placed else None
+              for name, (is_placed, shapes) in pins.items()}
+    moved = []
+    for name in sorted(abstract.keys() & placed.keys()):
+        if abstract[name] == placed[name]:
+            continue
+        ours = sorted(set(abstract[name]) - set(placed[name] or ()))[:1]
+        theirs = sorted(set(placed[name] or ()) - set(abstract[name]))[:1]
+        moved.append(f"{name} {shape_text(ours)}, reference "
+                     + (shape_text(theirs) if placed[name] is not None else "unplaced"))
+    missing = sorted(placed.keys() - abstract.keys())
+    extra = sorted(abstract.keys() - placed.keys())
+    kept = len(placed) - len(moved) - len(missing)
+    report.item("reference_pins", bool(placed) and not moved and not missing and not extra,
+                f"{kept} of {len(placed)} reference pins with the same layer and rectangles in the LEF"
+                f"; differ {moved[:3] or 'none'}, missing {missing[:4] or 'none'}, extra {extra[:4] or 'none'}")
+
+
 # --------------------------------------------------------------------------
 # Liberty
 # --------------------------------------------------------------------------
@@ -805,6 +847,7 @@ def main():
     parser.add_argument("--corner", type=pair, action="append", default=[], help="slow=VOLTAGE,TEMPERATURE")
     parser.add_argument("--compare-output", default="res_data", help="bus whose clock to output orders the corners")
     parser.add_argument("--mode", type=pair, action="append", default=[], help="MODE=PERIOD,SOURCE_SDC")
+    parser.add_argument("--reference-def", help="DEF whose die and pins the abstract keeps")
     args = parser.parse_args()
     args.edge = [(edge, names(value)) for edge, value in args.edge]
     args.layer = [(layer, names(value)) for layer, value in args.layer]
@@ -854,6 +897,10 @@ def main():
                             f"not in netlist {extra[:4]}, direction differs {turned[:4]}")
             elif netlist is None:
                 report.item("netlist_lef_ports", False, "no netlist ports to compare")
+        if args.reference_def:
+            guarded("reference_def", check_reference, report, files["lef"], args.design, args.reference_def)
+    elif args.reference_def:
+        report.item("reference_pins", False, "no LEF to hold to the reference")
 
     # Timing models
     delays = {}
