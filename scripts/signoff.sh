@@ -1,19 +1,18 @@
 #!/usr/bin/env bash
 # ==========================================================================
-# signoff.sh : whole sign-off of the slice and the project's own checks
+# signoff.sh : whole sign-off of every level and the own checks
 # ==========================================================================
-# The layout is built by make before this runs. Each check runs even when an
-# earlier one failed; the last line counts them.
+# The layouts are built by make before this runs. The two grades run side by
+# side, each as a list of steps that go on when one fails; the last line
+# counts the steps of both.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 PYTHON=${PYTHON:-python3}
 OUT=build/signoff
 [ "${RELEASE:-0}" = 1 ] && OUT=build/release
-LOGS=$OUT/logs
-mkdir -p "$LOGS"
+mkdir -p "$OUT/logs"
 STEP_SUMMARY="^(PASS|FAIL|SIGNOFF)|passed, .* failed"
-source scripts/steps.sh
 
 # The command's verdict is its last line. OPEN passes here only because every
 # miss is listed in signoff/pending, which the README reports.
@@ -23,7 +22,6 @@ verdict() {
     signoff run "$@" | tee /dev/stderr | tail -1 | grep -Eq "^SIGNOFF ($want)"
 }
 
-# ---- The sign-off command --------------------------------------------------
 # RECORD=1 renews runs/signoff.csv, which is then committed. RELEASE=1 applies
 # the release bars, at which nothing may be open.
 options=()
@@ -33,30 +31,77 @@ if [ "${RELEASE:-0}" = 1 ]; then
     options+=(--release)
     accepted="PASS"
 fi
-step signoff      verdict "$accepted" signoff/pce.toml --out $OUT/pce "${options[@]}"
-step idle_power_run verdict PARTIAL signoff/pce.toml --only power -D workload=test=idle --out $OUT/pce-idle
 
-# ---- The project's own checks ----------------------------------------------
-step idle_power   "$PYTHON" scripts/power_ratio.py --full $OUT/pce/report.json --idle $OUT/pce-idle/report.json
-step vt_share     "$PYTHON" scripts/check_vt_share.py --def build/pce/final/pce.def
-step floorplan    make --no-print-directory floorplan-check
-step reset_x      make --no-print-directory reset-x
-step scan_shift   make --no-print-directory scan-shift SCAN_NETLIST=build/pce/final/pce.v
-step eco_provisions make --no-print-directory eco-provisions PROVISIONS_NETLIST=build/pce/final/pce.v PROVISIONS_DEF=build/pce/final/pce.def
-step handoff      make --no-print-directory handoff-check
-step match_slack  make --no-print-directory match-slack
-step sram_clocks  make --no-print-directory sram-clock-offsets
+# Steps of one grade: the base with its own checks, then the fragment-rule
+# revision. Arguments: the grade (empty for 1.1 GHz) and the suffix of its
+# step names.
+grade_steps() {
+    local grade=$1 suffix=$2
+    local level=pce${grade:+_$grade}
+    local build=build/$level
+    local eco_build=build/${level}_eco
+    local run_make=(make --no-print-directory GRADE=$grade)
 
-# ---- Fragment-rule revision ------------------------------------------------
-step eco          make --no-print-directory eco
-step signoff_eco  verdict "$accepted" signoff/pce_eco.toml --out $OUT/pce_eco "${options[@]}"
-step idle_power_run_eco verdict PARTIAL signoff/pce_eco.toml --only power -D workload=test=idle --out $OUT/pce_eco-idle
-step idle_power_eco "$PYTHON" scripts/power_ratio.py --full $OUT/pce_eco/report.json --idle $OUT/pce_eco-idle/report.json
-step vt_share_eco "$PYTHON" scripts/check_vt_share.py --def build/pce_eco/final/pce.def
-step reset_x_eco  make --no-print-directory eco-reset-x
-step scan_shift_eco make --no-print-directory eco-scan-shift
-step handoff_eco  make --no-print-directory eco-handoff-check
-step match_slack_eco make --no-print-directory eco-match-slack
-step sram_clocks_eco make --no-print-directory eco-sram-clock-offsets
+    # ---- Base ----------------------------------------------------------------
+    step signoff$suffix verdict "$accepted" signoff/$level.toml --out $OUT/$level "${options[@]}"
+    step idle_power_run$suffix verdict PARTIAL signoff/$level.toml --only power -D workload=test=idle --out $OUT/$level-idle
+    step idle_power$suffix "$PYTHON" scripts/power_ratio.py --full $OUT/$level/report.json --idle $OUT/$level-idle/report.json
+    step vt_share$suffix "$PYTHON" scripts/check_vt_share.py --def $build/final/pce.def
+    step floorplan$suffix "${run_make[@]}" floorplan-check
+    step reset_x$suffix "${run_make[@]}" reset-x
+    step scan_shift$suffix "${run_make[@]}" scan-shift SCAN_NETLIST=$build/final/pce.v
+    step eco_provisions$suffix "${run_make[@]}" eco-provisions PROVISIONS_NETLIST=$build/final/pce.v PROVISIONS_DEF=$build/final/pce.def
+    step handoff$suffix "${run_make[@]}" handoff-check
+    step match_slack$suffix "${run_make[@]}" match-slack
+    step sram_clocks$suffix "${run_make[@]}" sram-clock-offsets
 
-tally
+    # ---- Fragment-rule revision ----------------------------------------------
+    step eco$suffix "${run_make[@]}" eco
+    step signoff_eco$suffix verdict "$accepted" signoff/${level}_eco.toml --out $OUT/${level}_eco "${options[@]}"
+    step idle_power_run_eco$suffix verdict PARTIAL signoff/${level}_eco.toml --only power -D workload=test=idle --out $OUT/${level}_eco-idle
+    step idle_power_eco$suffix "$PYTHON" scripts/power_ratio.py --full $OUT/${level}_eco/report.json --idle $OUT/${level}_eco-idle/report.json
+    step vt_share_eco$suffix "$PYTHON" scripts/check_vt_share.py --def $eco_build/final/pce.def
+    step reset_x_eco$suffix "${run_make[@]}" eco-reset-x
+    step scan_shift_eco$suffix "${run_make[@]}" eco-scan-shift
+    step handoff_eco$suffix "${run_make[@]}" eco-handoff-check
+    step match_slack_eco$suffix "${run_make[@]}" eco-match-slack
+    step sram_clocks_eco$suffix "${run_make[@]}" eco-sram-clock-offsets
+}
+
+# Each grade's steps run in a shell of their own, whose output and count are
+# read back once both have ended.
+run_grade() {
+    local grade=$1 suffix=$2 name=$3
+    (
+        LOGS=$OUT/logs
+        source scripts/steps.sh
+        grade_steps "$grade" "$suffix"
+        [ "$grade" = "" ] && step release11 make --no-print-directory release11-unchanged
+        echo "$passed $failed ${failures[*]:-}" > $OUT/logs/$name.count
+    ) > $OUT/logs/$name.out 2>&1
+}
+
+rm -f $OUT/logs/*.count
+run_grade "" "" grade_1g1 &
+run_grade g12 _g12 grade_1g2 &
+wait
+
+passed=0
+failed=0
+failures=()
+for name in grade_1g1 grade_1g2; do
+    cat $OUT/logs/$name.out
+    if [ ! -f $OUT/logs/$name.count ]; then
+        echo "FAIL  $name: its steps ended without a count"
+        failed=$((failed + 1))
+        failures+=("$name")
+        continue
+    fi
+    read -r grade_passed grade_failed grade_failures < $OUT/logs/$name.count
+    passed=$((passed + grade_passed))
+    failed=$((failed + grade_failed))
+    [ -n "$grade_failures" ] && failures+=($grade_failures)
+done
+[ $failed -eq 0 ] || echo "failed steps: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
