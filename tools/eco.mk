@@ -5,7 +5,7 @@
 # The layout flow on the revision's own build tree. The base settings stand,
 # and the flow variant keeps the revision's results apart.
 ECO_LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/tools/flow.mk \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_BUILD)/orfs \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(ECO_BUILD)/orfs \
   PROJECT_BUILD=$(CURDIR)/$(ECO_BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
   FLOW_VARIANT=eco VERILOG_FILES="$(abspath $(ECO_RTL))"
 
@@ -45,7 +45,7 @@ define run_eco_final
 	for ext in odb def v gds spef; do cp $(ECO_RESULTS)/6_final.$$ext $(ECO_BUILD)/final/pce.$$ext; done
 	for mode in func shift; do \
 	  $(ECO_LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=final_report_$$mode \
-	    STAGE=final STAGE_ODB=6_final.odb STAGE_PARASITICS=extracted REPORT_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    STAGE=final STAGE_ODB=6_final.odb STAGE_PARASITICS=extracted REPORT_SDC=$(CURDIR)/$(CONSTRAINTS)/$$mode.sdc \
 	    > $(ECO_BUILD)/logs/final_report_$$mode.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/final_report_$$mode.log; exit 1; }; \
 	  grep -h "^stage_report" $(ECO_BUILD)/logs/final_report_$$mode.log; \
 	done
@@ -61,7 +61,7 @@ define run_eco_handoff
 	for view in slow fast func shift; do \
 	  sdc=$$view; case $$view in slow|fast) sdc=flow; corners=$$view;; *) corners="slow fast";; esac; \
 	  $(ECO_LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$$view \
-	    CORNERS="$$corners" HANDOFF_VIEW=$$view HANDOFF_SDC=$(CURDIR)/constraints/$$sdc.sdc \
+	    CORNERS="$$corners" HANDOFF_VIEW=$$view HANDOFF_SDC=$(CURDIR)/$(CONSTRAINTS)/$$sdc.sdc \
 	    > $(ECO_BUILD)/logs/handoff_$$view.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/handoff_$$view.log; exit 1; }; \
 	done
 	cp $(ECO_BUILD)/final/pce.gds $(ECO_BUILD)/final/pce.v $(ECO_BUILD)/handoff/

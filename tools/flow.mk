@@ -24,7 +24,7 @@ THREADS = 8
 # The layout flow, with laypnr in place of openroad. This file is also read
 # by the flow's make, for the steps below that need its settings.
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/tools/flow.mk \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
   PROJECT_BUILD=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
   VERILOG_FILES="$(abspath $(RTL))"
 
@@ -36,7 +36,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)
 define run_synthesis
 	$(LAYOUT_FLOW) pce-gatesyn > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 	cp $(BUILD)/synth/pce.v $(ORFS_RESULTS)/1_2_yosys.v
-	cp constraints/flow.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp $(CONSTRAINTS)/flow.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_FLOW) do-1_synth > $(BUILD)/logs/synth_odb.log 2>&1 || { tail -20 $(BUILD)/logs/synth_odb.log; exit 1; }
 endef
 
@@ -54,7 +54,7 @@ endef
 define run_checks
 	for mode in func shift flow; do \
 	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_checks_$$mode \
-	    CHECK_SDC=$(CURDIR)/constraints/$$mode.sdc > $(BUILD)/logs/checks_$$mode.log 2>&1 \
+	    CHECK_SDC=$(CURDIR)/$(CONSTRAINTS)/$$mode.sdc > $(BUILD)/logs/checks_$$mode.log 2>&1 \
 	    || { grep -h "^check" $(BUILD)/logs/checks_$$mode.log; exit 1; }; \
 	  grep -h "^check" $(BUILD)/logs/checks_$$mode.log; \
 	done
@@ -74,7 +74,7 @@ endef
 define stage_reports
 	for mode in func shift; do \
 	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=$(1)_report_$$mode \
-	    STAGE=$(1) STAGE_ODB=$(2) STAGE_PARASITICS=$(3) REPORT_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    STAGE=$(1) STAGE_ODB=$(2) STAGE_PARASITICS=$(3) REPORT_SDC=$(CURDIR)/$(CONSTRAINTS)/$$mode.sdc \
 	    > $(BUILD)/logs/$(1)_report_$$mode.log 2>&1 || { tail -20 $(BUILD)/logs/$(1)_report_$$mode.log; exit 1; }; \
 	  grep -h "^stage_report" $(BUILD)/logs/$(1)_report_$$mode.log; \
 	done
@@ -101,6 +101,27 @@ define run_route
 	$(call stage_reports,route,5_route.odb,extracted)
 endef
 
+# Global route alone, with the flow's repair after it, for trials. The
+# congestion goes to the reports.
+define run_grt
+	$(LAYOUT_FLOW) do-5_1_grt > $(BUILD)/logs/grt.log 2>&1 || { tail -30 $(BUILD)/logs/grt.log; exit 1; }
+	{ sed -n '/Final congestion report/,/^Total/p' $(ORFS_LOGS)/5_1_grt.log; \
+	  grep -h "GRT-9011\|GRT-0018" $(ORFS_LOGS)/5_1_grt.log; \
+	} | tee $(REPORTS)/grt_counts.txt
+endef
+
+# Setup paths by class in a session that loads the slow corner alone.
+# Arguments: the database, its parasitics, the stage's name and the slack
+# under which paths are sorted, in ps.
+define run_path_classes
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/path_classes.tcl RUN_LOG_NAME_STEM=7_path_classes_$(3) CORNERS=slow \
+	  PATH_CLASSES_ODB=$(abspath $(1)) PATH_CLASSES_SPEF=$(abspath $(2)) PATH_CLASSES_SDC=$(CURDIR)/$(CONSTRAINTS)/func.sdc \
+	  PATH_CLASSES_STAGE=$(3) PATH_CLASSES_LIMIT=$(4) > $(BUILD)/logs/path_classes_$(3).log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/path_classes_$(3).log; exit 1; }
+	grep -q "^path_classes: " $(BUILD)/logs/path_classes_$(3).log || { tail -20 $(BUILD)/logs/path_classes_$(3).log; exit 1; }
+	cat $(REPORTS)/$(3)_path_classes.txt
+endef
+
 # Final database, netlist and DEF, the static drop of the flow's own
 # analysis, and the GDS merged by KLayout with the platform's layer map
 define run_final
@@ -120,7 +141,7 @@ define run_handoff
 	for view in slow fast func shift; do \
 	  sdc=$$view; case $$view in slow|fast) sdc=flow; corners=$$view;; *) corners="slow fast";; esac; \
 	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$$view \
-	    CORNERS="$$corners" HANDOFF_VIEW=$$view HANDOFF_SDC=$(CURDIR)/constraints/$$sdc.sdc \
+	    CORNERS="$$corners" HANDOFF_VIEW=$$view HANDOFF_SDC=$(CURDIR)/$(CONSTRAINTS)/$$sdc.sdc \
 	    > $(BUILD)/logs/handoff_$$view.log 2>&1 || { tail -20 $(BUILD)/logs/handoff_$$view.log; exit 1; }; \
 	done
 	cp $(BUILD)/final/pce.gds $(BUILD)/final/pce.v $(BUILD)/handoff/
@@ -133,7 +154,7 @@ endef
 # so the verdict is read from the report.
 define run_match_slack
 	$(1) run RUN_SCRIPT=$(CURDIR)/flow/match_slack.tcl RUN_LOG_NAME_STEM=7_match_slack CORNERS=slow \
-	  MATCH_SDC=$(CURDIR)/constraints/func.sdc MATCH_NETS='match[*]' MATCH_MIN=$(3) \
+	  MATCH_SDC=$(CURDIR)/$(CONSTRAINTS)/func.sdc MATCH_NETS='match[*]' MATCH_MIN=$(3) \
 	  MATCH_REPORT=$(abspath $(2)) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 	cat $(2)
 	grep -q "^MATCH SLACK PASS" $(2)
@@ -156,7 +177,7 @@ define run_sram_clock_offsets
 	for corner in slow fast; do \
 	  report=$(basename $(abspath $(2)))_$$corner.txt; rm -f $$report; \
 	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/sram_clock_offsets.tcl RUN_LOG_NAME_STEM=7_sram_clock_offsets_$$corner \
-	    CORNERS=$$corner OFFSETS_SDC=$(CURDIR)/constraints/flow.sdc OFFSETS_REPORT=$$report \
+	    CORNERS=$$corner OFFSETS_SDC=$(CURDIR)/$(CONSTRAINTS)/flow.sdc OFFSETS_REPORT=$$report \
 	    > $(basename $(2))_$$corner.log 2>&1 || { tail -20 $(basename $(2))_$$corner.log; exit 1; }; \
 	  grep -q "^SRAM CLOCK OFFSETS PASS $$corner:" $$report \
 	    || { echo "sram-clock-offsets: no pass at $$corner"; tail -n 3 $$report $(basename $(2))_$$corner.log; exit 1; }; \
