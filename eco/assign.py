@@ -63,6 +63,10 @@ def main():
     parser.add_argument("--flop", required=True, help="spare type of the new register")
     parser.add_argument("--select", required=True, help="spare type of the select pair of a changed register")
     parser.add_argument("--group", type=int, default=6)
+    parser.add_argument("--tap-length", type=float, default=0.0,
+                        help="a base net whose new loads lie farther from its driver (um) is tapped by a spare buffer")
+    parser.add_argument("--settle", action="store_true",
+                        help="take spares for the scarcest masters first, each fixing its cell's place for the rest")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -201,18 +205,40 @@ def main():
     pins_of = {name: pins for name, _, pins in cells}
     spread = [point for points in fixed.values() for point in points]
     estimate = {name: middle(spread) for name in names}
-    for _ in range(60):
-        for name in names:
-            points = []
-            for net in pins_of[name].values():
-                others = fixed.get(net, []) + [estimate[other] for other in net_pins[net] if other != name]
-                if others:
-                    points.append(middle(others))
-            if points:
-                estimate[name] = middle(points)
+
+    def settle(moving, rounds):
+        for _ in range(rounds):
+            for name in moving:
+                points = []
+                for net in pins_of[name].values():
+                    others = fixed.get(net, []) + [estimate[other] for other in net_pins[net] if other != name]
+                    if others:
+                        points.append(middle(others))
+                if points:
+                    estimate[name] = middle(points)
+
+    settle(names, 60)
     assigned = {}
-    for name in sorted(names, key=lambda name: (-len(loads.get(output_net[name], [])), name)):
-        assigned[name] = take(masters[name], estimate[name])
+    wanted = estimate
+    if arguments.settle:
+        wanted = {}
+        # A master with few spares may have them in one cluster only, far
+        # from where its cell would go. Its cells take theirs first, and the
+        # rest of the logic is drawn to those places before it takes its own.
+        remaining = set(names)
+        while remaining:
+            taken = collections.Counter(used.values())
+            name = min(remaining, key=lambda name: (
+                len(free[masters[name]]) - taken[masters[name]],
+                -len(loads.get(output_net[name], [])), name))
+            wanted[name] = estimate[name]
+            assigned[name] = take(masters[name], estimate[name])
+            estimate[name] = place[assigned[name]]
+            remaining.remove(name)
+            settle(sorted(remaining), 20)
+    else:
+        for name in sorted(names, key=lambda name: (-len(loads.get(output_net[name], [])), name)):
+            assigned[name] = take(masters[name], estimate[name])
     # Nets of the mapped logic in the base's terms
     def net_of(net):
         if net in inputs:
@@ -249,6 +275,27 @@ def main():
             for name, pin in group:
                 connections[assigned[name]][pin] = branch
             buffers.append((buffer, net, len(group)))
+
+    # Long inputs: a base net whose new loads lie far from its driver, such
+    # as a reset leaf's output, reaches them through a spare buffer beside
+    # the driver, so that the driver keeps its slew.
+    taps = []
+    reaches = []
+    for port in sorted(inputs):
+        if port not in loads:
+            continue
+        origin = leaf_place(port)
+        far = max(distance(origin, place[assigned[name]]) for name, _ in loads[port])
+        reaches.append((port, far))
+        if not arguments.tap_length or far <= arguments.tap_length:
+            continue
+        buffer = take(master_of_type[arguments.buffer], origin, kind=arguments.buffer)
+        tapped = ["new", "eco_tap_%d" % len(taps)]
+        connections[buffer]["A"] = net_of(port)
+        connections[buffer]["Y"] = tapped
+        for name, pin in loads[port]:
+            connections[assigned[name]][pin] = tapped
+        taps.append((buffer, port, far))
 
     # Gate pairs, the new register and the changed registers
     gate_rows = []
@@ -313,12 +360,18 @@ def main():
         report.write("\nwide nets\n")
         for buffer, net, size in buffers:
             report.write("  %-32s %s, %s\n" % (buffer, net, "%d loads" % size if size else "root"))
+        report.write("\ninputs, farthest new load from the driver (um)\n")
+        for port, far in sorted(reaches, key=lambda item: -item[1]):
+            tap = [buffer for buffer, tapped, _ in taps if tapped == port]
+            report.write("  %-10s %-36s %6.1f  %s\n" % (port, " ".join(net_of(port)), far,
+                                                      "tapped by %s" % tap[0] if tap else ""))
         report.write("\nmapped cells, distance from their estimated place (um)\n")
         for name in names:
             report.write("  %-10s %-24s %-32s %5.1f\n" % (name, masters[name], assigned[name],
-                                                       distance(place[assigned[name]], estimate[name])))
+                                                       distance(place[assigned[name]], wanted[name])))
     print("assign: %d spares used of %d, %d match gates, %d buffers, register %s"
-          % (len(used), len(types), len(gates), len(buffers), flop))
+          % (len(used), len(types), len(gates), len(buffers), flop)
+          + (", %d long inputs tapped" % len(taps) if arguments.tap_length else ""))
     return 0
 
 
