@@ -19,6 +19,7 @@ FLOW_CONFIG   = flow/g12/config.mk
 FLOW_SETTINGS = flow/config.mk flow/g12/config.mk
 DESIGN_FILE   = design_g12.json
 SPARE_SET_FILE = flow/g12/spare_set.txt
+ECO_SETTINGS  = flow/g12/eco.mk
 else
 $(error GRADE=$(GRADE): the grades are g12 and the default)
 endif
@@ -205,7 +206,9 @@ grt: $(BUILD)/cts.done
 # Setup paths of the routed design at the slow corner by class, with the
 # functional constraints
 path-classes: $(BUILD)/final.done
-	$(call run_path_classes,$(BUILD)/final/pce.odb,$(BUILD)/final/pce.spef,final,50)
+	$(call run_path_classes,$(LAYOUT_FLOW),$(BUILD)/final/pce.odb,$(BUILD)/final/pce.spef,final,50)
+	cat $(REPORTS)/final_path_classes.txt
+
 
 # --------------------------------------------------------------------------
 # Continuous integration
@@ -275,13 +278,13 @@ release: $(BUILD)/final.done $(BUILD)/handoff.done
 	$(MAKE) --no-print-directory GRADE=g12 final handoff
 	PYTHON="$(PYTHON)" RELEASE=1 bash scripts/signoff.sh
 
-# The 1.1 GHz grade's synthesized netlist, routed netlist and DEF must equal
-# those of release 1.1, whose hashes were taken from the release run's build
-# with sha256sum.
+# The 1.1 GHz grade's synthesized netlist, and the routed netlists and DEFs
+# of its base and revision, must equal those of release 1.1, whose hashes
+# were taken from the release run's build with sha256sum.
 .PHONY: release11-unchanged
 release11-unchanged:
 	@test -z "$(GRADE)" || { echo "release11-unchanged: the 1.1 GHz grade's check"; exit 1; }
-	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory final eco
 	sha256sum --strict --check runs/release_1.1.sha256
 
 # Scaled copy of the layout picture for the README
@@ -331,6 +334,12 @@ match-slack: $(BUILD)/final.done
 
 eco-match-slack: $(ECO_BUILD)/final.done
 	$(call run_match_slack,$(ECO_LAYOUT_FLOW),$(ECO_REPORTS)/match_slack.txt,0)
+
+# Setup paths of the routed revision at the slow corner by class
+.PHONY: eco-path-classes
+eco-path-classes: $(ECO_BUILD)/final.done
+	$(call run_path_classes,$(ECO_LAYOUT_FLOW),$(ECO_BUILD)/final/pce.odb,$(ECO_BUILD)/final/pce.spef,final,50)
+	cat $(ECO_REPORTS)/final_path_classes.txt
 
 # --------------------------------------------------------------------------
 # SRAM clocks after routing

@@ -33,6 +33,13 @@ base so that the fragment rule can be made in metal only (Cootehill-PCE
 specification, section 10). They were worked in the same way, on trial
 builds of the metal-only revision.
 
+Findings DR-23 to DR-25 concern release 2.0, the 1.2 GHz speed grade
+``pce_g12`` and its metal-only revision ``pce_g12_eco`` (Cootehill-PCE
+specification, section 12). The plan of the grade was reviewed against the
+requirements, both locked limits files, the locked testbench and the 1.1
+release's specification, sign-off configurations, run records and floorplan
+script. No locked limit was found to misstate the requirements.
+
 2 Findings
 ==========
 
@@ -356,3 +363,50 @@ covers each are given in the following table. Bench runs are named by their
      - The spare report and the spare count of ``make eco-provisions``
        against the mapped change, in the release run's record. Synthesized
        size (21,648) and starting utilization (49.1%) unchanged.
+   * - DR-23
+     - The freeze test of the grade's base misses the revision's worst
+       path. The 1.1 revision's worst setup path (+25.8 ps at SS) ends at
+       the read-back register ``u_slot_c10.config_out[3]``, not at a
+       match net (+41.2 ps). At 833 ps it is about 50 ps short, and a base
+       frozen on the match-net test alone cannot be closed by a metal-only
+       change.
+     - High
+     - The grade's base keeps a reserve on every path that the revision
+       lengthens. Its layout constraints give the first priority level's
+       registers 50 ps and the read-back register 60 ps of setup
+       uncertainty above the 27 ps. The base is frozen only after a trial
+       metal-only revision reaches at least 0 ps of functional setup at SS
+       on every endpoint and 0 ps of hold at FF, with the base at 50 ps or
+       more through the match nets.
+     - The trial revisions GE1 to GE3 and their setup reports at SS and
+       hold at FF (run record 012), ``make g12-match-slack`` and
+       ``make g12-eco-match-slack``, and the sign-off of ``pce_g12_eco``
+       in the release run.
+   * - DR-24
+     - An RTL change shared by both grades rebuilds a different 1.1 base.
+       The 1.1 base may be in fabrication with its metal-only revision
+       waiting. A change applied to both grades makes the checkout build a
+       new 1.1 netlist, placement and base layers, and the revision's
+       frozen start moves with it.
+     - High
+     - The 1.1 RTL, netlist, scripts and layout do not change. The grade
+       is selected by ``GRADE=g12``, which reads the grade's own design
+       description, constraints and flow settings, with the 1.1 build as
+       the default. No RTL change was needed for the grade.
+     - ``make release11-unchanged`` (the synthesized netlist, routed
+       netlist and DEF of the 1.1 base equal release 1.1's by hash), the
+       equivalence proof of the placed netlist in CI, and the 1.1 figures
+       against the record of R14 in the release run.
+   * - DR-25
+     - The grade's outline is derived again from its own area. The
+       floorplan script sizes the core from the synthesized cell area, so a
+       larger netlist at 833 ps grows the outline past the die area goal,
+       and the pins, spread along each edge, move out of the slot.
+     - Medium
+     - The 1.1 die (240.84 x 162.00 um), core, macro columns and pin
+       positions are fixed inputs of the grade's floorplan, taken from the
+       1.1 synthesized netlist and placed design. The grade's starting
+       utilization is reported against the floorplan check's 48 to 53%.
+     - ``make g12-floorplan-check`` and ``make g12-handoff-check`` with the
+       1.1 layout as reference (die, core, 13 macros and 215 pins equal),
+       in CI and in the release run.

@@ -2,6 +2,11 @@
 # eco.mk : fragment-rule revision built on the routed base
 # ==========================================================================
 
+# A grade's own settings of the revision
+ifneq ($(ECO_SETTINGS),)
+include $(ECO_SETTINGS)
+endif
+
 ECO_BUILD   = build/$(LEVEL)_eco
 ECO_SOURCES = $(ECO_BUILD)/src
 ECO_REPORTS = $(ECO_BUILD)/reports
@@ -79,7 +84,7 @@ ECO_SOURCE_INPUTS = $(RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv model/*.py t
                     $(ECO_PATCHES) eco/design.py
 ECO_SYNTH_INPUTS  = $(wildcard $(CONSTRAINTS)/*.sdc) tools/synth.tcl tools/flow.mk tools/eco.mk $(FLOW_SETTINGS)
 ECO_LAYOUT_INPUTS = $(BUILD)/final/pce.odb $(REPORTS)/scan_chains.txt eco/cones.py eco/logic.py eco/assign.py \
-                    eco/spare_eco.tcl tools/spare_map.tcl flow/stage_report.tcl $(FLOW_SETTINGS) tools/flow.mk tools/eco.mk
+                    eco/spare_eco.tcl tools/spare_map.tcl flow/stage_report.tcl $(FLOW_SETTINGS) $(ECO_SETTINGS) tools/flow.mk tools/eco.mk
 
 $(eval $(call eco_stamp,sources,$(ECO_SOURCE_INPUTS),,))
 $(eval $(call eco_stamp,synth,$(ECO_SYNTH_INPUTS),$(ECO_BUILD)/sources.done,sources))
@@ -127,7 +132,7 @@ $(ECO_BUILD)/final.done: $(ECO_STAMPS)/layout.sha
 	@mkdir -p $(ECO_BUILD)/layout $(ECO_BUILD)/final
 	$(start_eco_clock)
 	$(call map_fragment_logic,$(BUILD)/final/pce.v,$(ECO_BUILD)/layout)
-	$(PYTHON) eco/assign.py --mapped $(ECO_BUILD)/layout/mapped.v --ports $(ECO_BUILD)/layout/ports.json \
+	$(PYTHON) eco/assign.py --mapped $(ECO_BUILD)/layout/mapped.v --ports $(ECO_BUILD)/layout/ports.json $(ECO_ASSIGN_OPTIONS) \
 	  --def $(BUILD)/final/pce.def $(SPARE_ROLES) --out $(ECO_BUILD)/layout/plan.tcl \
 	  --report $(ECO_REPORTS)/spare_assignment.txt | tee -a $(ECO_BUILD)/layout/mapping.txt
 	cp $(ECO_BUILD)/layout/mapping.txt $(ECO_REPORTS)/cones.txt

@@ -154,60 +154,72 @@ sources.VSS = [["M9", 42.66, 42.16], ["M9", 80.46, 42.16], ["M9", 123.66, 42.16]
 
 # Source port decode misses bit 6
 [[fault]]
+name  = "eco_source_port_decode"
 build = "bash tests/faults/plant.sh tests/faults/eco_source_port_decode.patch build/pce_g12_eco"
 fails = "bench:run/test=fragment,cases=cases"
 
 # Destination port decode one bit high
 [[fault]]
+name  = "eco_destination_port_decode"
 build = "bash tests/faults/plant.sh tests/faults/eco_destination_port_decode.patch build/pce_g12_eco"
 fails = "bench:run/test=fragment,cases=cases"
 
 # Candidate 13 bypasses its gate
 [[fault]]
+name  = "eco_candidate_gate"
 build = "bash tests/faults/plant.sh tests/faults/eco_candidate_gate.patch build/pce_g12_eco"
 fails = "bench:run/test=fragment,cases=cases"
 
 # Gate decodes the neighbour's port fields
 [[fault]]
+name  = "eco_candidate_neighbour"
 build = "bash tests/faults/plant.sh tests/faults/eco_candidate_neighbour.patch build/pce_g12_eco"
 fails = "bench:run/test=fragment,cases=cases"
 
 # Fragment flag taken from the R8 key
 [[fault]]
+name  = "eco_fragment_flag_stage"
 build = "bash tests/faults/plant.sh tests/faults/eco_fragment_flag_stage.patch build/pce_g12_eco"
 fails = "bench:run/test=fragment,cases=cases"
 
 # Rule bit written by every table write
 [[fault]]
+name  = "eco_write_enable_table"
 build = "bash tests/faults/plant.sh tests/faults/eco_write_enable_table.patch build/pce_g12_eco"
 fails = "bench:run/test=fragment,cases=cases"
 
 # Rule bit written by control reads
 [[fault]]
+name  = "eco_write_enable_read"
 build = "bash tests/faults/plant.sh tests/faults/eco_write_enable_read.patch build/pce_g12_eco"
 fails = "bench:run/test=fragment,cases=cases"
 
 # Rule bit written from data bit 2
 [[fault]]
+name  = "eco_write_data_bit"
 build = "bash tests/faults/plant.sh tests/faults/eco_write_data_bit.patch build/pce_g12_eco"
 fails = "bench:run/test=fragment,cases=cases"
 
 # Rule bit written from the R8 field
 [[fault]]
+name  = "eco_write_data_stage"
 build = "bash tests/faults/plant.sh tests/faults/eco_write_data_stage.patch build/pce_g12_eco"
 fails = "bench:run/test=fragment,cases=cases"
 
 # Rule bit not reset
 [[fault]]
+name  = "eco_rule_reset"
 build = "bash tests/faults/plant.sh tests/faults/eco_rule_reset.patch build/pce_g12_eco"
 fails = "bench:run/test=fragment,cases=cases"
 
 # Control read returns the packet's bit 3
 [[fault]]
+name  = "eco_read_back"
 build = "bash tests/faults/plant.sh tests/faults/eco_read_back.patch build/pce_g12_eco"
 fails = "bench:run/test=fragment,cases=cases"
 
 # Gate blocks wildcard-port rules instead
 [[fault]]
+name  = "eco_gate_polarity"
 build = "bash tests/faults/plant.sh tests/faults/eco_gate_polarity.patch build/pce_g12_eco"
 fails = "bench:run/test=fragment,cases=cases"
