@@ -111,15 +111,16 @@ define run_grt
 endef
 
 # Setup paths by class in a session that loads the slow corner alone.
-# Arguments: the database, its parasitics, the stage's name and the slack
+# Arguments: the flow command, the database, its parasitics, the stage's name
+# (the report is PROJECT_BUILD/reports/STAGE_path_classes.txt) and the slack
 # under which paths are sorted, in ps.
 define run_path_classes
-	$(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/path_classes.tcl RUN_LOG_NAME_STEM=7_path_classes_$(3) CORNERS=slow \
-	  PATH_CLASSES_ODB=$(abspath $(1)) PATH_CLASSES_SPEF=$(abspath $(2)) PATH_CLASSES_SDC=$(CURDIR)/$(CONSTRAINTS)/func.sdc \
-	  PATH_CLASSES_STAGE=$(3) PATH_CLASSES_LIMIT=$(4) > $(BUILD)/logs/path_classes_$(3).log 2>&1 \
-	  || { tail -20 $(BUILD)/logs/path_classes_$(3).log; exit 1; }
-	grep -q "^path_classes: " $(BUILD)/logs/path_classes_$(3).log || { tail -20 $(BUILD)/logs/path_classes_$(3).log; exit 1; }
-	cat $(REPORTS)/$(3)_path_classes.txt
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/path_classes.tcl RUN_LOG_NAME_STEM=7_path_classes_$(4) CORNERS=slow \
+	  PATH_CLASSES_ODB=$(abspath $(2)) PATH_CLASSES_SPEF=$(abspath $(3)) PATH_CLASSES_SDC=$(CURDIR)/$(CONSTRAINTS)/func.sdc \
+	  PATH_CLASSES_STAGE=$(4) PATH_CLASSES_LIMIT=$(5) > $(dir $(abspath $(2)))path_classes_$(4).log 2>&1 \
+	  || { tail -20 $(dir $(abspath $(2)))path_classes_$(4).log; exit 1; }
+	grep -q "^path_classes: " $(dir $(abspath $(2)))path_classes_$(4).log \
+	  || { tail -20 $(dir $(abspath $(2)))path_classes_$(4).log; exit 1; }
 endef
 
 # Final database, netlist and DEF, the static drop of the flow's own
