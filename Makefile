@@ -12,6 +12,7 @@ FLOW_CONFIG   = flow/config.mk
 FLOW_SETTINGS = flow/config.mk
 DESIGN_FILE   = design.json
 SPARE_SET_FILE = flow/spare_set.txt
+PLACE_HOOKS   =
 else ifeq ($(GRADE),g12)
 LEVEL         = pce_g12
 CONSTRAINTS   = constraints/g12
@@ -20,6 +21,7 @@ FLOW_SETTINGS = flow/config.mk flow/g12/config.mk
 DESIGN_FILE   = design_g12.json
 SPARE_SET_FILE = flow/g12/spare_set.txt
 ECO_SETTINGS  = flow/g12/eco.mk
+PLACE_HOOKS   = flow/g12/global_placement.tcl flow/column_sides.tcl
 else
 $(error GRADE=$(GRADE): the grades are g12 and the default)
 endif
@@ -67,7 +69,7 @@ SYNTH_INPUTS     = $(RTL) $(wildcard $(CONSTRAINTS)/*.sdc) tools/synth.tcl tools
 FLOORPLAN_INPUTS = $(BUILD)/synth/pce.v flow/floorplan.py flow/post_floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl \
                    flow/parasitics.tcl $(FLOW_SETTINGS) tools/flow.mk
 PLACE_INPUTS     = flow/first_placement.tcl flow/spares.tcl flow/spare_anchors.tcl $(SPARE_SET_FILE) flow/scan_stitch.tcl \
-                   flow/global_placement.tcl flow/release_cap.tcl flow/spares_follow.tcl flow/spare_padding.tcl flow/report.tcl $(FLOW_SETTINGS) tools/flow.mk
+                   flow/global_placement.tcl flow/release_cap.tcl flow/spares_follow.tcl flow/spare_padding.tcl flow/report.tcl $(PLACE_HOOKS) $(FLOW_SETTINGS) tools/flow.mk
 CHECK_INPUTS     = flow/checks.tcl flow/picture.tcl $(wildcard $(CONSTRAINTS)/*.sdc) tools/flow.mk
 CTS_INPUTS       = flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl flow/cts_repair.tcl \
                    flow/stage_report.tcl flow/picture.tcl $(wildcard $(CONSTRAINTS)/*.sdc) $(FLOW_SETTINGS) tools/flow.mk

@@ -19,6 +19,10 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/g12/flow.sdc
 # The spare set comes from the grade's own mapping of the fragment rule.
 export SPARE_SET = $(PROJECT_ROOT)/flow/g12/spare_set.txt
 
+# Cells that global placement leaves over a macro column are taken to its
+# side before legalization (flow/column_sides.tcl).
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/g12/global_placement.tcl
+
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
