@@ -65,6 +65,8 @@ def main():
     parser.add_argument("--group", type=int, default=6)
     parser.add_argument("--tap-length", type=float, default=0.0,
                         help="a base net whose new loads lie farther from its driver (um) is tapped by a spare buffer")
+    parser.add_argument("--flop-off-ports", action="store_true",
+                        help="the new register takes a spare flop that does not end a scan chain")
     parser.add_argument("--settle", action="store_true",
                         help="take spares for the scarcest masters first, each fixing its cell's place for the rest")
     parser.add_argument("--out", required=True)
@@ -122,7 +124,35 @@ def main():
     registers = [entry for entry in ports["outputs"] if entry["kind"] == "register"]
     if len(registers) != 1:
         raise SystemExit("assign: %d new registers, where one spare flop serves" % len(registers))
-    flop = take(master_of_type[arguments.flop], anchors["c10"], "c10", arguments.flop)
+    if arguments.flop_off_ports:
+        # A spare flop that ends a scan chain drives a scan output, whose
+        # port budget its new loads would share, so the other one is taken.
+        output_of = {}
+        for net, members in layout.nets.items():
+            for inst, pin in members:
+                if pin in OUTPUTS:
+                    output_of[inst] = members
+
+        def reaches_port(inst, depth=8):
+            for member, pin in output_of.get(inst, []):
+                if member == "PIN":
+                    return True
+                master = layout.components[member].master if member in layout.components else ""
+                if depth and pin not in OUTPUTS and master.startswith(("BUF", "INV", "HB")) \
+                        and reaches_port(member, depth - 1):
+                    return True
+            return False
+
+        ends = {name for name in free[master_of_type[arguments.flop]] if reaches_port(name)}
+        flops = [name for name in free[master_of_type[arguments.flop]]
+                 if types[name] == ("c10", arguments.flop) and name not in used]
+        flops = [name for name in flops if name not in ends] or flops
+        if not flops:
+            raise SystemExit("assign: no free spare flop in the C10 cluster")
+        flop = min(flops, key=lambda name: (distance(place[name], anchors["c10"]), name))
+        used[flop] = master_of_type[arguments.flop]
+    else:
+        flop = take(master_of_type[arguments.flop], anchors["c10"], "c10", arguments.flop)
 
     def leaf_net(port):
         entry = inputs[port]

@@ -10,7 +10,7 @@
 # nets lie, so that the legalizer keeps it there.
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
-set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 0] * $unit)}]
+set halo [expr {round($::env(COLUMN_HALO) * $unit)}]
 
 # Macro boxes with their halos
 set boxes {}

@@ -22,6 +22,7 @@ export SPARE_SET = $(PROJECT_ROOT)/flow/g12/spare_set.txt
 # Cells that global placement leaves over a macro column are taken to its
 # side before legalization (flow/column_sides.tcl).
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/g12/global_placement.tcl
+export COLUMN_HALO           = $(firstword $(MACRO_PLACE_HALO))
 
 # --------------------------------------------------------------------------
 # Routing

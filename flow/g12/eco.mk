@@ -12,4 +12,8 @@
 # them through a spare buffer beside the driver. The reset leaf that clears
 # the new flop stands 145 um from the C10 cluster, and its register broke
 # the slew limit driving that wire alone.
-ECO_ASSIGN_OPTIONS = --settle --tap-length 80
+#
+# The new register takes the spare flop that does not end a scan chain. The
+# one that does drives scan_out[7], and its new loads took that port's path
+# in func mode to +2.1 ps.
+ECO_ASSIGN_OPTIONS = --settle --tap-length 80 --flop-off-ports
