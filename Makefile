@@ -255,7 +255,7 @@ eco-provisions:
 
 # Four-state reset check of the outputs
 reset-x:
-	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash scripts/check_reset_x.sh
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" DESIGN_FILE=$(DESIGN_FILE) bash scripts/check_reset_x.sh
 
 # Shift simulation through every chain of a stitched netlist, the placed one
 # unless SCAN_NETLIST names another
@@ -292,7 +292,7 @@ release11-unchanged:
 # Scaled copy of the layout picture for the README
 readme-picture: $(BUILD)/final.done
 	mkdir -p doc/images
-	convert $(REPORTS)/final_layout.png -resize 640x -strip -colors 32 PNG8:doc/images/pce_layout.png
+	convert $(REPORTS)/final_layout.png -resize 640x -strip -colors 32 PNG8:doc/images/$(LEVEL)_layout.png
 
 clean:
 	@rm -rf $(BUILD)/*

@@ -173,4 +173,4 @@ eco-scan-shift: $(ECO_BUILD)/final.done
 
 # Four-state reset check of the patched copy
 eco-reset-x: $(ECO_BUILD)/sources.done
-	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash scripts/check_reset_x.sh $(ECO_SOURCES)
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" DESIGN_FILE=$(DESIGN_FILE) bash scripts/check_reset_x.sh $(ECO_SOURCES)

@@ -32,3 +32,36 @@ pce_eco,setup_slack_ns,0.02582
 pce_eco,synth_cells,21831
 pce_eco,timed_endpoints,39177
 pce_eco,wire_length_um,381068
+pce_g12,bench_latency_cycles,14
+pce_g12,bench_lookups_per_kcycle,1000
+pce_g12,bench_workload_end_ns,5283
+pce_g12,bench_workload_start_ns,2616
+pce_g12,cell_area_um2,4623.65
+pce_g12,core_area_um2,37294.5
+pce_g12,die_area_um2,39016.1
+pce_g12,excepted_endpoints,0
+pce_g12,exceptions,1
+pce_g12,hold_slack_ns,0.008146
+pce_g12,period_ns,0.833
+pce_g12,power_mw,93.6252
+pce_g12,setup_slack_ns,0.043613
+pce_g12,synth_cells,21742
+pce_g12,timed_endpoints,39175
+pce_g12,wire_length_um,380137
+pce_g12_eco,bench_latency_cycles,14
+pce_g12_eco,bench_lookups_per_kcycle,1000
+pce_g12_eco,bench_workload_end_ns,5283
+pce_g12_eco,bench_workload_start_ns,2616
+pce_g12_eco,cell_area_um2,4623.65
+pce_g12_eco,core_area_um2,37294.5
+pce_g12_eco,die_area_um2,39016.1
+pce_g12_eco,eco_cells_changed,0
+pce_g12_eco,excepted_endpoints,0
+pce_g12_eco,exceptions,1
+pce_g12_eco,hold_slack_ns,0.008132
+pce_g12_eco,period_ns,0.833
+pce_g12_eco,power_mw,93.7592
+pce_g12_eco,setup_slack_ns,0.026904
+pce_g12_eco,synth_cells,21793
+pce_g12_eco,timed_endpoints,39177
+pce_g12_eco,wire_length_um,383962

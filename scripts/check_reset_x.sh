@@ -4,6 +4,7 @@
 # ==========================================================================
 # FOUR_STATE_SIM names the simulator command, which tools/ sets. It must
 # take -f FILE, --top NAME and plusargs, and exit non-zero on $error.
+# DESIGN_FILE names the design description, design.json unless set.
 set -euo pipefail
 
 root=$(cd "${1:-$(dirname "$0")/..}" && pwd)
@@ -20,7 +21,7 @@ work=build/reset_x
 mkdir -p "$work"
 list=$work/files.f
 
-"${PYTHON:-python3}" - design.json > "$list" <<'EOF'
+"${PYTHON:-python3}" - "${DESIGN_FILE:-design.json}" > "$list" <<'EOF'
 import json, sys
 design = json.load(open(sys.argv[1]))
 for path in design["files"]:
