@@ -378,8 +378,8 @@ covers each are given in the following table. Bench runs are named by their
        metal-only revision reaches at least 0 ps of functional setup at SS
        on every endpoint and 0 ps of hold at FF, with the base at 50 ps or
        more through the match nets.
-     - The trial revisions GE1 to GE3 and their setup reports at SS and
-       hold at FF (run record 012), ``make g12-match-slack`` and
+     - The trial revisions GE1 to GE5 and the freezing trial's whole setup
+       report at SS by class and hold at FF (run record 012), ``make g12-match-slack`` and
        ``make g12-eco-match-slack``, and the sign-off of ``pce_g12_eco``
        in the release run.
    * - DR-24
@@ -407,6 +407,8 @@ covers each are given in the following table. Bench runs are named by their
        positions are fixed inputs of the grade's floorplan, taken from the
        1.1 synthesized netlist and placed design. The grade's starting
        utilization is reported against the floorplan check's 48 to 53%.
-     - ``make g12-floorplan-check`` and ``make g12-handoff-check`` with the
-       1.1 layout as reference (die, core, 13 macros and 215 pins equal),
-       in CI and in the release run.
+     - ``make g12-floorplan-check`` with the 1.1 placed design as
+       reference (die, core, 13 macros and 215 pins equal), in CI and in
+       the sign-off runs, and ``make g12-handoff-check`` with the 1.1
+       routed design as reference (die and 215 pins), in the sign-off
+       runs (R16, R17).

@@ -13,10 +13,12 @@ Cootehill-PCE is the ACL classification slice of the switch. The chip
 carries 16 instances, one per pipeline, each between its parser on the west
 and its action block on the east. The slice is one hardened ASAP7 block,
 ``pce``, with a die of 240.84 x 162.00 um around a core of 236.52 x
-157.68 um. It holds 27,923 standard cells and 13 SRAM macros. The fragment
-rule revision, ``pce_eco``, has the same outline, pins, clock tree and power
-grid, and replaces ``pce`` at the chip level. Only its scan chain 4 is one
-flop longer (section 6).
+157.68 um. It holds 27,534 standard cells, 703 spare cells among them,
+and 13 SRAM macros. The fragment rule revision, ``pce_eco``, has the same
+outline, pins, clock tree, placement, scan chains and power grid, and
+replaces ``pce`` at the chip level. The 1.2 GHz grade, ``pce_g12``, and
+its revision, ``pce_g12_eco``, fill the same slot for the faster part
+(section 9).
 
 Behaviour at the ports is specified in the Cootehill-PCE interface
 specification, and the design, floorplan and budgets in the Cootehill-PCE
@@ -271,15 +273,74 @@ not yet been tried on the abstract.
 the pins, layers, supplies, corners, arcs and constraints that these notes
 give (verification plan, section 12).
 
-9 Status
-========
+9 The 1.2 GHz grade
+===================
 
-Both revisions are released as 1.1. ``make signoff RECORD=1`` on a clean
-checkout of commit fc95bf0 gave a sign-off pass for ``pce`` and ``pce_eco``
-(run R14), with every check that applies passing, and ``make release`` on
-a clean checkout of commit c10614f gave the same at the release bars (run
-R15). The
-figures of these notes come from R14 unless they name another run. The
+The 1.2 GHz grade, ``pce_g12``, and its fragment-rule revision,
+``pce_g12_eco``, fill the same slot of the chip as ``pce``. They have the
+same die, the same pins at the same places on the same layers, the same
+macros and power grid and the same feed points, so the chip takes either
+grade in the same place (Cootehill-PCE specification, section 12). The
+hand-off check of each grade compares its LEF abstract with the 1.1 routed
+layout and finds the die and all 215 pins equal.
+
+The grade runs ``clk`` at 833 ps in functional mode and at 10 ns in shift.
+The key and result budgets stay absolute, because the parser and the action
+block keep their own timing. Reset and scan get half the period, as for the
+1.1 GHz grade. The budgets are given in the following table.
+
+============================= ================== ================
+Ports                         Functional, 833 ps Shift, 10 ns
+============================= ================== ================
+``key_valid``, ``key_data``   410 ps             410 ps
+``res_valid``, ``res_data``   455 ps             455 ps
+``rst_n``                     416.5 ps           5 ns
+``scan_en``, ``scan_in``      416.5 ps           5 ns
+``scan_out``                  416.5 ps           5 ns
+============================= ================== ================
+
+``make g12-handoff`` builds the grade's views into
+``build/pce_g12/handoff/``, and ``make g12-eco`` those of its revision into
+``build/pce_g12_eco/handoff/``, with the same files as section 8. The
+timing models are written from the grade's layout constraints at 833 ps.
+Those constraints add setup uncertainty at two groups of inner registers,
+to keep a reserve for the metal-only revision, which changes no arc at the
+ports. The registers on port paths receive the clock within 18.8 ps of the
+mean at SS in run R16 (at most 41.65 ps).
+
+The grade draws more power at its faster clock, and the SRAM estimates
+scale with it (3.3 mW a rule SRAM and 1.65 mW for each other SRAM). The
+figures of run R16 at TT are given in the following table. SRAM power,
+total power and drop are estimates.
+
+================================== =================== ===================
+Figure                             ``pce_g12``         ``pce_g12_eco``
+================================== =================== ===================
+Standard-cell power, one key       17.80 mW            17.93 mW
+a cycle
+Standard-cell power, no keys       1.12 mW (6.3%)      1.12 mW (6.2%)
+SRAM power (estimate)              75.82 mW            75.83 mW
+Total power (estimate)             93.63 mW            93.76 mW
+Static drop, VDD (estimate)        11.7 mV (1.67%)     11.9 mV (1.69%)
+Static drop, VSS (estimate)        13.4 mV (1.91%)     13.4 mV (1.92%)
+================================== =================== ===================
+
+The grade's scan chains hold the same 6,898 flops in chains of 862 and 863,
+in an order of their own, which ``pce_scan_chains.txt`` in its hand-off
+folder gives.
+
+10 Status
+=========
+
+Release 2.0 holds four levels: ``pce`` and ``pce_eco`` as released in 1.1,
+and the 1.2 GHz grade's ``pce_g12`` and ``pce_g12_eco``. ``make signoff
+RECORD=1`` on a clean checkout of commit 1e8c6b2 gave a sign-off pass for
+all four (run R16), and ``make release`` on a clean checkout of commit
+09eb595 gave the same at the release bars (run R17). The 1.1 levels are
+byte-equal to release 1.1, which ``make signoff RECORD=1`` on commit
+fc95bf0 (run R14) and ``make release`` on commit c10614f (run R15) signed
+off. The figures of these notes come from R14 for the 1.1 GHz grade and
+from R16 for the 1.2 GHz grade, unless they name another run. The
 outline, the pins, the pin order and the power grid are those of release
 1.0, and ``CANDIDATES`` is 24. SRAM timing, SRAM power and the drop rest on
 typical-only SRAM views and are estimates. Release 1.0 is rebuilt from

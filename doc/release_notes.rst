@@ -1,12 +1,145 @@
 .. ==========================================================================
-.. release_notes.rst : releases 1.1 and 1.0 of the slice
+.. release_notes.rst : releases 2.0, 1.1 and 1.0 of the slice
 .. ==========================================================================
 
-==========================================
-Cootehill-PCE release notes, 1.1 and 1.0
-==========================================
+===============================================
+Cootehill-PCE release notes, 2.0, 1.1 and 1.0
+===============================================
 
-1 Release 1.1
+1 Release 2.0
+=============
+
+Release 2.0 adds the 1.2 GHz speed grade of the slice, ``pce_g12``, and its
+fragment-rule revision, ``pce_g12_eco``, a metal-only change on the routed
+``pce_g12`` base. The grade has the function, pins, pin positions,
+pipeline, latency of 14 cycles, 13 SRAMs, outline and scan of release 1.1,
+at 833 ps at SS with the same OCV and uncertainties. It is built from the
+same RTL, with its own constraints, flow settings and design description,
+by the targets of the Makefile with ``GRADE=g12`` (``make g12-final``,
+``make g12-eco``). Release 1.1, ``pce`` and ``pce_eco``, is part of
+release 2.0 unchanged: its synthesized netlist, routed netlists and DEFs
+are byte-equal to release 1.1's, and its figures equal the record of run
+R14.
+
+1.1 Runs
+--------
+
+``make signoff RECORD=1`` on a clean checkout of commit 1e8c6b2 (run R16)
+built and signed off all four levels and recorded their figures in
+``runs/signoff.csv``:
+
+::
+
+  SIGNOFF PASS pce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS pce_g12: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS pce_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+  SIGNOFF PASS pce_g12_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Of its 43 steps, 42 passed. The four-state reset check of the grade's
+revision failed, because it looked for ``design.json`` in a copy that
+holds ``design_g12.json``. Commit 09eb595 mends the script and holds the
+record. ``make release`` on a clean checkout of 09eb595 (run R17) gave the
+following at the release bars:
+
+::
+
+  SIGNOFF PASS pce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pce_g12: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pce_eco: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS pce_g12_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+All 43 steps of R17 passed, in 59.6 minutes, with nothing listed as
+pending. Every figure equals R16's except the mutant score of
+``pce_g12_eco`` (section 1.4), and the record check passed on all four
+levels.
+
+The frozen check of ``pce_g12_eco`` against the grade's final DEF found no
+change in any of its items:
+
+::
+
+  ports, pins, pin_order, outline, clock_tree, placement, base_layers,
+  layer/V7, layer/M8, layer/V8, layer/M9: 0 changes
+  cells_added 0, cells_moved 0, cells_removed 0, cells_resized 0, nets_rerouted 912
+
+1.2 Figures of the 1.2 GHz grade
+--------------------------------
+
+The figures of R16 against each target of the grade are given in the
+following table. SRAM timing, SRAM power and the IR drop rest on
+typical-only SRAM views and are estimates. The layout picture of the grade
+is ``doc/images/pce_g12_layout.png``.
+
+================================ ============================== ========================= =========================
+Target                           Limit                          ``pce_g12``               ``pce_g12_eco``
+================================ ============================== ========================= =========================
+Setup at SS with 5% OCV, func    slack at least 0 at 833 ps     +43.6 ps                  +26.9 ps
+Setup at TT and FF, func         slack at least 0               +194.6 ps, +240.5 ps      +194.5 ps, +240.5 ps
+Setup at SS, shift               slack at least 0 at 10 ns      +4.63 ns                  +4.63 ns
+Hold, func and shift             slack at least 0               +28.2 ps SS, +16.7 ps TT, +28.2 ps SS, +16.6 ps TT,
+                                                                +8.1 ps FF                +8.1 ps FF
+Throughput                       1,000 per 1,000 cycles         1,000                     1,000
+Latency                          at most 16 cycles              14 cycles                 14 cycles
+Port skew at SS, func            at most 41.65 ps               18.8 ps                   18.7 ps
+Die area                         38,600 to 39,400 um2           39,016 um2                39,016 um2
+Outline, macros, pins            those of release 1.1           equal (13 macros, 215     equal
+                                                                pins)
+Starting utilization             48 to 53%                      49.1%                     49.1%
+Synthesized cells                44,000                         21,733                    21,784
+Placed cells, spares included    none                           27,566                    27,566
+Spare cells                      half again of the change       701, 100 ties             407 used
+Static IR drop at TT             at most 3% a rail              1.91% VSS, 1.67% VDD      1.92% VSS, 1.69% VDD
+Power at TT, one key a cycle     none (estimate)                93.63 mW                  93.76 mW
+Idle standard-cell power         at most 15% of full            6.3%                      6.2%
+SLVT share                       at most 28% of cells           5.3%                      5.3%
+ECO cells added or moved         at most 400                    n/a                       0 added, 0 moved
+Frozen base                      unchanged                      n/a                       unchanged, base layers
+                                                                                          included
+Slack through the match nets     50 ps in the base, above 0     +85.6 ps                  +44.2 ps
+SRAM clocks early, SS and FF     aim 45 ps at FF                23.1 to 36.1, 14.0 to     23.1 to 36.1, 14.1 to
+                                                                26.8 ps                   26.8 ps
+Routing, DRC, LVS                0 violations, 0 markers, pass  0, 0, pass                0, 0, pass
+Coverage and mutants             90%; 26 of 30, 14 of 20        100%; 30, 20              100%; 30, 20 (R16), 29,
+                                                                                          20 (R17)
+================================ ============================== ========================= =========================
+
+The grade was closed by the flow's threshold swaps and sizing, with no RTL
+change. Its layout keeps a reserve for the revision at the first priority
+level and at the read-back register, and the base was frozen only after a
+trial revision on it met setup at SS on every endpoint and hold at FF (run
+record 012). The figures of ``pce`` and ``pce_eco`` in R16 equal those of
+section 4, except the mutants of ``pce_eco``, of which 29 of 30 were caught
+in R16 and R17 (section 1.4).
+
+1.3 Deliverables of the grade
+-----------------------------
+
+The grade's views are those of section 3, built by ``make g12-final``,
+``make g12-handoff`` and ``make g12-eco`` into ``build/pce_g12/`` and
+``build/pce_g12_eco/``. ``make g12-handoff-check`` and ``make
+g12-eco-handoff-check`` hold them to the integration notes and to the 1.1
+layout's die and pins, and both passed 61 of 61 in R16. The integration
+notes (section 9) give the grade's budgets and power.
+
+1.4 Open items of release 2.0
+-----------------------------
+
+The open items of release 1.1 (section 5) stand for both grades. In
+addition:
+
+- Each run draws its mutants anew. ``pce_eco`` caught 29 of its 30 in R16
+  and R17, and ``pce_g12_eco`` 30 of 30 in R16 and 29 of 30 in R17 (the
+  bar is 85%), with the same survivor in each. It holds the valid and
+  write terms of a trie level's read load at 1 (``trie_load`` in
+  ``rtl/pce.sv``). A write or an empty slot would then take the trie's
+  read data into its data field, which no later stage reads for such a
+  slot, so the mutant looks equivalent at the ports. It was not proven so,
+  and the testbench and cases are locked.
+- All 13 SRAM clocks of the grade come 14.0 to 26.8 ps early at FF, less
+  than the 33 ps that hold at their inputs needs, and hold repair makes up
+  the rest with buffers.
+
+2 Release 1.1
 =============
 
 Release 1.1 delivers the ACL classification slice in two revisions: the
@@ -47,7 +180,7 @@ DEF and found no change in each of its items:
   layer/V7, layer/M8, layer/V8, layer/M9: 0 changes
   cells_added 0, cells_moved 0, cells_removed 0, cells_resized 0
 
-1.1 Spare cells
+2.1 Spare cells
 ---------------
 
 The spare set is derived from the fragment change mapped onto the spare
@@ -77,15 +210,15 @@ TIELOx1 (RVT)           all          100      ties
 The synthesized size and the starting utilization leave the spares out, as
 before, and the placement report gives them on a line of their own.
 
-1.2 Release 1.0
+2.2 Release 1.0
 ---------------
 
 Release 1.0 is rebuilt from commit 2d379ae (runs R11 and R12, run records
 009 and 010). In it the revision added 209 cells to the routed base, so any
 change, the fragment rule included, needed new base layers.
 
-2 Deliverables
-==============
+3 Deliverables of release 1.1
+=============================
 
 Each revision is delivered as the views in the following table. Nothing
 built is committed; each view is rebuilt from the checkout by the make
@@ -115,8 +248,8 @@ same scan chains, since the new bit is a spare flop. The Cootehill-PCE
 integration notes describe the views, the clock, reset, scan, power feed
 and port budgets.
 
-3 Figures against the targets
-=============================
+4 Figures of release 1.1
+========================
 
 The figures of R14 against each target are given in the following table.
 SRAM timing, SRAM power and the IR drop rest on typical-only SRAM views and
@@ -151,8 +284,8 @@ Routing, DRC, LVS                0 violations, 0 markers, pass  0, 0, pass      
 Coverage and mutants             90%; 26 of 30, 14 of 20        100%; 30, 20              100%; 30, 20
 ================================ ============================== ========================= =========================
 
-4 Open items
-============
+5 Open items of release 1.1
+===========================
 
 - The tries do not hold every prefix set of the specification. Deep chains
   of nested subnets fit 5 of 7 prefixes and ten clustered /24s with 20 hosts

@@ -32,6 +32,12 @@ database, wired from its spare cells. Ports, packet and table
 formats, ordering and reset behaviour at the ports are specified in the
 Cootehill-PCE interface specification.
 
+A faster part of the switch runs its pipelines at 1.2 GHz. For it the same
+slice is closed at 833 ps as the speed grade ``pce_g12``, with its own
+metal-only revision ``pce_g12_eco``, in the same outline and pins and from
+the same RTL (section 12). Sections 1 to 11 describe the 1.1 GHz grade,
+and hold for the 1.2 GHz grade except where section 12 says otherwise.
+
 The targets of the block are given in the following table, each with the
 figure that the design was planned for and the figure measured on the
 routed design. The measured figures come from run R14 (``make signoff`` on
@@ -1009,3 +1015,197 @@ would have to grow to 313.2 x 208.8 um at about 31% utilization, outside
 the specification's outline. A value other than 24 changes the candidate
 range of the interface specification (sections 4 and 5.5) and the rule
 columns, which hold three and two SRAMs for 20 and two and two for 16.
+
+12 The 1.2 GHz grade
+====================
+
+The switch has a faster part whose pipelines run at 1.2 GHz. Release 2.0
+closes the same slice for it as a speed grade, ``pce_g12``, with the same
+function, pins, pin order, pipeline, latency of 14 cycles, 13 SRAMs,
+outline and scan, at a period of 833 ps at SS with the same OCV and
+uncertainties, and the 10 ns shift clock. Its fragment-rule revision,
+``pce_g12_eco``, is a metal-only change on the routed ``pce_g12`` base, as
+in section 10. Both grades are built and signed off from one checkout, and
+the 1.1 GHz grade's RTL, netlist, scripts and layout are those of release
+1.1 (DR-24).
+
+12.1 Build
+----------
+
+The grade is built by the same targets with ``GRADE=g12`` (or ``make
+g12-final``, ``make g12-eco`` and so on) into ``build/pce_g12/`` and
+``build/pce_g12_eco/``. It reads its own design description
+(``design_g12.json``, 0.833 ns), constraints (``constraints/g12/``), flow
+settings (``flow/g12/config.mk``) and revision settings
+(``flow/g12/eco.mk``), and its sign-off configurations
+(``signoff/pce_g12.toml`` and ``signoff/pce_g12_eco.toml``) include the
+locked ``pce_g12.limits.toml``. The RTL is the 1.1 RTL, unchanged. The
+first trial met every stage at 833 ps by threshold voltage and sizing
+alone (run record 012), so no RTL change was made.
+
+The grade's floorplan takes the outline, the channels and the macro
+columns from the 1.1 synthesized netlist, and the scan pins from the 1.1
+placed design, so the die (240.84 x 162.00 um), the core, the 13 macros and
+all 215 pins stand where they stand in release 1.1 (DR-25). The grade's own
+synthesized netlist of 21,742 cells gives a starting utilization of
+49.1% on that core, within the floorplan check's 48 to 53%.
+
+Settings that only the grade has are the following.
+
+- The layout constraints give the registers of the first priority level,
+  which load the match nets, 50 ps, and the read-back register
+  ``u_slot_c10.config_out[3]`` 60 ps, of setup uncertainty above the 27 ps,
+  so that the base keeps the slack that the revision's gate and select
+  pairs spend (section 12.4). Sign-off's functional constraints have none
+  of it.
+- Cells that global placement leaves over a macro column, where halos and
+  the gaps between stacked SRAMs hold no rows, are moved to the column's
+  edge on the side of their nets before legalization
+  (``flow/column_sides.tcl``).
+- The spare set (``flow/g12/spare_set.txt``) is mapped from the grade's own
+  netlist, and the revision's spare assignment takes the scarcest types
+  first, taps base nets whose new loads lie over 80 um away with a spare
+  buffer, and takes the spare flop that does not end a scan chain.
+
+12.2 Stage budgets
+------------------
+
+The budgets of section 8.2 become the following at 833 ps, with the same
+flop, gate, derate and SRAM assumptions. Port delays stay absolute, because
+the parser and the action block keep their own timing, so the port stages
+lose the whole 76 ps. Reset and scan inputs get half the period outside in
+functional mode, 416.5 ps. Rows that involve an SRAM are estimates.
+
+================================ =========== ==============================================
+Path                             Budget (ps) Derivation
+================================ =========== ==============================================
+Register to register             666         (833 - 27 - 22 - 6) / 1.05 - 75
+Register to SRAM input           587         (833 - 27 - 55 - 50 - 6) / 1.05 - 75
+SRAM output to register          560         (833 + 50 - 27 - 22 - 6 - 240) / 1.05
+Rule data to C10                 616         register to register, less the ECO's 50 ps
+P11 and P12                      666         register to register
+P12 to action SRAM (A13)         587         register to SRAM input
+Key pin to key register          350         (833 - 410 - 27 - 22 - 6) / 1.05
+``key_valid`` to key gate        300         (833 - 410 - 27 - 45 - 30 - 6) / 1.05
+Result register to result pins   254         (833 - 455 - 27 - 6) / 1.05 - 75
+================================ =========== ==============================================
+
+The worst slacks that run R16 measured on the routed grade, base
+``pce_g12`` and revision ``pce_g12_eco``, are given in the following
+table. The base's worst setup path at SS runs inside the source
+trie, from a level 1 field address register to a level 2 read code. The
+revision's runs from the R9 slot's configuration field through the read
+mux into the C10 slot's, which the new write decode loads as well. The
+worst hold path at FF of both is the key bus into the key register. Paths
+that touch an SRAM are estimates.
+
+===== ====== ================== ================ ================== ================
+Mode  Corner Base setup         Base hold        Revision setup     Revision hold
+===== ====== ================== ================ ================== ================
+func  SS     +43.6 ps           +28.2 ps         +26.9 ps           +28.2 ps
+func  TT     +194.6 ps          +16.7 ps         +194.5 ps          +16.6 ps
+func  FF     +240.5 ps          +8.1 ps          +240.5 ps          +8.1 ps
+shift SS     +4.63 ns           +28.2 ps         +4.63 ns           +28.2 ps
+shift TT     +4.72 ns           +16.7 ps         +4.72 ns           +16.6 ps
+shift FF     +4.77 ns           +8.1 ps          +4.77 ns           +8.1 ps
+===== ====== ================== ================ ================== ================
+
+Port delays count from the mean clock arrival at the registers, as in
+section 8.2. In run R16 the 209 registers on port paths receive the clock
+within 18.8 ps of that mean at SS (at most 41.65 ps, 5% of the period),
+and all registers within 25.0 ps.
+
+12.3 SRAM clocks
+----------------
+
+The SRAM clock pins are hung on the register tree early, as in section 8.3,
+with the same aim of 45 ps at the fast corner. ``make g12-sram-clock-offsets``
+measured the offsets after routing in run R16: 23.1 to 36.1 ps early at the
+slow corner (29.9 ps on average, against a register mean of 217.0 ps) and
+14.0 to 26.8 ps early at the fast corner (20.5 ps on average, against
+132.1 ps). All 13 SRAMs come out less than the 33 ps that hold at their
+inputs needs at the fast corner, and the flow's hold repair makes up the
+rest at their inputs. The grade's hold at FF is +8.1 ps. These figures
+rest on the typical-only SRAM views and are estimates.
+
+12.4 ECO reserve
+----------------
+
+The grade keeps the reserve of section 8.4 on every path that its
+metal-only revision lengthens, not only through the match nets (DR-23).
+Its layout constraints give the first priority level's registers, the
+loads of the match nets, 50 ps of setup uncertainty above the 27 ps, and
+the read-back register ``u_slot_c10.config_out[3]`` 60 ps. The flow's
+repair therefore keeps that much more slack on the paths into those
+registers, while sign-off's functional constraints time them as every
+other register.
+
+The base was frozen only after a trial metal-only revision on it reached
+at least 0 ps of functional setup at SS on every endpoint and at least 0 ps
+of hold at FF, with the base at 50 ps or more through the match nets. The
+trials and their worst paths are in run record 012. In the frozen build,
+``make g12-match-slack`` gives +85.6 ps through the match nets of the base
+and ``make g12-eco-match-slack`` +44.2 ps through the spare gate pairs of
+the revision. The revision's worst setup path at SS has +26.9 ps in
+sign-off and its worst hold path at FF +8.1 ps. Hold in the change needed
+no repair.
+
+12.5 Threshold voltages, power and drop
+---------------------------------------
+
+SLVT cells are 5.3% of the routed grade (run R16), against at most 28%,
+and 12.9% in the first trial (run G1). The flow's repair chooses the
+threshold voltage of each cell by slack, and most flops stay RVT scan
+flops.
+
+The power of the grade at TT over the workload window (2,616 to 5,283 ns of
+the workload run at 833 ps) is given in the following table, from run R16.
+The SRAM figures are the macros' Liberty power plus the specification's
+estimates for the grade, 3.3 mW a rule SRAM and 1.65 mW for each other
+SRAM, so they and the totals are estimates.
+
+=============================== ================== ==================
+Part                            ``pce_g12``        ``pce_g12_eco``
+=============================== ================== ==================
+Standard cells, one key a cycle 17.80 mW           17.93 mW
+Standard cells, no keys         1.12 mW            1.12 mW
+Ratio, no keys to full          6.3%               6.2%
+Leakage                         1.71 mW            1.71 mW
+SRAMs (estimate)                75.8 mW            75.8 mW
+Total (estimate)                93.6 mW            93.8 mW
+=============================== ================== ==================
+
+The idle standard-cell power is within the 15% limit. The static drop at
+TT with the feed points of section 7.2 and the grade's SRAM figures is
+1.91% (13.4 mV) on VSS and 1.67% (11.7 mV) on VDD in the base, and 1.92%
+and 1.69% in the revision, within 3% a rail. These figures rest on the
+SRAM estimates.
+
+12.6 Spare cells
+----------------
+
+The grade's spare set is derived from its own mapping of the fragment
+rule, as in section 10.1, and is written to ``flow/g12/spare_set.txt`` by
+``make g12-spare-set``. The decode and match clusters are those of the
+1.1 GHz grade. The C10 cluster's mapping differs, and is given in the
+following table with the cells that the mapped change uses and the spares.
+
+========= ========================= ========== ======
+Cluster   Type                      Used       Spares
+========= ========================= ========== ======
+C10       NAND2x1 (RVT)             4          6
+C10       NOR2x1 (RVT)              5          8
+C10       INVx1 (RVT)               3          5
+C10       AOI21x1 (RVT)             2          3
+C10       BUFx4 (RVT)               1          2
+C10       NAND2x2 (SLVT), select    2          3
+C10       SDFHx1 (RVT), flop        1          2
+========= ========================= ========== ======
+
+That is 701 spares and 100 TIELOx1 cells, 67.4 um2. The revision uses 407
+of them, among them six BUFx4 (five for wide nets and one that taps the
+reset leaf ``u_reset_tree.leaf[2]``, whose farthest new load lies 123 um
+away) and the
+spare flop ``spare_c10_flop_0``. ``make g12-eco-provisions`` holds the
+grade's placed and final netlists to the same spare counts, ties, spare
+flops and distances as the 1.1 GHz grade's.

@@ -10,7 +10,9 @@ Cootehill-PCE runs
 ======
 
 Each run that decided something has a record beside this file. Runs
-named E are of the fragment-rule revision ``pce_eco``. The figures
+named E are of the fragment-rule revision ``pce_eco``, runs named G of the
+1.2 GHz grade's base ``pce_g12`` at 833 ps, and runs named GE of its
+revision ``pce_g12_eco``. The figures
 of every run are given in the following table. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, hold at the
 fast corner with 8 ps; "ideal" marks timing before the clock tree, and a
@@ -20,32 +22,49 @@ changed nets incrementally and reports no global-route overflow of its own,
 so its overflow is marked "not read". An ECO trial's figures are those of
 the flow's final stage report, and its overflow is that of its base.
 
-===== ======== ========= ============ ========= ========== ========= ======== ===== ========== ===========================
-Run   Commit   Stage     WNS (ps)     TNS (ps)  Hold (ps)  Overflow  DRC      Cells Area (um2) Record
-===== ======== ========= ============ ========= ========== ========= ======== ===== ========== ===========================
-R1    68ec1db  synthesis 0 (estimate) 0         not run    not run   not run  21739 2862       001-candidates.rst
-R2    a984204  model     n/a          n/a       n/a        n/a       n/a      n/a   n/a        002-trie-capacity.rst
-R3    c9af0d5  placement 0            0         -4.2 ideal none      not run  23414 4230       003-first-placement.rst
-R4    ae22e35  sign-off  0 (+28.8)    0         +9.0       none      0        25838 4476       004-first-route.rst
-R5    b8d52f5  power, IR n/a          n/a       n/a        n/a       n/a      25785 4445       005-ir-drop.rst
-R6    bf82610  sign-off  0 (+57.3)    0         +9.0       none      0        25785 4445       006-signoff.rst
-R7    695be2d  sign-off  0 (+38.1)    0         +9.4       none      0        27923 4648       007-second-review.rst
-E1    695be2d  sign-off  0 (+38.1)    0         +9.4       none      0        28132 4667       008-eco.rst
-R8    0ec7f9a  sign-off  0 (+38.1)    0         +9.4       none      0        27923 4648       008-eco.rst
-R9    b45f9c7  synthesis n/a          n/a       not run    not run   not run  21648 3229       001-candidates.rst
-R10   375e79d  sign-off  0 (+37.7)    0         +8.2       1 (M6)    0        28205 4689       009-freeze.rst
-E2    375e79d  sign-off  0 (+15.8)    0         +7.8       not read  0        28413 4708       009-freeze.rst
-R11   2d379ae  sign-off  0 (+38.1)    0         +9.4       none      0        27923 4648       009-freeze.rst
-E3    2d379ae  sign-off  0 (+38.1)    0         +9.4       not read  0        28132 4667       009-freeze.rst
-R12   2d379ae  release   0 (+38.1)    0         +9.4       none      0        27923 4648       010-release.rst
-E4    2d379ae  release   0 (+38.1)    0         +9.4       not read  0        28132 4667       010-release.rst
-E5    none     ECO trial -182.2       -18576.3  +9.3       1 (M2)    0        27939 4684       011-spares.rst
-E6    none     ECO trial 0 (+12.0)    0         +10.0      not read  0        n/a   n/a        011-spares.rst
-E7    81cd001  ECO trial 0 (+35.3)    0         +7.7       1 (M2)    0        28450 4697       011-spares.rst
-E8    fc95bf0  ECO trial 0 (+20.4)    0         +9.2       none      0        27534 4651       011-spares.rst
-R13   81cd001  sign-off  pass, base   not kept  not kept   1 (M2)    0        28450 4697       011-spares.rst
-R14   fc95bf0  sign-off  0 (+56.8)    0         +8.1       none      0        27534 4651       011-spares.rst
-E9    fc95bf0  sign-off  0 (+25.8)    0         +8.2       not read  0        27534 4651       011-spares.rst
-R15   c10614f  release   0 (+56.8)    0         +8.1       none      0        27534 4651       011-spares.rst
-E10   c10614f  release   0 (+25.8)    0         +8.2       not read  0        27534 4651       011-spares.rst
-===== ======== ========= ============ ========= ========== ========= ======== ===== ========== ===========================
+===== ======== ========= ============ ========= ========== ========= ======== ======== ========== ===========================
+Run   Commit   Stage     WNS (ps)     TNS (ps)  Hold (ps)  Overflow  DRC      Cells    Area (um2) Record
+===== ======== ========= ============ ========= ========== ========= ======== ======== ========== ===========================
+R1    68ec1db  synthesis 0 (estimate) 0         not run    not run   not run  21739    2862       001-candidates.rst
+R2    a984204  model     n/a          n/a       n/a        n/a       n/a      n/a      n/a        002-trie-capacity.rst
+R3    c9af0d5  placement 0            0         -4.2 ideal none      not run  23414    4230       003-first-placement.rst
+R4    ae22e35  sign-off  0 (+28.8)    0         +9.0       none      0        25838    4476       004-first-route.rst
+R5    b8d52f5  power, IR n/a          n/a       n/a        n/a       n/a      25785    4445       005-ir-drop.rst
+R6    bf82610  sign-off  0 (+57.3)    0         +9.0       none      0        25785    4445       006-signoff.rst
+R7    695be2d  sign-off  0 (+38.1)    0         +9.4       none      0        27923    4648       007-second-review.rst
+E1    695be2d  sign-off  0 (+38.1)    0         +9.4       none      0        28132    4667       008-eco.rst
+R8    0ec7f9a  sign-off  0 (+38.1)    0         +9.4       none      0        27923    4648       008-eco.rst
+R9    b45f9c7  synthesis n/a          n/a       not run    not run   not run  21648    3229       001-candidates.rst
+R10   375e79d  sign-off  0 (+37.7)    0         +8.2       1 (M6)    0        28205    4689       009-freeze.rst
+E2    375e79d  sign-off  0 (+15.8)    0         +7.8       not read  0        28413    4708       009-freeze.rst
+R11   2d379ae  sign-off  0 (+38.1)    0         +9.4       none      0        27923    4648       009-freeze.rst
+E3    2d379ae  sign-off  0 (+38.1)    0         +9.4       not read  0        28132    4667       009-freeze.rst
+R12   2d379ae  release   0 (+38.1)    0         +9.4       none      0        27923    4648       010-release.rst
+E4    2d379ae  release   0 (+38.1)    0         +9.4       not read  0        28132    4667       010-release.rst
+E5    none     ECO trial -182.2       -18576.3  +9.3       1 (M2)    0        27939    4684       011-spares.rst
+E6    none     ECO trial 0 (+12.0)    0         +10.0      not read  0        n/a      n/a        011-spares.rst
+E7    81cd001  ECO trial 0 (+35.3)    0         +7.7       1 (M2)    0        28450    4697       011-spares.rst
+E8    fc95bf0  ECO trial 0 (+20.4)    0         +9.2       none      0        27534    4651       011-spares.rst
+R13   81cd001  sign-off  pass, base   not kept  not kept   1 (M2)    0        28450    4697       011-spares.rst
+R14   fc95bf0  sign-off  0 (+56.8)    0         +8.1       none      0        27534    4651       011-spares.rst
+E9    fc95bf0  sign-off  0 (+25.8)    0         +8.2       not read  0        27534    4651       011-spares.rst
+R15   c10614f  release   0 (+56.8)    0         +8.1       none      0        27534    4651       011-spares.rst
+E10   c10614f  release   0 (+25.8)    0         +8.2       not read  0        27534    4651       011-spares.rst
+G1    none     route     0 (+33.5)    0         +12.7      none      0        27755    not kept   012-speed-grade.rst
+G2    137a564  route     0 (+28.8)    0         +9.4       none      0        not kept not kept   012-speed-grade.rst
+GE1   137a564  ECO trial -251.2       -285.3    +9.4       not read  0        n/a      n/a        012-speed-grade.rst
+G3    f980ea4  sign-off  0 (+40.6)    0         +6.0       3 (M6)    0        27665    4623       012-speed-grade.rst
+GE2   none     ECO trial 0 (+30.7)    0         +5.7       not read  0        n/a      n/a        012-speed-grade.rst
+GE3   03fa1df  ECO trial 0 (+30.7)    0         +5.7       not read  0        n/a      n/a        012-speed-grade.rst
+G4    1e8c6b2  route     0 (+32.6)    0         +8.2       none      0        27566    4624       012-speed-grade.rst
+GE4   none     ECO trial 0 (+2.1)     0         +8.2       not read  0        n/a      n/a        012-speed-grade.rst
+GE5   1e8c6b2  ECO trial 0 (+18.3)    0         +8.2       not read  0        n/a      n/a        012-speed-grade.rst
+R16   1e8c6b2  sign-off  0 (+56.8)    0         +8.1       none      0        27534    4651       013-release-2.0.rst
+E11   1e8c6b2  sign-off  0 (+25.8)    0         +8.2       not read  0        27534    4651       013-release-2.0.rst
+G5    1e8c6b2  sign-off  0 (+43.6)    0         +8.1       none      0        27566    4624       013-release-2.0.rst
+GE6   1e8c6b2  sign-off  0 (+26.9)    0         +8.1       not read  0        27566    4624       013-release-2.0.rst
+R17   09eb595  release   0 (+56.8)    0         +8.1       none      0        27534    4651       013-release-2.0.rst
+E12   09eb595  release   0 (+25.8)    0         +8.2       not read  0        27534    4651       013-release-2.0.rst
+G6    09eb595  release   0 (+43.6)    0         +8.1       none      0        27566    4624       013-release-2.0.rst
+GE7   09eb595  release   0 (+26.9)    0         +8.1       not read  0        27566    4624       013-release-2.0.rst
+===== ======== ========= ============ ========= ========== ========= ======== ======== ========== ===========================
