@@ -121,3 +121,11 @@ but one. ``pce_g12_eco`` drew the survivor of ``pce_eco`` this time, and
 caught 29 of 30 mutants (96.7%, the bar is 85%), where R16 caught 30 of 30.
 Nothing failed and nothing was waived. Simulation with cell delays was not
 run, as before.
+
+3 CI
+====
+
+``.ci/run`` on a clean clone with an empty home folder passed 24 of 24
+steps, the grade's ten among them, in 21 minutes at commit 1e8c6b2 (beside
+R16) and in 13 minutes at commit 1ed8b36, which changes only documents and
+run records after R17.
