@@ -289,6 +289,15 @@ release11-unchanged:
 	$(MAKE) --no-print-directory final eco
 	sha256sum --strict --check runs/release_1.1.sha256
 
+# The 1.2 GHz grade's synthesized netlist, and the routed netlists and DEFs
+# of its base and revision, must equal those of release 2.0, whose hashes
+# were taken from the release run's build with sha256sum.
+.PHONY: release20-unchanged
+release20-unchanged:
+	@test -z "$(GRADE)" || { echo "release20-unchanged: run it without GRADE"; exit 1; }
+	$(MAKE) --no-print-directory GRADE=g12 final eco
+	sha256sum --strict --check runs/release_2.0.sha256
+
 # Scaled copy of the layout picture for the README
 readme-picture: $(BUILD)/final.done
 	mkdir -p doc/images
