@@ -80,7 +80,8 @@ $(ECO_STAMPS)/$(1).sha: $(3) FORCE
 	if cmp -s $$@.$$$$ $$@; then rm $$@.$$$$; else mv $$@.$$$$ $$@; echo "eco $(1): inputs changed"; fi
 endef
 
-ECO_SOURCE_INPUTS = $(RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv model/*.py tests/cases/*)) $(DESIGN_FILE) \
+# The derivative's cases, in a folder below tests/cases, are not the revision's.
+ECO_SOURCE_INPUTS = $(RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv model/*.py tests/cases/*.*)) $(DESIGN_FILE) \
                     $(ECO_PATCHES) eco/design.py
 ECO_SYNTH_INPUTS  = $(wildcard $(CONSTRAINTS)/*.sdc) tools/synth.tcl tools/flow.mk tools/eco.mk $(FLOW_SETTINGS)
 ECO_LAYOUT_INPUTS = $(BUILD)/final/pce.odb $(REPORTS)/scan_chains.txt eco/cones.py eco/logic.py eco/assign.py \
