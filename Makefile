@@ -2,8 +2,10 @@
 # Makefile : build stages of the pce slice
 # ==========================================================================
 
-# A speed grade is built with GRADE set, from its own constraints and flow
-# settings, in a folder of its own. Without GRADE, the 1.1 GHz grade.
+# A member of the family other than the 1.1 GHz slice is built with GRADE
+# set, from its own design description and settings, in a folder of its own:
+# g12 is the 1.2 GHz speed grade, c16 the 16-candidate derivative. Without
+# GRADE, the 1.1 GHz slice.
 GRADE ?=
 ifeq ($(GRADE),)
 LEVEL         = pce
@@ -22,9 +24,19 @@ DESIGN_FILE   = design_g12.json
 SPARE_SET_FILE = flow/g12/spare_set.txt
 ECO_SETTINGS  = flow/g12/eco.mk
 PLACE_HOOKS   = flow/g12/global_placement.tcl flow/column_sides.tcl
+else ifeq ($(GRADE),c16)
+LEVEL         = pce_c16
+CONSTRAINTS   = constraints
+FLOW_CONFIG   = flow/c16/config.mk
+FLOW_SETTINGS = flow/config.mk flow/c16/config.mk
+DESIGN_FILE   = design_c16.json
+PLACE_HOOKS   = flow/c16/global_placement.tcl flow/column_sides.tcl
+FLOORPLAN_SCRIPT = flow/c16/floorplan.py
+FLOORPLAN_CHECK_OPTIONS = --rule-srams 4
 else
-$(error GRADE=$(GRADE): the grades are g12 and the default)
+$(error GRADE=$(GRADE): the members are g12, c16 and the default)
 endif
+FLOORPLAN_SCRIPT ?= flow/floorplan.py
 PERIOD_PS := $(shell sed -n 's/^set clock_period \([0-9]*\).*/\1/p' $(CONSTRAINTS)/func.sdc)
 
 BUILD   = build/$(LEVEL)
@@ -32,6 +44,11 @@ REPORTS = $(BUILD)/reports
 STAMPS  = $(BUILD)/stamps
 
 RTL = rtl/pce_pkg.sv $(filter-out rtl/pce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# The derivative's sources are those that its design description names.
+ifeq ($(GRADE),c16)
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+endif
 
 .DEFAULT_GOAL := place
 
@@ -76,10 +93,13 @@ CTS_INPUTS       = flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl flow/ct
 ROUTE_INPUTS     = flow/stage_report.tcl flow/picture.tcl $(FLOW_SETTINGS) tools/flow.mk
 FINAL_INPUTS     = flow/stage_report.tcl flow/picture.tcl $(FLOW_SETTINGS) tools/flow.mk
 HANDOFF_INPUTS   = flow/handoff.tcl flow/open_supply_pins.py $(wildcard $(CONSTRAINTS)/*.sdc) tools/flow.mk
+ifeq ($(GRADE),c16)
+FLOORPLAN_INPUTS += $(FLOORPLAN_SCRIPT)
+endif
 
-# A grade's outline, channels, macros and pins are those of the 1.1 GHz
-# grade's placed design, which is built first.
-ifneq ($(GRADE),)
+# The speed grade's outline, channels, macros and pins are those of the
+# 1.1 GHz grade's placed design, which is built first.
+ifeq ($(GRADE),g12)
 REFERENCE = build/pce
 FLOORPLAN_REFERENCE = --outline-netlist $(REFERENCE)/synth/pce.v --pin-def $(REFERENCE)/place/pce.def
 FLOORPLAN_INPUTS += $(REFERENCE)/synth/pce.v $(REFERENCE)/place/pce.def
@@ -91,7 +111,7 @@ reference-place:
 endif
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS),,))
-$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(BUILD)/synth.done $(if $(GRADE),reference-place),))
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(BUILD)/synth.done $(if $(REFERENCE),reference-place),))
 $(eval $(call stamp,place,$(PLACE_INPUTS),$(BUILD)/floorplan.done,floorplan))
 $(eval $(call stamp,checks,$(CHECK_INPUTS),$(BUILD)/place.done,place))
 $(eval $(call stamp,cts,$(CTS_INPUTS),$(BUILD)/place.done,place))
@@ -134,7 +154,7 @@ $(BUILD)/synth.done: $(STAMPS)/synth.sha
 $(BUILD)/floorplan.done: $(STAMPS)/floorplan.sha
 	@mkdir -p $(BUILD)/floorplan
 	$(start_clock)
-	$(PYTHON) flow/floorplan.py --netlist $(BUILD)/synth/pce.v --platform $(FLOW_HOME)/platforms/asap7 \
+	$(PYTHON) $(FLOORPLAN_SCRIPT) --netlist $(BUILD)/synth/pce.v --platform $(FLOW_HOME)/platforms/asap7 \
 	  --out $(BUILD)/floorplan $(FLOORPLAN_REFERENCE)
 	$(run_floorplan)
 	$(call stop_clock,floorplan)
@@ -229,7 +249,7 @@ equivalence: $(BUILD)/place.done
 # Constraints and taps of the placed design, before routing
 early: $(BUILD)/place.done
 	@$(start_clock)
-	signoff run signoff/pce.toml --early $(BUILD)/place/pce.def --out build/signoff/early
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place/pce.def --out build/signoff/early-$(LEVEL)
 	$(call stop_clock,early)
 
 # Placed design against the floorplan and scan targets
@@ -238,7 +258,7 @@ floorplan-check: $(BUILD)/place.done
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/pce.def --config flow/config.mk \
 	  $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a \
 	    asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeram7_64x256,--lef $(PLATFORM_LEF)/$(lef).lef) \
-	  $(FLOORPLAN_CHECK_REFERENCE) | tee $(REPORTS)/floorplan_check.txt
+	  $(FLOORPLAN_CHECK_REFERENCE) $(FLOORPLAN_CHECK_OPTIONS) | tee $(REPORTS)/floorplan_check.txt
 
 # What the fragment-rule ECO needs in the base netlist, the placed one unless
 # PROVISIONS_NETLIST names another
@@ -273,11 +293,13 @@ ci:
 # checks. The revisions are built by their own steps.
 signoff: $(BUILD)/final.done $(BUILD)/handoff.done
 	$(MAKE) --no-print-directory GRADE=g12 final handoff
+	$(MAKE) --no-print-directory GRADE=c16 final handoff
 	PYTHON="$(PYTHON)" bash scripts/signoff.sh
 
 # The same build and checks at the command's release bars
 release: $(BUILD)/final.done $(BUILD)/handoff.done
 	$(MAKE) --no-print-directory GRADE=g12 final handoff
+	$(MAKE) --no-print-directory GRADE=c16 final handoff
 	PYTHON="$(PYTHON)" RELEASE=1 bash scripts/signoff.sh
 
 # The 1.1 GHz grade's synthesized netlist, and the routed netlists and DEFs
@@ -371,3 +393,7 @@ eco-sram-clock-offsets: $(ECO_BUILD)/final.done
 # The 1.2 GHz grade's stages and checks, as make g12-final, g12-eco and so on
 g12-%:
 	$(MAKE) --no-print-directory GRADE=g12 $*
+
+# The derivative's stages and checks, as make c16-place, c16-final and so on
+c16-%:
+	$(MAKE) --no-print-directory GRADE=c16 $*

@@ -134,8 +134,8 @@ def check_macros(report, design, lef):
     report.item("macro_count", dict(counts) == MACRO_COUNT,
                 ", ".join(f"{master} {counts[master]} of {want}" for master, want in MACRO_COUNT.items()))
 
-    # Orientation by role. Rule SRAMs west of the band face east (FN), those
-    # east of it face west (N).
+    # Orientation by role. Rule SRAMs west of the band face east (FN, or S
+    # flipped north to south), those east of it face west (N, or FS).
     rule_x = sorted(c.x for c in macros.values() if c.master == RULE_MASTER)
     band_x = (rule_x[0] + rule_x[-1]) / 2 if rule_x else 0.0
     wrong = []
@@ -152,14 +152,15 @@ def check_macros(report, design, lef):
             continue
         if role == "rule":
             role = "west rule" if component.x < band_x else "east rule"
-            want = "FN" if role == "west rule" else "N"
+            want = ("FN", "S") if role == "west rule" else ("N", "FS")
         columns[role].append(component)
-        if component.orient != want:
-            wrong.append(f"{name}: {component.orient}, wants {want}")
+        wants = want if isinstance(want, tuple) else (want,)
+        if component.orient not in wants:
+            wrong.append(f"{name}: {component.orient}, wants {' or '.join(wants)}")
         if component.status != "FIXED":
             wrong.append(f"{name}: {component.status or 'unplaced'}")
     report.item("macro_orientation", not wrong,
-                "R0 or MY by column, all fixed" if not wrong else "; ".join(wrong[:6]))
+                "pins toward their logic by column, all fixed" if not wrong else "; ".join(wrong[:6]))
 
     # Column order west to east.
     order = ["source trie", "destination trie", "west rule", "east rule", "action"]
@@ -527,7 +528,10 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEF files: technology, cells, macros")
     parser.add_argument("--config", required=True, help="flow settings (config.mk)")
     parser.add_argument("--reference-def", help="DEF whose die, core, macros and pins the placed DEF keeps")
+    parser.add_argument("--rule-srams", type=int, default=MACRO_COUNT[RULE_MASTER],
+                        help="rule SRAMs of the design (default: the slice's six)")
     args = parser.parse_args()
+    MACRO_COUNT[RULE_MASTER] = args.rule_srams
 
     report = Report()
     try:

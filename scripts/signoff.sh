@@ -2,9 +2,9 @@
 # ==========================================================================
 # signoff.sh : whole sign-off of every level and the own checks
 # ==========================================================================
-# The layouts are built by make before this runs. The two grades run side by
-# side, each as a list of steps that go on when one fails; the last line
-# counts the steps of both.
+# The layouts are built by make before this runs. The two grades and the
+# derivative run side by side, each as a list of steps that go on when one
+# fails; the last line counts the steps of all three.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -32,9 +32,9 @@ if [ "${RELEASE:-0}" = 1 ]; then
     accepted="PASS"
 fi
 
-# Steps of one grade: the base with its own checks, then the fragment-rule
-# revision. Arguments: the grade (empty for 1.1 GHz) and the suffix of its
-# step names.
+# Steps of one member: the base with its own checks, then, but for the
+# derivative, the fragment-rule revision. Arguments: GRADE (empty for the
+# 1.1 GHz slice) and the suffix of its step names.
 grade_steps() {
     local grade=$1 suffix=$2
     local level=pce${grade:+_$grade}
@@ -50,10 +50,14 @@ grade_steps() {
     step floorplan$suffix "${run_make[@]}" floorplan-check
     step reset_x$suffix "${run_make[@]}" reset-x
     step scan_shift$suffix "${run_make[@]}" scan-shift SCAN_NETLIST=$build/final/pce.v
-    step eco_provisions$suffix "${run_make[@]}" eco-provisions PROVISIONS_NETLIST=$build/final/pce.v PROVISIONS_DEF=$build/final/pce.def
     step handoff$suffix "${run_make[@]}" handoff-check
-    step match_slack$suffix "${run_make[@]}" match-slack
     step sram_clocks$suffix "${run_make[@]}" sram-clock-offsets
+
+    # The derivative has the fragment rule in its RTL, so it has no spares,
+    # no match-net reserve and no revision.
+    [ "$grade" = c16 ] && return
+    step eco_provisions$suffix "${run_make[@]}" eco-provisions PROVISIONS_NETLIST=$build/final/pce.v PROVISIONS_DEF=$build/final/pce.def
+    step match_slack$suffix "${run_make[@]}" match-slack
 
     # ---- Fragment-rule revision ----------------------------------------------
     step eco$suffix "${run_make[@]}" eco
@@ -77,6 +81,7 @@ run_grade() {
         source scripts/steps.sh
         grade_steps "$grade" "$suffix"
         [ "$grade" = "" ] && step release11 make --no-print-directory release11-unchanged
+        [ "$grade" = g12 ] && step release20 make --no-print-directory release20-unchanged
         echo "$passed $failed ${failures[*]:-}" > $OUT/logs/$name.count
     ) > $OUT/logs/$name.out 2>&1
 }
@@ -84,12 +89,13 @@ run_grade() {
 rm -f $OUT/logs/*.count
 run_grade "" "" grade_1g1 &
 run_grade g12 _g12 grade_1g2 &
+run_grade c16 _c16 derivative_c16 &
 wait
 
 passed=0
 failed=0
 failures=()
-for name in grade_1g1 grade_1g2; do
+for name in grade_1g1 grade_1g2 derivative_c16; do
     cat $OUT/logs/$name.out
     if [ ! -f $OUT/logs/$name.count ]; then
         echo "FAIL  $name: its steps ended without a count"
