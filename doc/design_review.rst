@@ -40,6 +40,15 @@ requirements, both locked limits files, the locked testbench and the 1.1
 release's specification, sign-off configurations, run records and floorplan
 script. No locked limit was found to misstate the requirements.
 
+Findings DR-26 to DR-29 concern release 3.0, the 16-candidate derivative
+``pce_c16`` (Cootehill-PCE specification, section 13). The plan of the
+derivative was reviewed against the requirements, the locked limits of the
+slice and of the derivative, and the released specification, interface
+specification, package, ingress, rule array and priority RTL, floorplan
+script, ECO patches, case generator and run record R9. The derivative's
+limits file was found without a misstatement, its die goal reachable only
+with the fix of DR-26.
+
 2 Findings
 ==========
 
@@ -412,3 +421,69 @@ covers each are given in the following table. Bench runs are named by their
        the sign-off runs, and ``make g12-handoff-check`` with the 1.1
        routed design as reference (die and 215 pins), in the sign-off
        runs (R16, R17).
+   * - DR-26
+     - The derivative's die misses its area goal. A trie column of three
+       42 um SRAMs with two halos below, between and above them is
+       143.28 um, taller than the 50% core. With about 3,735 um2 of cells
+       the core grows to 215.0 x 143.4 um at 48.2% starting utilization,
+       inside the floorplan check's band, and the die is 32,400 um2, over
+       the specification's 31,900.
+     - High
+     - The derivative's floorplan stacks the trie SRAMs with one halo at
+       each column end and two between them (138.96 um), so that 50%
+       starting utilization alone sets the core.
+     - ``make c16-floorplan`` (core 211.03 x 140.67 um, die 215.35 x
+       144.99 um, 31,224 um2), ``make c16-floorplan-check`` (51.1% placed,
+       within 48 to 53%) and sign-off's goal on the die area, in CI and in
+       the sign-off runs.
+   * - DR-27
+     - Folding the rule into the shared RTL breaks the released revisions.
+       The revision builds apply their patch to a copy with ``--forward``,
+       so edited package, priority or top sources make its hunks fail or
+       declare the control bit twice, and ``pce_eco``, ``pce_g12_eco`` and
+       the planted faults no longer build, while the 1.1 netlist hash still
+       passes. Release 2.0 had no recorded hashes.
+     - High
+     - Every source, constraint, script and setting that the 1.1 and 2.0
+       builds and their patches read stays byte-identical. The make files
+       only gain the derivative's targets, and the revision's case list
+       skips folders below ``tests/cases``, which leaves its input hashes
+       as they were. The derivative's candidate count and rule live in
+       ``rtl/c16/``, which only ``design_c16.json`` names. The 2.0
+       synthesized netlist and the routed netlists and DEFs of ``pce_g12``
+       and ``pce_g12_eco`` were hashed from release 2.0's build before any
+       other change (``runs/release_2.0.sha256``).
+     - ``make release11-unchanged`` and ``make release20-unchanged``, which
+       build both revisions, in CI and in every sign-off run.
+   * - DR-28
+     - The derivative's spares would serve no named change. With the rule
+       and its bit in the netlist, base and revision are one netlist, so
+       spares derived from the rule serve no change of either. Placed
+       beside the match loads and the C10 field only, they would not serve
+       a change of which port fields count either, since its decode would
+       read the port-field registers from up to 100 um away, as trial E5
+       did.
+     - Medium
+     - The derivative carries no spare cells and no match-net reserve. A
+       later change of the rule is a base-layer ECO, or gets a spare set
+       derived from it once the customer names it.
+     - The derivative's placement report (0 spare cells), and the README
+       and release notes.
+   * - DR-29
+     - Regenerated cases fail on the derivative and miss its new bound. The
+       base cases expect control bit 3 to read zero and no fragment to be
+       blocked, which the derivative's live bit fails. The bound probes
+       (rule entries 24 and 31, candidate 28 of bucket 5, the staging
+       case's candidate 20) are fixed numbers, so at 16 candidates no case
+       writes candidates 16 to 23 while a present row is partly staged, and
+       an RTL whose bound stayed at 24 would lose that row's quarters and
+       still pass.
+     - Medium
+     - The derivative's bench runs the revision's twelve cases generated at
+       16 candidates with the bit live (``model/c16/gen_c16_cases.py``,
+       ``tests/cases/c16``). The bound and staging probes take their
+       candidates from the count, and at 24 the generator writes the
+       revision's cases byte for byte.
+     - ``+test=staging`` and ``+test=fragment`` of the derivative's bench,
+       the planted fault ``c16_rule_bound`` (caught by
+       ``+test=staging``), and ``scripts/check_c16_cases.sh`` in CI.

@@ -38,6 +38,11 @@ metal-only revision ``pce_g12_eco``, in the same outline and pins and from
 the same RTL (section 12). Sections 1 to 11 describe the 1.1 GHz grade,
 and hold for the 1.2 GHz grade except where section 12 says otherwise.
 
+Line cards that need fewer rules a bucket take the derivative ``pce_c16``:
+16 candidates a bucket, 11 SRAMs, a smaller outline and the fragment rule in
+its RTL behind control bit 3, at 1.1 GHz (section 13). It holds sections 1
+to 9 except where section 13 says otherwise, and carries no spare cells.
+
 The targets of the block are given in the following table, each with the
 figure that the design was planned for and the figure measured on the
 routed design. The measured figures come from run R14 (``make signoff`` on
@@ -1209,3 +1214,201 @@ away) and the
 spare flop ``spare_c10_flop_0``. ``make g12-eco-provisions`` holds the
 grade's placed and final netlists to the same spare counts, ties, spare
 flops and distances as the 1.1 GHz grade's.
+
+13 The 16-candidate derivative
+==============================
+
+Some line cards of the switch family need fewer rules a bucket and budget
+area and power a slice more tightly. Release 3.0 adds the derivative
+``pce_c16`` for them: 16 candidates a bucket (1,024 rules in four rule
+SRAMs), 11 SRAMs in all, at 909 ps. Ports, pin names and order, key and
+result formats, the configuration protocol, the pipeline, the latency of 14
+cycles and the three cycles from rule data to winner are those of ``pce``.
+A configuration access to a rule candidate of 16 to 31 behaves as one to an
+entry beyond a table (Cootehill-PCE interface specification, section 4).
+Releases 1.1 and 2.0 are built from the same checkout and stay unchanged
+(DR-27).
+
+13.1 Function and build
+-----------------------
+
+The derivative has the fragment rule of section 10 in its RTL, behind the
+same configuration bit, which reset clears. With the bit clear it behaves
+cycle for cycle as the base does at 16 candidates, and with it set as the
+revision does, so one netlist delivers both revisions of the requirements,
+and the customer's choice costs a configuration write. The rule's flop is
+on the C10 leaf and its gates lie on the match nets, as in section 10.
+
+The derivative is built with ``GRADE=c16`` (or ``make c16-final`` and so
+on) into ``build/pce_c16/``. Its design description ``design_c16.json``
+names ``rtl/c16/pce_pkg.sv`` (``CANDIDATES`` of 16 and the rule's bit),
+``rtl/c16/pce.sv`` (the rule) and ``rtl/c16/pce_priority.sv`` (the C10
+leaf clock brought out), and the slice's other sources. The derivative
+reads the slice's constraints, and its flow settings
+(``flow/c16/config.mk``) change only the floorplan script, the placement
+hooks and the trial's path report. Its sign-off configuration
+``signoff/pce_c16.toml`` includes the locked ``pce_c16.limits.toml``.
+Synthesis gives 19,597 cells, 19,586 without the SRAMs (run D1), against
+the specification's ceiling of 39,000.
+
+13.2 Spare cells
+----------------
+
+The derivative carries no spare cells and keeps no match-net reserve
+(DR-28). With the rule and its bit in the netlist, no late change that the
+requirements name is left, and section 10's rule derives spares from a
+named change only. A later change of the rule's semantics is therefore a
+base-layer ECO. If the customer names an alternative before tapeout, a
+spare set is derived from it, with decode clusters at the port-field
+registers, as in section 10.1.
+
+13.3 Outline and columns
+------------------------
+
+The outline is 3:2 east-west at 50% starting utilization, from the
+derivative's own synthesized netlist. The trie SRAMs stack with one halo
+(2.16 um) at each end of their columns and two between them, 138.96 um in
+all, so that utilization, not the trie column, sets the core (DR-26). The
+sizes are given in the following table (run D6).
+
+============================== ============ ==========================================
+Item                           Figure       Derivation
+============================== ============ ==========================================
+Macro area                     11,140 um2   7 x 16.72 x 42.0 + 4 x 33.25 x 46.8
+Cell area at synthesis         3,699 um2    scan flops counted as their scan twins
+Core                           211.03 x     (11,140 + 3,699) / 0.50 = 29,686 um2 at
+                               140.67 um    3:2, rows of 0.27 um
+Die                            215.35 x     core and 2.16 um on each side, 31,224 um2
+                               144.99 um    (goal 30,000 to 31,900)
+Starting utilization           50.0%        synthesized netlist
+Placed utilization             51.1%        within the floorplan check's 48 to 53%
+============================== ============ ==========================================
+
+The column order is the slice's, west to east: the ingress channel, the
+source and destination trie columns, the destination channel, the west
+rule column, the comparator band, the east rule column, the crossing
+channel, the action SRAM and the egress channel. The channels take widths
+in proportion to the cell area of their regions, as in section 6.2, except
+that the crossing and egress channels, which hold only the result path,
+keep two halos and four microns of rows, and the band gets the 8.64 um that
+this saves. The band routes 1,024 read bits and 1,024 write bits between
+the rule columns' pin edges. The columns and channels are given in the
+following table, with the macros' placed edges and the core's west edge
+at 2.16 um.
+
+===================== ========== ==================== ================================
+Column or channel     x (um)     Width (um)           Macros, bottoms (um)
+===================== ========== ==================== ================================
+Ingress channel       2.16       27.22
+Source trie           29.38      16.72                R0, 5.14, 51.46 and 97.78
+Destination trie      50.54      16.72                MY, as the source trie
+Destination channel   67.26      15.25
+West rule column      82.51      33.25                MY, 17.81 and 80.30
+Comparator band       115.76     30.25
+East rule column      146.02     33.25                MX, 17.83 and 80.33
+Crossing channel      179.27     8.65
+Action SRAM           187.92     16.72                R0, 51.46
+Egress channel        204.64     8.55
+===================== ========== ==================== ================================
+
+Each rule SRAM's 256 read pins lie along the lowest 12 um of its pin edge.
+The east rule column is flipped north to south, so that its read pins lie
+at the upper end of each SRAM, and the four groups of read registers stand
+at different heights of the band. With both columns upright, the registers
+of the two lower SRAMs filled the band beside them and the global route
+overflowed at the lower east corner (runs D2 and D3). A flipped SRAM's
+origin sits half an M4 pitch (0.024 um) off the grid, where its pins meet
+the tracks. Every macro keeps its halo as a soft blockage, the gaps
+between stacked SRAMs are soft blockages, and the band has a density cap
+of 50% for global placement, which is dropped before legalization. In run
+D5 the global route had no overflow, its fullest cell at 93% of what
+detailed routing can fill.
+
+Key and configuration pins are on the west edge, result pins on the east
+edge, and scan pins on the south edge, in the slice's order, with the clock
+and reset at the south centre. The feed points follow the chip's 40 um
+bump grid of section 7.2 over the derivative's core: 20 VDD and 15 VSS
+points.
+
+13.4 Stage budgets and slack
+----------------------------
+
+The budgets of section 8.2 hold at 909 ps, but rule data to C10, which
+keeps no ECO reserve in the derivative and has the register-to-register
+budget of 738 ps. The trial's paths under 50 ps at SS after global
+routing are given by class in run record 014. Rule data through the
+comparators and the fragment gates had none.
+
+The worst slacks of the routed derivative are given in the following
+table (run R18). The worst setup path at SS runs from the key register
+into the T1 slot (``u_ingress.key[85]`` to ``u_slot_t1.lookup_out[7]``).
+The worst hold path at FF runs from a destination port table register to
+the key register's scan input. Paths that touch an SRAM are estimates.
+
+===== ====== ================== ================
+Mode  Corner Worst setup slack  Worst hold slack
+===== ====== ================== ================
+func  SS     +49.2 ps           +37.8 ps
+func  TT     +233.8 ps          +21.7 ps
+func  FF     +280.1 ps          +8.7 ps
+shift SS     +4.60 ns           +37.8 ps
+shift TT     +4.69 ns           +21.7 ps
+shift FF     +4.75 ns           +8.7 ps
+===== ====== ================== ================
+
+The 209 registers on port paths receive the clock within 17.5 ps of the
+register mean at SS (at most 45.45 ps).
+
+13.5 SRAM clocks
+----------------
+
+The SRAM clock pins are hung on the register tree early, as in section
+8.3. ``make c16-sram-clock-offsets`` measured the offsets after routing
+(run R18), against a register mean of 212.0 ps at the slow corner and
+127.2 ps at the fast one. They are given in the following table, and rest
+on the typical-only SRAM views.
+
+=========================== ================= =================
+SRAM                        Early, slow (ps)  Early, fast (ps)
+=========================== ================= =================
+Source trie level 1         33.9              21.0
+Source trie level 2         38.3              25.9
+Source trie level 3         37.4              24.8
+Destination trie level 1    33.9              18.1
+Destination trie level 2    37.5              24.1
+Destination trie level 3    40.0              26.4
+Rule SRAM 0                 39.7              23.5
+Rule SRAM 1                 32.7              22.9
+Rule SRAM 2                 34.0              24.2
+Rule SRAM 3                 30.8              21.1
+Action                      28.0              17.9
+=========================== ================= =================
+
+All 11 SRAMs come out less than the 33 ps early that hold at their inputs
+needs at the fast corner, and the flow's hold repair makes up the rest at
+their inputs. The derivative's hold at FF is +8.7 ps.
+
+13.6 Power, drop and threshold voltages
+---------------------------------------
+
+The power at TT over the workload window (2,390 to 5,300 ns of the
+workload run) and over the idle run's window is given in the following
+table (run R18). The SRAM figures are the macros' Liberty power plus the
+specification's estimates (3.0 mW a rule SRAM and 1.5 mW for each other
+SRAM), so they and the totals are estimates.
+
+=============================== ================== ==================
+Part                            One key a cycle    No keys
+                                (mW)               (mW)
+=============================== ================== ==================
+Standard cells                  13.57              0.88
+SRAMs (estimate)                56.97              56.47
+Total (estimate)                70.54              57.35
+=============================== ================== ==================
+
+With no keys the standard cells draw 6.5% of their power at one key a
+cycle, against the limit of 15%. Leakage is about 1.45 mW in both runs,
+SRAMs included. The static drop at TT with the feed points
+of section 13.3 is 1.47% (10.3 mV) on VSS and 1.25% (8.7 mV) on VDD,
+within 3% a rail, and rests on the SRAM estimates. SLVT cells are 7.4% of
+the routed derivative's 23,976 cells, against at most 28%.
