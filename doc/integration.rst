@@ -329,7 +329,53 @@ The grade's scan chains hold the same 6,898 flops in chains of 862 and 863,
 in an order of their own, which ``pce_scan_chains.txt`` in its hand-off
 folder gives.
 
-10 Status
+10 The 16-candidate derivative
+==============================
+
+The derivative ``pce_c16`` is a slice of its own for line cards that need
+16 rules a bucket (Cootehill-PCE specification, section 13). It has the
+ports, pin names, pin layers, pin order, packet and result formats,
+latency of 14 cycles and scan ports of ``pce``, and runs ``clk`` at 909 ps
+with the budgets of section 3. It is not a drop-in for ``pce``: its die is
+215.35 x 144.99 um (31,224 um2), so its pins stand at other places along
+the same edges. The key bus runs on the west edge from ``key_data[0]`` at
+y = 14.94 um to ``key_valid`` at y = 130.04 um, the result bus on the east
+edge from ``res_data[0]`` at y = 15.37 um to ``res_valid`` at y =
+129.61 um, and ``rst_n`` and ``clk`` sit at x = 118.43 and 119.44 um on the
+south edge, beside the scan ports. The LEF abstract in its hand-off folder
+gives every pin.
+
+Function differs from ``pce`` in two ways that software sees (interface
+specification, sections 4, 5.1 and 5.5). Rule candidates 16 to 31 are
+beyond the table, so each bucket holds 16 rules and the rule index of a
+hit names candidates 0 to 15. Control register bit 3, ``frag_rule``, is
+written and read as in ``pce_eco``, and reset clears it, so the derivative
+behaves as the base until software sets it. The derivative carries no
+spare cells: a later change of the rule is a new base-layer revision.
+
+``make c16-handoff`` builds its views into ``build/pce_c16/handoff/``, with
+the files of section 8. Its scan chains hold 6,298 flops in chains of 787
+and 788. The feed points follow the chip's 40 um bump grid over the
+derivative's core, 20 for VDD and 15 for VSS, and are listed in
+``signoff/pce_c16.toml``. The figures of run R18 at TT are given in the
+following table. SRAM power, total power and drop are estimates.
+
+================================== ===================
+Figure                             ``pce_c16``
+================================== ===================
+Standard-cell power, one key       13.57 mW
+a cycle
+Standard-cell power, no keys       0.88 mW (6.5%)
+SRAM power (estimate)              56.97 mW
+Total power (estimate)             70.54 mW
+Static drop, VDD (estimate)        8.7 mV (1.25%)
+Static drop, VSS (estimate)        10.3 mV (1.47%)
+================================== ===================
+
+The registers on port paths receive the clock within 17.5 ps of the mean
+at SS (at most 45.45 ps).
+
+11 Status
 =========
 
 Release 2.0 holds four levels: ``pce`` and ``pce_eco`` as released in 1.1,

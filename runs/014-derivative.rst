@@ -73,8 +73,9 @@ D5 flips the east rule column north to south. Its read pins then lie at the
 upper end of each SRAM, and the four groups of read registers stand at
 different heights of the band (west 17.8 to 30.1 um and 80.3 to 92.6 um,
 east 52.3 to 64.6 um and 114.8 to 127.1 um). The flipped SRAMs sit half an
-M4 pitch off the grid, where their pins meet the tracks; the first D5 run
-stopped with DRT-0073 because they did not. The global route had no
+M4 pitch off the grid, where their pins meet the tracks. The first D5 run
+placed them on the grid, and global routing stopped because their pins had
+no access point. The global route had no
 overflow, its fullest cell at 93% in the ingress channel, with 4% less
 wire than D2. The D5 paths under 50 ps are given by class in the following
 table.

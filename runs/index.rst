@@ -11,8 +11,9 @@ Cootehill-PCE runs
 
 Each run that decided something has a record beside this file. Runs
 named E are of the fragment-rule revision ``pce_eco``, runs named G of the
-1.2 GHz grade's base ``pce_g12`` at 833 ps, and runs named GE of its
-revision ``pce_g12_eco``. The figures
+1.2 GHz grade's base ``pce_g12`` at 833 ps, runs named GE of its
+revision ``pce_g12_eco``, and runs named D of the 16-candidate derivative
+``pce_c16``. The figures
 of every run are given in the following table. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, hold at the
 fast corner with 8 ps; "ideal" marks timing before the clock tree, and a
@@ -20,7 +21,9 @@ figure in parentheses is the worst slack where WNS is 0. Area is
 standard-cell area without taps, macros excluded. An ECO run routes its
 changed nets incrementally and reports no global-route overflow of its own,
 so its overflow is marked "not read". An ECO trial's figures are those of
-the flow's final stage report, and its overflow is that of its base.
+the flow's final stage report, and its overflow is that of its base. A
+``grt`` run is judged after global routing with the flow's repair, and its
+cells are the placed ones.
 
 ===== ======== ========= ============ ========= ========== ========= ======== ======== ========== ===========================
 Run   Commit   Stage     WNS (ps)     TNS (ps)  Hold (ps)  Overflow  DRC      Cells    Area (um2) Record
@@ -67,4 +70,10 @@ R17   09eb595  release   0 (+56.8)    0         +8.1       none      0        27
 E12   09eb595  release   0 (+25.8)    0         +8.2       not read  0        27534    4651       013-release-2.0.rst
 G6    09eb595  release   0 (+43.6)    0         +8.1       none      0        27566    4624       013-release-2.0.rst
 GE7   09eb595  release   0 (+26.9)    0         +8.1       not read  0        27566    4624       013-release-2.0.rst
+D1    fed367b  synthesis -55.8 est.   n/a       not run    not run   not run  19597    not kept   014-derivative.rst
+D2    none     grt       0 (+35.8)    0         not run    34        not run  21906    not kept   014-derivative.rst
+D3    none     grt       0 (+32.2)    0         not run    1 (M3)    not run  21823    not kept   014-derivative.rst
+D4    none     grt       0 (+35.9)    0         not run    10        not run  22448    not kept   014-derivative.rst
+D5    none     timing    0 (+49.2)    0         +8.7       none      not run  23976    4117       014-derivative.rst
+D6    900fffb  sign-off  0 (+49.2)    0         +8.7       none      0        23976    4117       014-derivative.rst
 ===== ======== ========= ============ ========= ========== ========= ======== ======== ========== ===========================
