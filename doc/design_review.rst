@@ -444,11 +444,14 @@ covers each are given in the following table. Bench runs are named by their
        the planted faults no longer build, while the 1.1 netlist hash still
        passes. Release 2.0 had no recorded hashes.
      - High
-     - Every source, constraint, script and setting that the 1.1 and 2.0
-       builds and their patches read stays byte-identical. The make files
-       only gain the derivative's targets, and the revision's case list
-       skips folders below ``tests/cases``, which leaves its input hashes
-       as they were. The derivative's candidate count and rule live in
+     - Every source, constraint, layout script and setting that the 1.1
+       and 2.0 builds and their patches read stays byte-identical. The
+       make files only gain the derivative's targets, the revision's case
+       list skips folders below ``tests/cases``, which leaves its input
+       hashes as they were, and the flow check of the placed design
+       accepts mirrored macros. None of these changes what the 1.1 and
+       2.0 layouts are built from. The derivative's candidate count and
+       rule live in
        ``rtl/c16/``, which only ``design_c16.json`` names. The 2.0
        synthesized netlist and the routed netlists and DEFs of ``pce_g12``
        and ``pce_g12_eco`` were hashed from release 2.0's build before any

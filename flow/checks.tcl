@@ -81,7 +81,9 @@ foreach inst [$block getInsts] {
   if { ![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM" } {
     fail "macro $name is not fixed"
   }
-  if { [$inst getOrient] ni {R0 MY} } {
+  # A macro may be mirrored, since its pins stay on the same edge or the
+  # opposite one, but never turned by a quarter.
+  if { [$inst getOrient] ni {R0 MY MX R180} } {
     fail "macro $name is turned to [$inst getOrient]"
   }
   if { $x % $grid || $y % $grid } {
