@@ -2,9 +2,9 @@
 # ==========================================================================
 # signoff.sh : whole sign-off of every level and the own checks
 # ==========================================================================
-# The layouts are built by make before this runs. The two grades and the
-# derivative run side by side, each as a list of steps that go on when one
-# fails; the last line counts the steps of all three.
+# The layouts are built by make before this runs. The two grades run side
+# by side and the derivative after them, each as a list of steps that go on
+# when one fails; the last line counts the steps of all three.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -89,8 +89,11 @@ run_grade() {
 rm -f $OUT/logs/*.count
 run_grade "" "" grade_1g1 &
 run_grade g12 _g12 grade_1g2 &
-run_grade c16 _c16 derivative_c16 &
 wait
+
+# Three sign-off runs side by side need more memory than the build machine
+# has (48 GB), so the derivative follows the two grades.
+run_grade c16 _c16 derivative_c16
 
 passed=0
 failed=0
