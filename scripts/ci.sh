@@ -111,6 +111,11 @@ c16_steps() {
     step c16_scan_shift make --no-print-directory GRADE=c16 scan-shift
 }
 
+# ---- Port equivalence of the listed mutants -------------------------------
+mutant_steps() {
+    step mutant_proofs bash scripts/prove_mutants.sh
+}
+
 # The case generator rewrites tests/cases while the slice is placed, and
 # every other chain starts once both are done, since the revisions copy the
 # cases and the grade's floorplan reads the slice's placement.
@@ -121,12 +126,13 @@ wait
 chain slice slice_steps &
 chain g12 g12_steps &
 chain c16 c16_steps &
+chain mutants mutant_steps &
 wait
 
 passed=0
 failed=0
 failures=()
-for name in model cases slice_flow slice slice_release g12 g12_release c16; do
+for name in model cases slice_flow slice slice_release g12 g12_release c16 mutants; do
     cat $LOGS/$name.out
     if [ ! -f $LOGS/$name.count ]; then
         echo "FAIL  $name: its steps ended without a count"
