@@ -13,7 +13,8 @@ Each run that decided something has a record beside this file. Runs
 named E are of the fragment-rule revision ``pce_eco``, runs named G of the
 1.2 GHz grade's base ``pce_g12`` at 833 ps, runs named GE of its
 revision ``pce_g12_eco``, and runs named D of the 16-candidate derivative
-``pce_c16``. The figures
+``pce_c16``. Runs named M are proofs about a mutant of the revision, and their WNS
+column gives the proof's verdict. The figures
 of every run are given in the following table. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, hold at the
 fast corner with 8 ps; "ideal" marks timing before the clock tree, and a
@@ -76,4 +77,10 @@ D3    none     grt       0 (+32.2)    0         not run    1 (M3)    not run  21
 D4    none     grt       0 (+35.9)    0         not run    10        not run  22448    not kept   014-derivative.rst
 D5    none     timing    0 (+49.2)    0         +8.7       none      not run  23976    4117       014-derivative.rst
 D6    900fffb  sign-off  0 (+49.2)    0         +8.7       none      0        23976    4117       014-derivative.rst
+M1    none     proof     refused      n/a       n/a        n/a       n/a      n/a      n/a        015-trie-load-mutant.rst
+M2    none     proof     differs      n/a       n/a        n/a       n/a      n/a      n/a        015-trie-load-mutant.rst
+M3    none     proof     undecided    n/a       n/a        n/a       n/a      n/a      n/a        015-trie-load-mutant.rst
+M4    none     proof     undecided    n/a       n/a        n/a       n/a      n/a      n/a        015-trie-load-mutant.rst
+M5    e4d341c  proof     proved       n/a       n/a        n/a       n/a      n/a      n/a        015-trie-load-mutant.rst
+M6    e4d341c  proof     differs      n/a       n/a        n/a       n/a      n/a      n/a        015-trie-load-mutant.rst
 ===== ======== ========= ============ ========= ========== ========= ======== ======== ========== ===========================
