@@ -15,6 +15,22 @@ pce,setup_slack_ns,0.056834
 pce,synth_cells,21648
 pce,timed_endpoints,39175
 pce,wire_length_um,376232
+pce_c16,bench_latency_cycles,14
+pce_c16,bench_lookups_per_kcycle,1000
+pce_c16,bench_workload_end_ns,5300
+pce_c16,bench_workload_start_ns,2390
+pce_c16,cell_area_um2,4116.6
+pce_c16,core_area_um2,29685.9
+pce_c16,die_area_um2,31223.9
+pce_c16,excepted_endpoints,0
+pce_c16,exceptions,1
+pce_c16,hold_slack_ns,0.008733
+pce_c16,period_ns,0.909
+pce_c16,power_mw,70.5396
+pce_c16,setup_slack_ns,0.049235
+pce_c16,synth_cells,19586
+pce_c16,timed_endpoints,35115
+pce_c16,wire_length_um,297220
 pce_eco,bench_latency_cycles,14
 pce_eco,bench_lookups_per_kcycle,1000
 pce_eco,bench_workload_end_ns,5765
