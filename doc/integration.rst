@@ -378,18 +378,20 @@ at SS (at most 45.45 ps).
 11 Status
 =========
 
-Release 2.0 holds four levels: ``pce`` and ``pce_eco`` as released in 1.1,
-and the 1.2 GHz grade's ``pce_g12`` and ``pce_g12_eco``. ``make signoff
-RECORD=1`` on a clean checkout of commit 1e8c6b2 gave a sign-off pass for
-all four (run R16), and ``make release`` on a clean checkout of commit
-09eb595 gave the same at the release bars (run R17). The 1.1 levels are
-byte-equal to release 1.1, which ``make signoff RECORD=1`` on commit
-fc95bf0 (run R14) and ``make release`` on commit c10614f (run R15) signed
-off. The figures of these notes come from R14 for the 1.1 GHz grade and
-from R16 for the 1.2 GHz grade, unless they name another run. The
-outline, the pins, the pin order and the power grid are those of release
-1.0, and ``CANDIDATES`` is 24. SRAM timing, SRAM power and the drop rest on
-typical-only SRAM views and are estimates. Release 1.0 is rebuilt from
+Release 3.0 holds five levels: ``pce`` and ``pce_eco`` as released in 1.1,
+``pce_g12`` and ``pce_g12_eco`` as released in 2.0, and the derivative
+``pce_c16``. ``make signoff RECORD=1`` on a clean checkout of commit
+ca23257 gave a sign-off pass for all five (run R18), and ``make release``
+on a clean checkout of commit 98f4683 gave the same at the release bars
+(run R19). The 1.1 and 2.0 levels are byte-equal to those releases, which
+runs R14 and R15 (1.1) and R16 and R17 (2.0) signed off. The figures of
+these notes come from R14 for the 1.1 GHz grade, from R16 for the 1.2 GHz
+grade and from R18 for the derivative, unless they name another run. The
+outline, the pins, the pin order and the power grid of the four released
+levels are those of release 1.0, and their ``CANDIDATES`` is 24. The
+derivative has its own outline and 16 candidates (section 10). SRAM
+timing, SRAM power and the drop rest on typical-only SRAM views and are
+estimates. Release 1.0 is rebuilt from
 commit 2d379ae.
 
 The base carries 703 spare cells and 100 tie cells for the fragment rule,

@@ -1,12 +1,135 @@
 .. ==========================================================================
-.. release_notes.rst : releases 2.0, 1.1 and 1.0 of the slice
+.. release_notes.rst : releases 3.0, 2.0, 1.1 and 1.0 of the slice
 .. ==========================================================================
 
-===============================================
-Cootehill-PCE release notes, 2.0, 1.1 and 1.0
-===============================================
+====================================================
+Cootehill-PCE release notes, 3.0, 2.0, 1.1 and 1.0
+====================================================
 
-1 Release 2.0
+1 Release 3.0
+=============
+
+Release 3.0 adds the 16-candidate derivative ``pce_c16`` for line cards
+that need fewer rules a bucket: 16 candidates a bucket (1,024 rules in four
+rule SRAMs), 11 SRAMs and a die of 31,224 um2, about 20% smaller than the
+slice's, at 1.1 GHz. Ports, pin names and order, formats, the
+configuration protocol, the pipeline and the latency of 14 cycles are
+those of ``pce``. The fragment rule is in the derivative's RTL behind
+control bit 3, which reset clears, so one netlist serves both revisions of
+the requirements, and the customer's choice costs a configuration write.
+A configuration access to a rule candidate of 16 to 31 behaves as one to
+an entry beyond a table (interface specification, section 4). Releases 1.1
+and 2.0 are part of release 3.0 unchanged: their synthesized netlists,
+routed netlists and DEFs are byte-equal to those releases', and their
+figures equal the records of runs R14 and R16.
+
+The derivative carries no spare cells and keeps no match-net reserve. With
+the rule and its bit in the netlist, no late change that the requirements
+name is left, and spares derived from the rule would serve no change of
+either revision (design review DR-28). A later change of the rule's
+semantics is therefore a base-layer ECO, or, if the customer names it
+before tapeout, gets a spare set derived from it.
+
+1.1 Runs
+--------
+
+The sources signed off are those of commit ca23257. Later commits add
+the proof of the revisions' mutant survivor and its CI step, the record,
+run records and documents, and change no source of any level. ``make
+signoff RECORD=1`` on a clean checkout of ca23257 (run R18) built and
+signed off all five levels, passed all 53 of its steps in 78.9 minutes and
+recorded the figures in ``runs/signoff.csv``:
+
+::
+
+  SIGNOFF PASS pce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS pce_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+  SIGNOFF PASS pce_g12: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS pce_g12_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+  SIGNOFF PASS pce_c16: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The rows of the four released levels came out byte-equal to the record,
+and ``make release11-unchanged`` and ``make release20-unchanged`` passed.
+``make release`` on a clean checkout of commit 98f4683 (run R19), which
+holds that record, gave the following at the release bars. All 53 steps
+passed in 79.8 minutes, nothing is listed as pending, and every figure
+equals R18's:
+
+::
+
+  SIGNOFF PASS pce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pce_eco: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS pce_g12: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pce_g12_eco: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS pce_c16: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+A first attempt at R19 was stopped when the machine's cache ran out of
+disk space, full of earlier runs' build folders, so that the project's own
+checks could not write their logs. It was run again from an empty build
+folder.
+
+1.2 Figures of the derivative
+-----------------------------
+
+The figures of R18 against each target of the derivative are given in the
+following table. SRAM timing, SRAM power and the IR drop rest on
+typical-only SRAM views and are estimates. The layout picture is
+``doc/images/pce_c16_layout.png``.
+
+================================ ============================== =================================
+Target                           Limit                          ``pce_c16``
+================================ ============================== =================================
+Setup at SS with 5% OCV, func    slack at least 0 at 909 ps     +49.2 ps
+Setup at TT and FF, func         slack at least 0               +233.8 ps, +280.1 ps
+Setup at SS, TT and FF, shift    slack at least 0 at 10 ns      +4.60, +4.69, +4.75 ns
+Hold, func and shift             slack at least 0               +37.8 ps SS, +21.7 ps TT,
+                                                                +8.7 ps FF
+Throughput                       1,000 per 1,000 cycles         1,000
+Latency, rule data to winner     at most 16 and 3 cycles        14 and 3 cycles
+Port budgets                     410 ps in, 455 ps out          met, port skew 17.5 ps at SS
+Die area                         30,000 to 31,900 um2           31,224 um2 (215.35 x 144.99 um)
+Starting utilization             50%, 3:2 east-west             50.0% (211.03 x 140.67 um core),
+                                                                51.1% placed
+Synthesized cells                at most 39,000                 19,577 without buffers and ties
+Placed and routed cells          n/a                            23,976, no spare cells
+SLVT share                       at most 28% of cells           7.4%
+Static IR drop at TT             at most 3% a rail              1.47% VSS (10.3 mV), 1.25% VDD
+Idle standard-cell power         at most 15% of full            6.5% (0.88 of 13.57 mW)
+Total power at TT (estimate)     none                           70.54 mW, 56.97 mW in SRAMs
+Scan                             eight chains, shift simulated  8 chains of 787 and 788, pass
+Four-state reset check           no unknown control output      pass
+Coverage, mutants                90%; 85% of 30, 70% of 20      100%; 100%, 100%
+Planted faults                   caught                         13 of 13
+================================ ============================== =================================
+
+1.3 Deliverables of the derivative
+----------------------------------
+
+The derivative's views are those of section 4, built by ``make
+c16-final`` and ``make c16-handoff`` into ``build/pce_c16/``. ``make
+c16-handoff-check`` holds them to the integration notes, and passed 59 of
+59 in R18. The integration notes (section 10) give its pins, budgets,
+feed points and power.
+
+1.4 Open items of release 3.0
+-----------------------------
+
+The open items of releases 1.1 and 2.0 (sections 2.4 and 6) stand for
+the derivative too. In addition:
+
+- All 11 SRAM clocks of the derivative come 17.9 to 26.4 ps early at FF,
+  less than the 33 ps that hold at their inputs needs, and hold repair
+  makes up the rest with buffers.
+- The derivative has no spare cells, so any change of it needs new base
+  layers.
+- The trie read load mutant of the revisions (section 2.4) is now proved
+  equivalent at the ports with scan enable low, by an unbounded model
+  check of a miter (run record 015), which CI runs. The equivalence
+  checker did not decide it. With scan enable free it is not equivalent.
+  In R18 sign-off drew it in both revisions and set it aside by its own
+  analysis, where in R16 and R17 it had counted it as a survivor.
+
+2 Release 2.0
 =============
 
 Release 2.0 adds the 1.2 GHz speed grade of the slice, ``pce_g12``, and its
@@ -21,7 +144,7 @@ release 2.0 unchanged: its synthesized netlist, routed netlists and DEFs
 are byte-equal to release 1.1's, and its figures equal the record of run
 R14.
 
-1.1 Runs
+2.1 Runs
 --------
 
 ``make signoff RECORD=1`` on a clean checkout of commit 1e8c6b2 (run R16)
@@ -50,7 +173,7 @@ following at the release bars:
 
 All 43 steps of R17 passed, in 59.6 minutes, with nothing listed as
 pending. Every figure equals R16's except the mutant score of
-``pce_g12_eco`` (section 1.4), and the record check passed on all four
+``pce_g12_eco`` (section 2.4), and the record check passed on all four
 levels.
 
 The frozen check of ``pce_g12_eco`` against the grade's final DEF found no
@@ -62,7 +185,7 @@ change in any of its items:
   layer/V7, layer/M8, layer/V8, layer/M9: 0 changes
   cells_added 0, cells_moved 0, cells_removed 0, cells_resized 0, nets_rerouted 912
 
-1.2 Figures of the 1.2 GHz grade
+2.2 Figures of the 1.2 GHz grade
 --------------------------------
 
 The figures of R16 against each target of the grade are given in the
@@ -108,23 +231,23 @@ change. Its layout keeps a reserve for the revision at the first priority
 level and at the read-back register, and the base was frozen only after a
 trial revision on it met setup at SS on every endpoint and hold at FF (run
 record 012). The figures of ``pce`` and ``pce_eco`` in R16 equal those of
-section 4, except the mutants of ``pce_eco``, of which 29 of 30 were caught
-in R16 and R17 (section 1.4).
+section 5, except the mutants of ``pce_eco``, of which 29 of 30 were caught
+in R16 and R17 (section 2.4).
 
-1.3 Deliverables of the grade
+2.3 Deliverables of the grade
 -----------------------------
 
-The grade's views are those of section 3, built by ``make g12-final``,
+The grade's views are those of section 4, built by ``make g12-final``,
 ``make g12-handoff`` and ``make g12-eco`` into ``build/pce_g12/`` and
 ``build/pce_g12_eco/``. ``make g12-handoff-check`` and ``make
 g12-eco-handoff-check`` hold them to the integration notes and to the 1.1
 layout's die and pins, and both passed 61 of 61 in R16. The integration
 notes (section 9) give the grade's budgets and power.
 
-1.4 Open items of release 2.0
+2.4 Open items of release 2.0
 -----------------------------
 
-The open items of release 1.1 (section 5) stand for both grades. In
+The open items of release 1.1 (section 6) stand for both grades. In
 addition:
 
 - Each run draws its mutants anew. ``pce_eco`` caught 29 of its 30 in R16
@@ -139,7 +262,7 @@ addition:
   than the 33 ps that hold at their inputs needs, and hold repair makes up
   the rest with buffers.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 delivers the ACL classification slice in two revisions: the
@@ -180,7 +303,7 @@ DEF and found no change in each of its items:
   layer/V7, layer/M8, layer/V8, layer/M9: 0 changes
   cells_added 0, cells_moved 0, cells_removed 0, cells_resized 0
 
-2.1 Spare cells
+3.1 Spare cells
 ---------------
 
 The spare set is derived from the fragment change mapped onto the spare
@@ -210,14 +333,14 @@ TIELOx1 (RVT)           all          100      ties
 The synthesized size and the starting utilization leave the spares out, as
 before, and the placement report gives them on a line of their own.
 
-2.2 Release 1.0
+3.2 Release 1.0
 ---------------
 
 Release 1.0 is rebuilt from commit 2d379ae (runs R11 and R12, run records
 009 and 010). In it the revision added 209 cells to the routed base, so any
 change, the fragment rule included, needed new base layers.
 
-3 Deliverables of release 1.1
+4 Deliverables of release 1.1
 =============================
 
 Each revision is delivered as the views in the following table. Nothing
@@ -248,7 +371,7 @@ same scan chains, since the new bit is a spare flop. The Cootehill-PCE
 integration notes describe the views, the clock, reset, scan, power feed
 and port budgets.
 
-4 Figures of release 1.1
+5 Figures of release 1.1
 ========================
 
 The figures of R14 against each target are given in the following table.
@@ -284,7 +407,7 @@ Routing, DRC, LVS                0 violations, 0 markers, pass  0, 0, pass      
 Coverage and mutants             90%; 26 of 30, 14 of 20        100%; 30, 20              100%; 30, 20
 ================================ ============================== ========================= =========================
 
-5 Open items of release 1.1
+6 Open items of release 1.1
 ===========================
 
 - The tries do not hold every prefix set of the specification. Deep chains

@@ -1020,6 +1020,9 @@ would have to grow to 313.2 x 208.8 um at about 31% utilization, outside
 the specification's outline. A value other than 24 changes the candidate
 range of the interface specification (sections 4 and 5.5) and the rule
 columns, which hold three and two SRAMs for 20 and two and two for 16.
+The derivative of section 13 takes 16, with the trie SRAMs stacked two
+halos apart, so that its trie column is 138.96 um tall and utilization
+sets its core (DR-26).
 
 12 The 1.2 GHz grade
 ====================
@@ -1243,13 +1246,17 @@ The derivative is built with ``GRADE=c16`` (or ``make c16-final`` and so
 on) into ``build/pce_c16/``. Its design description ``design_c16.json``
 names ``rtl/c16/pce_pkg.sv`` (``CANDIDATES`` of 16 and the rule's bit),
 ``rtl/c16/pce.sv`` (the rule) and ``rtl/c16/pce_priority.sv`` (the C10
-leaf clock brought out), and the slice's other sources. The derivative
+leaf clock brought out), and the slice's other sources. The three files
+repeat most lines of the slice's own, whose files stay byte-identical for
+the released builds (DR-27), so a fix in one of those lines is made in
+both. The derivative
 reads the slice's constraints, and its flow settings
 (``flow/c16/config.mk``) change only the floorplan script, the placement
 hooks and the trial's path report. Its sign-off configuration
 ``signoff/pce_c16.toml`` includes the locked ``pce_c16.limits.toml``.
-Synthesis gives 19,597 cells, 19,586 without the SRAMs (run D1), against
-the specification's ceiling of 39,000.
+Synthesis gives 19,586 cells besides the 11 SRAMs (run D1), of which
+sign-off counts 19,577, buffers and ties aside, against the
+specification's ceiling of 39,000.
 
 13.2 Spare cells
 ----------------

@@ -12,9 +12,10 @@ D1 to D6 The 16-candidate derivative
 Release 3.0 adds ``pce_c16``, the slice with 16 candidates a bucket and
 the fragment rule in its RTL (Cootehill-PCE specification, section 13).
 Run D1 synthesized its sources (fed367b) with the slice's settings before
-any layout work. Synthesis gave 19,597 cells, 11 of them SRAMs, so
-sign-off counts 19,586 against the specification's ceiling of 39,000. The
-slice counts 21,648, and trial synthesis at RTL freeze had given 19,312
+any layout work. Synthesis gave 19,597 cells, 11 of them SRAMs. Sign-off
+reports 19,586 synthesized cells and counts 19,577 of them, buffers and
+ties aside, against the specification's ceiling of 39,000. The
+slice's figure is 21,648, and trial synthesis at RTL freeze had given 19,312
 for 16 candidates without the rule (run R9). Synthesis estimated the worst
 path at -55.8 ps before any repair, inside the source trie, as it does for
 the slice (-49.9 ps).
@@ -125,7 +126,7 @@ because ``runs/signoff.csv`` had no row for ``pce_c16`` yet:
   SIGNOFF FAIL pce_c16 (not signed off): 29 passed; failed: record; ...
 
 Its figures equal those of the record run R18, which are given in run
-record 015. The project's own checks on D6 all passed: the floorplan check,
+record 016. The project's own checks on D6 all passed: the floorplan check,
 the four-state reset check, the scan shift simulation of the routed
 netlist, the hand-off view check (59 of 59), the SRAM clock offsets and the
 SLVT share (7.4%).

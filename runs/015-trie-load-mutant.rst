@@ -87,5 +87,5 @@ shift clocks the slot fields and the result register without their valids,
 so the data field of an empty slot then reaches ``res_data``. That trace was
 not examined. The clock gates are taken as enables, without their latch
 timing. The base revision was not run through the miter. The sign-off
-mutant check keeps counting mutant 25 as a survivor, since its own analysis
-does not reach this proof.
+mutant check counted mutant 25 as a survivor in R16 and R17, and set it
+aside by its own analysis of SRAM pins in R18 (run record 016).

@@ -71,7 +71,7 @@ R17   09eb595  release   0 (+56.8)    0         +8.1       none      0        27
 E12   09eb595  release   0 (+25.8)    0         +8.2       not read  0        27534    4651       013-release-2.0.rst
 G6    09eb595  release   0 (+43.6)    0         +8.1       none      0        27566    4624       013-release-2.0.rst
 GE7   09eb595  release   0 (+26.9)    0         +8.1       not read  0        27566    4624       013-release-2.0.rst
-D1    fed367b  synthesis -55.8 est.   n/a       not run    not run   not run  19597    not kept   014-derivative.rst
+D1    fed367b  synthesis -55.8 est.   n/a       not run    not run   not run  19586    not kept   014-derivative.rst
 D2    none     grt       0 (+35.8)    0         not run    34        not run  21906    not kept   014-derivative.rst
 D3    none     grt       0 (+32.2)    0         not run    1 (M3)    not run  21823    not kept   014-derivative.rst
 D4    none     grt       0 (+35.9)    0         not run    10        not run  22448    not kept   014-derivative.rst
@@ -83,4 +83,14 @@ M3    none     proof     undecided    n/a       n/a        n/a       n/a      n/
 M4    none     proof     undecided    n/a       n/a        n/a       n/a      n/a      n/a        015-trie-load-mutant.rst
 M5    e4d341c  proof     proved       n/a       n/a        n/a       n/a      n/a      n/a        015-trie-load-mutant.rst
 M6    e4d341c  proof     differs      n/a       n/a        n/a       n/a      n/a      n/a        015-trie-load-mutant.rst
+R18   ca23257  sign-off  0 (+56.8)    0         +8.1       none      0        27534    4651       016-release-3.0.rst
+E13   ca23257  sign-off  0 (+25.8)    0         +8.2       not read  0        27534    4651       016-release-3.0.rst
+G7    ca23257  sign-off  0 (+43.6)    0         +8.1       none      0        27566    4624       016-release-3.0.rst
+GE8   ca23257  sign-off  0 (+26.9)    0         +8.1       not read  0        27566    4624       016-release-3.0.rst
+D7    ca23257  sign-off  0 (+49.2)    0         +8.7       none      0        23976    4117       016-release-3.0.rst
+R19   98f4683  release   0 (+56.8)    0         +8.1       none      0        27534    4651       016-release-3.0.rst
+E14   98f4683  release   0 (+25.8)    0         +8.2       not read  0        27534    4651       016-release-3.0.rst
+G8    98f4683  release   0 (+43.6)    0         +8.1       none      0        27566    4624       016-release-3.0.rst
+GE9   98f4683  release   0 (+26.9)    0         +8.1       not read  0        27566    4624       016-release-3.0.rst
+D8    98f4683  release   0 (+49.2)    0         +8.7       none      0        23976    4117       016-release-3.0.rst
 ===== ======== ========= ============ ========= ========== ========= ======== ======== ========== ===========================
