@@ -134,3 +134,15 @@ full every own check of both grades failed before it could write its log:
 
 The old build folders were removed, and R19 was run again from an empty
 build folder.
+
+3 CI
+====
+
+CI from a clean clone of commit 0d8611d, which adds the records of R18
+and R19 to the sources of R19, with an empty home folder, passed 34 of 34
+steps in 9.3 minutes. Its longest steps were the two hash checks with the
+revisions' layouts (``release11`` 216 s, ``release20`` 226 s) and the
+mutant proof (157 s). An earlier CI run at commit 1796ad0, beside the first
+attempt at R18, passed 32 of 33 steps in 12.9 minutes. Its flow check of
+the derivative's placed design failed, because it took the flipped east
+rule SRAMs for turned ones. Commit d6949a6 lets a mirrored macro pass.
