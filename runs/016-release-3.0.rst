@@ -26,7 +26,7 @@ minutes and ended with ``53 passed, 0 failed``. The command gave:
 Two earlier attempts at R18 were stopped. In the first (on 1796ad0) a CI
 run shared the machine, and in the second (on d6949a6) the three levels'
 sign-off runs went side by side. Both ran the machine out of its 48 GB, and
-the kernel killed timing and simulation processes, so the sign-off of
+the kernel killed sign-off processes (timing and Python workers), so the sign-off of
 ``pce`` and ``pce_g12`` failed in both. Commit ca23257 makes the derivative
 follow the two grades.
 
