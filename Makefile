@@ -320,6 +320,15 @@ release20-unchanged:
 	$(MAKE) --no-print-directory GRADE=g12 final eco
 	sha256sum --strict --check runs/release_2.0.sha256
 
+# The derivative's synthesized netlist and its routed netlist and DEF must
+# equal those of release 3.0, whose hashes were taken from a clean build of
+# the release's last commit with sha256sum.
+.PHONY: release30-unchanged
+release30-unchanged:
+	@test -z "$(GRADE)" || { echo "release30-unchanged: run it without GRADE"; exit 1; }
+	$(MAKE) --no-print-directory GRADE=c16 final
+	sha256sum --strict --check runs/release_3.0.sha256
+
 # Scaled copy of the layout picture for the README
 readme-picture: $(BUILD)/final.done
 	mkdir -p doc/images
