@@ -27,6 +27,7 @@ module pce_trie
   for (genvar level = 0; level < TRIE_LEVELS; level++) begin : g_level
     logic                          read_clk;
     logic                          entry_clk;
+    logic                          entry_data_clk;
     logic                          sram_clk;
     logic                          read_enable;
     logic                          walk_read;
@@ -71,14 +72,16 @@ module pce_trie
       assign read_enable = lookup_start;
       assign walk_read   = lookup_start;
       assign walk_index  = {bank, address[31:25]};
-      assign walk_state  = 1'b1;
-      assign code_before = '0;
-      assign walk_before = 1'b1;
+      assign walk_state     = 1'b1;
+      assign code_before    = '0;
+      assign walk_before    = 1'b1;
+      assign entry_data_clk = entry_clk;
 
       always_ff @(posedge read_clk) begin
         read_address <= address;
       end
     end else begin : g_child
+      logic                          address_clk;
       logic [ADDRESS_CODE_WIDTH-1:0] read_code;
       logic                          read_walk;
       logic [ADDRESS_CODE_WIDTH-1:0] held_code;
@@ -88,10 +91,30 @@ module pce_trie
       assign walk_read   = lookup_valid[2 * level] & walk_after[level-1];
       assign walk_index  = child_index[level-1];
 
-      always_ff @(posedge read_clk) begin
+      // Once the walk has left, only the code and the walk bit go on. The
+      // address and the entry of this level are then not loaded, since
+      // nothing reads them.
+      pce_clock_gate u_address_gate (
+        .clk       (clk),
+        .enable    (walk_read),
+        .scan_en   (scan_en),
+        .gated_clk (address_clk)
+      );
+
+      pce_clock_gate u_entry_data_gate (
+        .clk       (clk),
+        .enable    (lookup_valid[2 * level + 1] & read_walk),
+        .scan_en   (scan_en),
+        .gated_clk (entry_data_clk)
+      );
+
+      always_ff @(posedge address_clk) begin
         read_address <= entry_address[level-1];
-        read_code    <= code_after[level-1];
-        read_walk    <= walk_after[level-1];
+      end
+
+      always_ff @(posedge read_clk) begin
+        read_code <= code_after[level-1];
+        read_walk <= walk_after[level-1];
       end
 
       always_ff @(posedge entry_clk) begin
@@ -134,7 +157,7 @@ module pce_trie
     // Entry stage
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge entry_clk) begin
+    always_ff @(posedge entry_data_clk) begin
       kind           <= sram_data[ENTRY_KIND +: 2];
       fields         <= sram_data[ENTRY_FIELDS-1:0];
       fields_address <= read_address;
