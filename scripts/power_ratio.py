@@ -28,14 +28,21 @@ def main():
     parser.add_argument("--full", required=True, help="report.json of the workload run")
     parser.add_argument("--idle", required=True, help="report.json of the idle run")
     parser.add_argument("--max-percent", type=float, default=15.0)
+    parser.add_argument("--max-idle-mw", type=float,
+                        help="bound on the idle run's total power, SRAMs included")
+    parser.add_argument("--max-full-cells-mw", type=float,
+                        help="bound on the workload run's standard-cell power")
     args = parser.parse_args()
+    bounds = [name for name, limit in (("idle_total", args.max_idle_mw),
+                                       ("full_cells", args.max_full_cells_mw)) if limit is not None]
 
     try:
         full, full_figures = cell_power(args.full)
         idle, idle_figures = cell_power(args.idle)
     except (OSError, KeyError, ValueError) as error:
-        print(f"FAIL  idle_power  {error}")
-        print("0 passed, 1 failed")
+        for name in ["idle_power"] + bounds:
+            print(f"FAIL  {name}  {error}")
+        print(f"0 passed, {1 + len(bounds)} failed")
         return 1
 
     print(f"{'run':6s} {'cells mW':>9s} {'leakage mW':>11s} {'macros mW':>10s} {'window ns':>10s}")
@@ -47,8 +54,22 @@ def main():
     share = 100.0 * idle / full if full > 0.0 else float("inf")
     print(f"{'PASS' if ok else 'FAIL'}  idle_power  {share:.1f}% of full standard-cell power "
           f"(at most {args.max_percent:.0f}%)")
-    print(f"{1 if ok else 0} passed, {0 if ok else 1} failed")
-    return 0 if ok else 1
+    verdicts = [ok]
+
+    # Bounds of the power-recovered level
+    if args.max_idle_mw is not None:
+        total = idle_figures["power_mw"]
+        verdicts.append(total <= args.max_idle_mw)
+        print(f"{'PASS' if verdicts[-1] else 'FAIL'}  idle_total  {total:.3f} mW in all with no keys "
+              f"(at most {args.max_idle_mw:g} mW)")
+    if args.max_full_cells_mw is not None:
+        verdicts.append(full <= args.max_full_cells_mw)
+        print(f"{'PASS' if verdicts[-1] else 'FAIL'}  full_cells  {full:.3f} mW of standard cells at one key "
+              f"a cycle (at most {args.max_full_cells_mw:g} mW)")
+
+    passed = verdicts.count(True)
+    print(f"{passed} passed, {len(verdicts) - passed} failed")
+    return 0 if passed == len(verdicts) else 1
 
 
 if __name__ == "__main__":
