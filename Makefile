@@ -4,8 +4,8 @@
 
 # A member of the family other than the 1.1 GHz slice is built with GRADE
 # set, from its own design description and settings, in a folder of its own:
-# g12 is the 1.2 GHz speed grade, c16 the 16-candidate derivative. Without
-# GRADE, the 1.1 GHz slice.
+# g12 is the 1.2 GHz speed grade, c16 the 16-candidate derivative and lp the
+# power-recovered slice. Without GRADE, the 1.1 GHz slice.
 GRADE ?=
 ifeq ($(GRADE),)
 LEVEL         = pce
@@ -33,8 +33,15 @@ DESIGN_FILE   = design_c16.json
 PLACE_HOOKS   = flow/c16/global_placement.tcl flow/column_sides.tcl
 FLOORPLAN_SCRIPT = flow/c16/floorplan.py
 FLOORPLAN_CHECK_OPTIONS = --rule-srams 4
+else ifeq ($(GRADE),lp)
+LEVEL         = pce_lp
+CONSTRAINTS   = constraints
+FLOW_CONFIG   = flow/lp/config.mk
+FLOW_SETTINGS = flow/config.mk flow/lp/config.mk
+DESIGN_FILE   = design_lp.json
+PLACE_HOOKS   = flow/lp/global_placement.tcl flow/column_sides.tcl
 else
-$(error GRADE=$(GRADE): the members are g12, c16 and the default)
+$(error GRADE=$(GRADE): the members are g12, c16, lp and the default)
 endif
 FLOORPLAN_SCRIPT ?= flow/floorplan.py
 PERIOD_PS := $(shell sed -n 's/^set clock_period \([0-9]*\).*/\1/p' $(CONSTRAINTS)/func.sdc)
@@ -45,8 +52,9 @@ STAMPS  = $(BUILD)/stamps
 
 RTL = rtl/pce_pkg.sv $(filter-out rtl/pce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-# The derivative's sources are those that its design description names.
-ifeq ($(GRADE),c16)
+# The derivative's and the power-recovered slice's sources are those that
+# their design descriptions name.
+ifneq ($(filter $(GRADE),c16 lp),)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 endif
 
@@ -55,6 +63,7 @@ endif
 PYTHON ?= python3
 
 include tools/flow.mk
+include tools/power.mk
 
 ORFS_RESULTS = $(BUILD)/orfs/results/asap7/pce/base
 ORFS_REPORTS = $(BUILD)/orfs/reports/asap7/pce/base
@@ -96,10 +105,15 @@ HANDOFF_INPUTS   = flow/handoff.tcl flow/open_supply_pins.py $(wildcard $(CONSTR
 ifeq ($(GRADE),c16)
 FLOORPLAN_INPUTS += $(FLOORPLAN_SCRIPT)
 endif
+ifeq ($(GRADE),lp)
+CTS_INPUTS += flow/lp/sram_gate_detach.tcl flow/lp/sram_gate_attach.tcl flow/lp/cts_repair.tcl
+ROUTE_INPUTS += flow/lp/path_classes.tcl
+endif
 
-# The speed grade's outline, channels, macros and pins are those of the
-# 1.1 GHz grade's placed design, which is built first.
-ifeq ($(GRADE),g12)
+# The speed grade's and the power-recovered slice's outline, channels,
+# macros and pins are those of the 1.1 GHz grade's placed design, which is
+# built first.
+ifneq ($(filter $(GRADE),g12 lp),)
 REFERENCE = build/pce
 FLOORPLAN_REFERENCE = --outline-netlist $(REFERENCE)/synth/pce.v --pin-def $(REFERENCE)/place/pce.def
 FLOORPLAN_INPUTS += $(REFERENCE)/synth/pce.v $(REFERENCE)/place/pce.def
@@ -289,17 +303,19 @@ scan-shift:
 ci:
 	bash scripts/ci.sh
 
-# The whole sign-off of both grades' routed designs, with the project's own
+# The whole sign-off of every level's routed design, with the project's own
 # checks. The revisions are built by their own steps.
 signoff: $(BUILD)/final.done $(BUILD)/handoff.done
 	$(MAKE) --no-print-directory GRADE=g12 final handoff
 	$(MAKE) --no-print-directory GRADE=c16 final handoff
+	$(MAKE) --no-print-directory GRADE=lp final handoff
 	PYTHON="$(PYTHON)" bash scripts/signoff.sh
 
 # The same build and checks at the command's release bars
 release: $(BUILD)/final.done $(BUILD)/handoff.done
 	$(MAKE) --no-print-directory GRADE=g12 final handoff
 	$(MAKE) --no-print-directory GRADE=c16 final handoff
+	$(MAKE) --no-print-directory GRADE=lp final handoff
 	PYTHON="$(PYTHON)" RELEASE=1 bash scripts/signoff.sh
 
 # The 1.1 GHz grade's synthesized netlist, and the routed netlists and DEFs
@@ -395,6 +411,30 @@ sram-clock-offsets: $(BUILD)/final.done
 eco-sram-clock-offsets: $(ECO_BUILD)/final.done
 	$(call run_sram_clock_offsets,$(ECO_LAYOUT_FLOW),$(ECO_REPORTS)/sram_clock_offsets.txt)
 
+# Each SRAM of the power-recovered slice on its own clock gate, beside its
+# clock pin, in the routed design
+.PHONY: sram-gates
+sram-gates: $(BUILD)/final.done
+	$(PYTHON) scripts/check_sram_gates.py --def $(BUILD)/final/pce.def \
+	  --lef $(PLATFORM_LEF)/fakeram7_64x256.lef --lef $(PLATFORM_LEF)/fakeram_256x64.lef | tee $(REPORTS)/sram_gates.txt
+
+# --------------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------------
+
+# Leakage of the routed design at SS and TT, without activity
+.PHONY: leakage power-table
+leakage: $(BUILD)/final.done
+	$(call run_leakage,SS,$(BUILD)/final/pce.def,$(REPORTS)/leakage_SS.txt)
+	$(call run_leakage,TT,$(BUILD)/final/pce.def,$(REPORTS)/leakage_TT.txt)
+
+# Power by group and unit of the sign-off power runs at one key a cycle and
+# with no keys, with the leakage at SS
+POWER_RUNS ?= build/signoff/$(LEVEL) build/signoff/$(LEVEL)-idle
+power-table:
+	$(PYTHON) scripts/power_breakdown.py $(POWER_RUNS) --limits signoff/$(LEVEL).limits.toml \
+	  --leakage-ss $(REPORTS)/leakage_SS.txt --label "one key a cycle" --label "no keys" | tee $(REPORTS)/power_table.txt
+
 # --------------------------------------------------------------------------
 # Speed grades
 # --------------------------------------------------------------------------
@@ -406,3 +446,47 @@ g12-%:
 # The derivative's stages and checks, as make c16-place, c16-final and so on
 c16-%:
 	$(MAKE) --no-print-directory GRADE=c16 $*
+
+# The power-recovered slice's stages and checks, as make lp-place and so on
+lp-%:
+	$(MAKE) --no-print-directory GRADE=lp $*
+
+# Power of an unrouted stage (STAGE=place, cts or grt) with the placed
+# netlist's activity at one key a cycle and with no keys, from placement
+# parasitics. No DEF is written after the global route, so grt routes the
+# tree's DEF in the session and takes the global route's parasitics. The
+# two runs share four threads.
+STAGE ?= place
+POWER_ACTIVITY_NAME  = build/signoff/$(or $(GRADE),$(LEVEL))-place
+POWER_FULL_ACTIVITY ?= $(POWER_ACTIVITY_NAME)-power
+POWER_IDLE_ACTIVITY ?= $(POWER_ACTIVITY_NAME)-idle
+POWER_DEF    ?= $(BUILD)/$(if $(filter grt,$(STAGE)),cts,$(STAGE))/pce.def
+POWER_OUT    ?= $(BUILD)/power_$(STAGE)
+POWER_REPORT ?= $(REPORTS)/power_$(STAGE).txt
+POWER_LIMITS ?= signoff/$(LEVEL).limits.toml
+routing_layer = $(lastword $(shell sed -n 's/^export $(1) *= *//p' $(FLOW_SETTINGS)))
+
+.PHONY: power-estimate
+power-estimate:
+	@test -f $(POWER_DEF) || { echo "power-estimate: $(POWER_DEF) is missing, make $(if $(filter grt,$(STAGE)),cts,$(STAGE)) writes it"; exit 1; }
+	mkdir -p $(POWER_OUT) $(dir $(POWER_REPORT))
+	$(start_clock)
+	macro_mw=$$($(PYTHON) -c 'import sys, tomllib; print(*(f"{cell} {mw}" for cell, mw in tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"].items()))' $(POWER_LIMITS))
+	pids=""
+	for run in full idle; do \
+	  activity=$(POWER_FULL_ACTIVITY); [ $$run = idle ] && activity=$(POWER_IDLE_ACTIVITY); \
+	  ESTIMATE_STAGE=$(STAGE) ESTIMATE_DEF=$(POWER_DEF) ESTIMATE_ACTIVITY=$$activity/activity/activity.tcl \
+	  ESTIMATE_SDC=$(CONSTRAINTS)/func.sdc ESTIMATE_MACRO_MW="$$macro_mw" ESTIMATE_OUT=$(POWER_OUT)/$$run \
+	  FLOW_HOME=$(FLOW_HOME) FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl \
+	  MIN_ROUTING_LAYER=$(call routing_layer,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call routing_layer,MAX_ROUTING_LAYER) \
+	  MIN_CLK_ROUTING_LAYER=$(call routing_layer,MIN_CLK_ROUTING_LAYER) \
+	  $(OPENROAD) -no_splash -no_init -threads 2 -exit flow/power_estimate.tcl > $(POWER_OUT)/$$run.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done
+	failed=0
+	for pid in $$pids; do wait $$pid || failed=1; done
+	tail -qn 1 $(POWER_OUT)/full.log $(POWER_OUT)/idle.log
+	[ $$failed = 0 ] || { echo "power-estimate: an estimate failed, see $(POWER_OUT)/full.log and idle.log"; exit 1; }
+	$(PYTHON) scripts/power_breakdown.py $(POWER_OUT)/full $(POWER_OUT)/idle --label "one key a cycle" --label "no keys" \
+	  --limits $(POWER_LIMITS) | tee $(POWER_REPORT)
+	$(call stop_clock,power_$(STAGE))

@@ -73,6 +73,7 @@ slice_steps() {
     step eco_function signoff_step PARTIAL signoff/pce_eco.toml --only design,bench,coverage --out build/signoff/ci-eco-function
     step eco_early    signoff_step PARTIAL signoff/pce_eco.toml --early build/pce_eco/synth/pce.v --out build/signoff/ci-eco-early
     step c16_cases    bash scripts/check_c16_cases.sh
+    step lp_cases     bash scripts/check_lp_cases.sh
     wait
 }
 
@@ -101,7 +102,8 @@ g12_release_steps() {
     step release20    make --no-print-directory release20-unchanged
 }
 
-# ---- 16-candidate derivative, through global placement --------------------
+# ---- 16-candidate derivative, through global placement, and the release 3.0
+# hashes -------------------------------------------------------------------
 c16_steps() {
     step c16_function signoff_step PARTIAL signoff/pce_c16.toml --only lock,design,bench --out build/signoff/ci-c16-function
     step c16_flow     make --no-print-directory GRADE=c16 ci-flow
@@ -109,6 +111,17 @@ c16_steps() {
     step c16_early    signoff_step PARTIAL signoff/pce_c16.toml --early build/pce_c16/place/pce.def --out build/signoff/ci-c16-early
     step c16_floorplan make --no-print-directory GRADE=c16 floorplan-check
     step c16_scan_shift make --no-print-directory GRADE=c16 scan-shift
+    step release30    make --no-print-directory release30-unchanged
+}
+
+# ---- Power-recovered slice, through global placement -----------------------
+lp_steps() {
+    step lp_function  signoff_step PARTIAL signoff/pce_lp.toml --only lock,design,bench --out build/signoff/ci-lp-function
+    step lp_flow      make --no-print-directory GRADE=lp ci-flow
+    step lp_equivalence make --no-print-directory GRADE=lp equivalence
+    step lp_early     signoff_step PARTIAL signoff/pce_lp.toml --early build/pce_lp/place/pce.def --out build/signoff/ci-lp-early
+    step lp_floorplan make --no-print-directory GRADE=lp floorplan-check
+    step lp_scan_shift make --no-print-directory GRADE=lp scan-shift
 }
 
 # ---- Port equivalence of the listed mutants -------------------------------
@@ -126,13 +139,14 @@ wait
 chain slice slice_steps &
 chain g12 g12_steps &
 chain c16 c16_steps &
+chain lp lp_steps &
 chain mutants mutant_steps &
 wait
 
 passed=0
 failed=0
 failures=()
-for name in model cases slice_flow slice slice_release g12 g12_release c16 mutants; do
+for name in model cases slice_flow slice slice_release g12 g12_release c16 lp mutants; do
     cat $LOGS/$name.out
     if [ ! -f $LOGS/$name.count ]; then
         echo "FAIL  $name: its steps ended without a count"

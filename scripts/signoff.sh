@@ -3,8 +3,9 @@
 # signoff.sh : whole sign-off of every level and the own checks
 # ==========================================================================
 # The layouts are built by make before this runs. The two grades run side
-# by side and the derivative after them, each as a list of steps that go on
-# when one fails; the last line counts the steps of all three.
+# by side, then the derivative beside the power-recovered slice, each as a
+# list of steps that go on when one fails; the last line counts the steps of
+# all four.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -33,8 +34,9 @@ if [ "${RELEASE:-0}" = 1 ]; then
 fi
 
 # Steps of one member: the base with its own checks, then, but for the
-# derivative, the fragment-rule revision. Arguments: GRADE (empty for the
-# 1.1 GHz slice) and the suffix of its step names.
+# derivative and the power-recovered slice, the fragment-rule revision.
+# Arguments: GRADE (empty for the 1.1 GHz slice) and the suffix of its step
+# names.
 grade_steps() {
     local grade=$1 suffix=$2
     local level=pce${grade:+_$grade}
@@ -45,7 +47,11 @@ grade_steps() {
     # ---- Base ----------------------------------------------------------------
     step signoff$suffix verdict "$accepted" signoff/$level.toml --out $OUT/$level "${options[@]}"
     step idle_power_run$suffix verdict PARTIAL signoff/$level.toml --only power -D workload=test=idle --out $OUT/$level-idle
-    step idle_power$suffix "$PYTHON" scripts/power_ratio.py --full $OUT/$level/report.json --idle $OUT/$level-idle/report.json
+    # The power-recovered slice also has bounds on its idle total and on its
+    # standard-cell power at one key a cycle.
+    local power_bounds=()
+    [ "$grade" = lp ] && power_bounds=(--max-idle-mw 35.0 --max-full-cells-mw 14.55)
+    step idle_power$suffix "$PYTHON" scripts/power_ratio.py --full $OUT/$level/report.json --idle $OUT/$level-idle/report.json "${power_bounds[@]}"
     step vt_share$suffix "$PYTHON" scripts/check_vt_share.py --def $build/final/pce.def
     step floorplan$suffix "${run_make[@]}" floorplan-check
     step reset_x$suffix "${run_make[@]}" reset-x
@@ -53,9 +59,18 @@ grade_steps() {
     step handoff$suffix "${run_make[@]}" handoff-check
     step sram_clocks$suffix "${run_make[@]}" sram-clock-offsets
 
-    # The derivative has the fragment rule in its RTL, so it has no spares,
-    # no match-net reserve and no revision.
-    [ "$grade" = c16 ] && return
+    # The power-recovered slice's cases, leakage at both corners and power
+    # table
+    if [ "$grade" = lp ]; then
+        step cases$suffix bash scripts/check_lp_cases.sh
+        step sram_gates$suffix "${run_make[@]}" sram-gates
+        step leakage$suffix "${run_make[@]}" leakage
+        step power_table$suffix "${run_make[@]}" power-table POWER_RUNS="$OUT/$level $OUT/$level-idle"
+    fi
+
+    # The derivative and the power-recovered slice have the fragment rule in
+    # their RTL, so they have no spares, no match-net reserve and no revision.
+    [ "$grade" = c16 ] || [ "$grade" = lp ] && return
     step eco_provisions$suffix "${run_make[@]}" eco-provisions PROVISIONS_NETLIST=$build/final/pce.v PROVISIONS_DEF=$build/final/pce.def
     step match_slack$suffix "${run_make[@]}" match-slack
 
@@ -82,6 +97,7 @@ run_grade() {
         grade_steps "$grade" "$suffix"
         [ "$grade" = "" ] && step release11 make --no-print-directory release11-unchanged
         [ "$grade" = g12 ] && step release20 make --no-print-directory release20-unchanged
+        [ "$grade" = c16 ] && step release30 make --no-print-directory release30-unchanged
         echo "$passed $failed ${failures[*]:-}" > $OUT/logs/$name.count
     ) > $OUT/logs/$name.out 2>&1
 }
@@ -92,13 +108,16 @@ run_grade g12 _g12 grade_1g2 &
 wait
 
 # Three sign-off runs side by side need more memory than the build machine
-# has (48 GB), so the derivative follows the two grades.
-run_grade c16 _c16 derivative_c16
+# has (48 GB), so the derivative and the power-recovered slice follow the
+# two grades.
+run_grade c16 _c16 derivative_c16 &
+run_grade lp _lp power_lp &
+wait
 
 passed=0
 failed=0
 failures=()
-for name in grade_1g1 grade_1g2 derivative_c16; do
+for name in grade_1g1 grade_1g2 derivative_c16 power_lp; do
     cat $OUT/logs/$name.out
     if [ ! -f $OUT/logs/$name.count ]; then
         echo "FAIL  $name: its steps ended without a count"
