@@ -37,6 +37,10 @@ export COLUMN_HALO                   = $(firstword $(MACRO_PLACE_HALO))
 export PRE_CTS_TCL  = $(PROJECT_ROOT)/flow/lp/sram_gate_detach.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/lp/cts_repair.tcl
 
+# SRAMs that stay late on the tree's upper net go onto a spine of their own,
+# driven from the clock port's net by this buffer beside the root.
+export SRAM_CLOCK_SPINE = BUFx24_ASAP7_75t_L
+
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------

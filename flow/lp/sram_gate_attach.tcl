@@ -235,41 +235,87 @@ dict for {name chain} $chains {
   puts "sram_gate_attach: [string map {\\ {}} $name] tried [lmap entry $measured { format {%s %.1f} [[lindex $entry 0] getName] [lindex $entry 1] }], took [$best getName]"
 }
 
+# An SRAM that is more than 5 ps late tries its candidates again alone,
+# with the others' choices in place, and takes the latest that is not late,
+# or else the earliest. The gates' stubs on the upper nets delay every
+# register, so the target follows the registers' mean.
+estimate_parasitics -placement
+set target [expr {[register_mean fast] - $early}]
+dict for {name chain} $chains {
+  lassign $chain stem x y head count
+  set lateness [expr {[rise_arrival "$name/clk" fast] - $target}]
+  if { $lateness <= 5.0 } {
+    continue
+  }
+  set input [head_input $head]
+  set tried {}
+  foreach net [lsort -unique [dict get $choices_of $name]] {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    lappend tried [list $net [rise_arrival "$name/clk" fast]]
+  }
+  set best ""
+  foreach entry [lsort -real -index 1 $tried] {
+    if { $best eq "" || [lindex $entry 1] <= $target } {
+      set best [lindex $entry 0]
+    }
+  }
+  $input disconnect
+  $input connect $best
+  puts "sram_gate_attach: [string map {\\ {}} $name] late by [format %.1f $lateness] ps, tried [lmap entry $tried { format {%s %.1f} [[lindex $entry 0] getName] [lindex $entry 1] }] alone, took [$best getName]"
+}
+
+# --------------------------------------------------------------------------
+# Spine for the SRAMs that no branch brings early
+# --------------------------------------------------------------------------
+
+# The net after the root buffer reaches the far columns through long wires
+# under a heavy load, so an SRAM there can stay late on its earliest branch.
+# Such SRAMs go onto a net of their own, which a buffer beside the root
+# drives from the clock port's net.
+estimate_parasitics -placement
+set target [expr {[register_mean fast] - $early}]
+set late {}
+dict for {name chain} $chains {
+  if { [rise_arrival "$name/clk" fast] - $target > 5.0 } {
+    lappend late $name
+  }
+}
+if { [llength $late] } {
+  set root_load ""
+  foreach iterm [$root getITerms] {
+    if { [$iterm isInputSignal] } {
+      set root_load $iterm
+    }
+  }
+  lassign [pin_place $root_load] root_x root_y
+  set spine_net [add_net sram_clock_spine]
+  set spine_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_SPINE)]
+  add_buffer $spine_master sram_clock_spine_buffer $root_x $root_y $root $spine_net
+  foreach name $late {
+    lassign [dict get $chains $name] stem x y head count
+    set input [head_input $head]
+    $input disconnect
+    $input connect $spine_net
+  }
+  puts "sram_gate_attach: [llength $late] SRAMs on the spine: [string map {\\ {}} $late]"
+}
+
+# --------------------------------------------------------------------------
+# Delays
+# --------------------------------------------------------------------------
+
 # A delay buffer, about 10 ps at the fast corner, goes ahead of the chain of
-# each SRAM whose clock is still over 10 ps early, round by round. The gates' stubs on the upper nets delay
-# every register, so the target follows the registers' mean each round. An
-# SRAM that is more than 5 ps late in the first round tries its candidates
-# again alone, with the others' choices in place, and takes the latest that
-# is not late, or else the earliest.
-for {set round 0} {$round < 8} {incr round} {
+# each SRAM whose clock is still over 10 ps early, round by round, with the
+# target following the registers' mean.
+for {set round 0} {$round < 10} {incr round} {
   estimate_parasitics -placement
   set target [expr {[register_mean fast] - $early}]
   set changed 0
   dict for {name chain} $chains {
     lassign $chain stem x y head count
-    set lateness [expr {[rise_arrival "$name/clk" fast] - $target}]
-    if { $round == 0 && $lateness > 5.0 } {
-      set input [head_input $head]
-      set tried {}
-      foreach net [lsort -unique [dict get $choices_of $name]] {
-        $input disconnect
-        $input connect $net
-        estimate_parasitics -placement
-        lappend tried [list $net [rise_arrival "$name/clk" fast]]
-      }
-      set best ""
-      foreach entry [lsort -real -index 1 $tried] {
-        if { $best eq "" || [lindex $entry 1] <= $target } {
-          set best [lindex $entry 0]
-        }
-      }
-      $input disconnect
-      $input connect $best
-      puts "sram_gate_attach: [string map {\\ {}} $name] late by [format %.1f $lateness] ps, tried [lmap entry $tried { format {%s %.1f} [[lindex $entry 0] getName] [lindex $entry 1] }] alone, took [$best getName]"
-      set changed 1
-      continue
-    }
-    if { $lateness < -10.0 } {
+    if { [rise_arrival "$name/clk" fast] - $target < -10.0 } {
       set input [head_input $head]
       set feed [$input getNet]
       set net [add_net "${stem}_clock_delayed_$count"]
@@ -287,7 +333,7 @@ for {set round 0} {$round < 8} {incr round} {
 
 set buffers {}
 foreach inst [$block getInsts] {
-  if { [string match *_clock_delay_* [$inst getName]] } {
+  if { [string match *_clock_delay_* [$inst getName]] || [$inst getName] eq "sram_clock_spine_buffer" } {
     lappend buffers [$inst getName]
   }
 }
