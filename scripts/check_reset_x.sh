@@ -30,6 +30,10 @@ EOF
 if [ -d tb/models ]; then
     find tb/models -maxdepth 1 \( -name '*.sv' -o -name '*.v' \) | sort >> "$list"
 fi
+# Models of cells that only later levels instantiate
+if [ -d tb/cells ]; then
+    find tb/cells -maxdepth 1 \( -name '*.sv' -o -name '*.v' \) | sort >> "$list"
+fi
 echo tb/reset_x_tb.sv >> "$list"
 
 while read -r path; do

@@ -1,0 +1,22 @@
+// ==========================================================================
+// ICGx3_ASAP7_75t_L.sv : simulation model of the SRAM clock gate cell
+// ==========================================================================
+
+module ICGx3_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
