@@ -49,6 +49,13 @@ script, ECO patches, case generator and run record R9. The derivative's
 limits file was found without a misstatement, its die goal reachable only
 with the fix of DR-26.
 
+Findings DR-30 to DR-32 concern release 4.0, the power-recovered slice
+``pce_lp`` (Cootehill-PCE specification, section 14). Its plan was
+reviewed against the requirements, the locked limits of the slice and of
+``pce_lp``, and the released specification, trie, action and rule array
+RTL, SRAM clock steps and run R14. No locked limit was found to misstate
+the requirements.
+
 2 Findings
 ==========
 
@@ -490,3 +497,53 @@ covers each are given in the following table. Bench runs are named by their
      - ``+test=staging`` and ``+test=fragment`` of the derivative's bench,
        the planted fault ``c16_rule_bound`` (caught by
        ``+test=staging``), and ``scripts/check_c16_cases.sh`` in CI.
+   * - DR-30
+     - Skipping the action read on a miss loses the default action. A miss
+       returns bits 50:0 of action entry 0 (Cootehill-PCE interface
+       specification, section 5.6), which only the action SRAM holds. With
+       its clock stopped on a miss, its output keeps the last hit's entry:
+       the first miss of the workload window expects 0x42048b06bd195 and
+       would return 0x227d4cc09a707, and all 472 misses among the window's
+       3,200 results would be wrong. The skip is worth at most 0.44 mW.
+     - High
+     - The action SRAM is read on every lookup. Only trie levels are
+       skipped.
+     - ``+test=workload`` and ``+test=config`` on the RTL and the final
+       netlist of ``pce_lp``, and the planted fault ``lp_action_gate_miss``,
+       which ``+test=workload`` catches at exactly that first miss.
+   * - DR-31
+     - The trie skip enable misses setup at the clock gate. The walk bit is
+       the guard compare (a 23-bit variable shift, XOR, length mask and
+       reduction) of the entry registers, as deep as the child address
+       path, the slice's worst path in early runs (+56.8 ps at SS in R14).
+       A gate beside the SRAM pin gets its clock about 135 ps ahead of the
+       registers, so its enable budget falls to about 588 ps, and an enable
+       of that depth lands at -33 to -14 ps, under the 25 ps floor.
+     - High
+     - The walk bit is computed from the previous level's SRAM read data in
+       its entry stage and registered beside the entry. A gate's enable is
+       that flop and the stage's valid, ORed with the configuration access.
+     - The enable class of the trial's path report after global routing
+       (13 enables, each at least 25 ps), and sign-off setup in ``func``
+       (run record 017).
+   * - DR-32
+     - The SRAM clock gates clash with the slice's early SRAM clock steps.
+       The pre-CTS step takes every macro's clock pin off its net and the
+       post-CTS step hangs it on an ungated branch through a new buffer, so
+       the 13 gates would drive nothing and the idle slice would still draw
+       about 69.6 mW. Balanced by the tree builder like any other gate, the
+       SRAM pins would arrive at the register mean, about 33 ps short of
+       the hold that their 2,102 inputs need (some 6,300 hold buffers).
+       An ICGx2 is also about 7 ps slower than the buffer at FF, and ten
+       SRAMs of the slice are already less than 33 ps early.
+     - High
+     - ``pce_lp`` has its own pre- and post-CTS steps, which keep each SRAM
+       on its gate (ICGx3, beside the pin) and hang the gate where the SRAM
+       pin, through the gate, arrives near 45 ps ahead of the registers at
+       FF. The net after the root buffer is offered as a branch, so that an
+       early one is within reach of every column. The gate's clock arrival
+       is reported.
+     - ``make lp-sram-clock-offsets`` (every SRAM at least 33 ps early at
+       FF), ``make lp-sram-gates`` (each SRAM on its own gate, beside the
+       pin), hold at FF, equivalence of the final netlist and the idle run
+       at 35.0 mW or less (run record 017).
