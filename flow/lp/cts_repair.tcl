@@ -4,6 +4,16 @@
 
 source [file join [file dirname [info script]] sram_gate_attach.tcl]
 detailed_placement
+
+# The gates stay beside their SRAM pins. The layout's constraints leave
+# scan_en free against the functional clock, and the gates' early clock
+# makes their test enables the worst paths there, so repair would move them
+# towards the port. Sign-off times scan_en in both modes.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match *u_sram_gate.u_cell [$inst getName]] } {
+    $inst setPlacementStatus FIRM
+  }
+}
 estimate_parasitics -placement
 
 # Port budgets
