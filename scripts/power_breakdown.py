@@ -22,7 +22,7 @@ TOLERANCE_MW = 0.01
 
 GROUPS = ("clock", "registers", "logic", "sram")
 
-CLOCK_NAMES = ("clkbuf*", "clkload*", "*_clock_buffer", "*_clock_delay_*")
+CLOCK_NAMES = ("clkbuf*", "clkload*", "*_clock_buffer", "*_clock_delay_*", "sram_clock_spine*")
 REGISTER_CELLS = ("DFF*", "SDF*", "ASYNC_DFF*", "DHL*", "DLL*")
 PHYSICAL_CELLS = ("FILLER*", "DECAP*", "TAPCELL*")
 
@@ -30,6 +30,7 @@ PHYSICAL_CELLS = ("FILLER*", "DECAP*", "TAPCELL*")
 TOP_BUCKETS = (
     ("_N_ (synthesis)", r"_\d+_"),
     ("clkbuf*, clkload*", r"(clkbuf|clkload)\w*"),
+    ("sram_clock_spine*", r"sram_clock_spine\w*"),
     ("input*, output*", r"(input|output)\d+"),
     ("rebuffer*", r"rebuffer\d+"),
     ("hold*", r"hold\d+"),
