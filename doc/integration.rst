@@ -375,7 +375,46 @@ Static drop, VSS (estimate)        10.3 mV (1.47%)
 The registers on port paths receive the clock within 17.5 ps of the mean
 at SS (at most 45.45 ps).
 
-11 Status
+11 The power-recovered slice
+============================
+
+``pce_lp`` is a drop-in replacement of ``pce`` for new tapeouts
+(Cootehill-PCE specification, section 14). Its die, pins, pin layers,
+pin order, ports, formats, latency of 14 cycles, clock budgets of section 3,
+scan ports, supply straps and feed points are those of ``pce``, which its
+hand-off check compares with the slice's views. Each of its 13 SRAMs is
+clocked only in the cycles that a lookup or a configuration access needs
+it, and a trie level that the walk has left is not clocked. Control
+register bit 3, ``frag_rule``, is written and read as in ``pce_eco``
+(interface specification, sections 5.1 and 5.5), and reset clears it, so
+the slice behaves as the base until software sets it. It carries no spare
+cells, so a later change of the rule is a new base-layer revision.
+
+``make lp-handoff`` builds its views into ``build/pce_lp/handoff/``, with
+the files of section 8. Its scan chains hold 6,965 flops in chains of 870
+and 871. The chip's power for its 16 slices, from the figures of runs R14
+and L6 at TT, is given in the following table. SRAM power is the macros'
+Liberty power plus the specification's estimates, so the totals are
+estimates.
+
+================================== =========== =========== =========== ===========
+Figure                             ``pce``     16 slices   ``pce_lp``  16 slices
+================================== =========== =========== =========== ===========
+One key a cycle, standard cells    16.23 mW    259.7 mW    13.91 mW    222.6 mW
+One key a cycle, total (estimate)  85.68 mW    1,370.8 mW  78.33 mW    1,253.3 mW
+No keys, standard cells            0.96 mW     15.4 mW     0.85 mW     13.6 mW
+No keys, total (estimate)          69.61 mW    1,113.7 mW  31.03 mW    496.4 mW
+Static drop, VDD (estimate)        1.29%                   1.59%
+Static drop, VSS (estimate)        1.72%                   1.78%
+================================== =========== =========== =========== ===========
+
+An idle pipeline's slice of ``pce_lp`` still draws the specification's
+28.5 mW of SRAM estimates, which are fixed figures, and 1.68 mW of SRAM
+leakage. The clock input carries one more buffer, the SRAM clock spine
+beside the root (specification, section 14.3), so its capacitance in the
+slow view is 19.53 fF against ``pce``'s 17.14 fF.
+
+12 Status
 =========
 
 Release 3.0 holds five levels: ``pce`` and ``pce_eco`` as released in 1.1,

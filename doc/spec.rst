@@ -1419,3 +1419,218 @@ SRAMs included. The static drop at TT with the feed points
 of section 13.3 is 1.47% (10.3 mV) on VSS and 1.25% (8.7 mV) on VDD,
 within 3% a rail, and rests on the SRAM estimates. SLVT cells are 7.4% of
 the routed derivative's 23,976 cells, against at most 28%.
+
+14 The power-recovered slice
+============================
+
+An idle ``pce`` draws 69.6 mW of its 85.7 mW at one key a cycle (run R14,
+TT, SRAM estimates included), nearly all of it SRAM clock power on edges
+that no key or access needs. Release 4.0 adds ``pce_lp``, a drop-in
+replacement of the slice for new tapeouts with lower power with and
+without keys. Ports, pin names and places, formats, the configuration
+protocol, 24 candidates, 13 SRAMs, the pipeline, the latency of 14 cycles
+and the three cycles from rule data to winner are those of ``pce``. The
+fragment rule is in its RTL behind control bit 3, as in section 13.1, so
+with the bit clear it behaves cycle for cycle as ``pce`` and with it set as
+``pce_eco``. It carries no spare cells and keeps no match-net reserve, for
+the reason of section 13.2. Releases 1.1, 2.0 and 3.0 are built from the
+same checkout and stay unchanged.
+
+14.1 Function and build
+-----------------------
+
+``pce_lp`` is built with ``GRADE=lp`` (``make lp-final`` and so on) into
+``build/pce_lp/``. Its design description ``design_lp.json`` names its own
+files in ``rtl/lp/`` (package, top, ingress, trie, rule array, action and
+the SRAM gate wrapper), the derivative's priority tree, and the slice's
+other sources. Its flow settings (``flow/lp/config.mk``) take the slice's,
+with the derivative's placement hooks and its own clock tree steps. Its
+sign-off configuration ``signoff/pce_lp.toml`` includes the locked
+``pce_lp.limits.toml``. Synthesis gives 22,311 cells, 6,965 of them
+registers, of which sign-off counts 22,289, buffers and ties aside, against
+the specification's ceiling of 44,000 (runs L1 and L6).
+
+14.2 SRAM clock gates
+---------------------
+
+Each SRAM's clock passes through a gate of its own (``pce_sram_clock_gate``,
+an ICGx3), placed beside the macro's clock pin. The enable is the
+registered valid of the stage that presents the SRAM's address, ORed with a
+configuration access to that SRAM in that slot, and ``scan_en`` holds every
+gate open. No enable is taken from data read in the same cycle. With no
+keys and no configuration packets, all 13 gates are closed, and reset,
+which clears every valid, leaves them closed. The enables are given in the
+following table.
+
+========================= ========= ==============================================
+SRAM                      Address   Gate enable
+========================= ========= ==============================================
+Trie level 1 (both)       K0        lookup started, or an access to the level in
+                                    the K0 slot
+Trie level 2 (both)       T2        T2 valid and the walk bit of the level 1
+                                    entry, or an access in the T2 slot
+Trie level 3 (both)       T4        T4 valid and the walk bit of the level 2
+                                    entry, or an access in the T4 slot
+Rule SRAMs 0 to 5         T7        T7 valid, or a rule access to that SRAM in
+                                    the T7 slot
+Action                    P12       P12 valid, or an action access in the P12
+                                    slot
+========================= ========= ==============================================
+
+A trie level that the walk no longer needs (the previous level returned a
+leaf, a miss or a guard miss) is not clocked. The walk bit is computed
+from the previous level's read data in its entry stage and registered
+beside the entry (DR-31), so the gate's enable is that flop and the valid,
+and the chip enable takes the same terms as in ``pce``. Nothing is taken
+from a skipped SRAM's held output: the level's code then passes from the
+level before it. The action SRAM is read on every lookup, because a miss
+returns action entry 0, which only that SRAM holds (DR-30).
+
+Two register loads that nothing reads are also gone. A configuration data
+register, loaded only by configuration packets, feeds the table write
+buses and the control register, so the key bits of lookups no longer
+toggle the data inputs of the port and protocol tables. A trie level that
+the walk has left loads neither its address nor its entry. Both keep the
+behaviour cycle for cycle.
+
+14.3 Outline and SRAM clocks
+----------------------------
+
+The die (240.84 x 162.00 um, 39,016 um2), the core (236.52 x 157.68 um),
+the rows, the macros in their columns and orientations and the pins are
+those of ``pce``, which the floorplan check and the hand-off check compare
+with the slice's layout. Starting utilization is 49.3% and placed
+utilization 50.4%, within the floorplan check's 48 to 53%.
+
+The slice's clock tree steps hang each SRAM's pin on an ungated branch,
+which would leave the gates driving nothing (DR-32). ``pce_lp`` has its
+own steps (``flow/lp/sram_gate_detach.tcl`` and ``sram_gate_attach.tcl``).
+Before the tree is built, each gate's clock input leaves the net, so the
+tree neither balances the gates nor puts the SRAMs on a tree of their own.
+After it, each gate is moved beside its SRAM's clock pin, just outside the
+halo, and hung where the SRAM pin, through the gate, comes 45 ps ahead of
+the registers' mean at FF, as the hold at its 2,102 inputs needs (section
+8.3). The net after the root buffer is offered as a branch, so that an
+early one lies within reach of every column. SRAMs that no branch brings
+early enough go onto a spine of their own, a BUFx24 beside the root that
+the clock port's net drives, and delay buffers then take every SRAM back
+to its target. The gates are then held in place (``make lp-sram-gates``:
+each gate 3.0 to 3.5 um from its pin).
+
+The offsets after routing are given in the following table (run L6). They
+rest on the typical-only SRAM views.
+
+=========================== =========== ====== ================= =================
+SRAM                        Branch      Delays Early, slow (ps)  Early, fast (ps)
+=========================== =========== ====== ================= =================
+Source trie level 1         upper net   1      48.2              35.1
+Source trie level 2         upper net   0      73.6              47.4
+Source trie level 3         upper net   1      56.1              41.8
+Destination trie level 1    upper net   1      49.0              36.0
+Destination trie level 2    upper net   1      62.1              48.3
+Destination trie level 3    upper net   2      48.7              42.7
+Rule SRAM 0                 upper net   0      70.6              45.4
+Rule SRAM 1                 upper net   0      71.9              46.3
+Rule SRAM 2                 upper net   0      79.0              53.0
+Rule SRAM 3                 upper net   0      69.9              44.6
+Rule SRAM 4                 spine       1      72.6              51.3
+Rule SRAM 5                 spine       1      76.4              54.8
+Action                      spine       1      70.8              49.8
+=========================== =========== ====== ================= =================
+
+14.4 Slack
+----------
+
+The worst slacks of the routed slice are given in the following table (run
+L6). The worst setup path at SS runs from the destination trie's third-level entry register (``u_destination_trie.g_level[2].fields[28]``) into its code register. The gates' own clock
+comes 116 to 153 ps ahead of the registers' mean at SS, which their
+enables' budget gives up, and every enable kept 98.2 to 309.3 ps at SS
+after global routing, against the 25 ps that the trial asked. Recovery by
+downsizing and threshold voltage beyond the tree's repair was tried and
+changed no cell (run record 017), so the margin of 25 ps at SS stands.
+
+===== ====== ================== ================
+Mode  Corner Worst setup slack  Worst hold slack
+===== ====== ================== ================
+func  SS     +45.3 ps           +36.8 ps
+func  TT     +236.8 ps          +22.2 ps
+func  FF     +282.2 ps          +10.1 ps
+shift SS     +4.59 ns           +35.2 ps
+shift TT     +4.69 ns           +22.2 ps
+shift FF     +4.75 ns           +10.1 ps
+===== ====== ================== ================
+
+The 273 registers on port paths receive the clock within 11.3
+ps of the register mean at SS (at most 45.45 ps).
+
+14.5 Power
+----------
+
+The power at TT over the workload window and over the idle run's window,
+by group, is given in the following table against the slice's (runs R14
+and L6). SRAM power is the macros' Liberty power plus the specification's
+estimates (3.0 mW a rule SRAM and 1.5 mW for each other SRAM), so it and
+the totals are estimates.
+
+======================= =========== =========== =========== ===========
+Group (mW)              ``pce``     ``pce``     ``pce_lp``  ``pce_lp``
+                        one key     no keys     one key     no keys
+======================= =========== =========== =========== ===========
+Clock network           2.881       0.885       2.802       0.756
+Registers               7.640       0.050       6.626       0.050
+Logic                   5.706       0.026       4.481       0.045
+Standard cells          16.227      0.960       13.910      0.852
+SRAM, Liberty           40.950      40.148      35.923      1.676
+SRAM, estimates         28.500      28.500      28.500      28.500
+Total (estimate)        85.677      69.608      78.333      31.027
+======================= =========== =========== =========== ===========
+
+The same runs by unit are given in the following table, in mW at one key a
+cycle. Synthesis flattens the logic between registers, so logic is given
+by kind of cell, not by unit.
+
+======================= ========== ========== ========== ==========
+Unit (mW, one key)      ``pce``    ``pce``    ``pce_lp`` ``pce_lp``
+                        cells      SRAM       cells      SRAM
+======================= ========== ========== ========== ==========
+Rule array              3.696      19.141     3.683      19.140
+Destination trie        0.971      9.345      0.820      7.240
+Source trie             0.950      9.360      0.733      6.438
+Action                  0.167      3.104      0.166      3.105
+Priority tree           0.609                 0.600
+Port tables, both       0.632                 0.022
+Protocol table          0.040                 0.003
+Ingress                 0.301                 0.321
+Slots T1 to A13         0.599                 0.611
+Logic from synthesis    2.938                 2.720
+Clock tree buffers      2.545                 2.457
+Repair buffers          2.543                 1.527
+Port buffers            0.225                 0.235
+======================= ========== ========== ========== ==========
+
+Each lever and its saving, measured in sign-off's power runs, is given in
+the following table (run record 017).
+
+=========================================== ================== ===============
+Lever                                       Saving             Runs
+=========================================== ================== ===============
+L1, SRAM clock gates                        38.5 mW of SRAM    R14, L2
+                                            with no keys
+L2, trie levels after the walk              5.05 mW of SRAM    R14, L2
+                                            at one key a cycle
+L3, table write buses from the              0.65 mW            L2, L3
+configuration data register
+L3, trie address and entry after the walk   0.36 mW            L2, L3
+L4, clock network                           no lever of its    n/a
+                                            own
+L5, recovery beyond the tree's repair       none, no cell      L4
+                                            changed
+=========================================== ================== ===============
+
+Leakage at TT is 0.031 mW of standard cells and 1.68 mW of SRAMs, and at
+SS 0.236 mW and 1.68 mW (the SRAM views have one corner). With no keys
+the standard cells draw 6.1% of their power at one key a cycle,
+against the limit of 15%. The static drop at TT with the slice's feed
+points is 1.78% (12.4 mV) on VSS and 1.59% (11.1 mV) on VDD, within 3% a rail, and
+rests on the SRAM estimates. SLVT cells are 7.6% of the routed slice's
+27,198 cells, against at most 28%.

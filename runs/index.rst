@@ -12,8 +12,8 @@ Cootehill-PCE runs
 Each run that decided something has a record beside this file. Runs
 named E are of the fragment-rule revision ``pce_eco``, runs named G of the
 1.2 GHz grade's base ``pce_g12`` at 833 ps, runs named GE of its
-revision ``pce_g12_eco``, and runs named D of the 16-candidate derivative
-``pce_c16``. Runs named M are proofs about a mutant of the revision, and their WNS
+revision ``pce_g12_eco``, runs named D of the 16-candidate derivative
+``pce_c16``, and runs named L of the power-recovered slice ``pce_lp``. Runs named M are proofs about a mutant of the revision, and their WNS
 column gives the proof's verdict. The figures
 of every run are given in the following table. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, hold at the
@@ -93,4 +93,11 @@ E14   98f4683  release   0 (+25.8)    0         +8.2       not read  0        27
 G8    98f4683  release   0 (+43.6)    0         +8.1       none      0        27566    4624       016-release-3.0.rst
 GE9   98f4683  release   0 (+26.9)    0         +8.1       not read  0        27566    4624       016-release-3.0.rst
 D8    98f4683  release   0 (+49.2)    0         +8.7       none      0        23976    4117       016-release-3.0.rst
+L1    eb38469  synthesis -43.2 est.   n/a       not run    not run   not run  22155    not kept   017-power-recovered.rst
+L2    none     sign-off  0 (+58.7)    0         +13.7      none      0        26487    4570       017-power-recovered.rst
+L3    887f723  sign-off  0 (+47.6)    0         +12.5      2 (M3)    0        26950    4614       017-power-recovered.rst
+L4    none     cts       no change    n/a       not run    not run   not run  n/a      not kept   017-power-recovered.rst
+L5    401d183  sign-off  0 (+39.6)    0         +11.7      2         0        27303    4604       017-power-recovered.rst
+L6    13ef6ea  sign-off  0 (+45.3)    0         +10.1      2         0        27198    4613       017-power-recovered.rst
+L7    none     power     n/a          n/a       n/a        2         not run  n/a      n/a        017-power-recovered.rst
 ===== ======== ========= ============ ========= ========== ========= ======== ======== ========== ===========================
