@@ -133,7 +133,8 @@ buses and the control register, so lookups no longer toggle the data
 inputs of the port and protocol tables. A trie level that the walk has
 left no longer loads its address and entry, which nothing reads; its code
 and walk bit still go on. The bench and the planted faults gave the same
-results. The power at one key a cycle moved as given in the following
+results, and two planted faults were added for the levers
+(``lp_config_data_gate``, ``lp_trie_entry_gate``). The power at one key a cycle moved as given in the following
 table, in mW (sign-off power runs of L2 and L3).
 
 =========================== ========== ==========
@@ -154,6 +155,13 @@ The tables' saving is 0.65 mW and the trie's 0.36 mW. Repair buffers fell
 by 0.76 mW, partly because the key register's low bits no longer drive
 about 2,400 table inputs, and partly from a different placement, which this run
 does not separate. Sign-off setup fell to +47.6 ps.
+
+The project's estimate after L3's global route, with the placed netlist's
+activity and the global route's parasitics (``make lp-power-estimate
+STAGE=grt``), gave 14.508 mW of standard cells and 78.98 mW in all at one
+key a cycle, and 31.11 mW with no keys, against sign-off's 14.054, 78.48
+and 31.00 mW on the routed layout. By group it gave 3.06 mW of clock
+network, 6.74 mW of registers and 4.71 mW of logic.
 
 L3's global route ended with two overflowing edges (one on M3, the
 fullest cell at 101% at (128.8, 67.3) um, in the band), which detailed

@@ -130,8 +130,8 @@ sources.VSS = [["M9", 42.66, 42.16], ["M9", 80.46, 42.16], ["M9", 123.66, 42.16]
 # --------------------------------------------------------------------------
 # Planted faults
 # --------------------------------------------------------------------------
-# The first four break the SRAM clock gates or the trie skip, and each is
-# named with a run that catches it. The others break one part of the
+# The first six break the SRAM clock gates, the trie skip or the register
+# levers, and each is named with a run that catches it. The others break one part of the
 # fragment rule, which the fragment run must catch.
 
 # Action gate misses the configuration access
@@ -153,6 +153,16 @@ fails = "bench:run/test=workload,cases=lp"
 [[fault]]
 patch = "tests/faults/lp_trie_skipped_entry.patch"
 fails = "bench:run/test=leaves,cases=lp"
+
+# Configuration data register loaded by lookups
+[[fault]]
+patch = "tests/faults/lp_config_data_gate.patch"
+fails = "bench:run/test=config,cases=lp"
+
+# Trie entry loaded by the walk bit of the lookup before
+[[fault]]
+patch = "tests/faults/lp_trie_entry_gate.patch"
+fails = "bench:run/test=prefixes,cases=lp"
 
 # Source port decode misses bit 6
 [[fault]]
