@@ -151,8 +151,8 @@ Bits   Field             Meaning
 2      ``replace_mask``  1: rules with the replace bit set may match
 3      ``frag_rule``     Fragment rule (section 5.5). Reads 0 and ignores
                          writes in the base revision ``pce``; written and
-                         read like bits 2:0 in ``pce_eco`` and
-                         ``pce_c16``
+                         read like bits 2:0 in ``pce_eco``, ``pce_c16``
+                         and ``pce_lp``
 63:4   reserved          Reads 0, writes ignored
 ====== ================= ===================================================
 
@@ -313,7 +313,7 @@ A candidate matches a lookup when all five fields match its codes and
 ``(replace == 0 or replace_mask == 1)``, with the masks from the control
 register value that the lookup sampled.
 
-In the ``pce_eco`` revision and in ``pce_c16`` a candidate also needs
+In the ``pce_eco`` revision, in ``pce_c16`` and in ``pce_lp`` a candidate also needs
 ``frag_rule == 0 or fragment == 0 or (src port == 1000_0000 and dst port
 == 1000_0000)``, with ``fragment`` the key's bit 104 and ``frag_rule`` the
 control register's bit 3 as written by the last control write ahead of the
@@ -483,7 +483,7 @@ edge that samples it high again (n is at least 1).
   table writes take effect is not defined.
 - ``res_valid`` is low after every edge from E+3 to E+n+16.
 - Reset clears the control register (bank 0, both masks 0, and
-  ``frag_rule`` 0 in ``pce_eco``) and empties the rule staging register. It does not change SRAM contents or flop
+  ``frag_rule`` 0 in ``pce_eco``, ``pce_c16`` and ``pce_lp``) and empties the rule staging register. It does not change SRAM contents or flop
   tables.
 
 After power-up, outputs are unknown until rst_n has been held low for at

@@ -22,10 +22,12 @@ specification's ceiling of 44,000.
 2 Power before the levers
 =========================
 
-Power was broken down by group and unit before any lever was chosen, on
-the slice as released (R14's layout, whose bytes R19 rebuilt) from
-sign-off's own power runs, and on the first placement of ``pce_lp`` (L2's
-RTL) from the project's estimate (``make lp-power-estimate``) with the
+Power was broken down by group and unit on the slice as released (R14's
+layout, whose bytes R19 rebuilt) from sign-off's own power runs before the
+RTL of ``pce_lp`` was written. The SRAM gates and the trie skip, which the
+specification names, went into its first RTL, and the first placement of
+``pce_lp`` (L2's RTL) was then broken down the same way from the project's
+estimate (``make lp-power-estimate``) with the
 placed netlist's activity, placement parasitics and ideal clocks. Both are
 at TT over the workload window (one key a cycle) and the idle run's window
 (no keys). The groups are given in the following table, in mW. SRAM power
@@ -51,11 +53,12 @@ leaf, a miss or a guard miss still take their clock edge. Among the units,
 the rule array's 1,805 registers draw 3.58 mW, the two tries' 896 draw
 1.79 mW, and the port and protocol tables 0.65 mW although no lookup
 writes them: their data inputs are the key register's low 64 bits, which
-toggle with every lookup key. Repair buffers draw 2.18 mW and the clock
-tree's buffers 2.55 mW. Leakage is 0.03 mW of standard cells at TT, 0.17
+toggle with every lookup key. Rebuffering cells from repair draw 2.18 mW
+and the clock tree's buffers 2.55 mW. Leakage is 0.03 mW of standard cells at TT, 0.17
 mW at SS, and 1.68 mW of SRAMs at either (typical view).
 
-The levers of the specification ranked by what this table lets each save:
+The levers of the specification, ranked by what these tables let each
+save, are given in the following table.
 
 ======= ====================================== =================== ==========================
 Lever   Target                                 Can save            Kept
@@ -177,7 +180,7 @@ repair after it. Neither changed a cell: in the layout's constraints the
 worst path at that stage is ``scan_en`` into an SRAM gate's SE at +21.5
 ps, under either margin, so the pass gives nothing away. The tree's repair
 already sizes for area and threshold voltage (1,168 cells down and 9,674
-threshold moves in L2). The pass was dropped, and no cell is downsized
+threshold moves in the tree stage of L4). The pass was dropped, and no cell is downsized
 below what repair leaves.
 
 7 SRAM clocks
