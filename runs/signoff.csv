@@ -81,3 +81,19 @@ pce_g12_eco,setup_slack_ns,0.026904
 pce_g12_eco,synth_cells,21793
 pce_g12_eco,timed_endpoints,39177
 pce_g12_eco,wire_length_um,383962
+pce_lp,bench_latency_cycles,14
+pce_lp,bench_lookups_per_kcycle,1000
+pce_lp,bench_workload_end_ns,5765
+pce_lp,bench_workload_start_ns,2855
+pce_lp,cell_area_um2,4613
+pce_lp,core_area_um2,37294.5
+pce_lp,die_area_um2,39016.1
+pce_lp,excepted_endpoints,0
+pce_lp,exceptions,1
+pce_lp,hold_slack_ns,0.010125
+pce_lp,period_ns,0.909
+pce_lp,power_mw,78.3331
+pce_lp,setup_slack_ns,0.045296
+pce_lp,synth_cells,22298
+pce_lp,timed_endpoints,39580
+pce_lp,wire_length_um,368471
