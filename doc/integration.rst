@@ -417,21 +417,22 @@ slow view is 19.53 fF against ``pce``'s 17.14 fF.
 12 Status
 =========
 
-Release 3.0 holds five levels: ``pce`` and ``pce_eco`` as released in 1.1,
-``pce_g12`` and ``pce_g12_eco`` as released in 2.0, and the derivative
-``pce_c16``. ``make signoff RECORD=1`` on a clean checkout of commit
-ca23257 gave a sign-off pass for all five (run R18), and ``make release``
-on a clean checkout of commit 98f4683 gave the same at the release bars
-(run R19). The 1.1 and 2.0 levels are byte-equal to those releases, which
-runs R14 and R15 (1.1) and R16 and R17 (2.0) signed off. The figures of
-these notes come from R14 for the 1.1 GHz grade, from R16 for the 1.2 GHz
-grade and from R18 for the derivative, unless they name another run. The
-outline, the pins, the pin order and the power grid of the four released
-levels are those of release 1.0, and their ``CANDIDATES`` is 24. The
+Release 4.0 holds six levels: ``pce`` and ``pce_eco`` as released in 1.1,
+``pce_g12`` and ``pce_g12_eco`` as released in 2.0, the derivative
+``pce_c16`` as released in 3.0, and the power-recovered slice ``pce_lp``.
+``make signoff RECORD=1`` on a clean checkout of commit 0e39e67 gave a
+sign-off pass for all six (run R20), and ``make release`` on a clean
+checkout of commit b3ffc76 gave the same at the release bars (run R21).
+The 1.1, 2.0 and 3.0 levels are byte-equal to those releases, which runs
+R14 and R15 (1.1), R16 and R17 (2.0) and R18 and R19 (3.0) signed off.
+The figures of these notes come from R14 for the 1.1 GHz grade, from R16
+for the 1.2 GHz grade, from R18 for the derivative and from L6 and R20 for
+``pce_lp``, unless they name another run. The outline, the pins, the pin
+order and the power grid of ``pce_lp`` and of the four levels of 1.1 and
+2.0 are those of release 1.0, and their ``CANDIDATES`` is 24. The
 derivative has its own outline and 16 candidates (section 10). SRAM
 timing, SRAM power and the drop rest on typical-only SRAM views and are
-estimates. Release 1.0 is rebuilt from
-commit 2d379ae.
+estimates. Release 1.0 is rebuilt from commit 2d379ae.
 
 The base carries 703 spare cells and 100 tie cells for the fragment rule,
 placed beside the comparators (Cootehill-PCE specification, section 10.1).
