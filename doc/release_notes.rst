@@ -1,12 +1,112 @@
 .. ==========================================================================
-.. release_notes.rst : releases 3.0, 2.0, 1.1 and 1.0 of the slice
+.. release_notes.rst : releases 4.0, 3.0, 2.0, 1.1 and 1.0 of the slice
 .. ==========================================================================
 
-====================================================
-Cootehill-PCE release notes, 3.0, 2.0, 1.1 and 1.0
-====================================================
+=========================================================
+Cootehill-PCE release notes, 4.0, 3.0, 2.0, 1.1 and 1.0
+=========================================================
 
-1 Release 3.0
+1 Release 4.0
+=============
+
+Release 4.0 adds ``pce_lp``, a drop-in replacement of the slice for new
+tapeouts with lower power with and without keys. Each of its 13 SRAMs is
+clocked through a gate of its own, which opens only in the cycles that a
+lookup or a configuration access needs the SRAM. A trie level that the walk
+no longer needs is not clocked, and two kinds of register loads that
+nothing reads are gone. Its die, pins, formats, configuration protocol, 24
+candidates, pipeline and latency of 14 cycles are those of ``pce``. The
+fragment rule is in its RTL behind control bit 3, as in ``pce_c16``, so
+with the bit clear it behaves cycle for cycle as ``pce`` and with it set as
+``pce_eco``. It carries no spare cells and keeps no match-net reserve, so
+a later change of the rule's semantics is a base-layer ECO (design review
+DR-28). Releases 1.1, 2.0 and 3.0 are part of release 4.0 unchanged: their
+synthesized netlists, routed netlists and DEFs are byte-equal to those
+releases', and their figures equal the records of runs R14, R16 and R18.
+
+1.1 Runs
+--------
+
+The sources signed off are those of commit 0e39e67. Later commits add the
+record, run records and documents, and change no source of any level.
+``make signoff RECORD=1`` on a clean checkout of 0e39e67 (run R20) built
+and signed off all six levels, passed all 67 of its steps in 78.4 minutes
+and recorded the figures in ``runs/signoff.csv``:
+
+::
+
+  SIGNOFF PASS pce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS pce_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+  SIGNOFF PASS pce_g12: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS pce_g12_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+  SIGNOFF PASS pce_c16: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  SIGNOFF PASS pce_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The rows of the five released levels came out byte-equal to the record,
+and ``make release11-unchanged``, ``make release20-unchanged`` and ``make
+release30-unchanged`` passed. ``make release`` on a clean checkout of
+commit b3ffc76 (run R21), which holds that record, gave the following at
+the release bars. All 67 steps passed in 78.4 minutes, nothing is listed
+as pending, and every figure equals R20's:
+
+::
+
+  SIGNOFF PASS pce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pce_eco: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS pce_g12: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pce_g12_eco: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS pce_c16: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS pce_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+1.2 Figures of pce_lp
+---------------------
+
+The power at TT against the slice's is given in the following table (runs
+R14 and R20). SRAM power is the macros' Liberty power plus the
+specification's estimates, so totals are estimates. The other figures of
+``pce_lp`` against each target are in the README, and its power by unit,
+each lever's saving, the gate enables and the SRAM clock offsets in the
+specification, section 14.
+
+=================================== ============ ============ ============
+Figure                              ``pce``      ``pce_lp``   Bound
+=================================== ============ ============ ============
+Total, one key a cycle              85.68 mW     78.33 mW     84.0 mW
+Standard cells, one key a cycle     16.23 mW     13.91 mW     14.55 mW
+Total, no keys                      69.61 mW     31.03 mW     35.0 mW
+Standard cells, no keys             0.96 mW      0.85 mW      15% of full
+Leakage of standard cells, SS       0.17 mW      0.24 mW      n/a
+=================================== ============ ============ ============
+
+1.3 Deliverables of pce_lp
+--------------------------
+
+The views of ``pce_lp`` are those of section 5, built by ``make
+lp-handoff`` into ``build/pce_lp/handoff/``, and its hand-off check passed
+61 of 61 in R20, with the die and pins compared with the slice's. The
+integration notes (section 11) give its differences from ``pce`` and the
+chip's power for 16 slices.
+
+1.4 Open items
+--------------
+
+- The global route of ``pce_lp`` ends with two overflowing edges in the
+  band, which detailed routing clears with no violation (run record 017).
+- Its clock network has no lever of its own, and a recovery pass beyond
+  the tree's repair changed no cell. Its standard cells draw 13.91 mW, 0.64
+  mW under the bound.
+- The closest SRAM clock is 35.1 ps ahead of the registers at FF, 2.1 ps
+  above the 33 ps that hold at its inputs needs. The offsets rest on
+  typical-only SRAM views.
+- The trie_load mutant of the revisions is proved equivalent at the ports
+  with scan enable low only. With scan enable free the difference that
+  the miter finds comes from the RTL's model of shift, and the slot data
+  fields do differ after a write of table 1 or 4; a scan unload that would
+  show it was not run (run record 015, section 5).
+- The items of release 3.0 that follow stay open.
+
+
+2 Release 3.0
 =============
 
 Release 3.0 adds the 16-candidate derivative ``pce_c16`` for line cards
@@ -30,7 +130,7 @@ either revision (design review DR-28). A later change of the rule's
 semantics is therefore a base-layer ECO, or, if the customer names it
 before tapeout, gets a spare set derived from it.
 
-1.1 Runs
+2.1 Runs
 --------
 
 The sources signed off are those of commit ca23257. Later commits add
@@ -68,7 +168,7 @@ disk space, full of earlier runs' build folders, so that the project's own
 checks could not write their logs. It was run again from an empty build
 folder.
 
-1.2 Figures of the derivative
+2.2 Figures of the derivative
 -----------------------------
 
 The figures of R18 against each target of the derivative are given in the
@@ -102,16 +202,16 @@ Coverage, mutants                90%; 85% of 30, 70% of 20      100%; 100%, 100%
 Planted faults                   caught                         13 of 13
 ================================ ============================== =================================
 
-1.3 Deliverables of the derivative
+2.3 Deliverables of the derivative
 ----------------------------------
 
-The derivative's views are those of section 4, built by ``make
+The derivative's views are those of section 5, built by ``make
 c16-final`` and ``make c16-handoff`` into ``build/pce_c16/``. ``make
 c16-handoff-check`` holds them to the integration notes, and passed 59 of
 59 in R18. The integration notes (section 10) give its pins, budgets,
 feed points and power.
 
-1.4 Open items of release 3.0
+2.4 Open items of release 3.0
 -----------------------------
 
 The open items of releases 1.1 and 2.0 (sections 2.4 and 6) stand for
@@ -122,14 +222,14 @@ the derivative too. In addition:
   makes up the rest with buffers.
 - The derivative has no spare cells, so any change of it needs new base
   layers.
-- The trie read load mutant of the revisions (section 2.4) is now proved
+- The trie read load mutant of the revisions (section 3.4) is now proved
   equivalent at the ports with scan enable low, by an unbounded model
   check of a miter (run record 015), which CI runs. The equivalence
   checker did not decide it. With scan enable free it is not equivalent.
   In R18 sign-off drew it in both revisions and set it aside by its own
   analysis, where in R16 and R17 it had counted it as a survivor.
 
-2 Release 2.0
+3 Release 2.0
 =============
 
 Release 2.0 adds the 1.2 GHz speed grade of the slice, ``pce_g12``, and its
@@ -144,7 +244,7 @@ release 2.0 unchanged: its synthesized netlist, routed netlists and DEFs
 are byte-equal to release 1.1's, and its figures equal the record of run
 R14.
 
-2.1 Runs
+3.1 Runs
 --------
 
 ``make signoff RECORD=1`` on a clean checkout of commit 1e8c6b2 (run R16)
@@ -173,7 +273,7 @@ following at the release bars:
 
 All 43 steps of R17 passed, in 59.6 minutes, with nothing listed as
 pending. Every figure equals R16's except the mutant score of
-``pce_g12_eco`` (section 2.4), and the record check passed on all four
+``pce_g12_eco`` (section 3.4), and the record check passed on all four
 levels.
 
 The frozen check of ``pce_g12_eco`` against the grade's final DEF found no
@@ -185,7 +285,7 @@ change in any of its items:
   layer/V7, layer/M8, layer/V8, layer/M9: 0 changes
   cells_added 0, cells_moved 0, cells_removed 0, cells_resized 0, nets_rerouted 912
 
-2.2 Figures of the 1.2 GHz grade
+3.2 Figures of the 1.2 GHz grade
 --------------------------------
 
 The figures of R16 against each target of the grade are given in the
@@ -231,23 +331,23 @@ change. Its layout keeps a reserve for the revision at the first priority
 level and at the read-back register, and the base was frozen only after a
 trial revision on it met setup at SS on every endpoint and hold at FF (run
 record 012). The figures of ``pce`` and ``pce_eco`` in R16 equal those of
-section 5, except the mutants of ``pce_eco``, of which 29 of 30 were caught
-in R16 and R17 (section 2.4).
+section 6, except the mutants of ``pce_eco``, of which 29 of 30 were caught
+in R16 and R17 (section 3.4).
 
-2.3 Deliverables of the grade
+3.3 Deliverables of the grade
 -----------------------------
 
-The grade's views are those of section 4, built by ``make g12-final``,
+The grade's views are those of section 5, built by ``make g12-final``,
 ``make g12-handoff`` and ``make g12-eco`` into ``build/pce_g12/`` and
 ``build/pce_g12_eco/``. ``make g12-handoff-check`` and ``make
 g12-eco-handoff-check`` hold them to the integration notes and to the 1.1
 layout's die and pins, and both passed 61 of 61 in R16. The integration
 notes (section 9) give the grade's budgets and power.
 
-2.4 Open items of release 2.0
+3.4 Open items of release 2.0
 -----------------------------
 
-The open items of release 1.1 (section 6) stand for both grades. In
+The open items of release 1.1 (section 7) stand for both grades. In
 addition:
 
 - Each run draws its mutants anew. ``pce_eco`` caught 29 of its 30 in R16
@@ -262,7 +362,7 @@ addition:
   than the 33 ps that hold at their inputs needs, and hold repair makes up
   the rest with buffers.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 delivers the ACL classification slice in two revisions: the
@@ -303,7 +403,7 @@ DEF and found no change in each of its items:
   layer/V7, layer/M8, layer/V8, layer/M9: 0 changes
   cells_added 0, cells_moved 0, cells_removed 0, cells_resized 0
 
-3.1 Spare cells
+4.1 Spare cells
 ---------------
 
 The spare set is derived from the fragment change mapped onto the spare
@@ -333,14 +433,14 @@ TIELOx1 (RVT)           all          100      ties
 The synthesized size and the starting utilization leave the spares out, as
 before, and the placement report gives them on a line of their own.
 
-3.2 Release 1.0
+4.2 Release 1.0
 ---------------
 
 Release 1.0 is rebuilt from commit 2d379ae (runs R11 and R12, run records
 009 and 010). In it the revision added 209 cells to the routed base, so any
 change, the fragment rule included, needed new base layers.
 
-4 Deliverables of release 1.1
+5 Deliverables of release 1.1
 =============================
 
 Each revision is delivered as the views in the following table. Nothing
@@ -371,7 +471,7 @@ same scan chains, since the new bit is a spare flop. The Cootehill-PCE
 integration notes describe the views, the clock, reset, scan, power feed
 and port budgets.
 
-5 Figures of release 1.1
+6 Figures of release 1.1
 ========================
 
 The figures of R14 against each target are given in the following table.
@@ -407,7 +507,7 @@ Routing, DRC, LVS                0 violations, 0 markers, pass  0, 0, pass      
 Coverage and mutants             90%; 26 of 30, 14 of 20        100%; 30, 20              100%; 30, 20
 ================================ ============================== ========================= =========================
 
-6 Open items of release 1.1
+7 Open items of release 1.1
 ===========================
 
 - The tries do not hold every prefix set of the specification. Deep chains

@@ -100,4 +100,16 @@ L4    none     cts       no change    n/a       not run    not run   not run  n/
 L5    401d183  sign-off  0 (+39.6)    0         +11.7      2         0        27303    4604       017-power-recovered.rst
 L6    13ef6ea  sign-off  0 (+45.3)    0         +10.1      2         0        27198    4613       017-power-recovered.rst
 L7    none     power     n/a          n/a       n/a        2         not run  n/a      n/a        017-power-recovered.rst
+R20   0e39e67  sign-off  0 (+56.8)    0         +8.1       none      0        27534    4651       018-release-4.0.rst
+E15   0e39e67  sign-off  0 (+25.8)    0         +8.2       not read  0        27534    4651       018-release-4.0.rst
+G9    0e39e67  sign-off  0 (+43.6)    0         +8.1       none      0        27566    4624       018-release-4.0.rst
+GE10  0e39e67  sign-off  0 (+26.9)    0         +8.1       not read  0        27566    4624       018-release-4.0.rst
+D9    0e39e67  sign-off  0 (+49.2)    0         +8.7       none      0        23976    4117       018-release-4.0.rst
+L8    0e39e67  sign-off  0 (+45.3)    0         +10.1      2         0        27198    4613       018-release-4.0.rst
+R21   b3ffc76  release   0 (+56.8)    0         +8.1       none      0        27534    4651       018-release-4.0.rst
+E16   b3ffc76  release   0 (+25.8)    0         +8.2       not read  0        27534    4651       018-release-4.0.rst
+G10   b3ffc76  release   0 (+43.6)    0         +8.1       none      0        27566    4624       018-release-4.0.rst
+GE11  b3ffc76  release   0 (+26.9)    0         +8.1       not read  0        27566    4624       018-release-4.0.rst
+D10   b3ffc76  release   0 (+49.2)    0         +8.7       none      0        23976    4117       018-release-4.0.rst
+L9    b3ffc76  release   0 (+45.3)    0         +10.1      2         0        27198    4613       018-release-4.0.rst
 ===== ======== ========= ============ ========= ========== ========= ======== ======== ========== ===========================
