@@ -17,11 +17,12 @@ if [ -z "${FOUR_STATE_SIM:-}" ]; then
 fi
 
 # ---- File list -----------------------------------------------------------
-work=build/reset_x
+design=${DESIGN_FILE:-design.json}
+work=build/reset_x/$(basename "$design" .json)
 mkdir -p "$work"
 list=$work/files.f
 
-"${PYTHON:-python3}" - "${DESIGN_FILE:-design.json}" > "$list" <<'EOF'
+"${PYTHON:-python3}" - "$design" > "$list" <<'EOF'
 import json, sys
 design = json.load(open(sys.argv[1]))
 for path in design["files"]:

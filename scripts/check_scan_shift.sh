@@ -69,8 +69,9 @@ echo "lengths $lengths"
 # ---- Cell models -----------------------------------------------------------
 # The kit ships models of its RVT cells only, with empty modules for taps and
 # fillers. The LVT and SLVT cells have the same functions, so their models are
-# renamed copies, made for each run.
-work=build/scan_shift
+# renamed copies, made for each run. Each level's runs work in a folder
+# beside its stage folders, so that levels checked side by side keep apart.
+work=$(dirname "$(dirname "$netlist")")/scan_shift
 cells=$work/cells
 rm -rf "$work"
 mkdir -p "$cells"
