@@ -345,6 +345,15 @@ release30-unchanged:
 	$(MAKE) --no-print-directory GRADE=c16 final
 	sha256sum --strict --check runs/release_3.0.sha256
 
+# The power-recovered slice's synthesized netlist and its routed netlist and
+# DEF must equal those of release 4.0, whose hashes were taken from a clean
+# build of the release's last commit with sha256sum.
+.PHONY: release40-unchanged
+release40-unchanged:
+	@test -z "$(GRADE)" || { echo "release40-unchanged: run it without GRADE"; exit 1; }
+	$(MAKE) --no-print-directory GRADE=lp final
+	sha256sum --strict --check runs/release_4.0.sha256
+
 # Scaled copy of the layout picture for the README
 readme-picture: $(BUILD)/final.done
 	mkdir -p doc/images

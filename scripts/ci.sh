@@ -114,7 +114,8 @@ c16_steps() {
     step release30    make --no-print-directory release30-unchanged
 }
 
-# ---- Power-recovered slice, through global placement -----------------------
+# ---- Power-recovered slice, through global placement, and the release 4.0
+# hashes -------------------------------------------------------------------
 lp_steps() {
     step lp_function  signoff_step PARTIAL signoff/pce_lp.toml --only lock,design,bench --out build/signoff/ci-lp-function
     step lp_flow      make --no-print-directory GRADE=lp ci-flow
@@ -122,6 +123,7 @@ lp_steps() {
     step lp_early     signoff_step PARTIAL signoff/pce_lp.toml --early build/pce_lp/place/pce.def --out build/signoff/ci-lp-early
     step lp_floorplan make --no-print-directory GRADE=lp floorplan-check
     step lp_scan_shift make --no-print-directory GRADE=lp scan-shift
+    step release40    make --no-print-directory release40-unchanged
 }
 
 # ---- Port equivalence of the listed mutants -------------------------------
