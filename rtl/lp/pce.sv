@@ -1,5 +1,5 @@
 // ==========================================================================
-// pce.sv : power-recovered slice top with the fragment rule
+// pce.sv : power-recovered slice top with the fragment rule, 24 or 28 candidates
 // ==========================================================================
 
 module pce
@@ -79,6 +79,10 @@ module pce
   logic [CANDIDATES-1:0]                     match_allowed;
   logic [CANDIDATES-1:0]                     gated_match;
   logic [63:0]                               c10_read_data;
+  rule_key_t                                 east_key;
+  logic                                      east_fragment_blocked;
+  logic                                      east_read_load;
+  logic [63:0]                               east_read_data;
 
   // --------------------------------------------------------------------------
   // Reset tree
@@ -326,7 +330,7 @@ module pce
   for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_match
     pce_rule_match u_rule_match (
       .rule          (rules[candidate]),
-      .key           (rule_key[9]),
+      .key           (candidate < BAND_CANDIDATES ? rule_key[9] : east_key),
       .match         (match[candidate]),
       .rule_priority (rule_priority[candidate]),
       .action        (action[candidate])
@@ -359,7 +363,7 @@ module pce
     logic port_given;
 
     assign port_given               = (rules[candidate][RULE_SOURCE_PORT +: 7] != '0) | (rules[candidate][RULE_DESTINATION_PORT +: 7] != '0);
-    assign match_allowed[candidate] = !(fragment_blocked & port_given);
+    assign match_allowed[candidate] = !((candidate < BAND_CANDIDATES ? fragment_blocked : east_fragment_blocked) & port_given);
     assign gated_match[candidate]   = match[candidate] & match_allowed[candidate];
   end
 
@@ -369,6 +373,69 @@ module pce
       c10_read_data                    = config_slot[9].data;
       c10_read_data[CONTROL_FRAG_RULE] = frag_rule;
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // R9 to P11 candidates beside the seventh rule SRAM
+  // --------------------------------------------------------------------------
+
+  // With 28 candidates, candidates 24 to 27 are compared beside the seventh
+  // rule SRAM's read pins, east of the band. Their comparators take the key
+  // codewords, masks and fragment flag from a second R9 register there, and
+  // control bit 3 from the C10 flop itself, so that a lookup just behind the
+  // control write that sets it sees one value on all candidates. Their first
+  // tree level registers at C10 with the band's (pce_priority), and its two
+  // contenders cross west into P11. A rule read of these candidates carries
+  // its select east at R9, has its quarter selected and registered at C10
+  // beside the SRAM, and is loaded into the configuration field at P11, so
+  // that it still leaves at O14 in key order.
+  if (CANDIDATES > BAND_CANDIDATES) begin : g_east
+    localparam logic [2:0] EAST_SRAM = 3'(BAND_CANDIDATES / RULES_PER_SRAM);
+
+    logic       key_clk;
+    logic       read_r9;
+    logic [1:0] quarter_r9;
+    logic       read_clk;
+
+    pce_clock_gate u_key_gate (
+      .clk       (clk),
+      .enable    (lookup_valid[8]),
+      .scan_en   (scan_en),
+      .gated_clk (key_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      east_key <= rule_key[8];
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset_band) begin
+        read_r9 <= 1'b0;
+      end else begin
+        read_r9 <= rule_read[8] && config_slot[8].index[4:2] == EAST_SRAM;
+      end
+      quarter_r9 <= config_slot[8].index[1:0];
+    end
+
+    pce_clock_gate u_read_gate (
+      .clk       (clk),
+      .enable    (read_r9),
+      .scan_en   (scan_en),
+      .gated_clk (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      east_read_data <= rules[BAND_CANDIDATES + 32'(quarter_r9)];
+    end
+
+    assign east_read_load        = config_valid[10] & !config_slot[10].write & (config_slot[10].table_number == TABLE_RULES)
+                                 & (config_slot[10].index[4:2] == EAST_SRAM);
+    assign east_fragment_blocked = frag_rule & east_key.flow.fragment;
+  end else begin : g_band_only
+    assign east_key              = '0;
+    assign east_fragment_blocked = 1'b0;
+    assign east_read_load        = 1'b0;
+    assign east_read_data        = '0;
   end
 
   // --------------------------------------------------------------------------
@@ -421,8 +488,8 @@ module pce
       .lookup_in       (tree_slot[stage-1]),
       .config_valid_in (config_valid[stage-1]),
       .config_in       (config_slot[stage-1]),
-      .read_load       (1'b0),
-      .read_data       ('0),
+      .read_load       (stage == 11 ? east_read_load : 1'b0),
+      .read_data       (stage == 11 ? east_read_data : '0),
       .lookup_valid    (lookup_valid[stage]),
       .lookup_out      (tree_slot[stage]),
       .config_valid    (config_valid[stage]),

@@ -1,5 +1,5 @@
 // ==========================================================================
-// pce_pkg.sv : power-recovered slice sizes and field positions
+// pce_pkg.sv : power-recovered slice and 28-candidate sizes, field positions
 // ==========================================================================
 
 package pce_pkg;
@@ -8,7 +8,10 @@ package pce_pkg;
   // Sizes
   // --------------------------------------------------------------------------
 
-  localparam int CANDIDATES         = 24;
+  localparam int CANDIDATES         = pce_size_pkg::CANDIDATES;
+  // Candidates 0 to 23 are compared in the band; those above, beside the
+  // seventh rule SRAM.
+  localparam int BAND_CANDIDATES    = 24;
   localparam int RULES_PER_SRAM     = 4;
   localparam int RULE_SRAMS         = CANDIDATES / RULES_PER_SRAM;
   localparam int RULE_WIDTH         = 64;

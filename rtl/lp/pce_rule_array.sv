@@ -144,12 +144,12 @@ module pce_rule_array
   end
 
   // --------------------------------------------------------------------------
-  // Read back
+  // Read back of the band's candidates (those beside a seventh SRAM: pce.sv)
   // --------------------------------------------------------------------------
 
   always_comb begin
     read_data = '0;
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+    for (int candidate = 0; candidate < BAND_CANDIDATES; candidate++) begin
       read_data = read_data | ({RULE_WIDTH{candidate_r9 == 5'(candidate)}} & rules[candidate]);
     end
   end
