@@ -4,8 +4,9 @@
 
 # A member of the family other than the 1.1 GHz slice is built with GRADE
 # set, from its own design description and settings, in a folder of its own:
-# g12 is the 1.2 GHz speed grade, c16 the 16-candidate derivative and lp the
-# power-recovered slice. Without GRADE, the 1.1 GHz slice.
+# g12 is the 1.2 GHz speed grade, c16 the 16-candidate derivative, lp the
+# power-recovered slice and c28 the 28-candidate derivative, built on lp's
+# sources. Without GRADE, the 1.1 GHz slice.
 GRADE ?=
 ifeq ($(GRADE),)
 LEVEL         = pce
@@ -40,8 +41,17 @@ FLOW_CONFIG   = flow/lp/config.mk
 FLOW_SETTINGS = flow/config.mk flow/lp/config.mk
 DESIGN_FILE   = design_lp.json
 PLACE_HOOKS   = flow/lp/global_placement.tcl flow/column_sides.tcl
+else ifeq ($(GRADE),c28)
+LEVEL         = pce_c28
+CONSTRAINTS   = constraints
+FLOW_CONFIG   = flow/c28/config.mk
+FLOW_SETTINGS = flow/config.mk flow/c28/config.mk
+DESIGN_FILE   = design_c28.json
+PLACE_HOOKS   = flow/c28/global_placement.tcl flow/column_sides.tcl
+FLOORPLAN_SCRIPT = flow/c28/floorplan.py
+FLOORPLAN_CHECK_OPTIONS = --rule-srams 7
 else
-$(error GRADE=$(GRADE): the members are g12, c16, lp and the default)
+$(error GRADE=$(GRADE): the members are g12, c16, lp, c28 and the default)
 endif
 FLOORPLAN_SCRIPT ?= flow/floorplan.py
 PERIOD_PS := $(shell sed -n 's/^set clock_period \([0-9]*\).*/\1/p' $(CONSTRAINTS)/func.sdc)
@@ -52,9 +62,9 @@ STAMPS  = $(BUILD)/stamps
 
 RTL = rtl/pce_pkg.sv $(filter-out rtl/pce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-# The derivative's and the power-recovered slice's sources are those that
+# The derivatives' and the power-recovered slice's sources are those that
 # their design descriptions name.
-ifneq ($(filter $(GRADE),c16 lp),)
+ifneq ($(filter $(GRADE),c16 lp c28),)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 endif
 
@@ -108,6 +118,11 @@ endif
 ifeq ($(GRADE),lp)
 CTS_INPUTS += flow/lp/sram_gate_detach.tcl flow/lp/sram_gate_attach.tcl flow/lp/cts_repair.tcl
 ROUTE_INPUTS += flow/lp/path_classes.tcl
+endif
+ifeq ($(GRADE),c28)
+FLOORPLAN_INPUTS += $(FLOORPLAN_SCRIPT) flow/c16/floorplan.py
+CTS_INPUTS += flow/lp/sram_gate_detach.tcl flow/lp/sram_gate_attach.tcl $(wildcard flow/c28/*.tcl)
+ROUTE_INPUTS += $(wildcard flow/c28/*.tcl)
 endif
 
 # The speed grade's and the power-recovered slice's outline, channels,
@@ -459,6 +474,10 @@ c16-%:
 # The power-recovered slice's stages and checks, as make lp-place and so on
 lp-%:
 	$(MAKE) --no-print-directory GRADE=lp $*
+
+# The 28-candidate derivative's stages and checks, as make c28-place and so on
+c28-%:
+	$(MAKE) --no-print-directory GRADE=c28 $*
 
 # Power of an unrouted stage (STAGE=place, cts or grt) with the placed
 # netlist's activity at one key a cycle and with no keys, from placement
