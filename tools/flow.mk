@@ -112,10 +112,11 @@ endef
 
 # Setup paths by class in a session that loads the slow corner alone.
 # Arguments: the flow command, the database, its parasitics, the stage's name
-# (the report is PROJECT_BUILD/reports/STAGE_path_classes.txt) and the slack
-# under which paths are sorted, in ps.
+# (the report is PROJECT_BUILD/reports/STAGE_path_classes.txt), the slack
+# under which paths are sorted, in ps, and the class script if not the
+# slice's.
 define run_path_classes
-	$(1) run RUN_SCRIPT=$(CURDIR)/flow/path_classes.tcl RUN_LOG_NAME_STEM=7_path_classes_$(4) CORNERS=slow \
+	$(1) run RUN_SCRIPT=$(CURDIR)/$(or $(6),flow/path_classes.tcl) RUN_LOG_NAME_STEM=7_path_classes_$(4) CORNERS=slow \
 	  PATH_CLASSES_ODB=$(abspath $(2)) PATH_CLASSES_SPEF=$(abspath $(3)) PATH_CLASSES_SDC=$(CURDIR)/$(CONSTRAINTS)/func.sdc \
 	  PATH_CLASSES_STAGE=$(4) PATH_CLASSES_LIMIT=$(5) > $(dir $(abspath $(2)))path_classes_$(4).log 2>&1 \
 	  || { tail -20 $(dir $(abspath $(2)))path_classes_$(4).log; exit 1; }
