@@ -134,11 +134,19 @@ def check_macros(report, design, lef):
     report.item("macro_count", dict(counts) == MACRO_COUNT,
                 ", ".join(f"{master} {counts[master]} of {want}" for master, want in MACRO_COUNT.items()))
 
+    # A rule SRAM stacked with the action SRAM in its column serves
+    # comparators of its own beside the column, not the band.
+    action_spans = [footprint(c, lef)[0::2] for name, c in macros.items() if re.search(ROLES[-1][1], name)]
+    stacked_rules = {name for name, c in macros.items() if c.master == RULE_MASTER
+                     and any(footprint(c, lef)[0] < right - 1e-6 and left < footprint(c, lef)[2] - 1e-6
+                             for left, right in action_spans)}
+
     # Orientation by role. Rule SRAMs west of the band face east (FN, or S
     # flipped north to south), those east of it face west (N, or FS).
-    rule_x = sorted(c.x for c in macros.values() if c.master == RULE_MASTER)
+    rule_x = sorted(c.x for name, c in macros.items() if c.master == RULE_MASTER and name not in stacked_rules)
     band_x = (rule_x[0] + rule_x[-1]) / 2 if rule_x else 0.0
     wrong = []
+    faces = []
     columns = defaultdict(list)
     for name, component in sorted(macros.items()):
         role = None
@@ -150,7 +158,16 @@ def check_macros(report, design, lef):
         if role is None:
             wrong.append(f"{name}: no role")
             continue
-        if role == "rule":
+        if role == "rule" and name in stacked_rules:
+            # Its pins face the side that holds the loads of its read pins.
+            side = read_side(design, lef, component)
+            if side is None:
+                wrong.append(f"{name}: no placed load on its read pins")
+                continue
+            role = "action"
+            want = ("N", "FS") if side == "west" else ("FN", "S")
+            faces.append(f"{name} in the action column faces {side} to its read loads")
+        elif role == "rule":
             role = "west rule" if component.x < band_x else "east rule"
             want = ("FN", "S") if role == "west rule" else ("N", "FS")
         columns[role].append(component)
@@ -160,7 +177,8 @@ def check_macros(report, design, lef):
         if component.status != "FIXED":
             wrong.append(f"{name}: {component.status or 'unplaced'}")
     report.item("macro_orientation", not wrong,
-                "pins toward their logic by column, all fixed" if not wrong else "; ".join(wrong[:6]))
+                "; ".join(["pins toward their logic by column, all fixed"] + faces) if not wrong
+                else "; ".join(wrong[:6]))
 
     # Column order west to east.
     order = ["source trie", "destination trie", "west rule", "east rule", "action"]
@@ -185,6 +203,26 @@ def check_macros(report, design, lef):
     clashes = [(a, b) for i, (a, box_a) in enumerate(boxes) for b, box_b in boxes[i + 1:] if overlaps(box_a, box_b)]
     report.item("macro_overlap", not clashes, "none" if not clashes else f"{clashes[:3]}")
     return macros, columns
+
+
+def read_side(design, lef, component):
+    """West or east: where the cells on a rule SRAM's read pins lie, by their
+    mean centre against the macro's centre, or None without such cells."""
+    body = footprint(component, lef)
+    centre = (body[0] + body[2]) / 2
+    loads = []
+    for net, connections in design.nets.items():
+        if not any(inst == component.name and pin.startswith("rd_out") for inst, pin in connections):
+            continue
+        for inst, pin in connections:
+            other = design.components.get(inst)
+            if inst == component.name or other is None or other.master not in lef:
+                continue
+            box = footprint(other, lef)
+            loads.append((box[0] + box[2]) / 2)
+    if not loads:
+        return None
+    return "west" if sum(loads) / len(loads) < centre else "east"
 
 
 def check_keepouts(report, design, lef, macros, columns):
