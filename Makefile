@@ -47,7 +47,7 @@ CONSTRAINTS   = constraints
 FLOW_CONFIG   = flow/c28/config.mk
 FLOW_SETTINGS = flow/config.mk flow/c28/config.mk
 DESIGN_FILE   = design_c28.json
-PLACE_HOOKS   = flow/c28/global_placement.tcl flow/column_sides.tcl
+PLACE_HOOKS   = flow/lp/global_placement.tcl flow/column_sides.tcl
 FLOORPLAN_SCRIPT = flow/c28/floorplan.py
 FLOORPLAN_CHECK_OPTIONS = --rule-srams 7
 else
@@ -120,9 +120,10 @@ CTS_INPUTS += flow/lp/sram_gate_detach.tcl flow/lp/sram_gate_attach.tcl flow/lp/
 ROUTE_INPUTS += flow/lp/path_classes.tcl
 endif
 ifeq ($(GRADE),c28)
-FLOORPLAN_INPUTS += $(FLOORPLAN_SCRIPT) flow/c16/floorplan.py
-CTS_INPUTS += flow/lp/sram_gate_detach.tcl flow/lp/sram_gate_attach.tcl $(wildcard flow/c28/*.tcl)
-ROUTE_INPUTS += $(wildcard flow/c28/*.tcl)
+FLOORPLAN_INPUTS += $(FLOORPLAN_SCRIPT)
+CTS_INPUTS += flow/lp/sram_gate_detach.tcl flow/lp/sram_gate_attach.tcl flow/lp/cts_repair.tcl
+ROUTE_INPUTS += flow/lp/path_classes.tcl flow/c28/path_classes.tcl
+PATH_CLASSES_SCRIPT = flow/c28/path_classes.tcl
 endif
 
 # The speed grade's and the power-recovered slice's outline, channels,
@@ -257,8 +258,19 @@ grt: $(BUILD)/cts.done
 # Setup paths of the routed design at the slow corner by class, with the
 # functional constraints
 path-classes: $(BUILD)/final.done
-	$(call run_path_classes,$(LAYOUT_FLOW),$(BUILD)/final/pce.odb,$(BUILD)/final/pce.spef,final,50)
+	$(call run_path_classes,$(LAYOUT_FLOW),$(BUILD)/final/pce.odb,$(BUILD)/final/pce.spef,final,50,$(PATH_CLASSES_SCRIPT))
 	cat $(REPORTS)/final_path_classes.txt
+
+# Nets that cross the 28-candidate derivative's east rule column, by group,
+# way and layer, from the global route's guides
+.PHONY: crossings
+crossings: $(BUILD)/route.done
+	@test "$(GRADE)" = c28 || { echo "crossings: the 28-candidate derivative's report, make c28-crossings"; exit 1; }
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/c28/crossings.tcl RUN_LOG_NAME_STEM=5_crossings \
+	  CROSSINGS_ODB=$(abspath $(ORFS_RESULTS))/5_1_grt.odb CROSSINGS_STAGE=grt > $(BUILD)/logs/crossings.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/crossings.log; exit 1; }
+	grep -q "^crossings: " $(BUILD)/logs/crossings.log || { tail -20 $(BUILD)/logs/crossings.log; exit 1; }
+	cat $(REPORTS)/grt_crossings.txt
 
 
 # --------------------------------------------------------------------------
@@ -324,6 +336,7 @@ signoff: $(BUILD)/final.done $(BUILD)/handoff.done
 	$(MAKE) --no-print-directory GRADE=g12 final handoff
 	$(MAKE) --no-print-directory GRADE=c16 final handoff
 	$(MAKE) --no-print-directory GRADE=lp final handoff
+	$(MAKE) --no-print-directory GRADE=c28 final handoff
 	PYTHON="$(PYTHON)" bash scripts/signoff.sh
 
 # The same build and checks at the command's release bars
@@ -331,6 +344,7 @@ release: $(BUILD)/final.done $(BUILD)/handoff.done
 	$(MAKE) --no-print-directory GRADE=g12 final handoff
 	$(MAKE) --no-print-directory GRADE=c16 final handoff
 	$(MAKE) --no-print-directory GRADE=lp final handoff
+	$(MAKE) --no-print-directory GRADE=c28 final handoff
 	PYTHON="$(PYTHON)" RELEASE=1 bash scripts/signoff.sh
 
 # The 1.1 GHz grade's synthesized netlist, and the routed netlists and DEFs
@@ -453,11 +467,17 @@ leakage: $(BUILD)/final.done
 	$(call run_leakage,TT,$(BUILD)/final/pce.def,$(REPORTS)/leakage_TT.txt)
 
 # Power by group and unit of the sign-off power runs at one key a cycle and
-# with no keys, with the leakage at SS
+# with no keys, with the leakage at SS. POWER_LABELS holds a label for each
+# run, parted by semicolons.
 POWER_RUNS ?= build/signoff/$(LEVEL) build/signoff/$(LEVEL)-idle
+POWER_LABELS ?= one key a cycle;no keys
+POWER_TABLE ?= $(REPORTS)/power_table.txt
 power-table:
+	labels=()
+	IFS=';' read -ra names <<< "$(POWER_LABELS)"
+	for name in "$${names[@]}"; do labels+=(--label "$$name"); done
 	$(PYTHON) scripts/power_breakdown.py $(POWER_RUNS) --limits signoff/$(LEVEL).limits.toml \
-	  --leakage-ss $(REPORTS)/leakage_SS.txt --label "one key a cycle" --label "no keys" | tee $(REPORTS)/power_table.txt
+	  --leakage-ss $(REPORTS)/leakage_SS.txt "$${labels[@]}" | tee $(POWER_TABLE)
 
 # --------------------------------------------------------------------------
 # Speed grades

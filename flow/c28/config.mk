@@ -5,3 +5,11 @@
 # The derivative starts from the power-recovered slice's settings, which
 # stay as they are, and changes only what is set below.
 include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../lp/config.mk)
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+# The derivative's path classes after global routing split the rule data,
+# read-back and tree crossing between the band and the seventh rule SRAM.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/c28/path_classes.tcl
