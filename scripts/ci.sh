@@ -126,6 +126,17 @@ lp_steps() {
     step release40    make --no-print-directory release40-unchanged
 }
 
+# ---- 28-candidate derivative, through global placement ---------------------
+c28_steps() {
+    step c28_function signoff_step PARTIAL signoff/pce_c28.toml --only lock,design,bench --out build/signoff/ci-c28-function
+    step c28_cases    bash scripts/check_c28_cases.sh
+    step c28_flow     make --no-print-directory GRADE=c28 ci-flow
+    step c28_equivalence make --no-print-directory GRADE=c28 equivalence
+    step c28_early    signoff_step PARTIAL signoff/pce_c28.toml --early build/pce_c28/place/pce.def --out build/signoff/ci-c28-early
+    step c28_floorplan make --no-print-directory GRADE=c28 floorplan-check
+    step c28_scan_shift make --no-print-directory GRADE=c28 scan-shift
+}
+
 # ---- Port equivalence of the listed mutants -------------------------------
 mutant_steps() {
     step mutant_proofs bash scripts/prove_mutants.sh
@@ -142,13 +153,14 @@ chain slice slice_steps &
 chain g12 g12_steps &
 chain c16 c16_steps &
 chain lp lp_steps &
+chain c28 c28_steps &
 chain mutants mutant_steps &
 wait
 
 passed=0
 failed=0
 failures=()
-for name in model cases slice_flow slice slice_release g12 g12_release c16 lp mutants; do
+for name in model cases slice_flow slice slice_release g12 g12_release c16 lp c28 mutants; do
     cat $LOGS/$name.out
     if [ ! -f $LOGS/$name.count ]; then
         echo "FAIL  $name: its steps ended without a count"

@@ -2,10 +2,9 @@
 # ==========================================================================
 # signoff.sh : whole sign-off of every level and the own checks
 # ==========================================================================
-# The layouts are built by make before this runs. The two grades run side
-# by side, then the derivative beside the power-recovered slice, each as a
-# list of steps that go on when one fails; the last line counts the steps of
-# all four.
+# The layouts are built by make before this runs. The levels run in two
+# lanes side by side, each level as a list of steps that go on when one
+# fails; the last line counts the steps of all of them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -49,8 +48,10 @@ grade_steps() {
     step idle_power_run$suffix verdict PARTIAL signoff/$level.toml --only power -D workload=test=idle --out $OUT/$level-idle
     # The power-recovered slice also has bounds on its idle total and on its
     # standard-cell power at one key a cycle.
+    # The 28-candidate derivative bounds its idle total.
     local power_bounds=()
     [ "$grade" = lp ] && power_bounds=(--max-idle-mw 35.0 --max-full-cells-mw 14.55)
+    [ "$grade" = c28 ] && power_bounds=(--max-idle-mw 38.0)
     step idle_power$suffix "$PYTHON" scripts/power_ratio.py --full $OUT/$level/report.json --idle $OUT/$level-idle/report.json "${power_bounds[@]}"
     step vt_share$suffix "$PYTHON" scripts/check_vt_share.py --def $build/final/pce.def
     step floorplan$suffix "${run_make[@]}" floorplan-check
@@ -59,10 +60,10 @@ grade_steps() {
     step handoff$suffix "${run_make[@]}" handoff-check
     step sram_clocks$suffix "${run_make[@]}" sram-clock-offsets
 
-    # The power-recovered slice's cases, leakage at both corners and power
-    # table
-    if [ "$grade" = lp ]; then
-        step cases$suffix bash scripts/check_lp_cases.sh
+    # The power-recovered slice's and the 28-candidate derivative's cases,
+    # SRAM gates, leakage at both corners and power table
+    if [ "$grade" = lp ] || [ "$grade" = c28 ]; then
+        step cases$suffix bash scripts/check_${grade}_cases.sh
         step sram_gates$suffix "${run_make[@]}" sram-gates
         step leakage$suffix "${run_make[@]}" leakage
         step power_table$suffix "${run_make[@]}" power-table POWER_RUNS="$OUT/$level $OUT/$level-idle"
@@ -70,7 +71,7 @@ grade_steps() {
 
     # The derivative and the power-recovered slice have the fragment rule in
     # their RTL, so they have no spares, no match-net reserve and no revision.
-    [ "$grade" = c16 ] || [ "$grade" = lp ] && return
+    [ "$grade" = c16 ] || [ "$grade" = lp ] || [ "$grade" = c28 ] && return
     step eco_provisions$suffix "${run_make[@]}" eco-provisions PROVISIONS_NETLIST=$build/final/pce.v PROVISIONS_DEF=$build/final/pce.def
     step match_slack$suffix "${run_make[@]}" match-slack
 
@@ -87,8 +88,8 @@ grade_steps() {
     step sram_clocks_eco$suffix "${run_make[@]}" eco-sram-clock-offsets
 }
 
-# Each grade's steps run in a shell of their own, whose output and count are
-# read back once both have ended.
+# Each level's steps run in a shell of their own, whose output and count are
+# read back once all have ended.
 run_grade() {
     local grade=$1 suffix=$2 name=$3
     (
@@ -103,22 +104,41 @@ run_grade() {
     ) > $OUT/logs/$name.out 2>&1
 }
 
-rm -f $OUT/logs/*.count
-run_grade "" "" grade_1g1 &
-run_grade g12 _g12 grade_1g2 &
-wait
+# The 28-candidate derivative's power beside the power-recovered slice's, once
+# both have run
+compare_power() {
+    (
+        LOGS=$OUT/logs
+        source scripts/steps.sh
+        step power_table_c28_lp make --no-print-directory GRADE=c28 power-table \
+          POWER_RUNS="$OUT/pce_c28 $OUT/pce_c28-idle $OUT/pce_lp $OUT/pce_lp-idle" \
+          POWER_LABELS="pce_c28,one key a cycle;pce_c28,no keys;pce_lp,one key a cycle;pce_lp,no keys" \
+          POWER_TABLE=build/pce_c28/reports/power_table_c28_lp.txt
+        echo "$passed $failed ${failures[*]:-}" > $OUT/logs/power_c28_lp.count
+    ) > $OUT/logs/power_c28_lp.out 2>&1
+}
 
 # Three sign-off runs side by side need more memory than the build machine
-# has (48 GB), so the derivative and the power-recovered slice follow the
-# two grades.
-run_grade c16 _c16 derivative_c16 &
-run_grade lp _lp power_lp &
+# has (48 GB), so the levels run in two lanes of about equal length: the
+# 1.1 GHz grade and then the 28-candidate derivative, beside the 1.2 GHz
+# grade, the 16-candidate derivative and the power-recovered slice.
+rm -f $OUT/logs/*.count
+(
+    run_grade "" "" grade_1g1
+    run_grade c28 _c28 derivative_c28
+) &
+(
+    run_grade g12 _g12 grade_1g2
+    run_grade c16 _c16 derivative_c16
+    run_grade lp _lp power_lp
+) &
 wait
+compare_power
 
 passed=0
 failed=0
 failures=()
-for name in grade_1g1 grade_1g2 derivative_c16 power_lp; do
+for name in grade_1g1 grade_1g2 derivative_c16 power_lp derivative_c28 power_c28_lp; do
     cat $OUT/logs/$name.out
     if [ ! -f $OUT/logs/$name.count ]; then
         echo "FAIL  $name: its steps ended without a count"
