@@ -449,11 +449,12 @@ sram-clock-offsets: $(BUILD)/final.done
 eco-sram-clock-offsets: $(ECO_BUILD)/final.done
 	$(call run_sram_clock_offsets,$(ECO_LAYOUT_FLOW),$(ECO_REPORTS)/sram_clock_offsets.txt)
 
-# Each SRAM of the power-recovered slice on its own clock gate, beside its
-# clock pin, in the routed design
+# Each SRAM of the power-recovered slice and of the 28-candidate derivative
+# on its own clock gate, beside its clock pin, in the routed design
 .PHONY: sram-gates
+SRAM_COUNT = $(if $(filter c28,$(GRADE)),14,13)
 sram-gates: $(BUILD)/final.done
-	$(PYTHON) scripts/check_sram_gates.py --def $(BUILD)/final/pce.def \
+	$(PYTHON) scripts/check_sram_gates.py --def $(BUILD)/final/pce.def --count $(SRAM_COUNT) \
 	  --lef $(PLATFORM_LEF)/fakeram7_64x256.lef --lef $(PLATFORM_LEF)/fakeram_256x64.lef | tee $(REPORTS)/sram_gates.txt
 
 # --------------------------------------------------------------------------

@@ -13,3 +13,8 @@ include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../lp/config.mk)
 # The derivative's path classes after global routing split the rule data,
 # read-back and tree crossing between the band and the seventh rule SRAM.
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/c28/path_classes.tcl
+
+# Sign-off's hold at the key inputs came out 2 ps under the flow's own
+# figure at the fast corner, so the repair after routing keeps a wider
+# margin.
+export ROUTE_HOLD_MARGIN = 10
