@@ -120,16 +120,16 @@ compare_power() {
 
 # Three sign-off runs side by side need more memory than the build machine
 # has (48 GB), so the levels run in two lanes of about equal length: the
-# 1.1 GHz grade and then the 28-candidate derivative, beside the 1.2 GHz
-# grade, the 16-candidate derivative and the power-recovered slice.
+# 1.1 GHz grade and the two derivatives, beside the 1.2 GHz grade and the
+# power-recovered slice.
 rm -f $OUT/logs/*.count
 (
     run_grade "" "" grade_1g1
+    run_grade c16 _c16 derivative_c16
     run_grade c28 _c28 derivative_c28
 ) &
 (
     run_grade g12 _g12 grade_1g2
-    run_grade c16 _c16 derivative_c16
     run_grade lp _lp power_lp
 ) &
 wait
