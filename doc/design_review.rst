@@ -56,6 +56,15 @@ reviewed against the requirements, the locked limits of the slice and of
 RTL, SRAM clock steps and run R14. No locked limit was found to misstate
 the requirements.
 
+Findings DR-33 to DR-35 concern release 5.0, the 28-candidate derivative
+``pce_c28`` (Cootehill-PCE specification, section 15). Its plan was
+reviewed against the requirements, the locked limits of ``pce_lp`` and
+``pce_c28``, and the released specification, interface specification,
+``pce_lp``'s RTL and flow steps, the floorplan script and the run records
+of releases 3.0 and 4.0. The derivative's limits file was found sound. Its
+die goal's upper bound was then tightened from 43,900 to 43,600 um2, which
+is what 49% starting utilization with 8% more cell area gives.
+
 2 Findings
 ==========
 
@@ -547,3 +556,61 @@ covers each are given in the following table. Bench runs are named by their
        FF), ``make lp-sram-gates`` (each SRAM on its own gate, beside the
        pin), hold at FF, equivalence of the final netlist and the idle run
        at 35.0 mW or less (run record 017).
+   * - DR-33
+     - The wider east column takes width from the band. At 50% the core is
+       about 245.6 x 163.7 um. Two trie columns with their gap and three
+       33.25 um columns take 137.5 um, which leaves 108.1 um for the five
+       channels against the slice's 115.5 um. The floorplan script's rule
+       (12.64 um each and a share by cell area) would narrow the band from
+       33.7 to about 30.5 um while it still faces six rule SRAMs and 1,536
+       read bits. ``pce_c16``'s trial D3 overflowed with a 30.2 um band and
+       1,024 read bits, and ``pce_lp``'s band already peaks at 99 to 101%.
+       Keeping every channel of the slice instead gives a 44,530 um2 die at
+       47.1%, above the goal.
+     - High
+     - A channel budget. The band keeps 33.7 um, the crossing channel gets
+       about 17 um, the destination channel 16 um, the egress channel
+       12.64 um and the ingress channel the remaining 28.8 um. The east rule
+       column is flipped north to south if the band's read registers crowd
+       one corner.
+     - The global route of run C2, repeated by C3 (six edges on M6 one
+       track over at the band's east edge, the fullest cell at 98%, no
+       violation after detailed routing), ``make c28-floorplan-check``
+       (51.1% placed, 18 of 18) and sign-off's goal on the die area
+       (42,214 um2), in CI and in the sign-off runs.
+   * - DR-34
+     - Read-back of candidates 24 to 27 and control bit 3 were not planned
+       across the column. A rule read goes from the R9 registers through the
+       read-back multiplexer into the C10 configuration field in one cycle.
+       For the seventh rule SRAM the select goes east and 64 bits come back
+       over the east rule column, some 30 to 45 ps at SS, on a path class
+       that was the worst of ``pce_eco`` (+25.8 ps) without any crossing. A
+       register added later would return the read one slot late. Bit 3 is a
+       flop written at C10, and with a copy of it carried east with the
+       slot, a lookup just behind the control write that sets it would use
+       the new value on candidates 0 to 23 and the old one on 24 to 27.
+     - Medium
+     - The read select travels east with the slot, the quarter is selected
+       beside the seventh rule SRAM and registered at C10, and it is loaded
+       into the configuration field at P11, so the read still leaves at
+       O14. The east comparators take bit 3 from the C10 flop itself.
+     - The path classes of read-back on both sides (``band_read`` and
+       ``east_read``, no path under 50 ps after global routing, runs C2 and
+       C3, and after routing, run C3), and the planted faults
+       ``c28_east_rule_copy``, caught by ``+test=fragment``, and
+       ``c28_east_read_late``, caught by ``+test=config``, in every whole
+       sign-off (run C3).
+   * - DR-35
+     - A copy of the bucket register would lengthen the slice's worst path.
+       The bucket is the top of the destination trie's T7 code register,
+       whose input is ``pce_lp``'s worst setup path at SS (+45.3 ps, run
+       R20). A copy placed 100 um east adds some 40 to 60 ps to that path,
+       while the path that it would help, T7 to the seventh rule SRAM's
+       address, has about 634 ps for some 200 um.
+     - Medium
+     - No copy of the register. The bucket and row address are repeated
+       along the way to the seventh rule SRAM.
+     - The address class to all seven rule SRAMs, at least 186.0 ps after
+       global routing (runs C2 and C3) and 189.5 ps after routing (run
+       C3), the least on the seventh, and sign-off setup at SS (+48.1 ps,
+       run C3).

@@ -18,7 +18,9 @@ and 13 SRAM macros. The fragment rule revision, ``pce_eco``, has the same
 outline, pins, clock tree, placement, scan chains and power grid, and
 replaces ``pce`` at the chip level. The 1.2 GHz grade, ``pce_g12``, and
 its revision, ``pce_g12_eco``, fill the same slot for the faster part
-(section 9).
+(section 9). The 16-candidate derivative ``pce_c16``, the power-recovered
+slice ``pce_lp`` and the 28-candidate derivative ``pce_c28`` are described
+in sections 10 to 12.
 
 Behaviour at the ports is specified in the Cootehill-PCE interface
 specification, and the design, floorplan and budgets in the Cootehill-PCE
@@ -414,8 +416,85 @@ leakage. The clock input carries one more buffer, the SRAM clock spine
 beside the root (specification, section 14.3), so its capacitance in the
 slow view is 19.53 fF against ``pce``'s 17.14 fF.
 
-12 Status
-=========
+12 The 28-candidate derivative
+==============================
+
+The derivative ``pce_c28`` is a slice of its own for line cards that need
+28 rules a bucket (Cootehill-PCE specification, section 15). It is built on
+``pce_lp`` and has its ports, pin names, pin layers, pin order, packet and
+result formats, latency of 14 cycles, scan ports and SRAM clock gating. It
+runs ``clk`` at 909 ps with the budgets of section 3. It is not a drop-in
+for ``pce`` or ``pce_lp``: its die is 250.56 x 168.48 um (42,214 um2)
+around a core of 246.24 x 164.16 um, so its pins stand at other places
+along the same edges. The key bus runs on the west edge from
+``key_data[0]`` at y = 17.39 um to ``key_valid`` at y = 151.12 um, the
+result bus on the east edge from ``res_data[0]`` at y = 17.87 um to
+``res_valid`` at y = 150.59 um, and ``rst_n`` and ``clk`` sit at x = 124.76
+and 125.77 um on the south edge, beside the scan ports. The LEF abstract in
+its hand-off folder gives every pin.
+
+Function differs from ``pce_lp`` in the candidate range alone (interface
+specification, sections 4 and 5.5). Each bucket holds 28 rules, the rule
+index of a hit names candidates 0 to 27, and candidates 28 to 31 are beyond
+the table. Control register bit 3, ``frag_rule``, is written and read as in
+``pce_lp``, and reset clears it. The derivative carries no spare cells, so
+a later change of the rule is a new base-layer revision.
+
+``make c28-handoff`` builds its views into ``build/pce_c28/handoff/``, with
+the files of section 8. Its scan chains hold 7,386 flops in chains of 923
+and 924. The feed points follow the chip's 40 um bump grid over the
+derivative's core, 24 for VDD and 24 for VSS, and are listed in
+``signoff/pce_c28.toml``. The power and drop of a slice and of the chip's
+16 slices at TT, from runs L6 and C3, are given in the following table.
+SRAM power includes the specification's estimates of 3.0 mW a rule SRAM
+and 1.5 mW for each other SRAM, so the totals and the drop are estimates.
+
+================================== =========== =========== =========== ===========
+Figure                             ``pce_lp``  16 slices   ``pce_c28`` 16 slices
+================================== =========== =========== =========== ===========
+One key a cycle, standard cells    13.91 mW    222.6 mW    15.93 mW    254.8 mW
+One key a cycle, total (estimate)  78.33 mW    1,253.3 mW  86.53 mW    1,384.5 mW
+No keys, standard cells            0.85 mW     13.6 mW     0.99 mW     15.8 mW
+No keys, total (estimate)          31.03 mW    496.4 mW    34.29 mW    548.7 mW
+Static drop, VDD (estimate)        1.59%                   2.22%
+Static drop, VSS (estimate)        1.78%                   2.75%
+================================== =========== =========== =========== ===========
+
+With no keys the standard cells draw 6.2% of their power at one key a
+cycle, against the limit of 15%, and the total stays within the
+specification's 38.0 mW. An idle slice still draws the 31.5 mW of SRAM
+estimates, which are fixed figures, and 1.80 mW of SRAM leakage.
+
+The static drop of run C3 is 19.3 mV (2.75%) on VSS and 15.5 mV (2.22%) on
+VDD, both at the read registers of rule SRAM 6, as sign-off measures it at
+TT, where 3% of 0.70 V is 21.0 mV. The VSS figure is 0.4 mV above the
+18.9 mV (3% of 0.63 V) that section 7 gives as the block's design figure,
+so on VSS the derivative leaves the chip nothing of that budget. Drops in
+a hierarchy add, and against the 21.0 mV at TT the chip's share above the
+feed points is 1.7 mV on VSS and 5.5 mV on VDD, much less than ``pce`` and
+``pce_lp`` leave. These figures rest on the SRAM estimates.
+
+The clock figures of run C3 are given in the following table, from the
+sign-off command's clock check (port registers in the functional mode).
+
+================================== ============ ============ ============
+Figure                             SS           TT           FF
+================================== ============ ============ ============
+Mean insertion delay, registers    274.6 ps     205.7 ps     168.3 ps
+Port registers from the mean       17.1 ps      17.6 ps      17.7 ps
+================================== ============ ============ ============
+
+The 271 registers on port paths receive the clock within 17.7 ps of the
+mean at every corner, against the specification's 45.45 ps. The worst hold
+slack at FF is +13.8 ps on an inner scan hop, after the 8 ps of hold
+uncertainty. The repair after routing keeps 10 ps of hold margin in the
+derivative, because sign-off read 2 ps less hold than the flow on the key
+inputs at FF (run C2). Skew between the chip's tree and the block's port
+registers must still fit within the 8 ps of hold uncertainty, as for
+``pce``.
+
+13 Status
+==========
 
 Release 4.0 holds six levels: ``pce`` and ``pce_eco`` as released in 1.1,
 ``pce_g12`` and ``pce_g12_eco`` as released in 2.0, the derivative
@@ -433,6 +512,11 @@ order and the power grid of ``pce_lp`` and of the four levels of 1.1 and
 derivative has its own outline and 16 candidates (section 10). SRAM
 timing, SRAM power and the drop rest on typical-only SRAM views and are
 estimates. Release 1.0 is rebuilt from commit 2d379ae.
+
+Release 5.0 adds the 28-candidate derivative ``pce_c28`` (section 12). Its
+figures in these notes come from run C3, the layout that the release
+builds. Its whole sign-off passed every check but the record row, which
+had no entry for ``pce_c28`` yet.
 
 The base carries 703 spare cells and 100 tie cells for the fragment rule,
 placed beside the comparators (Cootehill-PCE specification, section 10.1).
@@ -454,3 +538,5 @@ The following are still open and can change what the chip sees:
   confirms it.
 - The LEF with its supply straps open on M9 (section 8) has not been
   tried with the chip's grid tools.
+- The static drop of ``pce_c28`` on VSS is above the block's design figure
+  of section 7 and leaves the chip 1.7 mV at TT (section 12).

@@ -126,8 +126,11 @@ The rule table is addressed as ``{bucket[5:0], candidate[4:0]}``. Only
 candidates 0 to 23 exist; entry indices with a candidate of 24 to 31 are
 beyond the table. In the 16-candidate derivative ``pce_c16`` only
 candidates 0 to 15 exist, and entry indices with a candidate of 16 to 31
-are beyond the table: a write to one changes no state, the rule staging
-register included, and a read of one returns zero entry bits.
+are beyond the table. In the 28-candidate derivative ``pce_c28``
+candidates 0 to 27 exist, and entry indices with a candidate of 28 to 31
+are beyond the table. A write to an entry beyond the rule table changes no
+state, the rule staging register included, and a read of one returns zero
+entry bits.
 
 SRAM contents and flop tables are not cleared by reset and are unknown
 after power-up. Software writes every table entry that lookups can reach
@@ -151,8 +154,8 @@ Bits   Field             Meaning
 2      ``replace_mask``  1: rules with the replace bit set may match
 3      ``frag_rule``     Fragment rule (section 5.5). Reads 0 and ignores
                          writes in the base revision ``pce``; written and
-                         read like bits 2:0 in ``pce_eco``, ``pce_c16``
-                         and ``pce_lp``
+                         read like bits 2:0 in ``pce_eco``, ``pce_c16``,
+                         ``pce_lp`` and ``pce_c28``
 63:4   reserved          Reads 0, writes ignored
 ====== ================= ===================================================
 
@@ -313,7 +316,8 @@ A candidate matches a lookup when all five fields match its codes and
 ``(replace == 0 or replace_mask == 1)``, with the masks from the control
 register value that the lookup sampled.
 
-In the ``pce_eco`` revision, in ``pce_c16`` and in ``pce_lp`` a candidate also needs
+In the ``pce_eco`` revision, in ``pce_c16``, in ``pce_lp`` and in ``pce_c28`` a
+candidate also needs
 ``frag_rule == 0 or fragment == 0 or (src port == 1000_0000 and dst port
 == 1000_0000)``, with ``fragment`` the key's bit 104 and ``frag_rule`` the
 control register's bit 3 as written by the last control write ahead of the
@@ -321,7 +325,8 @@ lookup in key order. A port field of all zeros never matches, so only the
 bare marker counts as a wildcard here.
 
 The bucket of a lookup is bits 11:6 of its destination code. The lookup
-compares the 24 candidates of its bucket, or the 16 of ``pce_c16``. The winner is the matching
+compares the 24 candidates of its bucket, the 16 of ``pce_c16`` or the 28
+of ``pce_c28``. The winner is the matching
 candidate with the largest priority; among equal priorities the lowest
 candidate number wins.
 
@@ -369,8 +374,8 @@ Bits    Field
 31:0    Entry bits 31:0 (read half 0) or 63:32 (read half 1)
 ======= ==================================================================
 
-A lookup result carries a candidate of 0 to 23 (0 to 15 in ``pce_c16``)
-on a hit and 0 on a miss,
+A lookup result carries a candidate of 0 to 23 (0 to 15 in ``pce_c16``,
+0 to 27 in ``pce_c28``) on a hit and 0 on a miss,
 so the read code 31 never appears in one. Software reads a whole entry with
 two reads. A configuration write returns no result: ``res_valid`` stays
 low in its slot.
@@ -483,8 +488,9 @@ edge that samples it high again (n is at least 1).
   table writes take effect is not defined.
 - ``res_valid`` is low after every edge from E+3 to E+n+16.
 - Reset clears the control register (bank 0, both masks 0, and
-  ``frag_rule`` 0 in ``pce_eco``, ``pce_c16`` and ``pce_lp``) and empties the rule staging register. It does not change SRAM contents or flop
-  tables.
+  ``frag_rule`` 0 in ``pce_eco``, ``pce_c16``, ``pce_lp`` and ``pce_c28``)
+  and empties the rule staging register. It does not change SRAM contents
+  or flop tables.
 
 After power-up, outputs are unknown until rst_n has been held low for at
 least four edges; they are defined from the edge E+3 on.

@@ -43,6 +43,13 @@ Line cards that need fewer rules a bucket take the derivative ``pce_c16``:
 its RTL behind control bit 3, at 1.1 GHz (section 13). It holds sections 1
 to 9 except where section 13 says otherwise, and carries no spare cells.
 
+New tapeouts take the power-recovered slice ``pce_lp`` in place of
+``pce``, with each SRAM clocked only when a lookup or an access needs it
+(section 14). Line cards that need more rules a bucket take the derivative
+``pce_c28``, built on ``pce_lp``: 28 candidates a bucket, 14 SRAMs and an
+outline of its own, at 1.1 GHz (section 15). Both hold sections 1 to 9
+except where their own sections say otherwise.
+
 The targets of the block are given in the following table, each with the
 figure that the design was planned for and the figure measured on the
 routed design. The measured figures come from run R14 (``make signoff`` on
@@ -1022,7 +1029,10 @@ range of the interface specification (sections 4 and 5.5) and the rule
 columns, which hold three and two SRAMs for 20 and two and two for 16.
 The derivative of section 13 takes 16, with the trie SRAMs stacked two
 halos apart, so that its trie column is 138.96 um tall and utilization
-sets its core (DR-26).
+sets its core (DR-26). The derivative of section 15 takes 28 in an outline
+of its own. It keeps three rule SRAMs in each rule column and stacks the
+seventh on the action SRAM, so that no column holds four rule SRAMs and
+utilization sets its core as well.
 
 12 The 1.2 GHz grade
 ====================
@@ -1634,3 +1644,342 @@ against the limit of 15%. The static drop at TT with the slice's feed
 points is 1.78% (12.4 mV) on VSS and 1.59% (11.1 mV) on VDD, within 3% a rail, and
 rests on the SRAM estimates. SLVT cells are 7.6% of the routed slice's
 27,198 cells, against at most 28%.
+
+15 The 28-candidate derivative
+==============================
+
+Line cards that carry larger access lists need more rules a bucket than the
+slice's 24. Release 5.0 adds the derivative ``pce_c28`` for them: 28
+candidates a bucket (1,792 rules in seven rule SRAMs), 14 SRAMs in all, at
+909 ps. It is built on ``pce_lp`` and keeps its SRAM clock gates, trie read
+skipping, configuration data register and the fragment rule behind control
+bit 3, which reset clears. It carries no spare cells and keeps no match-net
+reserve, for the reason of section 13.2. Ports, pin names and order, key and
+result formats, the configuration protocol, the pipeline, the latency of 14
+cycles, the three cycles from rule data to winner (edges 9 to 12) and ties
+to the lower candidate are those of ``pce_lp``. Candidates 0 to 27 exist,
+and an entry index with a candidate of 28 to 31 is beyond the table
+(Cootehill-PCE interface specification, section 4). Releases 1.1, 2.0, 3.0
+and 4.0 are built from the same checkout and stay unchanged.
+
+15.1 Function and build
+-----------------------
+
+``pce_c28`` is built with ``GRADE=c28`` (``make c28-final`` and so on) into
+``build/pce_c28/``. Its design description ``design_c28.json`` names
+``rtl/c28/pce_size_pkg.sv``, which sets ``CANDIDATES`` to 28, and otherwise
+the files of ``pce_lp``. Each level takes its candidate count from a size
+package of its own (``rtl/lp/pce_size_pkg.sv`` holds 24), and the east
+candidates below are generated only above 24, so no unit file is copied.
+``pce_lp``'s synthesized netlist, routed netlist and final DEF stay equal to
+release 4.0's, which ``make release40-unchanged`` checks. The build takes
+``pce_lp``'s flow settings and clock gate steps, with the derivative's own
+floorplan script (``flow/c28/floorplan.py``), its path classes
+(``flow/c28/path_classes.tcl``) and a wider hold margin after routing
+(``flow/c28/config.mk``, section 15.4). The sign-off configuration
+``signoff/pce_c28.toml`` includes the locked ``pce_c28.limits.toml``.
+Synthesis gives 23,868 cells, 14 of them SRAMs, with 7,386 registers (run
+C1). Sign-off counts 23,845 of them, buffers and ties aside, against the
+specification's ceiling of 46,400 (run C2).
+
+Candidates 0 to 23 are read, compared and resolved in the band as in
+``pce_lp``. Candidates 24 to 27 are held in rule SRAM 6, the seventh rule
+SRAM, which stands in the east macro column with the action SRAM, and are
+compared beside its read pins in the crossing channel. The stages of both
+groups are given in the following table.
+
+==== ====== ================================= ==================================
+Edge Stage  Candidates 0 to 23, in the band   Candidates 24 to 27, beside rule
+                                              SRAM 6
+==== ====== ================================= ==================================
+7    T7     bucket and row address in the     the same register, no copy
+            destination trie's code register
+8    R8     six rule SRAMs read               rule SRAM 6 read, its address
+                                              repeated along the way
+9    R9     rule data and key codewords       rule data and a second key
+            registered                        register (codewords, masks,
+                                              fragment flag), read select and
+                                              quarter registered
+10   C10    comparators and first tree        comparators and first tree
+            level, a rule read loaded into    level, the read quarter
+            the configuration field           registered
+11   P11    tree levels two and three         the two east contenders join
+                                              level two, an east read loaded
+                                              into the configuration field
+12   P12    tree levels four and five         the east subtree meets
+                                              candidates 16 to 23 at level four
+==== ====== ================================= ==================================
+
+Control bit 3 is one flop, written at C10. The east comparators take it
+from that flop and not from a copy carried with the slot, so a lookup just
+behind the control write that sets it sees one value on all 28 candidates
+(DR-34). A rule read of candidates 24 to 27 is selected beside rule SRAM 6
+and reaches the configuration field one stage later than a band read, so it
+still leaves at O14 in key order. The bucket and row address leave the
+destination trie's T7 code register, whose input is ``pce_lp``'s worst setup
+path, and are repeated over some 200 um to rule SRAM 6, with no copy of
+that register (DR-35). Rule writes still pass through the one staging
+register in the band, so the 256 write data bits of rule SRAM 6 cross the
+east rule column.
+
+15.2 Outline and columns
+------------------------
+
+The outline is 3:2 east-west at 50% starting utilization, from the
+derivative's own synthesized netlist. A column of four rule SRAMs would be
+208.8 um tall (section 11), so the west and east rule columns keep three
+rule SRAMs each, 157.68 um with their halos, and rule SRAM 6 is stacked on
+the action SRAM in the east macro column, 101.76 um with its halos. Both
+fit the core's height, so utilization sets the core. The sizes are given in
+the following table (the floorplan report of run C2, which C3 repeats).
+
+============================== ============ ==========================================
+Item                           Figure       Derivation
+============================== ============ ==========================================
+Macro area                     15,808 um2   7 x 16.72 x 42.0 + 7 x 33.25 x 46.8
+Cell area at synthesis         4,426 um2    scan flops counted as their scan twins
+Core                           246.24 x     (15,808 + 4,426) / 0.50 = 40,468 um2 at
+                               164.16 um    3:2, rows of 0.27 um
+Die                            250.56 x     core and 2.16 um on each side, 42,214 um2
+                               168.48 um    (goal 40,500 to 43,600)
+Starting utilization           50.1%        synthesized netlist
+Placed utilization             51.1%        within the floorplan check's 48 to 53%
+============================== ============ ==========================================
+
+The east macro column is as wide as a rule SRAM, 16.53 um wider than the
+slice's action SRAM, so the five channels share less width than in the
+slice. The band keeps the width that routes ``pce_lp``'s 1,536 read bits,
+the crossing channel holds the read registers, comparators and subtree of
+candidates 24 to 27, and the ingress channel takes what is left (DR-33).
+The columns and channels are given in the following table, with the
+macros' placed edges, the core's west edge at 2.16 um and the channel
+widths that the plan budgeted.
+
+===================== ========== ========== ========== ===================================
+Column or channel     x (um)     Width (um) Budget     Macros, bottoms (um)
+                                            (um)
+===================== ========== ========== ========== ===================================
+Ingress channel       2.16       29.38      28.8
+Source trie           31.54      16.72                 R0, 11.66, 63.22 and 114.77
+Destination trie      52.70      16.72                 MY, as the source trie
+Destination channel   69.42      16.11      16.0
+West rule column      85.54      33.25                 MY, 8.06, 60.82 and 113.57
+Comparator band       118.79     33.71      33.7
+East rule column      152.50     33.25                 MX, 8.09, 60.84 and 113.59
+Crossing channel      185.75     16.86      17.0
+East macro column     202.61     33.25                 rule SRAM 6 R0 at 84.00, action
+                                                       SRAM R0 at 37.68 (x 219.02)
+Egress channel        235.86     12.54      12.64
+===================== ========== ========== ========== ===================================
+
+Rule SRAM 6 faces west, towards its read registers and comparators in the
+crossing channel. The action SRAM stands at the east side of the column,
+below it, with two halos between them. The east rule column is flipped
+north to south as in ``pce_c16`` (section 13.3), so that the read
+registers of the band's six SRAMs stand at different heights. Every macro
+keeps its halo as a soft blockage, the gaps between stacked SRAMs are soft
+blockages, and the floorplan check passes 18 of 18 (run C2).
+
+Key and configuration pins are on the west edge, result pins on the east
+edge and scan pins on the south edge, in the slice's order, with the clock
+and reset at the south centre. The feed points follow the chip's 40 um bump
+grid of section 7.2 over the derivative's core, 24 VDD and 24 VSS points.
+The 7,386 SDFH flops form eight scan chains, six of 923 flops and two of
+924 (chains 3 and 7).
+
+15.3 Crossings and path classes
+-------------------------------
+
+The floorplan was judged at global route before any other closure work
+(run C2). The global route of run C2, which C3 repeats, has six
+overflowing edges on M6, each one track over, at x 150.5 to 152.8 um and
+y 87.8 to 90.1 um. That is the band's east edge beside the write data pins
+of rule SRAM 4, where the write data bus to rule SRAM 6 leaves the band. The
+fullest cell there is at 98% of what detailed routing can fill, and
+detailed routing leaves no violation.
+
+The nets that cross the east rule column, counted by ``make c28-crossings``
+from the global route's guides, are given in the following table (run C2).
+A net is counted over the column when its guides cover the column's width
+within the SRAMs' height. The layer counts name the nets with a guide
+across a quarter of the column or more on that layer, so a net can count
+on more than one layer.
+
+============================== ====== ======== ================================
+Group                          Nets   Between  Layers
+                                      SRAMs
+============================== ====== ======== ================================
+Key codewords and masks        51     10       M2 4, M4 4, M6 43
+Fragment flag                  2      0        M6 2
+Bucket and row address         6      0        M6 6
+Write data to rule SRAM 6      256    166      M2 86, M4 72, M6 129
+Enables of rule SRAM 6         3      1        M2 1, M6 2
+Read select of 24 to 27        3      1        M2 1, M6 2
+Rule data into comparators     44     7        M2 5, M4 2, M6 37
+Band contenders into P11       27     0        M6 27
+East contenders into P11       0
+East read-back into P11        0
+Band read-back into C10        74     44       M2 18, M4 21, M6 39
+Control bit 3                  0
+Winner into A13                0
+Scan and reset                 8      1        M4 1, M6 7
+Other                          95     31       M2 13, M4 12, M6 76
+Total                          569    261
+============================== ====== ======== ================================
+
+One scan net goes around the column, and nine clock nets cross it
+uncounted. The key codewords, masks and fragment flag take 53 nets, near
+the plan's 50. The placer put the P11 registers beside rule SRAM 6 (x 188
+to 196 um), east of the column, so the east contenders do not cross and the
+band's tree crosses east instead, with 27 nets from its level-one registers
+and part of the 95 nets of no group, many of which end at P11 registers.
+The winner then no longer crosses into A13.
+
+The setup paths at the slow corner under 50 ps, by class, are given in the
+following table, after global routing (C2, repeated by C3) and on the
+routed design (C3). Each entry gives the number of endpoints under 50 ps
+and the worst of them. The classes ``address`` and ``sram_row`` are given
+by their worst slack at any value.
+
+=============== ================================ =========== ======================== ===========
+Class           Paths                            Global      Worst path at global     Routed
+                                                 route (ps)  route                    (ps)
+=============== ================================ =========== ======================== ===========
+``gate_enable`` into an SRAM clock gate's enable none        all 14 at 125.6 or more  none
+``ports``       input or output port             28, +35.3   ``scan_en`` to the       none
+                                                             action gate's SE
+``address``     bucket and row address to a      +186.0      rule SRAM 6              +189.5
+                rule SRAM (worst)
+``sram_row``    rule SRAM output to R9 (worst)   +637.0      rule SRAM 6              +628.6
+``band_data``   rule data into C10, 0 to 23      1, +45.0    bit 3 flop to            none
+                                                             ``g_level1[4]``
+``east_data``   rule data into C10, 24 to 27     none                                 none
+``east_p11``    east contenders into P11         none                                 none
+``band_read``   read-back into C10               none                                 none
+``east_read``   read-back of 24 to 27, C10 and   none                                 none
+                P11
+``key_t1``      into the T1 slot                 11, +36.7   ``u_ingress.key[81]`` to 11, +34.9
+                                                             the T1 slot
+``trie``        trie address and walk            3, +40.6    level 1 address field to 2, +43.6
+                                                             level 2 SRAM
+``tree``        winner tree stages from R8 on    10, +36.0   ``g_level1[2]`` to       1, +48.7
+                                                             ``g_level3[0]``
+``rule_write``  rule SRAM write data and enables none                                 none
+=============== ================================ =========== ======================== ===========
+
+The bucket address has at least 186.0 ps on all seven SRAMs, its least on
+rule SRAM 6, so repeating it without a copy of the T7 register costs the
+slice's worst path nothing (DR-35). Read-back on both sides, the east rule
+data and the east contenders have no path under 50 ps (DR-34). The
+``ports`` paths at global route end at the SRAM gates' SE pins, which the
+layout's constraints time against the functional clock, and sign-off holds
+``scan_en`` at 0 in that mode.
+
+15.4 Slack
+----------
+
+The worst slacks of the routed derivative are given in the following table
+(run C3). The worst setup path at SS runs from the key register into the T1
+slot (``u_ingress.key[81]`` to ``u_slot_t1.lookup_out[9]``). The worst hold
+path at FF is a scan hop between two address registers of the source
+trie's first level. Paths that touch an SRAM are estimates.
+
+===== ====== ================== ================
+Mode  Corner Worst setup slack  Worst hold slack
+===== ====== ================== ================
+func  SS     +48.1 ps           +38.9 ps
+func  TT     +244.6 ps          +23.9 ps
+func  FF     +286.3 ps          +13.8 ps
+shift SS     +4.60 ns           +38.9 ps
+shift TT     +4.69 ns           +23.9 ps
+shift FF     +4.74 ns           +13.8 ps
+===== ====== ================== ================
+
+The repair after routing keeps 10 ps of hold margin in the derivative,
+against 5 ps in the other levels (``ROUTE_HOLD_MARGIN`` in
+``flow/c28/config.mk``). With 5 ps, sign-off read +3.1 ps of hold at FF on
+the key inputs (``key_data[27]`` into the key register) where the flow had
+read 5.1 ps (run C2). The wider margin adds 872 hold buffers, 30,358 cells
+after routing against 29,486, and costs 0.4 ps of setup. The 271 registers
+on port paths receive the clock within 17.1 ps of the register mean at SS
+(at most 45.45 ps).
+
+15.5 SRAM clocks and gates
+--------------------------
+
+All 14 SRAMs sit behind gates of their own, built and hung by ``pce_lp``'s
+clock tree steps (section 14.3). Rule SRAM 6's gate takes the enable of the
+other rule SRAMs, T7 valid or a rule access to that SRAM in the T7 slot.
+Rule SRAM 6 and the action SRAM are the farthest from the root. The step
+put rule SRAM 6 on the spine and the action SRAM on the net after the root
+buffer. The branches and the offsets after routing (``make
+c28-sram-clock-offsets``) are given in the following table (run C3),
+against a register mean of 274.7 ps at the slow corner and 167.8 ps at the
+fast one. They rest on the typical-only SRAM views.
+
+=========================== ============ ====== ================= =================
+SRAM                        Branch       Delays Early, slow (ps)  Early, fast (ps)
+=========================== ============ ====== ================= =================
+Source trie level 1         upper net    1      79.3              52.9
+Source trie level 2         level one    0      65.0              45.0
+Source trie level 3         level one    0      63.5              43.3
+Destination trie level 1    upper net    1      80.1              53.7
+Destination trie level 2    level one    0      60.8              40.9
+Destination trie level 3    level two    0      44.7              35.7
+Rule SRAM 0                 upper net    1      72.0              46.6
+Rule SRAM 1                 upper net    1      74.7              49.1
+Rule SRAM 2                 level one    0      68.4              48.8
+Rule SRAM 3                 level one    0      63.9              44.3
+Rule SRAM 4                 upper net    1      71.3              45.9
+Rule SRAM 5                 upper net    1      67.5              42.5
+Rule SRAM 6                 spine        1      91.5              53.8
+Action                      upper net    0      92.5              54.7
+=========================== ============ ====== ================= =================
+
+Every SRAM comes at least 33 ps early at the fast corner, the destination
+trie's third level the least at 35.7 ps. Each gate stands 2.9 to 3.6 um
+from its SRAM's clock pin (``make c28-sram-gates``). The gates' own clock
+comes 109 to 171 ps ahead of the registers' mean at SS after the clock tree
+step, which their enables' budget gives up. Every enable kept at least
+125.6 ps at SS after global routing and 135.6 ps after routing, the
+destination trie's first level the least, against the 25 ps that the trial
+asked.
+
+15.6 Power, drop and threshold voltages
+---------------------------------------
+
+The power at TT over the workload window and over the idle run's window,
+by group, is given in the following table beside ``pce_lp``'s (runs C3 and
+R21). SRAM power is the macros' Liberty power plus the specification's
+estimates (3.0 mW a rule SRAM and 1.5 mW for each other SRAM), so it and
+the totals are estimates.
+
+======================= ============ ============ ============ ============
+Group (mW)              ``pce_c28``  ``pce_c28``  ``pce_lp``   ``pce_lp``
+                        one key      no keys      one key      no keys
+======================= ============ ============ ============ ============
+Clock network           3.423        0.877        2.802        0.756
+Registers               7.487        0.055        6.626        0.050
+Logic                   5.017        0.056        4.481        0.045
+Standard cells          15.927       0.987        13.910       0.852
+SRAM, Liberty           39.105       1.805        35.923       1.676
+SRAM, estimates         31.500       31.500       28.500       28.500
+Total (estimate)        86.532       34.292       78.333       31.027
+======================= ============ ============ ============ ============
+
+At one key a cycle the derivative draws 8.2 mW more than ``pce_lp``. The
+rule array's SRAM power rises by 3.1 mW of Liberty power and the 3.0 mW
+estimate of rule SRAM 6. The rule array's registers add 0.60 mW, the clock
+tree's buffers 0.60 mW and the logic from synthesis 0.37 mW. With no keys
+the derivative draws 34.29 mW against the specification's bound of 38.0 mW,
+and its standard cells draw 6.2% of their power at one key a cycle, against
+the limit of 15%. Leakage is 0.039 mW of standard cells and 1.80 mW of SRAMs
+at TT, and 0.294 mW and 1.80 mW at SS (the SRAM views have one corner).
+
+The static drop at TT with the feed points of section 15.2 is 2.75%
+(19.3 mV) on VSS and 2.22% (15.5 mV) on VDD, both at the read registers of
+rule SRAM 6 (x 199.7 um, y 92.9 um), within 3% of the 0.70 V supply at TT
+(21.0 mV) on each rail (run C3). The VSS figure is 0.4 mV above the 18.9 mV
+that section 7.3 designs the grid for, which is 3% of the 0.63 V supply at
+SS. Both figures rest on the SRAM estimates. SLVT cells are 8.2% of the
+routed derivative's 30,358 cells, against at most 28%.

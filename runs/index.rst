@@ -13,8 +13,10 @@ Each run that decided something has a record beside this file. Runs
 named E are of the fragment-rule revision ``pce_eco``, runs named G of the
 1.2 GHz grade's base ``pce_g12`` at 833 ps, runs named GE of its
 revision ``pce_g12_eco``, runs named D of the 16-candidate derivative
-``pce_c16``, and runs named L of the power-recovered slice ``pce_lp``. Runs named M are proofs about a mutant of the revision, and their WNS
-column gives the proof's verdict. The figures
+``pce_c16``, runs named L of the power-recovered slice ``pce_lp``, and
+runs named C of the 28-candidate derivative ``pce_c28``. Runs named M are
+proofs about a mutant of the revision, and their WNS column gives the
+proof's verdict. The figures
 of every run are given in the following table. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, hold at the
 fast corner with 8 ps; "ideal" marks timing before the clock tree, and a
@@ -112,4 +114,7 @@ G10   b3ffc76  release   0 (+43.6)    0         +8.1       none      0        27
 GE11  b3ffc76  release   0 (+26.9)    0         +8.1       not read  0        27566    4624       018-release-4.0.rst
 D10   b3ffc76  release   0 (+49.2)    0         +8.7       none      0        23976    4117       018-release-4.0.rst
 L9    b3ffc76  release   0 (+45.3)    0         +10.1      2         0        27198    4613       018-release-4.0.rst
+C1    a910327  synthesis -41.7 est.   n/a       not run    not run   not run  23854    3887       019-derivative-28.rst
+C2    none     sign-off  0 (+48.5)    0         +3.1       6 (M6)    0        29486    4984       019-derivative-28.rst
+C3    4bae5b3  sign-off  0 (+48.1)    0         +13.8      6 (M6)    0        30358    5030       019-derivative-28.rst
 ===== ======== ========= ============ ========= ========== ========= ======== ======== ========== ===========================
