@@ -31,6 +31,22 @@ pce_c16,setup_slack_ns,0.049235
 pce_c16,synth_cells,19586
 pce_c16,timed_endpoints,35115
 pce_c16,wire_length_um,297220
+pce_c28,bench_latency_cycles,14
+pce_c28,bench_lookups_per_kcycle,1000
+pce_c28,bench_workload_end_ns,5998
+pce_c28,bench_workload_start_ns,3088
+pce_c28,cell_area_um2,5029.69
+pce_c28,core_area_um2,40422.8
+pce_c28,die_area_um2,42214.3
+pce_c28,excepted_endpoints,0
+pce_c28,exceptions,1
+pce_c28,hold_slack_ns,0.013791
+pce_c28,period_ns,0.909
+pce_c28,power_mw,86.532
+pce_c28,setup_slack_ns,0.048067
+pce_c28,synth_cells,23854
+pce_c28,timed_endpoints,42223
+pce_c28,wire_length_um,420302
 pce_eco,bench_latency_cycles,14
 pce_eco,bench_lookups_per_kcycle,1000
 pce_eco,bench_workload_end_ns,5765
