@@ -513,10 +513,13 @@ derivative has its own outline and 16 candidates (section 10). SRAM
 timing, SRAM power and the drop rest on typical-only SRAM views and are
 estimates. Release 1.0 is rebuilt from commit 2d379ae.
 
-Release 5.0 adds the 28-candidate derivative ``pce_c28`` (section 12). Its
-figures in these notes come from run C3, the layout that the release
-builds. Its whole sign-off passed every check but the record row, which
-had no entry for ``pce_c28`` yet.
+Release 5.0 adds the 28-candidate derivative ``pce_c28`` (section 12), and
+holds seven levels. ``make signoff RECORD=1`` on a clean checkout of commit
+1704934 gave a sign-off pass for all seven (run R22), and ``make release``
+on a clean checkout of commit f68296f gave the same at the release bars
+(run R23). The figures of ``pce_c28`` in these notes come from run C3, the
+layout that R22 built again byte for byte and signed off. The 4.0 level is
+byte-equal to release 4.0, which R20 and R21 signed off.
 
 The base carries 703 spare cells and 100 tie cells for the fragment rule,
 placed beside the comparators (Cootehill-PCE specification, section 10.1).

@@ -1,12 +1,119 @@
 .. ==========================================================================
-.. release_notes.rst : releases 4.0, 3.0, 2.0, 1.1 and 1.0 of the slice
+.. release_notes.rst : releases 5.0 to 1.0 of the slice
 .. ==========================================================================
 
-=========================================================
-Cootehill-PCE release notes, 4.0, 3.0, 2.0, 1.1 and 1.0
-=========================================================
+==============================================================
+Cootehill-PCE release notes, 5.0, 4.0, 3.0, 2.0, 1.1 and 1.0
+==============================================================
 
-1 Release 4.0
+1 Release 5.0
+=============
+
+Release 5.0 adds ``pce_c28``, a derivative of ``pce_lp`` for line cards
+that carry larger access lists: 28 candidates a bucket (1,792 rules in
+seven rule SRAMs), 14 SRAMs and a die of 42,214 um2, 8% larger than the
+slice's, at 1.1 GHz. The seventh rule SRAM is stacked with the action SRAM
+in the east macro column, and its four candidates are compared beside its
+read pins. Ports, pin names and order, formats, the configuration protocol,
+the pipeline, the latency of 14 cycles and ties to the lower candidate are
+those of ``pce_lp``, and so are its SRAM clock gates, trie read skipping
+and the fragment rule behind control bit 3. A configuration access to a
+rule candidate of 28 to 31 behaves as one to an entry beyond a table
+(interface specification, section 4). It carries no spare cells and keeps
+no match-net reserve. Releases 1.1, 2.0, 3.0 and 4.0 are part of release
+5.0 unchanged: their synthesized netlists, routed netlists and DEFs are
+byte-equal to those releases', and their figures equal the records of runs
+R14, R16, R18 and R20.
+
+1.1 Runs
+--------
+
+The sources signed off are those of commit 1704934. Later commits add the
+record, run records and documents, and change no source of any level.
+``make signoff RECORD=1`` on a clean checkout of 1704934 (run R22) built
+and signed off all seven levels, passed all 82 of its steps in
+119 minutes and recorded the figures in ``runs/signoff.csv``:
+
+::
+
+  SIGNOFF PASS pce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS pce_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+  SIGNOFF PASS pce_g12: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS pce_g12_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+  SIGNOFF PASS pce_c16: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  SIGNOFF PASS pce_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  SIGNOFF PASS pce_c28: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The rows of the six released levels in the new ``runs/signoff.csv`` equal
+those that R14, R16, R18 and R20 recorded, byte for byte, and
+``release11``, ``release20``, ``release30`` and ``release40`` found the
+synthesized netlists and the routed netlists and DEFs of the four releases
+equal to their hashes. ``make release`` on a clean checkout of commit
+f68296f (run R23), which holds that record, gave the following at the
+release bars. All 82 steps passed in 107 minutes, nothing is
+listed as pending, and every figure equals R22's:
+
+::
+
+  SIGNOFF PASS pce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pce_eco: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS pce_g12: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pce_g12_eco: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS pce_c16: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS pce_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS pce_c28: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+1.2 Figures of pce_c28
+----------------------
+
+The power at TT beside ``pce_lp``'s is given in the following table (runs
+R22 and R20). SRAM power is the macros' Liberty power plus the
+specification's estimates, so totals are estimates. The other figures of
+``pce_c28`` against each target are in the README, and its outline,
+columns, crossings, path classes, SRAM clocks and power by unit in the
+specification, section 15.
+
+=================================== ============ ============ ============
+Figure                              ``pce_lp``   ``pce_c28``  Bound
+=================================== ============ ============ ============
+Total, one key a cycle              78.33 mW     86.53 mW     n/a
+Standard cells, one key a cycle     13.91 mW     15.93 mW     n/a
+Total, no keys                      31.03 mW     34.29 mW     38.0 mW
+Standard cells, no keys             0.85 mW      0.99 mW      15% of full
+Leakage of standard cells, SS       0.24 mW      0.29 mW      n/a
+=================================== ============ ============ ============
+
+1.3 Deliverables of pce_c28
+---------------------------
+
+The views of ``pce_c28`` are those of section 6, built by ``make
+c28-handoff`` into ``build/pce_c28/handoff/``, and its hand-off check
+passed 59 of 59 in R22. The integration notes (section 12) give its
+outline, pin positions, feed points and the chip's power for 16 slices.
+
+1.4 Open items
+--------------
+
+- The static drop on VSS is 2.75% (19.3 mV) at TT, 0.25 points under the
+  bound, at the read registers beside rule SRAM 6. No change of the grid
+  or the feed points was tried.
+- The global route ends with six overflowing edges on M6 where the write
+  data bus to rule SRAM 6 leaves the band, which detailed routing clears
+  with no violation. The P11 registers were placed east of the east rule
+  column, so the band's tree and read-back cross it eastward; the plan's
+  second placement was not tried.
+- The 10 ps hold margin after routing added 872 hold buffers.
+- Rule SRAM 6 is on the SRAM clock spine by the attach step's rule for a
+  late SRAM; the step has no setting that plans an SRAM onto the spine.
+  The slice's frozen SRAM clock step keeps the arrival parsing weakness
+  that ``pce_lp``'s step no longer has.
+- The east merge fault is planted at the P12 merge only, and the reset
+  case has no rule content on candidates 24 to 27 (verification plan,
+  section 16).
+- The items of release 4.0 that follow stay open.
+
+
+2 Release 4.0
 =============
 
 Release 4.0 adds ``pce_lp``, a drop-in replacement of the slice for new
@@ -24,7 +131,7 @@ DR-28). Releases 1.1, 2.0 and 3.0 are part of release 4.0 unchanged: their
 synthesized netlists, routed netlists and DEFs are byte-equal to those
 releases', and their figures equal the records of runs R14, R16 and R18.
 
-1.1 Runs
+2.1 Runs
 --------
 
 The sources signed off are those of commit 0e39e67. Later commits add the
@@ -58,7 +165,7 @@ as pending, and every figure equals R20's:
   SIGNOFF PASS pce_c16: 30 passed; not applicable: frozen, antenna, rebuilt, levels
   SIGNOFF PASS pce_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-1.2 Figures of pce_lp
+2.2 Figures of pce_lp
 ---------------------
 
 The power at TT against the slice's is given in the following table (runs
@@ -78,16 +185,16 @@ Standard cells, no keys             0.96 mW      0.85 mW      15% of full
 Leakage of standard cells, SS       0.17 mW      0.24 mW      n/a
 =================================== ============ ============ ============
 
-1.3 Deliverables of pce_lp
+2.3 Deliverables of pce_lp
 --------------------------
 
-The views of ``pce_lp`` are those of section 5, built by ``make
+The views of ``pce_lp`` are those of section 6, built by ``make
 lp-handoff`` into ``build/pce_lp/handoff/``, and its hand-off check passed
 61 of 61 in R20, with the die and pins compared with the slice's. The
 integration notes (section 11) give its differences from ``pce`` and the
 chip's power for 16 slices.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 - The global route of ``pce_lp`` ends with two overflowing edges in the
@@ -106,7 +213,7 @@ chip's power for 16 slices.
 - The items of release 3.0 that follow stay open.
 
 
-2 Release 3.0
+3 Release 3.0
 =============
 
 Release 3.0 adds the 16-candidate derivative ``pce_c16`` for line cards
@@ -130,7 +237,7 @@ either revision (design review DR-28). A later change of the rule's
 semantics is therefore a base-layer ECO, or, if the customer names it
 before tapeout, gets a spare set derived from it.
 
-2.1 Runs
+3.1 Runs
 --------
 
 The sources signed off are those of commit ca23257. Later commits add
@@ -168,7 +275,7 @@ disk space, full of earlier runs' build folders, so that the project's own
 checks could not write their logs. It was run again from an empty build
 folder.
 
-2.2 Figures of the derivative
+3.2 Figures of the derivative
 -----------------------------
 
 The figures of R18 against each target of the derivative are given in the
@@ -202,16 +309,16 @@ Coverage, mutants                90%; 85% of 30, 70% of 20      100%; 100%, 100%
 Planted faults                   caught                         13 of 13
 ================================ ============================== =================================
 
-2.3 Deliverables of the derivative
+3.3 Deliverables of the derivative
 ----------------------------------
 
-The derivative's views are those of section 5, built by ``make
+The derivative's views are those of section 6, built by ``make
 c16-final`` and ``make c16-handoff`` into ``build/pce_c16/``. ``make
 c16-handoff-check`` holds them to the integration notes, and passed 59 of
 59 in R18. The integration notes (section 10) give its pins, budgets,
 feed points and power.
 
-2.4 Open items of release 3.0
+3.4 Open items of release 3.0
 -----------------------------
 
 The open items of releases 1.1 and 2.0 (sections 2.4 and 6) stand for
@@ -222,14 +329,14 @@ the derivative too. In addition:
   makes up the rest with buffers.
 - The derivative has no spare cells, so any change of it needs new base
   layers.
-- The trie read load mutant of the revisions (section 3.4) is now proved
+- The trie read load mutant of the revisions (section 4.4) is now proved
   equivalent at the ports with scan enable low, by an unbounded model
   check of a miter (run record 015), which CI runs. The equivalence
   checker did not decide it. With scan enable free it is not equivalent.
   In R18 sign-off drew it in both revisions and set it aside by its own
   analysis, where in R16 and R17 it had counted it as a survivor.
 
-3 Release 2.0
+4 Release 2.0
 =============
 
 Release 2.0 adds the 1.2 GHz speed grade of the slice, ``pce_g12``, and its
@@ -244,7 +351,7 @@ release 2.0 unchanged: its synthesized netlist, routed netlists and DEFs
 are byte-equal to release 1.1's, and its figures equal the record of run
 R14.
 
-3.1 Runs
+4.1 Runs
 --------
 
 ``make signoff RECORD=1`` on a clean checkout of commit 1e8c6b2 (run R16)
@@ -273,7 +380,7 @@ following at the release bars:
 
 All 43 steps of R17 passed, in 59.6 minutes, with nothing listed as
 pending. Every figure equals R16's except the mutant score of
-``pce_g12_eco`` (section 3.4), and the record check passed on all four
+``pce_g12_eco`` (section 4.4), and the record check passed on all four
 levels.
 
 The frozen check of ``pce_g12_eco`` against the grade's final DEF found no
@@ -285,7 +392,7 @@ change in any of its items:
   layer/V7, layer/M8, layer/V8, layer/M9: 0 changes
   cells_added 0, cells_moved 0, cells_removed 0, cells_resized 0, nets_rerouted 912
 
-3.2 Figures of the 1.2 GHz grade
+4.2 Figures of the 1.2 GHz grade
 --------------------------------
 
 The figures of R16 against each target of the grade are given in the
@@ -331,23 +438,23 @@ change. Its layout keeps a reserve for the revision at the first priority
 level and at the read-back register, and the base was frozen only after a
 trial revision on it met setup at SS on every endpoint and hold at FF (run
 record 012). The figures of ``pce`` and ``pce_eco`` in R16 equal those of
-section 6, except the mutants of ``pce_eco``, of which 29 of 30 were caught
-in R16 and R17 (section 3.4).
+section 7, except the mutants of ``pce_eco``, of which 29 of 30 were caught
+in R16 and R17 (section 4.4).
 
-3.3 Deliverables of the grade
+4.3 Deliverables of the grade
 -----------------------------
 
-The grade's views are those of section 5, built by ``make g12-final``,
+The grade's views are those of section 6, built by ``make g12-final``,
 ``make g12-handoff`` and ``make g12-eco`` into ``build/pce_g12/`` and
 ``build/pce_g12_eco/``. ``make g12-handoff-check`` and ``make
 g12-eco-handoff-check`` hold them to the integration notes and to the 1.1
 layout's die and pins, and both passed 61 of 61 in R16. The integration
 notes (section 9) give the grade's budgets and power.
 
-3.4 Open items of release 2.0
+4.4 Open items of release 2.0
 -----------------------------
 
-The open items of release 1.1 (section 7) stand for both grades. In
+The open items of release 1.1 (section 8) stand for both grades. In
 addition:
 
 - Each run draws its mutants anew. ``pce_eco`` caught 29 of its 30 in R16
@@ -362,7 +469,7 @@ addition:
   than the 33 ps that hold at their inputs needs, and hold repair makes up
   the rest with buffers.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 delivers the ACL classification slice in two revisions: the
@@ -403,7 +510,7 @@ DEF and found no change in each of its items:
   layer/V7, layer/M8, layer/V8, layer/M9: 0 changes
   cells_added 0, cells_moved 0, cells_removed 0, cells_resized 0
 
-4.1 Spare cells
+5.1 Spare cells
 ---------------
 
 The spare set is derived from the fragment change mapped onto the spare
@@ -433,14 +540,14 @@ TIELOx1 (RVT)           all          100      ties
 The synthesized size and the starting utilization leave the spares out, as
 before, and the placement report gives them on a line of their own.
 
-4.2 Release 1.0
+5.2 Release 1.0
 ---------------
 
 Release 1.0 is rebuilt from commit 2d379ae (runs R11 and R12, run records
 009 and 010). In it the revision added 209 cells to the routed base, so any
 change, the fragment rule included, needed new base layers.
 
-5 Deliverables of release 1.1
+6 Deliverables of release 1.1
 =============================
 
 Each revision is delivered as the views in the following table. Nothing
@@ -471,7 +578,7 @@ same scan chains, since the new bit is a spare flop. The Cootehill-PCE
 integration notes describe the views, the clock, reset, scan, power feed
 and port budgets.
 
-6 Figures of release 1.1
+7 Figures of release 1.1
 ========================
 
 The figures of R14 against each target are given in the following table.
@@ -507,7 +614,7 @@ Routing, DRC, LVS                0 violations, 0 markers, pass  0, 0, pass      
 Coverage and mutants             90%; 26 of 30, 14 of 20        100%; 30, 20              100%; 30, 20
 ================================ ============================== ========================= =========================
 
-7 Open items of release 1.1
+8 Open items of release 1.1
 ===========================
 
 - The tries do not hold every prefix set of the specification. Deep chains

@@ -31,7 +31,10 @@ column order with three rule SRAMs on each side of a 33.71 um band, a
 16.86 um crossing channel, and rule SRAM 6 stacked on the action SRAM in
 the east macro column with its pins west. The outline came to a die of
 250.56 x 168.48 um (42,214 um2) at 50.1% starting utilization, and the
-placed design to 51.1%. The floorplan check passed 18 of 18.
+placed design to 51.1%. The floorplan check passed 18 of 18. Its new
+rules, a rule SRAM in the action column facing its read loads and that
+column's gap, were seen to fail on a copy of the placement with rule SRAM
+6 turned to face east (FN) and on one without the column's gap blockage.
 
 The floorplan was judged at global route first. The route had six
 overflowing edges, all on M6 and one track over, at the band's east edge
@@ -148,14 +151,15 @@ SLVT share                            8.4%         8.2%
 No gate-level simulation with cell delays was run. SRAM timing, power and
 drop rest on typical-only SRAM views and the specification's estimates.
 The crossing counts were taken on C2's global route, which C3 repeats, and
-not on the routed design. The floorplan check, the scan shift simulation
-and the hand-off view check were not run again on C3. Its placement and
-scan chains equal C2's, but its routed netlist and views carry the 872
-added buffers. Sign-off's gate-level runs passed on that netlist, but the
-scan shift simulation and the hand-off view check were not made on it.
-C3's sign-off ran from a second checkout, beside which the lock check
-found no locked copies to compare, so it reported itself not applicable.
-C2's run compared all 34 locked files.
+not on the routed design. C3's routed netlist and views carry the 872
+added buffers. On C3's build the floorplan check passed 18 of 18, the
+hand-off view check 59 of 59 and the routed path classes and SRAM clock
+offsets gave the figures of the specification, section 15. The scan shift
+simulation of C3's final netlist was first run in R22, whose final netlist
+and DEF are byte-equal to C3's, and passed there. C3's sign-off ran from a
+second checkout, beside which the lock check found no locked copies to
+compare, so it reported itself not applicable. C2's run compared all 34
+locked files, and R22's as well.
 
 The static drop on VSS, 19.3 mV, is 2.75% of the 0.70 V supply at TT,
 where sign-off takes it, and leaves 1.7 mV below 3% there. It is 0.4 mV

@@ -117,4 +117,18 @@ L9    b3ffc76  release   0 (+45.3)    0         +10.1      2         0        27
 C1    a910327  synthesis -41.7 est.   n/a       not run    not run   not run  23854    3887       019-derivative-28.rst
 C2    none     sign-off  0 (+48.5)    0         +3.1       6 (M6)    0        29486    4984       019-derivative-28.rst
 C3    4bae5b3  sign-off  0 (+48.1)    0         +13.8      6 (M6)    0        30358    5030       019-derivative-28.rst
+R22   1704934  sign-off  0 (+56.8)    0         +8.1       none      0        27534    4651       020-release-5.0.rst
+E17   1704934  sign-off  0 (+25.8)    0         +8.2       not read  0        27534    4651       020-release-5.0.rst
+G11   1704934  sign-off  0 (+43.6)    0         +8.1       none      0        27566    4624       020-release-5.0.rst
+GE12  1704934  sign-off  0 (+26.9)    0         +8.1       not read  0        27566    4624       020-release-5.0.rst
+D11   1704934  sign-off  0 (+49.2)    0         +8.7       none      0        23976    4117       020-release-5.0.rst
+L10   1704934  sign-off  0 (+45.3)    0         +10.1      2         0        27198    4613       020-release-5.0.rst
+C4    1704934  sign-off  0 (+48.1)    0         +13.8      6 (M6)    0        30358    5030       020-release-5.0.rst
+R23   f68296f  release   0 (+56.8)    0         +8.1       none      0        27534    4651       020-release-5.0.rst
+E18   f68296f  release   0 (+25.8)    0         +8.2       not read  0        27534    4651       020-release-5.0.rst
+G12   f68296f  release   0 (+43.6)    0         +8.1       none      0        27566    4624       020-release-5.0.rst
+GE13  f68296f  release   0 (+26.9)    0         +8.1       not read  0        27566    4624       020-release-5.0.rst
+D12   f68296f  release   0 (+49.2)    0         +8.7       none      0        23976    4117       020-release-5.0.rst
+L11   f68296f  release   0 (+45.3)    0         +10.1      2         0        27198    4613       020-release-5.0.rst
+C5    f68296f  release   0 (+48.1)    0         +13.8      6 (M6)    0        30358    5030       020-release-5.0.rst
 ===== ======== ========= ============ ========= ========== ========= ======== ======== ========== ===========================
