@@ -383,6 +383,15 @@ release40-unchanged:
 	$(MAKE) --no-print-directory GRADE=lp final
 	sha256sum --strict --check runs/release_4.0.sha256
 
+# The 28-candidate derivative's synthesized netlist and its routed netlist
+# and DEF must equal those of release 5.0, whose hashes were taken from a
+# clean build of the release's last commit with sha256sum.
+.PHONY: release50-unchanged
+release50-unchanged:
+	@test -z "$(GRADE)" || { echo "release50-unchanged: run it without GRADE"; exit 1; }
+	$(MAKE) --no-print-directory GRADE=c28 final
+	sha256sum --strict --check runs/release_5.0.sha256
+
 # Scaled copy of the layout picture for the README
 readme-picture: $(BUILD)/final.done
 	mkdir -p doc/images

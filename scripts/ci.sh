@@ -126,7 +126,8 @@ lp_steps() {
     step release40    make --no-print-directory release40-unchanged
 }
 
-# ---- 28-candidate derivative, through global placement ---------------------
+# ---- 28-candidate derivative, through global placement, and the release 5.0
+# hashes -------------------------------------------------------------------
 c28_steps() {
     step c28_function signoff_step PARTIAL signoff/pce_c28.toml --only lock,design,bench --out build/signoff/ci-c28-function
     step c28_cases    bash scripts/check_c28_cases.sh
@@ -135,6 +136,7 @@ c28_steps() {
     step c28_early    signoff_step PARTIAL signoff/pce_c28.toml --early build/pce_c28/place/pce.def --out build/signoff/ci-c28-early
     step c28_floorplan make --no-print-directory GRADE=c28 floorplan-check
     step c28_scan_shift make --no-print-directory GRADE=c28 scan-shift
+    step release50    make --no-print-directory release50-unchanged
 }
 
 # ---- Port equivalence of the listed mutants -------------------------------
