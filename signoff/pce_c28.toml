@@ -130,12 +130,13 @@ sources.VSS = [["M9", 42.66, 42.16], ["M9", 80.46, 42.16], ["M9", 123.66, 42.16]
 # --------------------------------------------------------------------------
 # Planted faults
 # --------------------------------------------------------------------------
-# The first six break what the seventh rule SRAM adds: the rule table's
-# bound, the east subtree's merge, the east key register, the east copy of
-# control bit 3, the east read-back and the seventh SRAM's clock gate. The
-# next six are pce_lp's gate and register faults, and the last twelve break
-# one part of the fragment rule, which the fragment run must catch. Each is
-# named with a run that catches it at 28 candidates.
+# The first seven break what the seventh rule SRAM adds: the rule table's
+# bound, the east subtree's merge, the P11 merge of candidates 24 to 27, the
+# east key register, the east copy of control bit 3, the east read-back and
+# the seventh SRAM's clock gate. The next six are pce_lp's gate and register
+# faults, and the last twelve break one part of the fragment rule, which the
+# fragment run must catch. Each is named with a run that catches it at 28
+# candidates.
 
 # Rule table bound left at 24
 [[fault]]
@@ -145,6 +146,11 @@ fails = "bench:run/test=config,cases=c28"
 # East subtree merge ties to the higher candidate
 [[fault]]
 patch = "tests/faults/c28_east_merge_tie.patch"
+fails = "bench:run/test=priority,cases=c28"
+
+# P11 merge of candidates 24 and 25 with 26 and 27 ties to the higher pair
+[[fault]]
+patch = "tests/faults/c28_p11_merge_tie.patch"
 fails = "bench:run/test=priority,cases=c28"
 
 # East key register loaded from the R9 key
