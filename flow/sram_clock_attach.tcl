@@ -19,13 +19,25 @@ set corners {slow fast}
 set driver_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set delay_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_DELAY)]
 
-# Rising arrival at a pin, midway between early and late
+# Rising arrival at a pin, midway between early and late. An arrival that
+# doesn't parse stops the step, since a register left out of the mean or a
+# branch compared as text would move every SRAM's clock unseen.
 proc rise_arrival { pin corner } {
-  with_output_to_variable report [list report_arrival -scene $corner $pin]
-  if { ![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> least most] } {
-    return ""
+  if { [catch { with_output_to_variable report [list report_arrival -scene $corner $pin] } message] } {
+    error "sram_clock_attach: no arrival of clk at $pin at the $corner corner: $message"
+  }
+  if { ![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $report -> least most]
+       || ![string is double -strict $least] || ![string is double -strict $most] } {
+    error "sram_clock_attach: no rising arrival of clk at $pin at the $corner corner: [string trim $report]"
   }
   return [expr {($least + $most) / 2.0}]
+}
+
+# A pin behind an odd number of inverters, which the rising edge reaches as
+# a falling one
+proc inverted_clock { pin corner } {
+  with_output_to_variable report [list report_arrival -scene $corner $pin]
+  return [regexp {\(clk \^\) r ---:--- f -?[0-9.]+:} $report]
 }
 
 # Mean rising arrival at the registers, clock gates and SRAMs left out
@@ -37,11 +49,8 @@ proc register_mean { corner } {
     if { [string match ICG* $master] || [string match fakeram* $master] } {
       continue
     }
-    set time [rise_arrival [get_full_name $pin] $corner]
-    if { $time ne "" } {
-      set total [expr {$total + $time}]
-      incr count
-    }
+    set total [expr {$total + [rise_arrival [get_full_name $pin] $corner]}]
+    incr count
   }
   return [expr {$total / $count}]
 }
@@ -91,11 +100,9 @@ while { [llength $frontier] } {
         continue
       }
       set inst [$iterm getInst]
-      if { $depth >= 2 } {
-        set fast [rise_arrival "[$inst getName]/[[$iterm getMTerm] getName]" fast]
-        if { $fast ne "" } {
-          lappend branches [list $net [pin_place $iterm] $fast]
-        }
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if { $depth >= 2 && ![inverted_clock $pin fast] } {
+        lappend branches [list $net [pin_place $iterm] [rise_arrival $pin fast]]
       }
       set master [$inst getMaster]
       if { [$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]] } {
