@@ -16,8 +16,8 @@ sampled the packet. There is no backpressure. Results leave in key order.
 
 Every behaviour in this document is defined at the ports. A lookup behaves
 as if all earlier packets, in key order, had completed and no later one had
-started, with the two exceptions of rule-row staging (section 6.4) and reset
-(section 8).
+started, with the exceptions of rule-row staging (section 6.4), trie-row
+staging in ``pce_wt`` (section 9) and reset (section 8).
 
 Edges are rising edges of ``clk``. "Edge e samples X" means X is the value
 of the input just before edge e. "Presented after edge e" means the output
@@ -92,6 +92,10 @@ Bits        Field
 A configuration packet with any reserved bit set is malformed. It is
 discarded: it changes no state, including the rule staging register, and
 returns no result.
+
+In ``pce_wt``, bit 82 is not reserved on tables 1 to 6: it selects the
+high half of a 128-bit trie row, and with bit 81 the quarter that a read
+returns (section 9).
 
 A write to an undefined table number, or to an entry index beyond the size
 of its table, changes no state and returns no result. A read of either
@@ -494,3 +498,157 @@ edge that samples it high again (n is at least 1).
 
 After power-up, outputs are unknown until rst_n has been held low for at
 least four edges; they are defined from the edge E+3 on.
+
+9 Wide trie rows
+================
+
+In the wide-trie derivative ``pce_wt`` each row of tables 1 to 6 holds
+128 bits. Every other table, the ports, the packets, the results, the
+latency and the ordering of sections 6.3 and 6.4 are those of ``pce_lp``.
+The low half of a row (bits 63:0) is the entry of section 5.2, field for
+field. The high half (bits 127:64) extends it only when its bit 63, the
+enable bit ``e``, is set, so a row whose high half is zero gives exactly
+the entry of section 5.2. Traffic that writes only low halves therefore
+returns ``pce_lp``'s results in the same slots.
+
+9.1 Row writes and reads
+------------------------
+
+On tables 1 to 6, bit 82 of a configuration packet selects the high half.
+On every other table a packet with bit 82 set is malformed (section 3.2).
+Each trie level has a 64-bit staging register of its own.
+
+=========================== ===============================================
+Packet on table 1 to 6      Effect
+=========================== ===============================================
+Write, bit 82 set           The data goes into the level's staging
+                            register. No SRAM row changes.
+Write, bit 82 clear         The row is written whole: the staging
+                            register's content as the high half and the
+                            data as the low half. The staging register
+                            is then cleared.
+Read                        Returns the quarter of the row that bits 82
+                            and 81 select (table below). The staging
+                            register is unchanged.
+=========================== ===============================================
+
+The quarters are selected as given in the following table.
+
+=========== ========== ===================
+Bit 82      Bit 81     Row bits returned
+=========== ========== ===================
+0           0          31:0
+0           1          63:32
+1           0          95:64
+1           1          127:96
+=========== ========== ===================
+
+A staging register is loaded and cleared only by writes to its own table,
+so a high half waits for the next low-half write to the same table,
+whatever packets come between. A write to an index beyond 255 changes no
+state, staging registers included. The outcome of the other cases is given
+in the following table.
+
+=========================================== ===============================
+Case                                        Outcome
+=========================================== ===============================
+Two high-half writes, then a low-half write The later high half is written
+Low-half write with nothing staged          High half written as zero
+High-half write, then a read of that row    The read returns the SRAM's
+                                            row, without the staged half
+High-half write, then a lookup              The lookup uses the SRAM's row
+                                            whole, old high half included
+High-half write, then reset                 The staged half is discarded;
+                                            the next low-half write writes
+                                            a zero high half
+High and low half for different levels in   Each row takes its own high
+consecutive slots                           half
+=========================================== ===============================
+
+A row changes at one edge, so a lookup sees either the old row or the new
+row whole, and the hitless procedure of section 7 applies to wide rows as
+it does to 64-bit entries. Reset clears all six staging registers, as the
+rule staging register (section 8). A high-half write accepted at edges
+E-11 to E-1 may or may not load its staging register before reset clears
+it.
+
+9.2 High half of a node
+-----------------------
+
+At levels 1 and 2 a node's high half gives the node its own guard-miss
+code and a second guard. Its layout is given in the following table; bit
+positions are those of the high half.
+
+======= ============ ======================================================
+Bits    Field        Meaning
+======= ============ ======================================================
+11:0    miss code    Code when the low half's guard fails
+23:12   second miss  Code when the low half's guard holds and the second
+        code         guard fails
+28:24   reserved     Written 0
+33:29   second guard Right shift of the address before the second guard
+        shift        compare
+38:34   second guard Second guard length (0 to 23; 24 to 31 act as 23)
+        length
+61:39   second guard Bits compared with the shifted address
+62      reserved     Written 0
+63      ``e``        1: the high half is used
+======= ============ ======================================================
+
+With ``e`` set, the low half's code is passed to the children only. A node
+at level 3 ignores its high half.
+
+9.3 High half of a leaf
+-----------------------
+
+A leaf's high half holds a second tail (mode 0) or two short tails that
+share one shift and length (mode 1). Bit 62 selects the mode. Their
+layouts are given in the following table.
+
+======= ================ ================ =================================
+Bits    Mode 0           Mode 1           Meaning
+======= ================ ================ =================================
+11:0    second tail      short tail 1     Bits compared with the shifted
+        bits 11:0                         address
+23:12   second tail      short tail 2
+        bits 23:12
+28:24   second shift     shared shift     Right shift of the address
+33:29   second length    shared length    Mode 0: 0 to 24 (above act as
+                                          24). Mode 1: 0 to 12 (above act
+                                          as 12)
+45:34   code a           code a           Code on a second tail or short
+                                          tail 1 match
+57:46   code b           code b           Mode 0: code when only the outer
+                                          bits of the second tail match.
+                                          Mode 1: code on a short tail 2
+                                          match
+61:58   second outer     reserved         Mode 0: upper bits of the second
+                                          tail that select code b
+62      0                1                Mode
+63      ``e``            ``e``            1: the high half is used
+======= ================ ================ =================================
+
+9.4 Walk
+--------
+
+The walk of section 5.2 changes as follows when a row's ``e`` is set.
+``mask(n)`` is ``(1 << n) - 1``.
+
+- Node at level 1 or 2: if the low half's guard fails, ``code`` takes the
+  high half's miss code and the walk ends. Otherwise, with
+  ``g2 = min(second guard length, 23)``, if
+  ``((A >> second guard shift) ^ second guard) & mask(g2)`` is not zero,
+  ``code`` takes the second miss code and the walk ends. Otherwise
+  ``code`` takes the low half's code and the walk goes on as in section
+  5.2.
+- Leaf: the low half's tail gives match ``h1`` and its outer bits ``o1``,
+  as in section 5.2. In mode 0 the second tail gives ``ma`` and its outer
+  bits ``mb`` in the same way, with the second shift, length and outer. In
+  mode 1, with ``x = A >> shared shift`` and ``n = min(shared length,
+  12)``, ``ma`` is ``((x ^ short tail 1) & mask(n)) == 0`` and ``mb`` the
+  same with short tail 2. ``code`` takes the first that applies of: the
+  hit code on ``h1``, code a on ``ma``, code b on ``mb``, the miss code on
+  ``o1``. Otherwise it keeps its value. The walk ends.
+
+With ``e`` clear, and for empty rows whatever their high half holds, the
+walk is that of section 5.2.
