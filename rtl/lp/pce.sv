@@ -1,5 +1,5 @@
 // ==========================================================================
-// pce.sv : power-recovered slice top with the fragment rule, 24 or 28 candidates
+// pce.sv : top of the power-recovered slice and its derivatives
 // ==========================================================================
 
 module pce
@@ -58,8 +58,8 @@ module pce
 
   logic [TRIE_LEVELS-1:0]                    trie_config_valid;
   config_slot_t [TRIE_LEVELS-1:0]            trie_config;
-  logic [TRIE_LEVELS-1:0][63:0]              source_trie_read_data;
-  logic [TRIE_LEVELS-1:0][63:0]              destination_trie_read_data;
+  logic [TRIE_LEVELS-1:0][TRIE_ROW_BITS-1:0] source_trie_read_data;
+  logic [TRIE_LEVELS-1:0][TRIE_ROW_BITS-1:0] destination_trie_read_data;
   logic [ADDRESS_CODE_WIDTH-1:0]             source_code;
   logic [ADDRESS_CODE_WIDTH-1:0]             destination_code;
 
@@ -222,6 +222,7 @@ module pce
   ) u_source_trie (
     .clk                (clk),
     .scan_en            (scan_en),
+    .reset              (reset_west),
     .bank               (bank),
     .lookup_start       (lookup_start),
     .address            (key[KEY_SOURCE_ADDRESS +: 32]),
@@ -237,6 +238,7 @@ module pce
   ) u_destination_trie (
     .clk                (clk),
     .scan_en            (scan_en),
+    .reset              (reset_middle),
     .bank               (bank),
     .lookup_start       (lookup_start),
     .address            (key[KEY_DESTINATION_ADDRESS +: 32]),
@@ -258,7 +260,18 @@ module pce
     assign destination_read = config_slot[ACCESS_STAGE].table_number == TABLE_DESTINATION_TRIE + 4'(level);
 
     assign trie_load[ACCESS_STAGE + 1] = config_valid[ACCESS_STAGE] & !config_slot[ACCESS_STAGE].write & (source_read | destination_read);
-    assign trie_data[ACCESS_STAGE + 1] = destination_read ? destination_trie_read_data[level] : source_trie_read_data[level];
+
+    // The row's half goes into the configuration field, and its 32-bit part
+    // is taken at the output as for every other table.
+    if (TRIE_ROW_BITS > 64) begin : g_wide_read
+      logic [TRIE_ROW_BITS-1:0] row;
+
+      assign row                         = destination_read ? destination_trie_read_data[level] : source_trie_read_data[level];
+      assign trie_data[ACCESS_STAGE + 1] = config_slot[ACCESS_STAGE].half[1] ? row[64 +: 64] : row[63:0];
+    end else begin : g_narrow_read
+      assign trie_data[ACCESS_STAGE + 1] = destination_read ? destination_trie_read_data[level] : source_trie_read_data[level];
+    end
+
     assign trie_load[ACCESS_STAGE + 2] = 1'b0;
     assign trie_data[ACCESS_STAGE + 2] = '0;
   end
@@ -535,7 +548,7 @@ module pce
     .lookup_a13       (result_slot),
     .config_read_a13  (config_valid[13] & !config_slot[13].write),
     .config_table_a13 (config_slot[13].table_number),
-    .config_half_a13  (config_slot[13].half),
+    .config_half_a13  (config_slot[13].half[0]),
     .config_data_a13  (config_slot[13].data),
     .res_valid        (res_valid),
     .res_data         (res_data)

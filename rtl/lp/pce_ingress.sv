@@ -85,7 +85,17 @@ module pce_ingress
   assign table_number   = key[CONFIG_TABLE +: 4];
   assign index          = key[CONFIG_INDEX +: 12];
   assign write          = key[CONFIG_WRITE];
-  assign reserved_clear = key[CONFIG_RESERVED +: CONFIG_RESERVED_WIDTH] == '0;
+
+  // On wide trie rows the lowest reserved bit selects the high half, on the
+  // trie tables alone.
+  if (TRIE_ROW_BITS > 64) begin : g_wide_rows
+    logic trie_table;
+
+    assign trie_table     = table_number >= TABLE_SOURCE_TRIE && table_number < TABLE_SOURCE_TRIE + 4'(2 * TRIE_LEVELS);
+    assign reserved_clear = key[CONFIG_RESERVED + 1 +: CONFIG_RESERVED_WIDTH - 1] == '0 && (trie_table || !key[CONFIG_RESERVED]);
+  end else begin : g_narrow_rows
+    assign reserved_clear = key[CONFIG_RESERVED +: CONFIG_RESERVED_WIDTH] == '0;
+  end
 
   always_comb begin
     case (table_number)
@@ -119,7 +129,7 @@ module pce_ingress
   assign config_next.table_number = in_range ? table_number : TABLE_NONE;
   assign config_next.index        = index[10:0];
   assign config_next.data         = config_data;
-  assign config_next.half         = key[CONFIG_HALF];
+  assign config_next.half         = key[CONFIG_HALF +: READ_SELECT_WIDTH];
 
   assign table_write             = config_start & write;
   assign control_write           = table_write & (config_next.table_number == TABLE_CONTROL);

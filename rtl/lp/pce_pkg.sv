@@ -1,5 +1,5 @@
 // ==========================================================================
-// pce_pkg.sv : power-recovered slice and 28-candidate sizes, field positions
+// pce_pkg.sv : sizes of the slice and its derivatives, field positions
 // ==========================================================================
 
 package pce_pkg;
@@ -19,6 +19,9 @@ package pce_pkg;
   localparam int PORT_RANGES        = 24;
   localparam int PROTOCOL_ENTRIES   = 8;
   localparam int TRIE_LEVELS        = 3;
+  localparam int TRIE_ROW_BITS      = pce_size_pkg::TRIE_ROW_BITS;
+  // A read returns a 32-bit part of the entry or of the wide trie row.
+  localparam int READ_SELECT_WIDTH  = $clog2(TRIE_ROW_BITS / 32);
   localparam int ADDRESS_CODE_WIDTH = 12;
   localparam int PORT_CODE_WIDTH    = 7;
   localparam int PROTOCOL_WIDTH     = 4;
@@ -91,6 +94,18 @@ package pce_pkg;
   localparam logic [1:0] KIND_LEAF = 2'b10;
 
   // --------------------------------------------------------------------------
+  // High half of a wide trie row
+  // --------------------------------------------------------------------------
+
+  // A second guard or tail sits at the low half's positions of its fields,
+  // and a leaf's second codes at those of its hit and miss codes.
+  localparam int HIGH_MISS_CODE        = 0;
+  localparam int HIGH_SECOND_MISS_CODE = 12;
+  localparam int HIGH_SECOND_SHORT     = 12;
+  localparam int HIGH_SHORT_TAILS      = 62;
+  localparam int HIGH_ENABLE           = 63;
+
+  // --------------------------------------------------------------------------
   // Rule entry
   // --------------------------------------------------------------------------
 
@@ -138,11 +153,11 @@ package pce_pkg;
   // --------------------------------------------------------------------------
 
   typedef struct packed {
-    logic        half;
-    logic        write;
-    logic [3:0]  table_number;
-    logic [10:0] index;
-    logic [63:0] data;
+    logic [READ_SELECT_WIDTH-1:0] half;
+    logic                         write;
+    logic [3:0]                   table_number;
+    logic [10:0]                  index;
+    logic [63:0]                  data;
   } config_slot_t;
 
   typedef struct packed {

@@ -7,16 +7,17 @@ module pce_trie
 #(
   parameter logic [3:0] FIRST_TABLE = TABLE_SOURCE_TRIE
 ) (
-  input  logic                                clk,
-  input  logic                                scan_en,
-  input  logic                                bank,
-  input  logic                                lookup_start,
-  input  logic [31:0]                         address,
-  input  logic [6:1]                          lookup_valid,
-  input  logic [TRIE_LEVELS-1:0]              level_config_valid,
-  input  config_slot_t [TRIE_LEVELS-1:0]      level_config,
-  output logic [TRIE_LEVELS-1:0][63:0]        level_read_data,
-  output logic [ADDRESS_CODE_WIDTH-1:0]       code
+  input  logic                                      clk,
+  input  logic                                      scan_en,
+  input  logic                                      reset,
+  input  logic                                      bank,
+  input  logic                                      lookup_start,
+  input  logic [31:0]                               address,
+  input  logic [6:1]                                lookup_valid,
+  input  logic [TRIE_LEVELS-1:0]                    level_config_valid,
+  input  config_slot_t [TRIE_LEVELS-1:0]            level_config,
+  output logic [TRIE_LEVELS-1:0][TRIE_ROW_BITS-1:0] level_read_data,
+  output logic [ADDRESS_CODE_WIDTH-1:0]             code
 );
 
   logic [31:0]                   entry_address [TRIE_LEVELS-1];
@@ -35,6 +36,9 @@ module pce_trie
     logic [7:0]                    walk_index;
     logic                          access;
     logic [31:0]                   read_address;
+    logic                          row_write;
+    logic [TRIE_ROW_BITS-1:0]      row_write_data;
+    logic [TRIE_ROW_BITS-1:0]      row_data;
     logic [63:0]                   sram_data;
     logic [1:0]                    kind;
     logic [ENTRY_FIELDS-1:0]       fields;
@@ -42,11 +46,7 @@ module pce_trie
     logic [ADDRESS_CODE_WIDTH-1:0] code_before;
     logic                          walk_before;
     logic [23:0]                   shifted;
-    logic [23:0]                   length_mask;
-    logic [4:0]                    tail_length;
-    logic [23:0]                   outer_mask;
-    logic                          tail_match;
-    logic                          outer_match;
+    logic                          guard_match;
     logic [ADDRESS_CODE_WIDTH-1:0] leaf_code;
     logic [ADDRESS_CODE_WIDTH-1:0] level_code;
 
@@ -142,16 +142,44 @@ module pce_trie
       .gated_clk (sram_clk)
     );
 
-    pce_sram_256x64 u_sram (
+    `PCE_TRIE_SRAM u_sram (
       .clk          (sram_clk),
       .chip_enable  (walk_read | access),
-      .write_enable (access & level_config[level].write),
+      .write_enable (row_write),
       .address      (access ? level_config[level].index[7:0] : walk_index),
-      .write_data   (level_config[level].data),
-      .read_data    (sram_data)
+      .write_data   (row_write_data),
+      .read_data    (row_data)
     );
 
-    assign level_read_data[level] = sram_data;
+    assign sram_data              = row_data[63:0];
+    assign level_read_data[level] = row_data;
+
+    // A wide row is staged, compared and decoded in its own logic, which
+    // gives the entry stage the fields and the codes that a 64-bit entry
+    // would.
+    if (TRIE_ROW_BITS > 64) begin : g_wide_row
+      pce_trie_row #(
+        .DESCENDS (level < TRIE_LEVELS - 1)
+      ) u_row (
+        .clk            (clk),
+        .scan_en        (scan_en),
+        .reset          (reset),
+        .access         (access),
+        .level_config   (level_config[level]),
+        .row_write      (row_write),
+        .row_write_data (row_write_data),
+        .entry_data_clk (entry_data_clk),
+        .read_address   (read_address),
+        .row_data       (row_data),
+        .guard_match    (guard_match),
+        .code_before    (code_before),
+        .fields         (fields),
+        .leaf_code      (leaf_code)
+      );
+    end else begin : g_narrow_row
+      assign row_write      = access & level_config[level].write;
+      assign row_write_data = level_config[level].data;
+    end
 
     // ------------------------------------------------------------------------
     // Entry stage
@@ -159,8 +187,13 @@ module pce_trie
 
     always_ff @(posedge entry_data_clk) begin
       kind           <= sram_data[ENTRY_KIND +: 2];
-      fields         <= sram_data[ENTRY_FIELDS-1:0];
       fields_address <= read_address;
+    end
+
+    if (TRIE_ROW_BITS == 64) begin : g_narrow_fields
+      always_ff @(posedge entry_data_clk) begin
+        fields <= sram_data[ENTRY_FIELDS-1:0];
+      end
     end
 
     // ------------------------------------------------------------------------
@@ -169,29 +202,37 @@ module pce_trie
 
     assign shifted = 24'(fields_address >> fields[ENTRY_SHIFT +: 5]);
 
-    always_comb begin
-      for (int bit_index = 0; bit_index < 24; bit_index++) begin
-        length_mask[bit_index] = fields[ENTRY_LENGTH +: 5] > 5'(bit_index);
+    if (TRIE_ROW_BITS == 64) begin : g_narrow_leaf
+      logic [23:0] length_mask;
+      logic [4:0]  tail_length;
+      logic [23:0] outer_mask;
+      logic        tail_match;
+      logic        outer_match;
+
+      always_comb begin
+        for (int bit_index = 0; bit_index < 24; bit_index++) begin
+          length_mask[bit_index] = fields[ENTRY_LENGTH +: 5] > 5'(bit_index);
+        end
       end
-    end
 
-    assign tail_length = fields[ENTRY_LENGTH +: 5] > 5'd24 ? 5'd24 : fields[ENTRY_LENGTH +: 5];
+      assign tail_length = fields[ENTRY_LENGTH +: 5] > 5'd24 ? 5'd24 : fields[ENTRY_LENGTH +: 5];
 
-    always_comb begin
-      for (int bit_index = 0; bit_index < 24; bit_index++) begin
-        outer_mask[bit_index] = length_mask[bit_index] && 6'(bit_index) + 6'(fields[ENTRY_OUTER +: 4]) >= 6'(tail_length);
+      always_comb begin
+        for (int bit_index = 0; bit_index < 24; bit_index++) begin
+          outer_mask[bit_index] = length_mask[bit_index] && 6'(bit_index) + 6'(fields[ENTRY_OUTER +: 4]) >= 6'(tail_length);
+        end
       end
-    end
 
-    assign tail_match  = ((shifted[23:0] ^ fields[ENTRY_TAIL +: 24]) & length_mask) == '0;
-    assign outer_match = ((shifted[23:0] ^ fields[ENTRY_TAIL +: 24]) & outer_mask) == '0;
+      assign tail_match  = ((shifted[23:0] ^ fields[ENTRY_TAIL +: 24]) & length_mask) == '0;
+      assign outer_match = ((shifted[23:0] ^ fields[ENTRY_TAIL +: 24]) & outer_mask) == '0;
 
-    always_comb begin
-      leaf_code = code_before;
-      if (tail_match) begin
-        leaf_code = fields[ENTRY_HIT_CODE +: 12];
-      end else if (outer_match) begin
-        leaf_code = fields[ENTRY_MISS_CODE +: 12];
+      always_comb begin
+        leaf_code = code_before;
+        if (tail_match) begin
+          leaf_code = fields[ENTRY_HIT_CODE +: 12];
+        end else if (outer_match) begin
+          leaf_code = fields[ENTRY_MISS_CODE +: 12];
+        end
       end
     end
 
@@ -206,9 +247,6 @@ module pce_trie
 
     if (level < TRIE_LEVELS - 1) begin : g_descend
       logic [7:0]  stride_mask;
-      logic [22:0] guarded;
-      logic [22:0] guard_mask;
-      logic        guard_match;
       logic        walk_next;
 
       always_comb begin
@@ -220,15 +258,20 @@ module pce_trie
       // The guard is compared on the SRAM's read data in the entry stage, and
       // the walk bit is registered beside the entry, so that the next level's
       // clock gate takes it from a flop.
-      assign guarded = 23'(read_address >> sram_data[ENTRY_GUARD_SHIFT +: 5]);
+      if (TRIE_ROW_BITS == 64) begin : g_narrow_guard
+        logic [22:0] guarded;
+        logic [22:0] guard_mask;
 
-      always_comb begin
-        for (int bit_index = 0; bit_index < 23; bit_index++) begin
-          guard_mask[bit_index] = sram_data[ENTRY_GUARD_LENGTH +: 5] > 5'(bit_index);
+        assign guarded = 23'(read_address >> sram_data[ENTRY_GUARD_SHIFT +: 5]);
+
+        always_comb begin
+          for (int bit_index = 0; bit_index < 23; bit_index++) begin
+            guard_mask[bit_index] = sram_data[ENTRY_GUARD_LENGTH +: 5] > 5'(bit_index);
+          end
         end
-      end
 
-      assign guard_match = ((guarded ^ sram_data[ENTRY_GUARD +: 23]) & guard_mask) == '0;
+        assign guard_match = ((guarded ^ sram_data[ENTRY_GUARD +: 23]) & guard_mask) == '0;
+      end
 
       always_ff @(posedge entry_clk) begin
         walk_next <= walk_state && sram_data[ENTRY_KIND +: 2] == KIND_NODE && guard_match;
