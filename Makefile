@@ -5,8 +5,8 @@
 # A member of the family other than the 1.1 GHz slice is built with GRADE
 # set, from its own design description and settings, in a folder of its own:
 # g12 is the 1.2 GHz speed grade, c16 the 16-candidate derivative, lp the
-# power-recovered slice and c28 the 28-candidate derivative, built on lp's
-# sources. Without GRADE, the 1.1 GHz slice.
+# power-recovered slice, and c28 the 28-candidate and wt the wide-trie
+# derivative, both built on lp's sources. Without GRADE, the 1.1 GHz slice.
 GRADE ?=
 ifeq ($(GRADE),)
 LEVEL         = pce
@@ -50,8 +50,16 @@ DESIGN_FILE   = design_c28.json
 PLACE_HOOKS   = flow/lp/global_placement.tcl flow/column_sides.tcl
 FLOORPLAN_SCRIPT = flow/c28/floorplan.py
 FLOORPLAN_CHECK_OPTIONS = --rule-srams 7
+else ifeq ($(GRADE),wt)
+LEVEL         = pce_wt
+CONSTRAINTS   = constraints
+FLOW_CONFIG   = flow/wt/config.mk
+FLOW_SETTINGS = flow/config.mk flow/wt/config.mk
+DESIGN_FILE   = design_wt.json
+PLACE_HOOKS   = flow/lp/global_placement.tcl flow/column_sides.tcl
+FLOORPLAN_SCRIPT = flow/wt/floorplan.py
 else
-$(error GRADE=$(GRADE): the members are g12, c16, lp, c28 and the default)
+$(error GRADE=$(GRADE): the members are g12, c16, lp, c28, wt and the default)
 endif
 FLOORPLAN_SCRIPT ?= flow/floorplan.py
 PERIOD_PS := $(shell sed -n 's/^set clock_period \([0-9]*\).*/\1/p' $(CONSTRAINTS)/func.sdc)
@@ -64,7 +72,7 @@ RTL = rtl/pce_pkg.sv $(filter-out rtl/pce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # The derivatives' and the power-recovered slice's sources are those that
 # their design descriptions name.
-ifneq ($(filter $(GRADE),c16 lp c28),)
+ifneq ($(filter $(GRADE),c16 lp c28 wt),)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 endif
 
@@ -124,6 +132,14 @@ FLOORPLAN_INPUTS += $(FLOORPLAN_SCRIPT)
 CTS_INPUTS += flow/lp/sram_gate_detach.tcl flow/lp/sram_gate_attach.tcl flow/lp/cts_repair.tcl
 ROUTE_INPUTS += flow/lp/path_classes.tcl flow/c28/path_classes.tcl
 PATH_CLASSES_SCRIPT = flow/c28/path_classes.tcl
+endif
+ifeq ($(GRADE),wt)
+FLOORPLAN_INPUTS += $(FLOORPLAN_SCRIPT) flow/wt/pdn.tcl
+FLOORPLAN_CHECK_OPTIONS = --trie-master fakeram_256x128
+SRAM_MASTERS = fakeram7_64x256 fakeram_256x64 fakeram_256x128
+CTS_INPUTS += flow/lp/sram_gate_detach.tcl flow/lp/sram_gate_attach.tcl flow/lp/cts_repair.tcl
+ROUTE_INPUTS += flow/lp/path_classes.tcl flow/wt/path_classes.tcl
+PATH_CLASSES_SCRIPT = flow/wt/path_classes.tcl
 endif
 
 # The speed grade's and the power-recovered slice's outline, channels,
@@ -295,10 +311,11 @@ early: $(BUILD)/place.done
 
 # Placed design against the floorplan and scan targets
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+SRAM_MASTERS ?= fakeram7_64x256 fakeram_256x64
 floorplan-check: $(BUILD)/place.done
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/pce.def --config flow/config.mk \
 	  $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a \
-	    asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeram7_64x256,--lef $(PLATFORM_LEF)/$(lef).lef) \
+	    asap7sc7p5t_28_SL_1x_220121a $(SRAM_MASTERS),--lef $(PLATFORM_LEF)/$(lef).lef) \
 	  $(FLOORPLAN_CHECK_REFERENCE) $(FLOORPLAN_CHECK_OPTIONS) | tee $(REPORTS)/floorplan_check.txt
 
 # What the fragment-rule ECO needs in the base netlist, the placed one unless
@@ -337,6 +354,7 @@ signoff: $(BUILD)/final.done $(BUILD)/handoff.done
 	$(MAKE) --no-print-directory GRADE=c16 final handoff
 	$(MAKE) --no-print-directory GRADE=lp final handoff
 	$(MAKE) --no-print-directory GRADE=c28 final handoff
+	$(MAKE) --no-print-directory GRADE=wt final handoff
 	PYTHON="$(PYTHON)" bash scripts/signoff.sh
 
 # The same build and checks at the command's release bars
@@ -345,6 +363,7 @@ release: $(BUILD)/final.done $(BUILD)/handoff.done
 	$(MAKE) --no-print-directory GRADE=c16 final handoff
 	$(MAKE) --no-print-directory GRADE=lp final handoff
 	$(MAKE) --no-print-directory GRADE=c28 final handoff
+	$(MAKE) --no-print-directory GRADE=wt final handoff
 	PYTHON="$(PYTHON)" RELEASE=1 bash scripts/signoff.sh
 
 # The 1.1 GHz grade's synthesized netlist, and the routed netlists and DEFs
@@ -458,13 +477,14 @@ sram-clock-offsets: $(BUILD)/final.done
 eco-sram-clock-offsets: $(ECO_BUILD)/final.done
 	$(call run_sram_clock_offsets,$(ECO_LAYOUT_FLOW),$(ECO_REPORTS)/sram_clock_offsets.txt)
 
-# Each SRAM of the power-recovered slice and of the 28-candidate derivative
+# Each SRAM of the power-recovered slice and of its derivatives
 # on its own clock gate, beside its clock pin, in the routed design
 .PHONY: sram-gates
 SRAM_COUNT = $(if $(filter c28,$(GRADE)),14,13)
 sram-gates: $(BUILD)/final.done
 	$(PYTHON) scripts/check_sram_gates.py --def $(BUILD)/final/pce.def --count $(SRAM_COUNT) \
-	  --lef $(PLATFORM_LEF)/fakeram7_64x256.lef --lef $(PLATFORM_LEF)/fakeram_256x64.lef | tee $(REPORTS)/sram_gates.txt
+	  $(foreach master,$(SRAM_MASTERS),--lef $(PLATFORM_LEF)/$(master).lef) --macros $(SRAM_MASTERS) \
+	  | tee $(REPORTS)/sram_gates.txt
 
 # --------------------------------------------------------------------------
 # Power
@@ -508,6 +528,10 @@ lp-%:
 # The 28-candidate derivative's stages and checks, as make c28-place and so on
 c28-%:
 	$(MAKE) --no-print-directory GRADE=c28 $*
+
+# The wide-trie derivative's stages and checks, as make wt-place and so on
+wt-%:
+	$(MAKE) --no-print-directory GRADE=wt $*
 
 # Power of an unrouted stage (STAGE=place, cts or grt) with the placed
 # netlist's activity at one key a cycle and with no keys, from placement

@@ -39,6 +39,18 @@ ROLES = [
     ("rule", r"^u_rule_array\.", None),
     ("action", r"^u_action\.", "N"),
 ]
+COLUMN_ORDER = ["source trie", "destination trie", "west rule", "east rule", "action"]
+
+# Where the trie SRAMs are of another master than the action SRAM, each level
+# has a sub-column of its own, the source SRAM above the destination SRAM.
+# Levels 1 and 2 face the channel between them, and level 3 faces the
+# destination channel.
+TRIE_LEVELS = 3
+LEVEL_ROLES = [
+    ("trie level 1", r"^u_(source|destination)_trie\.g_level\[0\]\.", "FN"),
+    ("trie level 2", r"^u_(source|destination)_trie\.g_level\[1\]\.", "N"),
+    ("trie level 3", r"^u_(source|destination)_trie\.g_level\[2\]\.", "FN"),
+]
 
 
 class Report:
@@ -181,9 +193,8 @@ def check_macros(report, design, lef):
                 else "; ".join(wrong[:6]))
 
     # Column order west to east.
-    order = ["source trie", "destination trie", "west rule", "east rule", "action"]
     spans = []
-    for role in order:
+    for role in COLUMN_ORDER:
         members = columns.get(role, [])
         if not members:
             spans.append((role, None))
@@ -198,11 +209,32 @@ def check_macros(report, design, lef):
     report.item("macro_columns", ok,
                 " < ".join(f"{role} {span[0]:.1f}" if span else f"{role} missing" for role, span in spans))
 
+    if COLUMN_ORDER[0] == LEVEL_ROLES[0][0]:
+        check_trie_stacks(report, lef, columns)
+
     # Overlap between macros.
     boxes = [(name, footprint(c, lef)) for name, c in macros.items()]
     clashes = [(a, b) for i, (a, box_a) in enumerate(boxes) for b, box_b in boxes[i + 1:] if overlaps(box_a, box_b)]
     report.item("macro_overlap", not clashes, "none" if not clashes else f"{clashes[:3]}")
     return macros, columns
+
+
+def check_trie_stacks(report, lef, columns):
+    """Each level's sub-column holds its source SRAM above its destination
+    SRAM, in one line."""
+    wrong = []
+    for role, _, _ in LEVEL_ROLES:
+        members = sorted(columns.get(role, []), key=lambda c: c.y)
+        names = [c.name.split(".")[0] for c in members]
+        if names != ["u_destination_trie", "u_source_trie"]:
+            wrong.append(f"{role}: {', '.join(names) or 'empty'} from south to north")
+            continue
+        low, high = (footprint(c, lef) for c in members)
+        if abs(low[0] - high[0]) > 1e-6 or abs(low[2] - high[2]) > 1e-6:
+            wrong.append(f"{role}: x {low[0]:.3f} below, {high[0]:.3f} above")
+    report.item("trie_stacks", not wrong,
+                f"{TRIE_LEVELS} sub-columns in walk order, each source above destination in one line" if not wrong
+                else "; ".join(wrong[:3]))
 
 
 def read_side(design, lef, component):
@@ -568,8 +600,16 @@ def main():
     parser.add_argument("--reference-def", help="DEF whose die, core, macros and pins the placed DEF keeps")
     parser.add_argument("--rule-srams", type=int, default=MACRO_COUNT[RULE_MASTER],
                         help="rule SRAMs of the design (default: the slice's six)")
+    parser.add_argument("--trie-master",
+                        help="master of the trie SRAMs where it differs from the action SRAM's, "
+                             "which puts them in sub-columns by level")
     args = parser.parse_args()
     MACRO_COUNT[RULE_MASTER] = args.rule_srams
+    if args.trie_master and args.trie_master != TRIE_MASTER:
+        MACRO_COUNT[TRIE_MASTER] = 1
+        MACRO_COUNT[args.trie_master] = 2 * TRIE_LEVELS
+        ROLES[0:2] = LEVEL_ROLES
+        COLUMN_ORDER[0:2] = [role for role, _, _ in LEVEL_ROLES]
 
     report = Report()
     try:
