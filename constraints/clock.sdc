@@ -14,6 +14,7 @@ set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAMs have a typical view only, so they carry twice the derate.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+# The SRAMs have a typical view only, so they carry twice the derate. Each
+# level links some of the three SRAM views.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
