@@ -139,6 +139,17 @@ c28_steps() {
     step release50    make --no-print-directory release50-unchanged
 }
 
+# ---- Wide-trie derivative, through global placement ------------------------
+wt_steps() {
+    step wt_function  signoff_step PARTIAL signoff/pce_wt.toml --only lock,design,bench --out build/signoff/ci-wt-function
+    step wt_cases     bash scripts/check_wt_cases.sh
+    step wt_flow      make --no-print-directory GRADE=wt ci-flow
+    step wt_equivalence make --no-print-directory GRADE=wt equivalence
+    step wt_early     signoff_step PARTIAL signoff/pce_wt.toml --early build/pce_wt/place/pce.def --out build/signoff/ci-wt-early
+    step wt_floorplan make --no-print-directory GRADE=wt floorplan-check
+    step wt_scan_shift make --no-print-directory GRADE=wt scan-shift
+}
+
 # ---- Port equivalence of the listed mutants -------------------------------
 mutant_steps() {
     step mutant_proofs bash scripts/prove_mutants.sh
@@ -156,13 +167,14 @@ chain g12 g12_steps &
 chain c16 c16_steps &
 chain lp lp_steps &
 chain c28 c28_steps &
+chain wt wt_steps &
 chain mutants mutant_steps &
 wait
 
 passed=0
 failed=0
 failures=()
-for name in model cases slice_flow slice slice_release g12 g12_release c16 lp c28 mutants; do
+for name in model cases slice_flow slice slice_release g12 g12_release c16 lp c28 wt mutants; do
     cat $LOGS/$name.out
     if [ ! -f $LOGS/$name.count ]; then
         echo "FAIL  $name: its steps ended without a count"

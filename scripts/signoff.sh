@@ -48,10 +48,11 @@ grade_steps() {
     step idle_power_run$suffix verdict PARTIAL signoff/$level.toml --only power -D workload=test=idle --out $OUT/$level-idle
     # The power-recovered slice also has bounds on its idle total and on its
     # standard-cell power at one key a cycle.
-    # The 28-candidate derivative bounds its idle total.
+    # The 28-candidate and wide-trie derivatives bound their idle totals.
     local power_bounds=()
     [ "$grade" = lp ] && power_bounds=(--max-idle-mw 35.0 --max-full-cells-mw 14.55)
     [ "$grade" = c28 ] && power_bounds=(--max-idle-mw 38.0)
+    [ "$grade" = wt ] && power_bounds=(--max-idle-mw 38.0)
     step idle_power$suffix "$PYTHON" scripts/power_ratio.py --full $OUT/$level/report.json --idle $OUT/$level-idle/report.json "${power_bounds[@]}"
     step vt_share$suffix "$PYTHON" scripts/check_vt_share.py --def $build/final/pce.def
     step floorplan$suffix "${run_make[@]}" floorplan-check
@@ -60,9 +61,9 @@ grade_steps() {
     step handoff$suffix "${run_make[@]}" handoff-check
     step sram_clocks$suffix "${run_make[@]}" sram-clock-offsets
 
-    # The power-recovered slice's and the 28-candidate derivative's cases,
-    # SRAM gates, leakage at both corners and power table
-    if [ "$grade" = lp ] || [ "$grade" = c28 ]; then
+    # The power-recovered slice's and its derivatives' cases, SRAM gates,
+    # leakage at both corners and power table
+    if [ "$grade" = lp ] || [ "$grade" = c28 ] || [ "$grade" = wt ]; then
         step cases$suffix bash scripts/check_${grade}_cases.sh
         step sram_gates$suffix "${run_make[@]}" sram-gates
         step leakage$suffix "${run_make[@]}" leakage
@@ -71,7 +72,7 @@ grade_steps() {
 
     # The derivative and the power-recovered slice have the fragment rule in
     # their RTL, so they have no spares, no match-net reserve and no revision.
-    [ "$grade" = c16 ] || [ "$grade" = lp ] || [ "$grade" = c28 ] && return
+    [ "$grade" = c16 ] || [ "$grade" = lp ] || [ "$grade" = c28 ] || [ "$grade" = wt ] && return
     step eco_provisions$suffix "${run_make[@]}" eco-provisions PROVISIONS_NETLIST=$build/final/pce.v PROVISIONS_DEF=$build/final/pce.def
     step match_slack$suffix "${run_make[@]}" match-slack
 
@@ -105,8 +106,8 @@ run_grade() {
     ) > $OUT/logs/$name.out 2>&1
 }
 
-# The 28-candidate derivative's power beside the power-recovered slice's, once
-# both have run
+# The derivatives' power beside the power-recovered slice's, once all have
+# run
 compare_power() {
     (
         LOGS=$OUT/logs
@@ -117,12 +118,21 @@ compare_power() {
           POWER_TABLE=build/pce_c28/reports/power_table_c28_lp.txt
         echo "$passed $failed ${failures[*]:-}" > $OUT/logs/power_c28_lp.count
     ) > $OUT/logs/power_c28_lp.out 2>&1
+    (
+        LOGS=$OUT/logs
+        source scripts/steps.sh
+        step power_table_wt_lp make --no-print-directory GRADE=wt power-table \
+          POWER_RUNS="$OUT/pce_wt $OUT/pce_wt-idle $OUT/pce_lp $OUT/pce_lp-idle" \
+          POWER_LABELS="pce_wt,one key a cycle;pce_wt,no keys;pce_lp,one key a cycle;pce_lp,no keys" \
+          POWER_TABLE=build/pce_wt/reports/power_table_wt_lp.txt
+        echo "$passed $failed ${failures[*]:-}" > $OUT/logs/power_wt_lp.count
+    ) > $OUT/logs/power_wt_lp.out 2>&1
 }
 
 # Three sign-off runs side by side need more memory than the build machine
 # has (48 GB), so the levels run in two lanes of about equal length: the
-# 1.1 GHz grade and the two derivatives, beside the 1.2 GHz grade and the
-# power-recovered slice.
+# 1.1 GHz grade with the 16- and 28-candidate derivatives, beside the 1.2 GHz
+# grade, the power-recovered slice and the wide-trie derivative.
 rm -f $OUT/logs/*.count
 (
     run_grade "" "" grade_1g1
@@ -132,6 +142,7 @@ rm -f $OUT/logs/*.count
 (
     run_grade g12 _g12 grade_1g2
     run_grade lp _lp power_lp
+    run_grade wt _wt derivative_wt
 ) &
 wait
 compare_power
@@ -139,7 +150,7 @@ compare_power
 passed=0
 failed=0
 failures=()
-for name in grade_1g1 grade_1g2 derivative_c16 power_lp derivative_c28 power_c28_lp; do
+for name in grade_1g1 grade_1g2 derivative_c16 power_lp derivative_c28 derivative_wt power_c28_lp power_wt_lp; do
     cat $OUT/logs/$name.out
     if [ ! -f $OUT/logs/$name.count ]; then
         echo "FAIL  $name: its steps ended without a count"

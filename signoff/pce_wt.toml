@@ -136,3 +136,143 @@ sources.VSS = [["M9", 42.66, 42.16], ["M9", 80.46, 42.16], ["M9", 123.66, 42.16]
 # --------------------------------------------------------------------------
 # Planted faults
 # --------------------------------------------------------------------------
+# The first nine break the wide rows: the level staging registers, the row
+# write, the quarter read and the high half's compares and codes. The next
+# six break the SRAM clock gates, the trie skip or the register levers, and
+# the last twelve one part of the fragment rule. Each is named with a run
+# that catches it.
+
+# Row write leaves the staging register loaded
+[[fault]]
+patch = "tests/faults/wt_staging_kept.patch"
+fails = "bench:run/test=staging,cases=wt"
+
+# One staging register for a translator's three levels
+[[fault]]
+patch = "tests/faults/wt_staging_shared.patch"
+fails = "bench:run/test=staging,cases=wt"
+
+# Row written with a zero high half
+[[fault]]
+patch = "tests/faults/wt_high_zeroed.patch"
+fails = "bench:run/test=staging,cases=wt"
+
+# Row also written by the high-half write
+[[fault]]
+patch = "tests/faults/wt_write_at_high.patch"
+fails = "bench:run/test=staging,cases=wt"
+
+# Trie read ignores bit 82
+[[fault]]
+patch = "tests/faults/wt_read_quarter.patch"
+fails = "bench:run/test=config,cases=wt"
+
+# High-half tails compared at the low half's shift
+[[fault]]
+patch = "tests/faults/wt_second_shift.patch"
+fails = "bench:run/test=leaves,cases=wt"
+
+# Guard-miss code and the children's code swapped
+[[fault]]
+patch = "tests/faults/wt_guard_codes_swapped.patch"
+fails = "bench:run/test=leaves,cases=wt"
+
+# Last level ignores a leaf's high half
+[[fault]]
+patch = "tests/faults/wt_last_level_high.patch"
+fails = "bench:run/test=leaves,cases=wt"
+
+# Zero high half decoded as an extension, seen by a slice case as it stands
+[[fault]]
+patch = "tests/faults/wt_zero_high_extension.patch"
+fails = "bench:run/test=workload,cases=wt"
+
+# Action gate misses the configuration access
+[[fault]]
+patch = "tests/faults/lp_action_gate_access.patch"
+fails = "bench:run/test=config,cases=wt"
+
+# Last trie level gated one slot late
+[[fault]]
+patch = "tests/faults/lp_trie_gate_late.patch"
+fails = "bench:run/test=prefixes,cases=wt"
+
+# Action SRAM gated on a miss
+[[fault]]
+patch = "tests/faults/lp_action_gate_miss.patch"
+fails = "bench:run/test=workload,cases=wt"
+
+# Last trie level decodes a skipped entry
+[[fault]]
+patch = "tests/faults/lp_trie_skipped_entry.patch"
+fails = "bench:run/test=leaves,cases=wt"
+
+# Configuration data register loaded by lookups
+[[fault]]
+patch = "tests/faults/lp_config_data_gate.patch"
+fails = "bench:run/test=config,cases=wt"
+
+# Trie entry loaded by the walk bit of the lookup before
+[[fault]]
+patch = "tests/faults/lp_trie_entry_gate.patch"
+fails = "bench:run/test=prefixes,cases=wt"
+
+# Source port decode misses bit 6
+[[fault]]
+patch = "tests/faults/lp_source_port_decode.patch"
+fails = "bench:run/test=fragment,cases=wt"
+
+# Destination port decode one bit high
+[[fault]]
+patch = "tests/faults/lp_destination_port_decode.patch"
+fails = "bench:run/test=fragment,cases=wt"
+
+# Candidate 13 bypasses its gate
+[[fault]]
+patch = "tests/faults/lp_candidate_gate.patch"
+fails = "bench:run/test=fragment,cases=wt"
+
+# Gate decodes the neighbour's port fields
+[[fault]]
+patch = "tests/faults/lp_candidate_neighbour.patch"
+fails = "bench:run/test=fragment,cases=wt"
+
+# Fragment flag taken from the R8 key
+[[fault]]
+patch = "tests/faults/lp_fragment_flag_stage.patch"
+fails = "bench:run/test=fragment,cases=wt"
+
+# Rule bit written by every table write
+[[fault]]
+patch = "tests/faults/lp_write_enable_table.patch"
+fails = "bench:run/test=fragment,cases=wt"
+
+# Rule bit written by control reads
+[[fault]]
+patch = "tests/faults/lp_write_enable_read.patch"
+fails = "bench:run/test=fragment,cases=wt"
+
+# Rule bit written from data bit 2
+[[fault]]
+patch = "tests/faults/lp_write_data_bit.patch"
+fails = "bench:run/test=fragment,cases=wt"
+
+# Rule bit written from the R8 field
+[[fault]]
+patch = "tests/faults/lp_write_data_stage.patch"
+fails = "bench:run/test=fragment,cases=wt"
+
+# Rule bit not reset
+[[fault]]
+patch = "tests/faults/lp_rule_reset.patch"
+fails = "bench:run/test=fragment,cases=wt"
+
+# Control read returns the packet's bit 3
+[[fault]]
+patch = "tests/faults/lp_read_back.patch"
+fails = "bench:run/test=fragment,cases=wt"
+
+# Gate blocks wildcard-port rules instead
+[[fault]]
+patch = "tests/faults/lp_gate_polarity.patch"
+fails = "bench:run/test=fragment,cases=wt"
