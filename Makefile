@@ -137,6 +137,7 @@ ifeq ($(GRADE),wt)
 FLOORPLAN_INPUTS += $(FLOORPLAN_SCRIPT) flow/wt/pdn.tcl
 FLOORPLAN_CHECK_OPTIONS = --trie-master fakeram_256x128
 SRAM_MASTERS = fakeram7_64x256 fakeram_256x64 fakeram_256x128
+leakage: export LEAKAGE_MACROS = $(SRAM_MASTERS)
 CTS_INPUTS += flow/lp/sram_gate_detach.tcl flow/lp/sram_gate_attach.tcl flow/lp/cts_repair.tcl
 ROUTE_INPUTS += flow/lp/path_classes.tcl flow/wt/path_classes.tcl
 PATH_CLASSES_SCRIPT = flow/wt/path_classes.tcl
