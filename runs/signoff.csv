@@ -113,3 +113,19 @@ pce_lp,setup_slack_ns,0.045296
 pce_lp,synth_cells,22298
 pce_lp,timed_endpoints,39580
 pce_lp,wire_length_um,368471
+pce_wt,bench_latency_cycles,14
+pce_wt,bench_lookups_per_kcycle,1000
+pce_wt,bench_workload_end_ns,5765
+pce_wt,bench_workload_start_ns,2855
+pce_wt,cell_area_um2,5241.66
+pce_wt,core_area_um2,46909.1
+pce_wt,die_area_um2,48837.6
+pce_wt,excepted_endpoints,0
+pce_wt,exceptions,1
+pce_wt,hold_slack_ns,0.008315
+pce_wt,period_ns,0.909
+pce_wt,power_mw,82.4321
+pce_wt,setup_slack_ns,0.044302
+pce_wt,synth_cells,26579
+pce_wt,timed_endpoints,42431
+pce_wt,wire_length_um,433814
