@@ -65,6 +65,17 @@ of releases 3.0 and 4.0. The derivative's limits file was found sound. Its
 die goal's upper bound was then tightened from 43,900 to 43,600 um2, which
 is what 49% starting utilization with 8% more cell area gives.
 
+Findings DR-36 to DR-38 concern release 6.0, the wide-trie derivative
+``pce_wt`` (Cootehill-PCE specification, section 16). Its plan was
+reviewed against the requirements, the locked limits of ``pce_lp`` and
+``pce_wt``, the locked testbench and cases, and the released
+specification, interface specification, ``pce_lp``'s trie, ingress and
+top RTL and its path classes of run R20. The derivative's limits file was
+found sound. Its 2.0 mW for a 256 x 128 SRAM lies above the 1.5 mW that
+the requirements give for an SRAM other than a rule SRAM, so the drop
+and idle power are judged against a larger load than the requirements
+ask.
+
 2 Findings
 ==========
 
@@ -614,3 +625,56 @@ covers each are given in the following table. Bench runs are named by their
        global routing (runs C2 and C3) and 189.5 ps after routing (run
        C3), the least on the seventh, and sign-off setup at SS (+48.1 ps,
        run C3).
+   * - DR-36
+     - One staging register for a translator's three levels breaks key
+       order. Levels 1, 2 and 3 take configuration writes at edges 1, 3
+       and 5. A bottom-up copy of a subtree sends a high and low pair for
+       table 6 in slots e and e+1 and a pair for table 5 in e+2 and e+3.
+       Both high halves load the one register at edge e+5, and both rows
+       are written at e+6 with whichever was kept, so lookups take wrong
+       codes after the bank flips. A half staged for level 3 can also land
+       on a later 64-bit write to level 1.
+     - High
+     - Each level has its own 64-bit staging register beside its SRAM,
+       loaded and cleared only by writes to its own table in the stage
+       where that level reads. A staged half waits for the next low-half
+       write to that table (interface specification, section 9.1).
+     - ``+test=staging`` of ``pce_wt``, with pairs for different levels
+       and both translators in consecutive slots under lookups, and the
+       planted fault ``wt_staging_shared`` (one register for a
+       translator's levels), which it catches, in every whole sign-off.
+   * - DR-37
+     - Bit 82 is a malformed packet in the locked cases. The locked random
+       case holds a read of table 5 at index 751 with only bit 82 set and
+       expects no result. In ``pce_wt`` that packet is a read of a high
+       quarter beyond the table and returns one, so the locked case fails.
+       The locked cases also probe the other reserved bits, the undefined
+       tables and the indexes beyond each table, so no encoding leaves
+       every locked packet as it was.
+     - High
+     - Compatibility is stated for well-formed ``pce_lp`` traffic. Bit 82
+       stays malformed on tables 0 and 7 to 15. The locked cases without a
+       bit-82 packet on tables 1 to 6 run on ``pce_wt`` as they are, and
+       the model replays the others against their locked results with
+       only those packets excepted.
+     - ``scripts/check_wt_cases.sh`` (the model's replay of every locked
+       case, the one bit-82 read excepted, and the level's cases equal to
+       their generator's output, six of them equal to the locked ones and
+       six beginning with them), and the level's twelve bench runs.
+   * - DR-38
+     - Compares that choose a code in the entry stage lengthen the worst
+       path. ``pce_lp``'s worst setup path at SS (+45.3 ps) runs from the
+       level 3 entry's shift field through the tail compare into the T7
+       code register. A second tail with its own shift, or a miss code
+       chosen there, adds a shifter and widens the code select from three
+       choices to five, one or two gate levels of some 30 ps each at SS,
+       with no cycle to add.
+     - Medium
+     - Every compare of a row, the low half's tail and outer compares
+       included, runs on the SRAM's read data in the read stage, and only
+       its match bit is registered beside the entry. The entry stage only
+       selects among registered codes and computes the child index.
+     - The path class of the level 3 code into T7, at least +311.1 ps
+       after global routing in the trial (run W2) and +257.4 ps with the
+       final constraints (run W3), and sign-off setup at SS (+44.3 ps, key
+       into the T1 slot, run W3).

@@ -493,7 +493,81 @@ inputs at FF (run C2). Skew between the chip's tree and the block's port
 registers must still fit within the 8 ps of hold uncertainty, as for
 ``pce``.
 
-13 Status
+13 The wide-trie derivative
+===========================
+
+The derivative ``pce_wt`` is a slice of its own for tables with more
+prefixes a field than ``pce_lp``'s tries hold (Cootehill-PCE
+specification, section 16). It is built on ``pce_lp`` and has its ports,
+pin names, pin layers, pin order, packet and result formats, latency of
+14 cycles, 24 candidates, scan ports and SRAM clock gating. It runs
+``clk`` at 909 ps with the budgets of section 3. It is not a drop-in for
+``pce`` or ``pce_lp``: its die is 269.57 x 181.17 um (48,838 um2) around a
+core of 265.25 x 176.85 um, so its pins stand at other places along the
+same edges. The key bus runs on the west edge from ``key_data[0]`` at
+y = 18.68 um to ``key_valid`` at y = 162.49 um, the result bus on the east
+edge from ``res_data[0]`` at y = 19.21 um to ``res_valid`` at
+y = 161.92 um, and ``rst_n`` and ``clk`` sit at x = 120.78 and 121.74 um
+on the south edge, beside the scan ports. The LEF abstract in its
+hand-off folder gives every pin.
+
+For software the derivative differs from ``pce_lp`` in the rows of tables
+1 to 6 alone (interface specification, section 9). Each row holds 128
+bits. A configuration packet with bit 82 set writes a high half into that
+level's staging register, and the next write with bit 82 clear to the same
+table writes the whole row. Reads take bits 82 and 81 as the quarter.
+Software that writes only low halves and never sets bit 82 sees
+``pce_lp``'s results in the same slots, since a zero high half leaves the
+entry as it was. A driver that builds wide rows writes each high half
+just before its low half, may interleave pairs for different levels and
+translators freely, and keeps the hitless order of section 7 of the
+interface specification. A staged half that reset discards must be
+written again.
+
+``make wt-handoff`` builds its views into ``build/pce_wt/handoff/``, with
+the files of section 8. Its scan chains hold 7,378 flops in chains of 922
+and 923. The feed points follow the chip's 40 um bump grid over the
+derivative's core, 28 for VDD and 24 for VSS, and are listed in
+``signoff/pce_wt.toml``. The power and drop of a slice and of the chip's
+16 slices at TT, from runs L6 and W3, are given in the following table.
+SRAM power includes the specification's estimates (3.0 mW a rule SRAM,
+2.0 mW a 256 x 128 SRAM and 1.5 mW for the action SRAM), so the totals
+and the drop are estimates.
+
+================================== =========== =========== =========== ===========
+Figure                             ``pce_lp``  16 slices   ``pce_wt``  16 slices
+================================== =========== =========== =========== ===========
+One key a cycle, standard cells    13.91 mW    222.6 mW    14.98 mW    239.7 mW
+One key a cycle, total (estimate)  78.33 mW    1,253.3 mW  82.43 mW    1,318.9 mW
+No keys, standard cells            0.85 mW     13.6 mW     0.80 mW     12.7 mW
+No keys, total (estimate)          31.03 mW    496.4 mW    33.97 mW    543.5 mW
+Static drop, VDD (estimate)        1.59%                   0.97%
+Static drop, VSS (estimate)        1.78%                   1.06%
+================================== =========== =========== =========== ===========
+
+With no keys the standard cells draw 5.3% of their power at one key a
+cycle, against the limit of 15%, and the total stays within the
+specification's 38.0 mW. The static drop of run W3 is 7.45 mV on VSS and
+6.82 mV on VDD, which leaves the chip 11.4 mV and 12.1 mV of the 18.9 mV
+design figure of section 7.
+
+The clock figures of run W3 are given in the following table, from the
+sign-off command's clock check (port registers in the functional mode).
+
+================================== ============ ============ ============
+Figure                             SS           TT           FF
+================================== ============ ============ ============
+Mean insertion delay, registers    238.0 ps     177.0 ps     143.9 ps
+Port registers from the mean       12.2 ps      9.1 ps       8.8 ps
+================================== ============ ============ ============
+
+The 270 registers on port paths receive the clock within 12.2 ps of the
+mean at every corner, against the specification's 45.45 ps. The worst hold
+slack at FF is +8.3 ps on an inner scan hop, after the 8 ps of hold
+uncertainty. Skew between the chip's tree and the block's port registers
+must still fit within the 8 ps of hold uncertainty, as for ``pce``.
+
+14 Status
 ==========
 
 Release 4.0 holds six levels: ``pce`` and ``pce_eco`` as released in 1.1,
@@ -521,6 +595,13 @@ on a clean checkout of commit f68296f gave the same at the release bars
 layout that R22 built again byte for byte and signed off. The 4.0 level is
 byte-equal to release 4.0, which R20 and R21 signed off.
 
+Release 6.0 adds the wide-trie derivative ``pce_wt`` (section 13), and
+holds eight levels. ``make signoff RECORD=1`` on a clean checkout of commit
+bd56ac2 gave a sign-off pass for all eight (run R24). The figures of
+``pce_wt`` in these notes come from run W3, the layout that R24 built
+again byte for byte and signed off. The levels of releases 1.1 to 5.0 are
+byte-equal to those releases.
+
 The base carries 703 spare cells and 100 tie cells for the fragment rule,
 placed beside the comparators (Cootehill-PCE specification, section 10.1).
 They have tied inputs and open outputs and change nothing that the chip
@@ -543,3 +624,7 @@ The following are still open and can change what the chip sees:
   tried with the chip's grid tools.
 - The static drop of ``pce_c28`` on VSS is above the block's design figure
   of section 7 and leaves the chip 1.7 mV at TT (section 12).
+- ``pce_wt``'s source trie holds 599 of the 600-prefix test set with room
+  kept for a hitless change (Cootehill-PCE specification, section
+  16.1), and two of its rule SRAMs come 33.4 and 34.8 ps early at FF, close
+  to the 33 ps that hold at their inputs needs.

@@ -1,12 +1,123 @@
 .. ==========================================================================
-.. release_notes.rst : releases 5.0 to 1.0 of the slice
+.. release_notes.rst : releases 6.0 to 1.0 of the slice
 .. ==========================================================================
 
-==============================================================
-Cootehill-PCE release notes, 5.0, 4.0, 3.0, 2.0, 1.1 and 1.0
-==============================================================
+===================================================================
+Cootehill-PCE release notes, 6.0, 5.0, 4.0, 3.0, 2.0, 1.1 and 1.0
+===================================================================
 
-1 Release 5.0
+1 Release 6.0
+=============
+
+Release 6.0 adds ``pce_wt``, a derivative of ``pce_lp`` for tables with
+more prefixes a field: each trie row holds 128 bits in 256 x 128 SRAMs,
+still 13 SRAMs, in a die of 48,838 um2, 25% larger than the slice's, at
+1.1 GHz. The low half of a row is ``pce_lp``'s entry; the high half gives a
+guarded node its own miss code and a second guard, or a leaf a second
+tail or two short tails. Configuration packets with bit 82 set write a
+high half into the level's own staging register, and the next low-half
+write to that table writes the whole row (interface specification,
+section 9). Software that writes only low halves sees ``pce_lp``'s
+results. Ports, pin names and order, the pipeline, the latency of 14
+cycles, the 24 candidates, the SRAM clock gates, trie read skipping and the
+fragment rule behind control bit 3 are ``pce_lp``'s. Releases 1.1 to 5.0
+are part of release 6.0 unchanged: their synthesized netlists, routed
+netlists and DEFs are byte-equal to those releases'. Two findings on
+released levels were mended without changing their layouts: the slice's
+SRAM clock step now stops on an arrival that does not parse, and
+``pce_c28`` gained a planted fault at its P11 merge of candidates 24 to
+27.
+
+1.1 Runs
+--------
+
+The sources signed off are those of commit bd56ac2. Later commits add the
+record, run records and documents, and change no source of any level.
+``make signoff RECORD=1`` on a clean checkout of bd56ac2 (run R24) built
+and signed off all eight levels, passed all 97 of its steps in 124
+minutes and recorded the figures of ``pce_wt`` in ``runs/signoff.csv``:
+
+::
+
+  SIGNOFF PASS pce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS pce_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+  SIGNOFF PASS pce_g12: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS pce_g12_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+  SIGNOFF PASS pce_c16: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  SIGNOFF PASS pce_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  SIGNOFF PASS pce_c28: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  SIGNOFF PASS pce_wt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The rows of the seven released levels in the new ``runs/signoff.csv`` equal
+those that R22 recorded, byte for byte, and ``release11`` to ``release50``
+found the synthesized netlists and the routed netlists and DEFs of the five
+releases equal to their hashes.
+
+``make release`` has not yet been run on these sources.
+
+1.2 Figures of pce_wt
+---------------------
+
+The capacity of the trie formats is given in the following table
+(``tests/cases/wt/capacity.txt``). The goal is every prefix of each set.
+
+======================================== ======= ====== ==========
+Set                                      Offered 64-bit ``pce_wt``
+======================================== ======= ====== ==========
+Source, 600 with the DR-1 set            600     456    599
+Destination, 600 with the DR-1 set       600     455    600
+10.0.0.0/8 down to two hosts (a chain)   7       5      7
+Ten /24s of 10.0.0.0/8, 20 hosts each    210     89     210
+/24 with 8, 32 and 128 hosts             171     171    171
+======================================== ======= ====== ==========
+
+The power at TT beside ``pce_lp``'s is given in the following table (runs
+R24 and R20). SRAM power is the macros' Liberty power plus the
+specification's estimates, so totals are estimates. The other figures of
+``pce_wt`` against each target are in the README, and its format study,
+outline, columns, path classes, SRAM clocks and power by group in the
+specification, section 16.
+
+=================================== ============ ============ ============
+Figure                              ``pce_lp``   ``pce_wt``   Bound
+=================================== ============ ============ ============
+Total, one key a cycle              78.33 mW     82.43 mW     n/a
+Standard cells, one key a cycle     13.91 mW     14.98 mW     n/a
+Total, no keys                      31.03 mW     33.97 mW     38.0 mW
+Standard cells, no keys             0.85 mW      0.80 mW      15% of full
+Leakage of standard cells, SS       0.24 mW      0.29 mW      n/a
+=================================== ============ ============ ============
+
+1.3 Deliverables of pce_wt
+--------------------------
+
+The views of ``pce_wt`` are those of section 7, built by ``make
+wt-handoff`` into ``build/pce_wt/handoff/``, and its hand-off check passed
+59 of 59 in R24. The integration notes (section 13) give its outline, pin
+positions, feed points, the chip's power for 16 slices and what changes
+for software.
+
+1.4 Open items
+--------------
+
+- The source field's 600-prefix set fits 599 of 600 with room kept for one
+  hitless change. The prefix left out, 19.171.74.130/32, needs a 16-entry
+  level 3 window, after which the copy of the widest level 3 window no
+  longer fits. Without that reserve both fields fit whole. The figures
+  rest on one draw of each set.
+- Rule SRAMs 0 and 3 hang on the SRAM clock spine and come 33.4 and
+  34.8 ps early at FF, the least margin of any level over the 33 ps.
+- Six of the twelve bench runs play a locked case as the first part of a
+  longer case, since the testbench knows twelve run names. A high-half
+  write in the eleven slots before a reset is not tested, and the shared
+  staging register is planted in one form.
+- The trie SRAM wrapper is named by a text macro in the size package, so
+  the sources compile in the design description's order as one unit.
+- The items of release 5.0 that follow stay open, but for the slice's SRAM
+  clock step, which now stops on an arrival that does not parse, and the
+  P11 merge of ``pce_c28``, which now has a planted fault.
+
+2 Release 5.0
 =============
 
 Release 5.0 adds ``pce_c28``, a derivative of ``pce_lp`` for line cards
@@ -25,7 +136,7 @@ no match-net reserve. Releases 1.1, 2.0, 3.0 and 4.0 are part of release
 byte-equal to those releases', and their figures equal the records of runs
 R14, R16, R18 and R20.
 
-1.1 Runs
+2.1 Runs
 --------
 
 The sources signed off are those of commit 1704934. Later commits add the
@@ -63,7 +174,7 @@ listed as pending, and every figure equals R22's:
   SIGNOFF PASS pce_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
   SIGNOFF PASS pce_c28: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-1.2 Figures of pce_c28
+2.2 Figures of pce_c28
 ----------------------
 
 The power at TT beside ``pce_lp``'s is given in the following table (runs
@@ -83,15 +194,15 @@ Standard cells, no keys             0.85 mW      0.99 mW      15% of full
 Leakage of standard cells, SS       0.24 mW      0.29 mW      n/a
 =================================== ============ ============ ============
 
-1.3 Deliverables of pce_c28
+2.3 Deliverables of pce_c28
 ---------------------------
 
-The views of ``pce_c28`` are those of section 6, built by ``make
+The views of ``pce_c28`` are those of section 7, built by ``make
 c28-handoff`` into ``build/pce_c28/handoff/``, and its hand-off check
 passed 59 of 59 in R22. The integration notes (section 12) give its
 outline, pin positions, feed points and the chip's power for 16 slices.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 - The static drop on VSS is 2.75% (19.3 mV) at TT, 0.25 points under the
@@ -113,7 +224,7 @@ outline, pin positions, feed points and the chip's power for 16 slices.
 - The items of release 4.0 that follow stay open.
 
 
-2 Release 4.0
+3 Release 4.0
 =============
 
 Release 4.0 adds ``pce_lp``, a drop-in replacement of the slice for new
@@ -131,7 +242,7 @@ DR-28). Releases 1.1, 2.0 and 3.0 are part of release 4.0 unchanged: their
 synthesized netlists, routed netlists and DEFs are byte-equal to those
 releases', and their figures equal the records of runs R14, R16 and R18.
 
-2.1 Runs
+3.1 Runs
 --------
 
 The sources signed off are those of commit 0e39e67. Later commits add the
@@ -165,7 +276,7 @@ as pending, and every figure equals R20's:
   SIGNOFF PASS pce_c16: 30 passed; not applicable: frozen, antenna, rebuilt, levels
   SIGNOFF PASS pce_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-2.2 Figures of pce_lp
+3.2 Figures of pce_lp
 ---------------------
 
 The power at TT against the slice's is given in the following table (runs
@@ -185,16 +296,16 @@ Standard cells, no keys             0.96 mW      0.85 mW      15% of full
 Leakage of standard cells, SS       0.17 mW      0.24 mW      n/a
 =================================== ============ ============ ============
 
-2.3 Deliverables of pce_lp
+3.3 Deliverables of pce_lp
 --------------------------
 
-The views of ``pce_lp`` are those of section 6, built by ``make
+The views of ``pce_lp`` are those of section 7, built by ``make
 lp-handoff`` into ``build/pce_lp/handoff/``, and its hand-off check passed
 61 of 61 in R20, with the die and pins compared with the slice's. The
 integration notes (section 11) give its differences from ``pce`` and the
 chip's power for 16 slices.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 - The global route of ``pce_lp`` ends with two overflowing edges in the
@@ -213,7 +324,7 @@ chip's power for 16 slices.
 - The items of release 3.0 that follow stay open.
 
 
-3 Release 3.0
+4 Release 3.0
 =============
 
 Release 3.0 adds the 16-candidate derivative ``pce_c16`` for line cards
@@ -237,7 +348,7 @@ either revision (design review DR-28). A later change of the rule's
 semantics is therefore a base-layer ECO, or, if the customer names it
 before tapeout, gets a spare set derived from it.
 
-3.1 Runs
+4.1 Runs
 --------
 
 The sources signed off are those of commit ca23257. Later commits add
@@ -275,7 +386,7 @@ disk space, full of earlier runs' build folders, so that the project's own
 checks could not write their logs. It was run again from an empty build
 folder.
 
-3.2 Figures of the derivative
+4.2 Figures of the derivative
 -----------------------------
 
 The figures of R18 against each target of the derivative are given in the
@@ -309,19 +420,19 @@ Coverage, mutants                90%; 85% of 30, 70% of 20      100%; 100%, 100%
 Planted faults                   caught                         13 of 13
 ================================ ============================== =================================
 
-3.3 Deliverables of the derivative
+4.3 Deliverables of the derivative
 ----------------------------------
 
-The derivative's views are those of section 6, built by ``make
+The derivative's views are those of section 7, built by ``make
 c16-final`` and ``make c16-handoff`` into ``build/pce_c16/``. ``make
 c16-handoff-check`` holds them to the integration notes, and passed 59 of
 59 in R18. The integration notes (section 10) give its pins, budgets,
 feed points and power.
 
-3.4 Open items of release 3.0
+4.4 Open items of release 3.0
 -----------------------------
 
-The open items of releases 1.1 and 2.0 (sections 2.4 and 6) stand for
+The open items of releases 1.1 and 2.0 (sections 3.4 and 7) stand for
 the derivative too. In addition:
 
 - All 11 SRAM clocks of the derivative come 17.9 to 26.4 ps early at FF,
@@ -329,14 +440,14 @@ the derivative too. In addition:
   makes up the rest with buffers.
 - The derivative has no spare cells, so any change of it needs new base
   layers.
-- The trie read load mutant of the revisions (section 4.4) is now proved
+- The trie read load mutant of the revisions (section 5.4) is now proved
   equivalent at the ports with scan enable low, by an unbounded model
   check of a miter (run record 015), which CI runs. The equivalence
   checker did not decide it. With scan enable free it is not equivalent.
   In R18 sign-off drew it in both revisions and set it aside by its own
   analysis, where in R16 and R17 it had counted it as a survivor.
 
-4 Release 2.0
+5 Release 2.0
 =============
 
 Release 2.0 adds the 1.2 GHz speed grade of the slice, ``pce_g12``, and its
@@ -351,7 +462,7 @@ release 2.0 unchanged: its synthesized netlist, routed netlists and DEFs
 are byte-equal to release 1.1's, and its figures equal the record of run
 R14.
 
-4.1 Runs
+5.1 Runs
 --------
 
 ``make signoff RECORD=1`` on a clean checkout of commit 1e8c6b2 (run R16)
@@ -380,7 +491,7 @@ following at the release bars:
 
 All 43 steps of R17 passed, in 59.6 minutes, with nothing listed as
 pending. Every figure equals R16's except the mutant score of
-``pce_g12_eco`` (section 4.4), and the record check passed on all four
+``pce_g12_eco`` (section 5.4), and the record check passed on all four
 levels.
 
 The frozen check of ``pce_g12_eco`` against the grade's final DEF found no
@@ -392,7 +503,7 @@ change in any of its items:
   layer/V7, layer/M8, layer/V8, layer/M9: 0 changes
   cells_added 0, cells_moved 0, cells_removed 0, cells_resized 0, nets_rerouted 912
 
-4.2 Figures of the 1.2 GHz grade
+5.2 Figures of the 1.2 GHz grade
 --------------------------------
 
 The figures of R16 against each target of the grade are given in the
@@ -438,23 +549,23 @@ change. Its layout keeps a reserve for the revision at the first priority
 level and at the read-back register, and the base was frozen only after a
 trial revision on it met setup at SS on every endpoint and hold at FF (run
 record 012). The figures of ``pce`` and ``pce_eco`` in R16 equal those of
-section 7, except the mutants of ``pce_eco``, of which 29 of 30 were caught
-in R16 and R17 (section 4.4).
+section 8, except the mutants of ``pce_eco``, of which 29 of 30 were caught
+in R16 and R17 (section 5.4).
 
-4.3 Deliverables of the grade
+5.3 Deliverables of the grade
 -----------------------------
 
-The grade's views are those of section 6, built by ``make g12-final``,
+The grade's views are those of section 7, built by ``make g12-final``,
 ``make g12-handoff`` and ``make g12-eco`` into ``build/pce_g12/`` and
 ``build/pce_g12_eco/``. ``make g12-handoff-check`` and ``make
 g12-eco-handoff-check`` hold them to the integration notes and to the 1.1
 layout's die and pins, and both passed 61 of 61 in R16. The integration
 notes (section 9) give the grade's budgets and power.
 
-4.4 Open items of release 2.0
+5.4 Open items of release 2.0
 -----------------------------
 
-The open items of release 1.1 (section 8) stand for both grades. In
+The open items of release 1.1 (section 9) stand for both grades. In
 addition:
 
 - Each run draws its mutants anew. ``pce_eco`` caught 29 of its 30 in R16
@@ -469,7 +580,7 @@ addition:
   than the 33 ps that hold at their inputs needs, and hold repair makes up
   the rest with buffers.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 delivers the ACL classification slice in two revisions: the
@@ -510,7 +621,7 @@ DEF and found no change in each of its items:
   layer/V7, layer/M8, layer/V8, layer/M9: 0 changes
   cells_added 0, cells_moved 0, cells_removed 0, cells_resized 0
 
-5.1 Spare cells
+6.1 Spare cells
 ---------------
 
 The spare set is derived from the fragment change mapped onto the spare
@@ -540,14 +651,14 @@ TIELOx1 (RVT)           all          100      ties
 The synthesized size and the starting utilization leave the spares out, as
 before, and the placement report gives them on a line of their own.
 
-5.2 Release 1.0
+6.2 Release 1.0
 ---------------
 
 Release 1.0 is rebuilt from commit 2d379ae (runs R11 and R12, run records
 009 and 010). In it the revision added 209 cells to the routed base, so any
 change, the fragment rule included, needed new base layers.
 
-6 Deliverables of release 1.1
+7 Deliverables of release 1.1
 =============================
 
 Each revision is delivered as the views in the following table. Nothing
@@ -578,7 +689,7 @@ same scan chains, since the new bit is a spare flop. The Cootehill-PCE
 integration notes describe the views, the clock, reset, scan, power feed
 and port budgets.
 
-7 Figures of release 1.1
+8 Figures of release 1.1
 ========================
 
 The figures of R14 against each target are given in the following table.
@@ -614,7 +725,7 @@ Routing, DRC, LVS                0 violations, 0 markers, pass  0, 0, pass      
 Coverage and mutants             90%; 26 of 30, 14 of 20        100%; 30, 20              100%; 30, 20
 ================================ ============================== ========================= =========================
 
-8 Open items of release 1.1
+9 Open items of release 1.1
 ===========================
 
 - The tries do not hold every prefix set of the specification. Deep chains

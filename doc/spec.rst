@@ -47,8 +47,11 @@ New tapeouts take the power-recovered slice ``pce_lp`` in place of
 ``pce``, with each SRAM clocked only when a lookup or an access needs it
 (section 14). Line cards that need more rules a bucket take the derivative
 ``pce_c28``, built on ``pce_lp``: 28 candidates a bucket, 14 SRAMs and an
-outline of its own, at 1.1 GHz (section 15). Both hold sections 1 to 9
-except where their own sections say otherwise.
+outline of its own, at 1.1 GHz (section 15). Tables with more prefixes a
+field take the derivative ``pce_wt``, also built on ``pce_lp``: 128-bit
+trie rows in 256 x 128 SRAMs, 13 SRAMs and an outline of its own, at
+1.1 GHz (section 16). All three hold sections 1 to 9 except where their own
+sections say otherwise.
 
 The targets of the block are given in the following table, each with the
 figure that the design was planned for and the figure measured on the
@@ -260,6 +263,11 @@ part. A guarded node's code serves both as the code of a failed guard and
 as the default of its children, so each child whose default is the guarded
 prefix needs an entry of its own. A separate miss code would lift this, but
 the node entry has no bits left for it.
+
+The wide-trie derivative ``pce_wt`` gives each row a second 64-bit half
+that holds such a miss code and a leaf's second tail, and fits 599 and 600
+of these sets, 7 of 7 of the chain and 210 of 210 of the clustered set
+(section 16.1).
 
 2.5 Rules and buckets
 ---------------------
@@ -1983,3 +1991,324 @@ rule SRAM 6 (x 199.7 um, y 92.9 um), within 3% of the 0.70 V supply at TT
 that section 7.3 designs the grid for, which is 3% of the 0.63 V supply at
 SS. Both figures rest on the SRAM estimates. SLVT cells are 8.2% of the
 routed derivative's 30,358 cells, against at most 28%.
+
+16 The wide-trie derivative
+===========================
+
+The address translators hold about 455 of the 600 prefixes a field that the
+rule capacity allows (section 2.4), because a 64-bit entry has no room for
+a guarded node's own miss code or for a leaf's second host. Release 6.0
+adds the derivative ``pce_wt`` for tables of that kind: ``pce_lp``'s
+function, pipeline and 24 candidates, with each translator's three levels
+in 256 x 128 SRAMs (``fakeram_256x128``), still 13 SRAMs, at 909 ps. It
+keeps ``pce_lp``'s SRAM clock gates, trie read skipping, configuration data
+register and the fragment rule behind control bit 3. Ports, pins, key and
+result formats, the latency of 14 cycles, the three cycles from rule data
+to winner and every stage's edge are ``pce_lp``'s. The row format, bit 82
+and the staging registers are specified in the interface specification,
+section 9. Releases 1.1 to 5.0 are built from the same checkout and stay
+unchanged.
+
+16.1 Row format study
+---------------------
+
+Three formats of the high half were fitted by the reference model before
+any RTL was written (``model/wt/gen_wt_capacity.py``, which writes
+``tests/cases/wt/capacity.txt``). Format A gives a guarded node its own
+miss code and a second guard with a miss code of its own. Format B gives a
+leaf a second tail with its own hit and outer codes, or two short tails of
+up to 12 bits with their own codes. Format C holds both, chosen by the kind
+of the low half. The wide builder is the 64-bit one with finer insertion
+passes, a fresh layout of every window when room runs out and narrower
+windows as a fallback. After every insert it must still find room for a
+copy of the widest level 2 window and of the widest level 3 window, which
+a hitless change of one node needs before the level 1 bank flips. The
+64-bit builder keeps no such room. The prefixes that each format fits are
+given in the following table, beside the 64-bit entry's (section 2.4).
+
+======================================== ======= ====== ==== ==== ====
+Set                                      Offered 64-bit A    B    C
+======================================== ======= ====== ==== ==== ====
+Source, 600 with the DR-1 set            600     456    490  591  599
+Destination, 600 with the DR-1 set       600     455    503  591  600
+10.1.1.0/24, 10.1.1.1 and 10.1.1.2       3       3      3    3    3
+10.0.0.0/8 down to two hosts (a chain)   7       5      7    7    7
+10.1.1.0/24 and 8 hosts                  9       9      9    9    9
+10.1.1.0/24 and 32 hosts                 33      33     33   33   33
+10.1.1.0/24 and 128 hosts                129     129    129  129  129
+Ten /24s of 10.0.0.0/8, 20 hosts each    210     89     149  210  210
+======================================== ======= ====== ==== ==== ====
+
+Format A runs out of pool entries, since every host still needs a leaf of
+its own. Format B loses 8 and 9 prefixes a field to the reserved copies.
+Format C fits most and is taken. Its one miss is the source field's
+19.171.74.130/32, which needs a 16-entry level 3 window, after which the
+copy of the widest level 3 window no longer fits. Without that reserve
+both fields fit 600 of 600. No set is limited by a guard or tail length.
+The free entries that format C leaves, before and after the reserved
+copies, are given in the following table.
+
+======================================== ============ ============
+Set                                      Level 2 free Level 3 free
+======================================== ============ ============
+Source, 600 with the DR-1 set            58, then 52  44, then 36
+Destination, 600 with the DR-1 set       52, then 44  59, then 53
+Ten /24s of 10.0.0.0/8, 20 hosts each    246, then 236 149, then 137
+======================================== ============ ============
+
+Every fit is written into the ``pce_wt`` model by configuration packets,
+and every boundary address of every fitted prefix is looked up on it
+against the longest match.
+
+16.2 Function and build
+-----------------------
+
+``pce_wt`` is built with ``GRADE=wt`` (``make wt-final`` and so on) into
+``build/pce_wt/``. Its design description ``design_wt.json`` names
+``rtl/wt/pce_size_pkg.sv``, which sets the trie row to 128 bits and names
+the 256 x 128 wrapper, the wrapper ``rtl/wt/pce_sram_256x128.sv``, a
+level's row logic ``rtl/wt/pce_trie_row.sv``, and otherwise the files of
+``pce_lp``. The trie, ingress and top take the row width from the size
+package, and the wide-row logic is generated only above 64 bits. The
+wrapper is named by a text macro in each size package, because a generate
+branch around the trie SRAM instance would rename ``pce_lp``'s macros. The
+sources therefore compile in the description's order as one unit.
+``pce_lp``'s and ``pce_c28``'s synthesized netlists, routed netlists and
+final DEFs stay equal to releases 4.0 and 5.0, which ``make
+release40-unchanged`` and ``make release50-unchanged`` check.
+
+Each level's row logic holds its 64-bit staging register, which only writes
+to its own table load and clear, in the stage where the level reads. There
+every compare of the row runs on the SRAM's read data against the level's
+address: the low half's guard, tail and outer bits and the high half's
+second guard and tails. Only the match bits and the high half's two codes
+are registered beside the entry (DR-38). The entry stage selects the level's
+code from registered codes and computes the child index, as before. The
+walk bit that the next level's gate takes is registered in the read stage
+with both guards in it. Bit 82 is accepted only on tables 1 to 6, and a
+trie read selects the row's half before the slot register, so the quarter
+leaves at O14 as every other read.
+
+Synthesis of the first sources gave 26,665 cells, 13 of them SRAMs, with
+7,378 registers (run W1). The 413 registers over ``pce_lp``'s 6,965 are the
+six staging registers and the registered match bits and codes. With the
+derate of section 16.5 synthesis gives 26,592 cells, and sign-off counts
+26,570 of them, buffers and ties aside, against the specification's
+ceiling of 49,000 (run W3).
+
+16.3 Outline and columns
+------------------------
+
+A 256 x 128 SRAM is 16.72 x 84.0 um, twice as tall as the slice's trie
+SRAM, so a column of three no longer fits. Each translator's levels are
+split into three sub-columns in walk order, each holding the source level
+above the same destination level. Two stacked with the slice's halos are
+176.64 um tall, which sets the core's height. The width then comes from
+the starting utilization. The sizes are given in the following table (the
+floorplan report of run W3).
+
+============================== ============ ==========================================
+Item                           Figure       Derivation
+============================== ============ ==========================================
+Macro area                     18,466 um2   6 x 16.72 x 84.0 + 6 x 33.25 x 46.8 +
+                                            16.72 x 42.0
+Cell area at synthesis         4,711 um2    scan flops counted as their scan twins
+Core height                    176.85 um    two trie SRAMs, a halo below, above and
+                                            two between, in rows of 0.27 um
+Core width                     265.25 um    3:2 with the height, on the site grid
+Die                            269.57 x     core and 2.16 um on each side, 48,838 um2
+                               181.17 um    (goal 45,900 to 50,800)
+Starting utilization           49.4%        (18,466 + 4,711) / 46,909 um2
+Placed utilization             50.5%        within the floorplan check's 48 to 53%
+============================== ============ ==========================================
+
+The ingress channel, the rule columns facing the 33.7 um band, the action
+column and the egress channel keep ``pce_lp``'s widths, and the trie
+region takes the extra width. Level 1 faces east and level 2 west, so that
+level 1's read pins, its entry stage and level 2's address pins share the
+level channel. Level 3 faces east into the destination channel, which
+holds its entry stage, the T7 code registers and the bucket address that
+goes on to the rule SRAMs. Level 2's child index therefore crosses level 2
+and level 3 to reach level 3's address pins, some 38 um. The columns and
+channels are given in the following table, with the macros' placed x and
+orientation and their bottoms.
+
+===================== ========== ============ ===================================
+Column or channel     x (um)     Orientation  Macros, bottoms (um)
+===================== ========== ============ ===================================
+Ingress channel       2.16       38.45 wide
+Trie level 1          40.61      MY           source 92.78, destination 4.37
+Level channel         57.33      15.25 wide
+Trie level 2          72.58      R0           source 92.78, destination 4.37
+Trie level 3          94.18      MY           source 92.78, destination 4.37
+Destination channel   110.90     13.52 wide
+West rule column      124.42     MY           11.23, 67.15 and 123.07
+Comparator band       157.67     33.71 wide
+East rule column      191.38     R0           11.23, 67.15 and 123.07
+Crossing channel      224.63     13.41 wide
+Action column         238.03     R0           69.55
+Egress channel        254.75     12.66 wide
+===================== ========== ============ ===================================
+
+The pinless edges of levels 2 and 3 stand 4.88 um apart, two halos. A
+trie or action SRAM that would end on an M5 strap of the grid is moved by
+one grid step, and the 256 x 128 SRAMs are joined to the M5 straps by a
+macro grid of their own (``flow/wt/pdn.tcl``). Pins are on the slice's
+edges in the slice's order. The feed points follow the chip's 40 um bump
+grid over the derivative's core, 28 VDD and 24 VSS points. The 7,378 SDFH
+flops form eight scan chains of 922 and 923 flops.
+
+16.4 Trial and path classes
+---------------------------
+
+The arrangement was judged at global route before any other closure work
+(run W2, on the first sources with a 5% derate on the trie SRAMs). Four
+gcell edges overflowed after the router's first pass and two after repair,
+at x 191 um and y 16.5 to 18.2 um, the band's east edge beside rule SRAM 3,
+and the fullest cell stood at 98% in the level channel beside source level
+2's read pins. The band and the level channel carry the most wire, the
+destination channel less, the ingress little. Detailed routing left no
+violation, so no second arrangement was taken. With the derate of section
+16.5 (run W3) the global route ends with no overflow, its fullest cell at
+98% at the band's west edge (158.5, 135.7 um), and detailed routing again
+leaves no violation.
+
+The setup paths at the slow corner after global routing, by class, are
+given in the following table (runs W2 and W3). A W3 entry gives the
+number of endpoints under 50 ps and the worst of them, a W2 entry the
+worst alone. The classes ``t7_code``, ``trie_write``, ``address`` and
+``gate_enable`` are given by their worst slack at any value.
+
+=============== ================================== =============== ===============
+Class           Paths                              W2 (ps)         W3 (ps)
+=============== ================================== =============== ===============
+``trie_read``   SRAM output to match bits, codes   +51.7 or more   3, +44.6
+                and walk bit
+``child_index`` child index into a level 2 or 3    +44.6           3, +30.4
+                SRAM address
+``t7_code``     level 3 code into T7 (worst)       +311.1          +257.4
+``trie_write``  staging register and data into a   +151.6          +125.6
+                trie SRAM's write pins (worst)
+``address``     bucket address to the six rule     +198.3          +213.0
+                SRAMs (worst)
+``gate_enable`` SRAM gate enables (worst)          +90.1           +64.2
+``ports``       input or output port               71, +30.3       230, +15.6
+``key_t1``      into the T1 slot                   +36.5           14, +23.0
+``tree``        winner tree stages                 +48.3           2, +45.5
+=============== ================================== =============== ===============
+
+The level 3 code into T7, ``pce_lp``'s worst path at +45.3 ps, keeps more
+than 250 ps, since its compare now runs in the read stage (DR-38). The
+``ports`` paths end at the SRAM gates' SE pins, which the layout's
+constraints time against the functional clock; sign-off holds
+``scan_en`` at 0 in that mode.
+
+16.5 Slack
+----------
+
+The 256 x 128 SRAM has a typical view only, so its cell delays carry the
+10% derate of the other SRAMs. The constraints name every SRAM view for
+it. Run W2 had left the new view at 5%, which the early sign-off's
+constraint check failed. The worst slacks of the routed derivative are
+given in the following table (run W3). The worst setup path at SS runs
+from the key register into the T1 slot (``u_ingress.key[83]`` to
+``u_slot_t1.lookup_out[11]``). The worst hold path at FF is a scan hop
+between two destination port range registers. Paths that touch an SRAM
+are estimates.
+
+===== ====== ================== ================
+Mode  Corner Worst setup slack  Worst hold slack
+===== ====== ================== ================
+func  SS     +44.3 ps           +36.9 ps
+func  TT     +193.8 ps          +21.9 ps
+func  FF     +251.6 ps          +8.3 ps
+shift SS     +4.58 ns           +36.9 ps
+shift TT     +4.68 ns           +21.9 ps
+shift FF     +4.73 ns           +8.3 ps
+===== ====== ================== ================
+
+The 270 registers on port paths receive the clock within 12.2 ps of the
+register mean at SS (at most 45.45 ps). The routed design has 32,146
+standard cells, 4,327 of them buffers. Run R24 built the same layout again,
+byte for byte, and signed it off with these figures.
+
+16.6 SRAM clocks and gates
+--------------------------
+
+All 13 SRAMs sit behind gates of their own, built and hung by ``pce_lp``'s
+clock tree steps (section 14.3). The step hung five trie SRAMs and rule
+SRAMs 1, 2 and 5 on the net after the root buffer and the destination
+trie's third level on a net of the tree's second level, and put the action
+SRAM and rule SRAMs 0, 3 and 4 on the spine from the clock port's net. The
+offsets after routing (``make wt-sram-clock-offsets``) are given in the
+following table (run W3), against a register mean of 238.3 ps at the slow
+corner and 143.6 ps at the fast one. They rest on the typical-only SRAM
+views.
+
+=========================== ============ ================= =================
+SRAM                        Branch       Early, slow (ps)  Early, fast (ps)
+=========================== ============ ================= =================
+Source trie level 1         upper net    76.1              42.2
+Source trie level 2         upper net    76.5              42.7
+Source trie level 3         upper net    79.6              45.6
+Destination trie level 1    upper net    63.3              41.7
+Destination trie level 2    upper net    65.2              43.3
+Destination trie level 3    level two    56.1              39.1
+Rule SRAM 0                 spine        71.4              33.4
+Rule SRAM 1                 upper net    70.4              48.6
+Rule SRAM 2                 upper net    69.5              47.6
+Rule SRAM 3                 spine        73.1              34.8
+Rule SRAM 4                 spine        79.6              41.0
+Rule SRAM 5                 upper net    69.0              47.1
+Action                      spine        77.8              39.3
+=========================== ============ ================= =================
+
+Every SRAM comes at least 33 ps early at the fast corner, 42.0 ps on
+average and 56.1 to 79.6 ps at the slow one. Rule SRAMs 0 and 3 have the
+least, 33.4 and 34.8 ps. The rule columns stand 28 um further east than
+in ``pce_lp``, so the spine's wire to them is longer, and its arrival is
+the earliest that the step can give them. Each gate stands 3.1 to 3.7 um
+from its SRAM's clock pin (``make wt-sram-gates``). Every gate enable kept
+at least 64.2 ps at SS after global routing and 81.6 ps after routing, the
+source trie's first level the least, against the 25 ps that the trial
+asked.
+
+16.7 Power, drop and threshold voltages
+---------------------------------------
+
+The power at TT over the workload window and over the idle run's window,
+by group, is given in the following table beside ``pce_lp``'s (runs W3 and
+R21). SRAM power is the macros' Liberty power plus the specification's
+estimates (3.0 mW a rule SRAM, 2.0 mW a 256 x 128 trie SRAM and 1.5 mW for
+the action SRAM in ``pce_wt``, 1.5 mW for every SRAM but the rule SRAMs in
+``pce_lp``), so it and the totals are estimates.
+
+======================= ============ ============ ============ ============
+Group (mW)              ``pce_wt``   ``pce_wt``   ``pce_lp``   ``pce_lp``
+                        one key      no keys      one key      no keys
+======================= ============ ============ ============ ============
+Clock network           2.882        0.690        2.802        0.756
+Registers               6.623        0.050        6.626        0.050
+Logic                   5.479        0.055        4.481        0.045
+Standard cells          14.984       0.795        13.910       0.852
+SRAM, Liberty           35.948       1.676        35.923       1.676
+SRAM, estimates         31.500       31.500       28.500       28.500
+Total (estimate)        82.432       33.971       78.333       31.027
+======================= ============ ============ ============ ============
+
+The 256 x 128 SRAM's Liberty view gives the same energy a clock edge and
+the same leakage as the 256 x 64 one, so the SRAMs' Liberty power is
+``pce_lp``'s and the 3.0 mW of larger estimates carry the difference in
+SRAM power. The standard cells draw 1.07 mW more at one key a cycle,
+almost all of it logic: the high half's compares on the read data of each
+level. With no keys the derivative draws 33.97 mW against the
+specification's bound of 38.0 mW, and its standard cells draw 5.3% of
+their power at one key a cycle, against the limit of 15%. Leakage of the
+standard cells is 0.038 mW at TT and 0.286 mW at SS, and of the SRAMs
+1.68 mW (the SRAM views have one corner).
+
+The static drop at TT with the feed points of section 16.3 is 1.06%
+(7.45 mV) on VSS, at a read register of rule SRAM 2, and 0.97% (6.82 mV)
+on VDD, at a clock buffer in the band, within 3% of each rail (run W3).
+Both rest on the SRAM estimates. SLVT cells are 8.2% of the routed
+derivative's 32,146 cells, against at most 28%.

@@ -14,7 +14,8 @@ named E are of the fragment-rule revision ``pce_eco``, runs named G of the
 1.2 GHz grade's base ``pce_g12`` at 833 ps, runs named GE of its
 revision ``pce_g12_eco``, runs named D of the 16-candidate derivative
 ``pce_c16``, runs named L of the power-recovered slice ``pce_lp``, and
-runs named C of the 28-candidate derivative ``pce_c28``. Runs named M are
+runs named C of the 28-candidate derivative ``pce_c28`` and runs named W
+of the wide-trie derivative ``pce_wt``. Runs named M are
 proofs about a mutant of the revision, and their WNS column gives the
 proof's verdict. The figures
 of every run are given in the following table. Timing is at the slow corner
@@ -131,4 +132,15 @@ GE13  f68296f  release   0 (+26.9)    0         +8.1       not read  0        27
 D12   f68296f  release   0 (+49.2)    0         +8.7       none      0        23976    4117       020-release-5.0.rst
 L11   f68296f  release   0 (+45.3)    0         +10.1      2         0        27198    4613       020-release-5.0.rst
 C5    f68296f  release   0 (+48.1)    0         +13.8      6 (M6)    0        30358    5030       020-release-5.0.rst
+W1    2b00727  synthesis -44.0 est.   n/a       not run    not run   not run  26652    3762       021-wide-trie.rst
+W2    none     route     0 (+31.8)    0         +12.4      2         0        32449    not read   021-wide-trie.rst
+W3    61fff45  sign-off  0 (+44.3)    0         +8.3       none      0        32146    5242       021-wide-trie.rst
+R24   bd56ac2  sign-off  0 (+56.8)    0         +8.1       none      0        27534    4651       022-release-6.0.rst
+E19   bd56ac2  sign-off  0 (+25.8)    0         +8.2       not read  0        27534    4651       022-release-6.0.rst
+G13   bd56ac2  sign-off  0 (+43.6)    0         +8.1       none      0        27566    4624       022-release-6.0.rst
+GE14  bd56ac2  sign-off  0 (+26.9)    0         +8.1       not read  0        27566    4624       022-release-6.0.rst
+D13   bd56ac2  sign-off  0 (+49.2)    0         +8.7       none      0        23976    4117       022-release-6.0.rst
+L12   bd56ac2  sign-off  0 (+45.3)    0         +10.1      2         0        27198    4613       022-release-6.0.rst
+C6    bd56ac2  sign-off  0 (+48.1)    0         +13.8      6 (M6)    0        30358    5030       022-release-6.0.rst
+W4    bd56ac2  sign-off  0 (+44.3)    0         +8.3       none      0        32146    5242       022-release-6.0.rst
 ===== ======== ========= ============ ========= ========== ========= ======== ======== ========== ===========================
