@@ -111,3 +111,16 @@ with 24 and 25. On a copy of 056c87e with the patch, the bench's
 ``priority`` run failed at cycle 1998, the lookup of edge 1984, and the
 other 14 bench items passed. R24's faults check caught it with the same
 run.
+
+3 CI
+====
+
+CI from a clean clone of commit 424a27d with an empty home folder passed
+58 of 58 steps in 9.4 minutes, in six chains beside the hash checks and
+the mutant proof. Its longest steps were the hash checks (``release11``
+236 s, ``release20`` 251 s, ``release30`` 165 s, ``release40`` 194 s,
+``release50`` 232 s), ``pce_wt``'s case check and replay (167 s) and the
+mutant proof (159 s). ``pce_wt``'s chain took its bench (17 s), flow
+through global placement (61 s), equivalence (10 s), early sign-off
+(127 s), floorplan check and scan shift.
+
