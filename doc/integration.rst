@@ -597,7 +597,9 @@ byte-equal to release 4.0, which R20 and R21 signed off.
 
 Release 6.0 adds the wide-trie derivative ``pce_wt`` (section 13), and
 holds eight levels. ``make signoff RECORD=1`` on a clean checkout of commit
-bd56ac2 gave a sign-off pass for all eight (run R24). The figures of
+bd56ac2 gave a sign-off pass for all eight (run R24), and ``make
+release`` on a clean checkout of commit 424a27d gave the same at the
+release bars (run R25). The figures of
 ``pce_wt`` in these notes come from run W3, the layout that R24 built
 again byte for byte and signed off. The levels of releases 1.1 to 5.0 are
 byte-equal to those releases.

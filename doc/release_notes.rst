@@ -53,7 +53,26 @@ those that R22 recorded, byte for byte, and ``release11`` to ``release50``
 found the synthesized netlists and the routed netlists and DEFs of the five
 releases equal to their hashes.
 
-``make release`` has not yet been run on these sources.
+``make release`` on a clean checkout of commit 424a27d (run R25), which
+holds that record, gave the following at the release bars. All 97 steps
+passed in 129 minutes, nothing is listed as pending, and every recorded
+figure equals R24's:
+
+::
+
+  SIGNOFF PASS pce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pce_eco: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS pce_g12: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pce_g12_eco: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS pce_c16: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS pce_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS pce_c28: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS pce_wt: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  PASS  release11
+  PASS  release20
+  PASS  release30
+  PASS  release40
+  PASS  release50
 
 1.2 Figures of pce_wt
 ---------------------

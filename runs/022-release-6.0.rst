@@ -124,3 +124,31 @@ mutant proof (159 s). ``pce_wt``'s chain took its bench (17 s), flow
 through global placement (61 s), equivalence (10 s), early sign-off
 (127 s), floorplan check and scan shift.
 
+4 Release run
+=============
+
+R25 is ``make release`` on a clean checkout of commit 424a27d, which adds
+the record of R24 and the documents to the sources of R24 and changes no
+source of any level. It ran the same build and steps with ``--release`` on
+all eight levels, in 129 minutes, and ended with ``97 passed, 0
+failed``:
+
+::
+
+  SIGNOFF PASS pce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pce_eco: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS pce_g12: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pce_g12_eco: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS pce_c16: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS pce_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS pce_c28: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS pce_wt: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  PASS  release11
+  PASS  release20
+  PASS  release30
+  PASS  release40
+  PASS  release50
+
+The record check passed on all eight levels, so every recorded figure
+equals R24's.
+

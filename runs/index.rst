@@ -143,4 +143,12 @@ D13   bd56ac2  sign-off  0 (+49.2)    0         +8.7       none      0        23
 L12   bd56ac2  sign-off  0 (+45.3)    0         +10.1      2         0        27198    4613       022-release-6.0.rst
 C6    bd56ac2  sign-off  0 (+48.1)    0         +13.8      6 (M6)    0        30358    5030       022-release-6.0.rst
 W4    bd56ac2  sign-off  0 (+44.3)    0         +8.3       none      0        32146    5242       022-release-6.0.rst
+R25   424a27d  release   0 (+56.8)    0         +8.1       none      0        27534    4651       022-release-6.0.rst
+E20   424a27d  release   0 (+25.8)    0         +8.2       not read  0        27534    4651       022-release-6.0.rst
+G14   424a27d  release   0 (+43.6)    0         +8.1       none      0        27566    4624       022-release-6.0.rst
+GE15  424a27d  release   0 (+26.9)    0         +8.1       not read  0        27566    4624       022-release-6.0.rst
+D14   424a27d  release   0 (+49.2)    0         +8.7       none      0        23976    4117       022-release-6.0.rst
+L13   424a27d  release   0 (+45.3)    0         +10.1      2         0        27198    4613       022-release-6.0.rst
+C7    424a27d  release   0 (+48.1)    0         +13.8      6 (M6)    0        30358    5030       022-release-6.0.rst
+W5    424a27d  release   0 (+44.3)    0         +8.3       none      0        32146    5242       022-release-6.0.rst
 ===== ======== ========= ============ ========= ========== ========= ======== ======== ========== ===========================
