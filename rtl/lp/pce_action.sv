@@ -80,9 +80,11 @@ module pce_action
     end
   end
 
+  // The result register keeps the last result through a reset, so its clock
+  // is held while the reset acts on a packet still in the pipeline.
   pce_clock_gate u_result_gate (
     .clk       (clk),
-    .enable    (result_valid),
+    .enable    (result_valid & ~reset),
     .scan_en   (scan_en),
     .gated_clk (result_clk)
   );
