@@ -64,6 +64,13 @@ endif
 FLOORPLAN_SCRIPT ?= flow/floorplan.py
 PERIOD_PS := $(shell sed -n 's/^set clock_period \([0-9]*\).*/\1/p' $(CONSTRAINTS)/func.sdc)
 
+# Least lead of each SRAM clock on the registers at FF (ps), which covers the
+# hold of the SRAM inputs without hold buffers. Only the power-recovered
+# slice and its derivatives are held to it.
+ifneq ($(filter $(GRADE),lp c28 wt),)
+export OFFSETS_MIN_LEAD = 33
+endif
+
 BUILD   = build/$(LEVEL)
 REPORTS = $(BUILD)/reports
 STAMPS  = $(BUILD)/stamps

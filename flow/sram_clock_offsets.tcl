@@ -76,6 +76,7 @@ puts $report [format "Corner %s, %d registers, clock arrival %.1f to %.1f ps, me
   [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
 puts $report ""
 puts $report [format "%-46s %-16s %12s %10s" SRAM master "arrival (ps)" "ahead (ps)"]
+set names {}
 set offsets {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
@@ -87,6 +88,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if { $time eq "" } {
     finish FAIL "no clock arrival at [string map {\\ ""} $name]/clk"
   }
+  lappend names [string map {\\ ""} $name]
   lappend offsets [expr {$mean - $time}]
   puts $report [format "%-46s %-16s %12.1f %10.1f" [string map {\\ ""} $name] $master $time [lindex $offsets end]]
 }
@@ -95,6 +97,32 @@ if { ![llength $offsets] } {
 }
 puts $report ""
 
-finish PASS [format "%d SRAMs %.1f to %.1f ps ahead of the register mean of %.1f ps, %.1f ps on average" \
+# Levels whose SRAM inputs rely on the lead for hold give the least lead at
+# the fast corner (ps).
+set bound ""
+if { [info exists ::env(OFFSETS_MIN_LEAD)] && $::env(OFFSETS_MIN_LEAD) ne "" } {
+  set bound $::env(OFFSETS_MIN_LEAD)
+  if { ![string is double -strict $bound] } {
+    finish FAIL "the least lead '$bound' is not a number"
+  }
+}
+if { $bound ne "" && $scene eq "fast" } {
+  set short {}
+  foreach name $names offset $offsets {
+    if { $offset < $bound } {
+      lappend short [format "%s %.1f" $name $offset]
+    }
+  }
+  if { [llength $short] } {
+    finish FAIL [format "%d of %d SRAMs less than %.1f ps ahead: %s" [llength $short] [llength $offsets] \
+      $bound [join $short ", "]]
+  }
+}
+
+set text [format "%d SRAMs %.1f to %.1f ps ahead of the register mean of %.1f ps, %.1f ps on average" \
   [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean \
   [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]]
+if { $bound ne "" && $scene eq "fast" } {
+  append text [format ", each at least %.1f" $bound]
+}
+finish PASS $text
