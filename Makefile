@@ -15,6 +15,7 @@ FLOW_CONFIG   = flow/config.mk
 FLOW_SETTINGS = flow/config.mk
 DESIGN_FILE   = design.json
 SPARE_SET_FILE = flow/spare_set.txt
+ECO_SETTINGS  = flow/eco_settings.mk
 PLACE_HOOKS   =
 else ifeq ($(GRADE),g12)
 LEVEL         = pce_g12
