@@ -378,6 +378,8 @@ release: $(BUILD)/final.done $(BUILD)/handoff.done
 # The 1.1 GHz grade's synthesized netlist, and the routed netlists and DEFs
 # of its base and revision, must equal those of release 1.1, whose hashes
 # were taken from the release run's build with sha256sum.
+# The sources of later commits differ, so this is run on a checkout of
+# commit f90f333, not in CI or in make signoff.
 .PHONY: release11-unchanged
 release11-unchanged:
 	@test -z "$(GRADE)" || { echo "release11-unchanged: the 1.1 GHz grade's check"; exit 1; }
@@ -387,6 +389,8 @@ release11-unchanged:
 # The 1.2 GHz grade's synthesized netlist, and the routed netlists and DEFs
 # of its base and revision, must equal those of release 2.0, whose hashes
 # were taken from the release run's build with sha256sum.
+# The sources of later commits differ, so this is run on a checkout of
+# commit f90f333, not in CI or in make signoff.
 .PHONY: release20-unchanged
 release20-unchanged:
 	@test -z "$(GRADE)" || { echo "release20-unchanged: run it without GRADE"; exit 1; }
@@ -396,6 +400,8 @@ release20-unchanged:
 # The derivative's synthesized netlist and its routed netlist and DEF must
 # equal those of release 3.0, whose hashes were taken from a clean build of
 # the release's last commit with sha256sum.
+# The sources of later commits differ, so this is run on a checkout of
+# commit f90f333, not in CI or in make signoff.
 .PHONY: release30-unchanged
 release30-unchanged:
 	@test -z "$(GRADE)" || { echo "release30-unchanged: run it without GRADE"; exit 1; }
@@ -405,6 +411,8 @@ release30-unchanged:
 # The power-recovered slice's synthesized netlist and its routed netlist and
 # DEF must equal those of release 4.0, whose hashes were taken from a clean
 # build of the release's last commit with sha256sum.
+# The sources of later commits differ, so this is run on a checkout of
+# commit f90f333, not in CI or in make signoff.
 .PHONY: release40-unchanged
 release40-unchanged:
 	@test -z "$(GRADE)" || { echo "release40-unchanged: run it without GRADE"; exit 1; }
@@ -414,6 +422,8 @@ release40-unchanged:
 # The 28-candidate derivative's synthesized netlist and its routed netlist
 # and DEF must equal those of release 5.0, whose hashes were taken from a
 # clean build of the release's last commit with sha256sum.
+# The sources of later commits differ, so this is run on a checkout of
+# commit f90f333, not in CI or in make signoff.
 .PHONY: release50-unchanged
 release50-unchanged:
 	@test -z "$(GRADE)" || { echo "release50-unchanged: run it without GRADE"; exit 1; }

@@ -67,8 +67,8 @@ slice_steps() {
     step scan_shift   make --no-print-directory scan-shift
     step eco_synth    make --no-print-directory eco-synth
 
-    # The revision's layout and the release 1.1 hashes, beside its early checks
-    chain slice_release slice_release_steps &
+    # The base's and the revision's layouts, beside the revision's early checks
+    chain slice_layout slice_layout_steps &
     step spare_set    spare_set_current "" flow/spare_set.txt
     step eco_function signoff_step PARTIAL signoff/pce_eco.toml --only design,bench,coverage --out build/signoff/ci-eco-function
     step eco_early    signoff_step PARTIAL signoff/pce_eco.toml --early build/pce_eco/synth/pce.v --out build/signoff/ci-eco-early
@@ -77,11 +77,11 @@ slice_steps() {
     wait
 }
 
-slice_release_steps() {
-    step release11    make --no-print-directory release11-unchanged
+slice_layout_steps() {
+    step eco_layout   make --no-print-directory eco
 }
 
-# ---- 1.2 GHz grade, through global placement, and the release 2.0 hashes --
+# ---- 1.2 GHz grade, through global placement, and its layouts -------------
 g12_steps() {
     step g12_function signoff_step PARTIAL signoff/pce_g12.toml --only lock,design,bench --out build/signoff/ci-g12-function
     step g12_flow     make --no-print-directory GRADE=g12 ci-flow
@@ -92,18 +92,17 @@ g12_steps() {
     step g12_scan_shift make --no-print-directory GRADE=g12 scan-shift
     step g12_eco_synth make --no-print-directory GRADE=g12 eco-synth
 
-    chain g12_release g12_release_steps &
+    chain g12_layout g12_layout_steps &
     step g12_spare_set spare_set_current g12 flow/g12/spare_set.txt
     step g12_eco_early signoff_step PARTIAL signoff/pce_g12_eco.toml --early build/pce_g12_eco/synth/pce.v --out build/signoff/ci-g12-eco-early
     wait
 }
 
-g12_release_steps() {
-    step release20    make --no-print-directory release20-unchanged
+g12_layout_steps() {
+    step g12_eco_layout make --no-print-directory GRADE=g12 eco
 }
 
-# ---- 16-candidate derivative, through global placement, and the release 3.0
-# hashes -------------------------------------------------------------------
+# ---- 16-candidate derivative, through global placement, and its layout ----
 c16_steps() {
     step c16_function signoff_step PARTIAL signoff/pce_c16.toml --only lock,design,bench --out build/signoff/ci-c16-function
     step c16_flow     make --no-print-directory GRADE=c16 ci-flow
@@ -111,11 +110,10 @@ c16_steps() {
     step c16_early    signoff_step PARTIAL signoff/pce_c16.toml --early build/pce_c16/place/pce.def --out build/signoff/ci-c16-early
     step c16_floorplan make --no-print-directory GRADE=c16 floorplan-check
     step c16_scan_shift make --no-print-directory GRADE=c16 scan-shift
-    step release30    make --no-print-directory release30-unchanged
+    step c16_layout   make --no-print-directory GRADE=c16 final
 }
 
-# ---- Power-recovered slice, through global placement, and the release 4.0
-# hashes -------------------------------------------------------------------
+# ---- Power-recovered slice, through global placement, and its layout ------
 lp_steps() {
     step lp_function  signoff_step PARTIAL signoff/pce_lp.toml --only lock,design,bench --out build/signoff/ci-lp-function
     step lp_flow      make --no-print-directory GRADE=lp ci-flow
@@ -123,11 +121,10 @@ lp_steps() {
     step lp_early     signoff_step PARTIAL signoff/pce_lp.toml --early build/pce_lp/place/pce.def --out build/signoff/ci-lp-early
     step lp_floorplan make --no-print-directory GRADE=lp floorplan-check
     step lp_scan_shift make --no-print-directory GRADE=lp scan-shift
-    step release40    make --no-print-directory release40-unchanged
+    step lp_layout    make --no-print-directory GRADE=lp final
 }
 
-# ---- 28-candidate derivative, through global placement, and the release 5.0
-# hashes -------------------------------------------------------------------
+# ---- 28-candidate derivative, through global placement, and its layout -----
 c28_steps() {
     step c28_function signoff_step PARTIAL signoff/pce_c28.toml --only lock,design,bench --out build/signoff/ci-c28-function
     step c28_cases    bash scripts/check_c28_cases.sh
@@ -136,7 +133,7 @@ c28_steps() {
     step c28_early    signoff_step PARTIAL signoff/pce_c28.toml --early build/pce_c28/place/pce.def --out build/signoff/ci-c28-early
     step c28_floorplan make --no-print-directory GRADE=c28 floorplan-check
     step c28_scan_shift make --no-print-directory GRADE=c28 scan-shift
-    step release50    make --no-print-directory release50-unchanged
+    step c28_layout   make --no-print-directory GRADE=c28 final
 }
 
 # ---- Wide-trie derivative, through global placement ------------------------
@@ -174,7 +171,7 @@ wait
 passed=0
 failed=0
 failures=()
-for name in model cases slice_flow slice slice_release g12 g12_release c16 lp c28 wt mutants; do
+for name in model cases slice_flow slice slice_layout g12 g12_layout c16 lp c28 wt mutants; do
     cat $LOGS/$name.out
     if [ ! -f $LOGS/$name.count ]; then
         echo "FAIL  $name: its steps ended without a count"

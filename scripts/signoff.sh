@@ -97,11 +97,6 @@ run_grade() {
         LOGS=$OUT/logs
         source scripts/steps.sh
         grade_steps "$grade" "$suffix"
-        [ "$grade" = "" ] && step release11 make --no-print-directory release11-unchanged
-        [ "$grade" = g12 ] && step release20 make --no-print-directory release20-unchanged
-        [ "$grade" = c16 ] && step release30 make --no-print-directory release30-unchanged
-        [ "$grade" = lp ] && step release40 make --no-print-directory release40-unchanged
-        [ "$grade" = c28 ] && step release50 make --no-print-directory release50-unchanged
         echo "$passed $failed ${failures[*]:-}" > $OUT/logs/$name.count
     ) > $OUT/logs/$name.out 2>&1
 }
