@@ -159,7 +159,7 @@ Bits   Field             Meaning
 3      ``frag_rule``     Fragment rule (section 5.5). Reads 0 and ignores
                          writes in the base revision ``pce``; written and
                          read like bits 2:0 in ``pce_eco``, ``pce_c16``,
-                         ``pce_lp`` and ``pce_c28``
+                         ``pce_lp``, ``pce_c28`` and ``pce_wt``
 63:4   reserved          Reads 0, writes ignored
 ====== ================= ===================================================
 
@@ -320,8 +320,8 @@ A candidate matches a lookup when all five fields match its codes and
 ``(replace == 0 or replace_mask == 1)``, with the masks from the control
 register value that the lookup sampled.
 
-In the ``pce_eco`` revision, in ``pce_c16``, in ``pce_lp`` and in ``pce_c28`` a
-candidate also needs
+In the ``pce_eco`` revision, in ``pce_c16``, in ``pce_lp``, in ``pce_c28``
+and in ``pce_wt`` a candidate also needs
 ``frag_rule == 0 or fragment == 0 or (src port == 1000_0000 and dst port
 == 1000_0000)``, with ``fragment`` the key's bit 104 and ``frag_rule`` the
 control register's bit 3 as written by the last control write ahead of the
@@ -433,8 +433,9 @@ quarters and a mask of the quarters received. A rule write for candidate
 - When all four quarters of the row have been received, the row is written
   to the SRAM and the staging register empties.
 
-A rule read returns the quarter from the SRAM, never from the staging
-register. Reset empties the staging register.
+Only rule writes and reset change the staging register. A rule read
+returns the quarter from the SRAM, never from the staging register. Reset
+empties the staging register.
 
 7 Hitless table changes
 =======================
@@ -444,10 +445,12 @@ packet classification using TCAMs", section 3.2.
 
 1. Write the new trie level 1 entries, port codes and protocol codes into
    the inactive bank, and new level 2 and 3 nodes into free entries. No
-   lookup reads them yet.
+   lookup reads them yet. Write new actions into action entries that no
+   live rule names (never entry 0, which every miss reads).
 2. Write the control register with ``update_mask = 1``. Set the update bit
    of every rule to be changed, and write their new copies, with the
-   replace bit set, into spare candidates of the same bucket.
+   replace bit set, into spare candidates of the same bucket. Every
+   control write of the change keeps ``frag_rule`` as it is.
 3. Write the control register with ``bank`` flipped, ``update_mask = 0``
    and ``replace_mask = 1``. From the next lookup on, the new codes and the
    new rule copies are used together.
@@ -461,8 +464,11 @@ match with the same priority and action, so the rule index of a result may
 name either of them.
 
 Software keeps the top six bits of a recoded destination code unchanged,
-so that a rule and its copy lie in the same bucket. A bucket that a change touches must hold as
-many spare candidates as it has changed rules.
+so that a rule and its copy lie in the same bucket. A bucket that a change
+touches must hold as many spare candidates as it has changed rules.
+Neither the old nor the new version of a changed rule may share its
+priority with another rule of its bucket that can match a key that it
+matches, because a copy meets ties at its spare candidate's number.
 
 Only the codes of port range and protocol entries are banked, not their
 bounds, protocol numbers or valid bits. An entry written in step 1 must
@@ -489,15 +495,17 @@ edge that samples it high again (n is at least 1).
 - Packets accepted at or before edge E-12 return their results normally,
   after edges up to E+2, and their table writes take effect.
 - Packets accepted at edges E-11 to E-1 return no result. Whether their
-  table writes take effect is not defined.
+  table writes take effect is not defined. A rule write among them reaches
+  the rule staging register, if at all, before reset empties it.
 - ``res_valid`` is low after every edge from E+3 to E+n+16.
 - Reset clears the control register (bank 0, both masks 0, and
-  ``frag_rule`` 0 in ``pce_eco``, ``pce_c16``, ``pce_lp`` and ``pce_c28``)
-  and empties the rule staging register. It does not change SRAM contents
-  or flop tables.
+  ``frag_rule`` 0 in ``pce_eco``, ``pce_c16``, ``pce_lp``, ``pce_c28`` and
+  ``pce_wt``) and empties the rule staging register. It does not change
+  SRAM contents or flop tables.
 
 After power-up, outputs are unknown until rst_n has been held low for at
-least four edges; they are defined from the edge E+3 on.
+least four edges. They are defined from the edge E+3 on, but for
+``res_data``, which is defined from the first result (section 6.3).
 
 9 Wide trie rows
 ================
