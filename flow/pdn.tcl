@@ -13,13 +13,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # --------------------------------------------------------------------------
 
 # The west rule column is mirrored and the east one is not. The band lies
-# between them, measured from the core's left edge.
+# between them, measured from the core's left edge. A rule SRAM that stands
+# beyond the east column (in the action column of the 28-candidate
+# derivative) is not mirrored either, so the east edge is the least x.
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set core_left [[$block getCoreArea] xMin]
 set core_right [[$block getCoreArea] xMax]
 set band_left $core_right
-set band_right $core_left
+set band_right $core_right
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "fakeram7_64x256" } {
     continue
@@ -28,7 +30,7 @@ foreach inst [$block getInsts] {
   if { [$inst getOrient] eq "MY" } {
     set band_left [expr {min($band_left, [$box xMax])}]
   } else {
-    set band_right [expr {max($band_right, [$box xMin])}]
+    set band_right [expr {min($band_right, [$box xMin])}]
   }
 }
 if { $band_left >= $band_right } {
@@ -37,6 +39,7 @@ if { $band_left >= $band_right } {
 set band_left [expr {double($band_left - $core_left) / $unit}]
 set band_right [expr {double($band_right - $core_left) / $unit}]
 set core_width [expr {double($core_right - $core_left) / $unit}]
+puts [format "pdn: band from %.3f to %.3f um of a %.3f um core" $band_left $band_right $core_width]
 
 # --------------------------------------------------------------------------
 # Core grid

@@ -30,6 +30,11 @@ SUPPLY_LAYERS = ("M8", "M9")
 EDGE_TOLERANCE = 0.5              # um between a pin and its die edge
 CENTRE_SHARE = 1.0 / 3.0          # clk and rst_n within the middle third
 MIN_HALO = 1.0                    # um
+SUPPLY_NETS = ("VDD", "VSS")
+STRAP_LAYER = "M5"
+STRAP_PITCH = 5.4                 # um per net
+BAND_PITCH = 10.8                 # um per net, over the band between the rule columns
+PITCH_TOLERANCE = 0.01            # um
 
 # Macro roles by instance name, with the orientation that faces their pins
 # to the logic they serve.
@@ -344,6 +349,66 @@ def check_layers(report, design, settings):
                 f"supply wiring on {sorted(design.special_layers & set(SUPPLY_LAYERS))}, signal wiring there: {above or 'none'}")
 
 
+def check_straps(report, design, lef, core, columns):
+    unread = [f"{net}: {text}" for net, layer, text in design.special_unread if layer in (STRAP_LAYER, None)]
+    straps = {}
+    for net in SUPPLY_NETS:
+        boxes = design.special_shapes.get((net, STRAP_LAYER), [])
+        straps[net] = sorted({round((box[0] + box[2]) / 2, 3) for box in boxes if box[3] - box[1] > box[2] - box[0]})
+    counts = " and ".join(f"{net} {len(xs)}" for net, xs in straps.items()) + f" {STRAP_LAYER} straps"
+
+    west = [footprint(c, lef) for c in columns.get("west rule", [])]
+    east = [footprint(c, lef) for c in columns.get("east rule", [])]
+    band = (max(box[2] for box in west), min(box[0] for box in east)) if west and east else None
+    if unread:
+        report.item("m5_strap_pitch", False, f"{counts}; unread {STRAP_LAYER} wiring: {unread[:2]}")
+        return
+    if not all(straps.values()):
+        report.item("m5_strap_pitch", False, f"{counts}; a supply net without straps")
+        return
+    if band is None or band[0] >= band[1]:
+        report.item("m5_strap_pitch", False, f"{counts}; no band between facing rule columns")
+        return
+
+    # The grid steps out from the core's west edge, so a wide step can begin
+    # or end up to one fine pitch beyond the band.
+    reach = (band[0] - STRAP_PITCH - PITCH_TOLERANCE, band[1] + STRAP_PITCH + PITCH_TOLERANCE)
+    steps = []
+    for net, xs in straps.items():
+        for left, right in zip(xs, xs[1:]):
+            wide = right - left > STRAP_PITCH + PITCH_TOLERANCE and reach[0] <= left and right <= reach[1]
+            steps.append((round(right - left, 3), net, left, right, wide))
+    elsewhere = [step for step in steps if not step[4]]
+    over_band = [step for step in steps if step[4]]
+
+    # Neighbouring steps over their limit form one stretch
+    stretches = []
+    for size, net, left, right, wide in steps:
+        if size <= (BAND_PITCH if wide else STRAP_PITCH) + PITCH_TOLERANCE:
+            continue
+        if stretches and stretches[-1][0] == net and abs(stretches[-1][2] - left) < 1e-6:
+            _, start, _, count, largest = stretches[-1]
+            stretches[-1] = (net, start, right, count + 1, max(largest, size))
+        else:
+            stretches.append((net, left, right, 1, size))
+
+    # Section 7.1 gives the pitch between straps, not their reach to the
+    # core's edges, which is reported as a figure
+    west_end = max(xs[0] - core[0] for xs in straps.values())
+    east_end = max(core[2] - xs[-1] for xs in straps.values())
+
+    largest = max(elsewhere, default=(0.0, "none", 0.0, 0.0, False), key=lambda step: step[0])
+    widest = max(over_band, default=(0.0, "none", 0.0, 0.0, True), key=lambda step: step[0])
+    detail = (f"{counts}; largest step outside the band {largest[0]:.2f} um ({largest[1]} at x {largest[2]:.2f} "
+              f"to {largest[3]:.2f}), over the band ({band[0]:.2f} to {band[1]:.2f}) {widest[0]:.2f} um")
+    if stretches:
+        detail += "; over the limit " + ", ".join(
+            f"{net} x {left:.2f} to {right:.2f} ({count} step{'s' if count > 1 else ''} up to {size:.2f} um)"
+            for net, left, right, count, size in stretches[:4])
+    detail += f"; outermost straps {west_end:.2f} and {east_end:.2f} um from the west and east core edges"
+    report.item("m5_strap_pitch", not stretches, detail)
+
+
 def check_scan(report, design, lef):
     flops = {name: c for name, c in design.components.items() if c.master.startswith(("DFF", "SDF"))}
     plain = [name for name, c in flops.items() if not c.master.startswith("SDFH")]
@@ -629,6 +694,7 @@ def main():
         check_keepouts(report, design, lef, macros, columns)
         check_pins(report, design)
         check_layers(report, design, settings)
+        check_straps(report, design, lef, core, columns)
         check_scan(report, design, lef)
         if args.reference_def:
             try:

@@ -95,6 +95,8 @@ class Def:
     nets: dict = field(default_factory=dict)
     net_layers: dict = field(default_factory=dict)
     special_layers: set = field(default_factory=set)
+    special_shapes: dict = field(default_factory=dict)
+    special_unread: list = field(default_factory=list)
 
     def core(self):
         """Bounding box of the rows, in um."""
@@ -241,5 +243,121 @@ def read_def(path, rows_sites=None):
 
     for statement in _statements(sections.get("SPECIALNETS", [])):
         result.special_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", statement))
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        name = _unescape(words[1])
+        for layer, shape in _special_shapes(statement, scale):
+            if isinstance(shape, str):
+                result.special_unread.append((name, layer, shape))
+            elif shape is not None:
+                result.special_shapes.setdefault((name, layer), []).append(shape)
 
     return result
+
+
+# --------------------------------------------------------------------------
+# Special wiring
+# --------------------------------------------------------------------------
+
+_WIRE_OPTIONS = ("SHAPE", "STYLE", "MASK")
+
+
+def _special_shapes(statement, scale):
+    """Yields (layer, box) for each wire segment and rectangle of a special
+    net, with the box in um, None for a via, or the element's text where it
+    cannot be read."""
+    tokens = statement.replace("(", " ( ").replace(")", " ) ").replace(";", " ").split()
+
+    # Elements begin at a routing status, NEW, or a net-level shape.
+    starts = []
+    for index, token in enumerate(tokens):
+        after_plus = index > 0 and tokens[index - 1] == "+"
+        if token == "NEW" or (after_plus and token in ("ROUTED", "FIXED", "COVER", "SHIELD", "RECT", "POLYGON", "VIA")):
+            starts.append(index)
+    starts.append(len(tokens))
+
+    for begin, end in zip(starts, starts[1:]):
+        element = tokens[begin:end]
+        if element and element[-1] == "+":
+            element = element[:-1]
+        kind = element[0]
+        if kind == "VIA":
+            yield None, None
+            continue
+        if kind == "SHIELD":
+            element = element[1:]
+        layer = element[1] if len(element) > 1 else None
+        text = " ".join(element)
+        try:
+            if kind == "RECT":
+                shapes = [_net_rect(element, scale)]
+            elif kind == "POLYGON":
+                raise ValueError("polygon")
+            else:
+                shapes = _wire(element, scale)
+        except (ValueError, IndexError):
+            yield layer, text
+            continue
+        for shape in shapes:
+            yield layer, shape
+
+
+def _net_rect(element, scale):
+    numbers = [float(word) / scale for word in element[2:] if word not in ("(", ")")]
+    if len(numbers) != 4:
+        raise ValueError("rectangle")
+    x0, y0, x1, y1 = numbers
+    return (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+
+
+def _wire(element, scale):
+    """Segments, rectangles and vias of one routed wire."""
+    width = float(element[2]) / scale
+    index = 3
+    while index < len(element) and element[index] == "+" and element[index + 1] in _WIRE_OPTIONS:
+        index += 3
+
+    points = []
+    shapes = []
+    previous = None
+    while index < len(element):
+        word = element[index]
+        if word == "(":
+            close = element.index(")", index)
+            values = element[index + 1:close]
+            if len(values) not in (2, 3) or (previous is None and "*" in values[:2]):
+                raise ValueError("point")
+            x = previous[0] if values[0] == "*" else float(values[0]) / scale
+            y = previous[1] if values[1] == "*" else float(values[1]) / scale
+            previous = (x, y)
+            points.append(previous)
+            index = close + 1
+        elif word == "RECT" and previous is not None:
+            deltas = [float(value) / scale for value in element[index + 2:index + 6]]
+            if len(deltas) != 4 or element[index + 1] != "(" or element[index + 6] != ")":
+                raise ValueError("rectangle")
+            x0, x1 = sorted((previous[0] + deltas[0], previous[0] + deltas[2]))
+            y0, y1 = sorted((previous[1] + deltas[1], previous[1] + deltas[3]))
+            shapes.append((x0, y0, x1, y1))
+            index += 7
+        elif word == "DO" and previous is not None:
+            index += 7
+        elif re.match(r"^[A-Za-z_][\w\[\]\-.]*$", word) and previous is not None and word not in ("MASK", "VIRTUAL"):
+            shapes.append(None)
+            index += 1
+        else:
+            raise ValueError(word)
+
+    if not points:
+        raise ValueError("no point")
+
+    half = width / 2
+    for (xa, ya), (xb, yb) in zip(points, points[1:]):
+        if xa == xb:
+            shapes.append((xa - half, min(ya, yb), xa + half, max(ya, yb)))
+        elif ya == yb:
+            shapes.append((min(xa, xb), ya - half, max(xa, xb), ya + half))
+        else:
+            raise ValueError("diagonal")
+    return shapes
