@@ -76,6 +76,12 @@ the requirements give for an SRAM other than a rule SRAM, so the drop
 and idle power are judged against a larger load than the requirements
 ask.
 
+Findings DR-39 to DR-41 are faults of the released levels and their
+checks, found after release 6.0, each shown by the check that now covers
+it. They are fixed in the sources after commit f90f333, which change
+every level, and run R26 (``make signoff RECORD=1`` on a clean checkout of
+commit 7870554) lays out every level again from them.
+
 2 Findings
 ==========
 
@@ -425,14 +431,15 @@ covers each are given in the following table. Bench runs are named by their
        new 1.1 netlist, placement and base layers, and the revision's
        frozen start moves with it.
      - High
-     - The 1.1 RTL, netlist, scripts and layout do not change. The grade
-       is selected by ``GRADE=g12``, which reads the grade's own design
-       description, constraints and flow settings, with the 1.1 build as
-       the default. No RTL change was needed for the grade.
+     - The grade changes none of the 1.1 RTL, netlist, scripts and
+       layout. It is selected by ``GRADE=g12``, which reads the grade's
+       own design description, constraints and flow settings, with the
+       1.1 build as the default. No RTL change was needed for the grade.
      - ``make release11-unchanged`` (the synthesized netlist, routed
-       netlist and DEF of the 1.1 base equal release 1.1's by hash), the
-       equivalence proof of the placed netlist in CI, and the 1.1 figures
-       against the record of R14 in the release run.
+       netlist and DEF of the 1.1 base equal release 1.1's by hash), run
+       on a checkout of commit f90f333, the equivalence proof of the
+       placed netlist in CI, and the 1.1 figures against the record of R14
+       in the release run.
    * - DR-25
      - The grade's outline is derived again from its own area. The
        floorplan script sizes the core from the synthesized cell area, so a
@@ -471,11 +478,12 @@ covers each are given in the following table. Bench runs are named by their
        the planted faults no longer build, while the 1.1 netlist hash still
        passes. Release 2.0 had no recorded hashes.
      - High
-     - Every source, constraint, layout script and setting that the 1.1
-       and 2.0 builds and their patches read stays byte-identical. The
-       make files only gain the derivative's targets, the revision's case
-       list skips folders below ``tests/cases``, which leaves its input
-       hashes as they were, and the flow check of the placed design
+     - The derivative leaves byte-identical every source, constraint,
+       layout script and setting that the 1.1 and 2.0 builds and their
+       patches read. The make files only gain the derivative's targets, the
+       revision's case list skips folders below ``tests/cases``, which
+       leaves its input hashes as they were, and the flow check of the
+       placed design
        accepts mirrored macros. None of these changes what the 1.1 and
        2.0 layouts are built from. The derivative's candidate count and
        rule live in
@@ -484,7 +492,7 @@ covers each are given in the following table. Bench runs are named by their
        and ``pce_g12_eco`` were hashed from release 2.0's build before any
        other change (``runs/release_2.0.sha256``).
      - ``make release11-unchanged`` and ``make release20-unchanged``, which
-       build both revisions, in CI and in every sign-off run.
+       build both revisions, run on a checkout of commit f90f333.
    * - DR-28
      - The derivative's spares would serve no named change. With the rule
        and its bit in the netlist, base and revision are one netlist, so
@@ -678,3 +686,57 @@ covers each are given in the following table. Bench runs are named by their
        after global routing in the trial (run W2) and +257.4 ps with the
        final constraints (run W3), and sign-off setup at SS (+44.3 ps, key
        into the T1 slot, run W3).
+   * - DR-39
+     - The result register does not keep the last result through a
+       reset. Its gate was enabled by the A13 slot's result or read valid
+       alone. A packet accepted at edge E-11 is still in the A13 slot when
+       the internal reset first acts at E+3, so ``res_valid`` is cleared
+       while ``res_data`` takes the dropped packet's result. The interface
+       specification (section 6.3) keeps the last result presented through
+       a reset. The locked ``reset`` case fails after E+3 at every level,
+       and so does the ``fragment`` case of ``pce_lp`` and ``pce_wt``.
+     - Medium
+     - The gate ``u_result_gate`` is enabled by the result or read valid
+       AND NOT the internal reset, in ``rtl/pce_action.sv`` and
+       ``rtl/lp/pce_action.sv``, so the register takes no edge while reset
+       acts (Cootehill-PCE specification, section 4.2). The change reaches
+       every level. The released builds are those of commit f90f333.
+     - ``+test=reset`` at every level and ``+test=fragment`` at the levels
+       with the fragment rule, on the RTL and the netlists, where the
+       testbench requires ``res_data`` to hold the last result presented
+       while ``res_valid`` is expected 0 (run R26).
+   * - DR-40
+     - Rule SRAM 6 stretches the wide M5 pitch of ``pce_c28``. The power
+       grid took the band's east edge as the greatest x of the rule SRAMs
+       that face west. In ``pce_c28`` that is rule SRAM 6 in the east
+       macro column, so the M5 straps stayed at 10.8 um a net from x 148.45
+       to 202.45 um, over the east rule column and the crossing channel.
+       Run C3 measured 19.3 mV (2.75%) of VSS drop at rule SRAM 6's read
+       registers, 0.4 mV above the 18.9 mV that the grid is designed for.
+     - Medium
+     - The band's east edge is the least x of the rule SRAMs that face
+       west, the west edge of the east rule column (Cootehill-PCE
+       specification, section 7.1). East of it ``pce_c28`` keeps 5.4 um a
+       net. The bands of the other levels do not change.
+     - The floorplan check's ``m5_strap_pitch`` item on every level, in CI
+       and in ``make signoff``, which failed on the old ``pce_c28`` grid,
+       and sign-off's static drop of ``pce_c28`` (run R26).
+   * - DR-41
+     - The SRAM clock lead step passes any lead. ``pce_lp``, ``pce_c28``
+       and ``pce_wt`` hang every SRAM clock at least 33 ps ahead of the
+       register mean at FF, for the hold at the SRAM inputs without hold
+       buffers, and DR-32 names the step as its cover. The step ended with
+       PASS whatever the leads were. On the 1.1 GHz slice's layout all 13
+       SRAMs are less than 33 ps ahead, 7.8 ps the least, and the step
+       passes there, so a gate step that left the SRAMs of those three
+       levels as short would have passed too.
+     - Low
+     - At the fast corner the step fails when an SRAM clock is less than
+       ``OFFSETS_MIN_LEAD`` ahead of the register mean. The Makefile sets
+       it to 33 ps for ``pce_lp``, ``pce_c28`` and ``pce_wt``, the levels
+       whose targets claim the lead. The other levels leave the shortfall
+       to hold repair, and the step only reports there.
+     - The lead step at FF (``make lp-sram-clock-offsets``, ``make
+       c28-sram-clock-offsets`` and ``make wt-sram-clock-offsets``), which
+       failed on the 1.1 GHz slice's layout with the bound set (13 of 13
+       SRAMs less than 33.0 ps ahead), in run R26.

@@ -126,8 +126,10 @@ asserted at any time, also during traffic, for any number of edges.
 The sender must keep ``key_valid`` low from the first edge that samples
 ``rst_n`` low until three edges after it samples it high again. Results of
 packets sent shortly before a reset are lost, and ``res_valid`` stays low
-until the first packet after reset returns. The exact edges are given in the
-interface specification, section 8.
+until the first packet after reset returns. Through the reset ``res_data``
+keeps the last result presented before it (interface specification,
+section 6.3). The exact edges are given in the interface specification,
+section 8.
 
 Reset clears the control register and the rule staging register. It does not
 clear the tables, which must all be written again before lookups are sent
@@ -273,7 +275,7 @@ not yet been tried on the abstract.
 
 ``make handoff-check`` and ``make eco-handoff-check`` hold each folder to
 the pins, layers, supplies, corners, arcs and constraints that these notes
-give (verification plan, section 12).
+give (verification plan, section 12.2).
 
 9 The 1.2 GHz grade
 ===================
@@ -604,6 +606,17 @@ release bars (run R25). The figures of
 again byte for byte and signed off. The levels of releases 1.1 to 5.0 are
 byte-equal to those releases.
 
+The sources after commit f90f333 change every level. The result register's
+clock gate is closed while reset acts, so ``res_data`` keeps the last
+result presented through a reset (section 4). The M5 straps of
+``pce_c28`` keep their pitch of 5.4 um east of the comparator band, and
+the spares of ``pce_eco`` are assigned as the Cootehill-PCE
+specification, section 10.2, describes. None of this changes a die, pin,
+format or latency. The layouts of these sources are therefore not
+byte-equal to any release. The releases are built from a checkout of
+commit f90f333, where ``make release11-unchanged`` to ``make
+release50-unchanged`` check releases 1.1 to 5.0 against their hashes.
+
 The base carries 703 spare cells and 100 tie cells for the fragment rule,
 placed beside the comparators (Cootehill-PCE specification, section 10.1).
 They have tied inputs and open outputs and change nothing that the chip
@@ -629,4 +642,5 @@ The following are still open and can change what the chip sees:
 - ``pce_wt``'s source trie holds 599 of the 600-prefix test set with room
   kept for a hitless change (Cootehill-PCE specification, section
   16.1), and two of its rule SRAMs come 33.4 and 34.8 ps early at FF, close
-  to the 33 ps that hold at their inputs needs.
+  to the 33 ps that hold at their inputs needs, below which the SRAM clock
+  lead step fails.

@@ -53,6 +53,13 @@ trie rows in 256 x 128 SRAMs, 13 SRAMs and an outline of its own, at
 1.1 GHz (section 16). All three hold sections 1 to 9 except where their own
 sections say otherwise.
 
+Releases 1.1 to 5.0 keep hashes of their synthesized netlists and of their
+routed netlists and DEFs, which ``make release11-unchanged`` to ``make
+release50-unchanged`` compare with a build. The sources after commit
+f90f333 close the result register's clock gate while reset acts (section
+4.2), which changes every level, so these checks are run on a checkout of
+commit f90f333 and not in CI or in ``make signoff``.
+
 The targets of the block are given in the following table, each with the
 figure that the design was planned for and the figure measured on the
 routed design. The measured figures come from run R14 (``make signoff`` on
@@ -389,7 +396,8 @@ Rule staging register           269    tag gate, one gate per quarter     rule w
 Rule data registers (R9)        1,536  one per rule SRAM                  lookup or read of that SRAM in R8
 C10 leaf, first tree level      300    C10 gate in the band               R9 slot valid, or reset
 P11 and P12 tree registers      80     one per stage                      previous stage's lookup valid
-A13 slot and result register    80     one per stage                      previous stage's slot valid
+A13 slot and result register    80     one per stage                      previous stage's slot valid, for the
+                                                                          result register only out of reset
 =============================== ====== ================================== =====================================
 
 The slot valid chain is clocked on every edge, outside the gates. Behind a
@@ -403,6 +411,14 @@ reset must clear: the control register, the staging register's tag and mask,
 and the C10 leaf, which the ECO's flop joins. A synchronous reset acts only
 on an edge that reaches the register, and without the OR these registers
 would keep their power-up values through reset (DR-7).
+
+The result register's gate takes reset the other way. Its enable is the
+A13 slot's result or read valid AND NOT the internal reset, so that
+``res_data`` keeps the last result presented through a reset (interface
+specification, section 6.3), while ``res_valid``, which is clocked on
+every edge, is cleared. A packet accepted at edge E-11 (section 4.3) is
+still in the A13 slot when reset first acts at E+3, and without the term
+its dropped result would be loaded (DR-39).
 
 The key register's gate takes ``key_valid`` straight from the port. It is
 placed beside the key pins on a short branch of the tree, and its budget is
@@ -421,7 +437,8 @@ because the edges of the interface specification, section 8, rest on it.
 
 Reset clears the slot valids, the control register and the staging register,
 and in the ECO revision the fragment-rule flop. It does not clear SRAM
-contents or table flops, which software rewrites after a reset.
+contents or table flops, which software rewrites after a reset, and it
+leaves the result register as it was (section 4.2).
 
 A packet is accepted at edge e only if ``key_valid`` and ``rst_n`` are high
 at e and ``rst_n`` was high at edges e-1 to e-3. The key register's valid is
@@ -581,7 +598,14 @@ M9    vertical   mesh, feed points     1.7         5.4
 
 Over each macro the M5 straps connect to its M4 supply bars. Over the band
 the M5 straps are placed at twice the pitch to free tracks for the rule
-SRAMs' buses, which the band's low current allows.
+SRAMs' buses, which the band's low current allows. The band is taken from
+the placed rule SRAMs. It begins at the east edge of those that face east
+(the west rule column) and ends at the least x of those that face west,
+which is the west edge of the east rule column. A rule SRAM that stands
+beyond the east rule column, as rule SRAM 6 of ``pce_c28`` does (section
+15.2), therefore does not widen it. The grid steps out from the core's
+west edge, so the wide pitch can begin up to one 5.4 um step west of the
+band.
 
 The M8 and M9 mesh carries the current sideways from bumps 40 um apart, and
 most of the drop lies there. With 1.6 um straps at 10.8 um the VSS drop over
@@ -778,7 +802,10 @@ Ten SRAMs come out less than 33 ps early at the fast corner, the
 destination trie's level 1 the furthest at 12.9 ps, because the branches
 within reach of the aim were few in this build. The flow's hold repair makes
 up the rest at their inputs, and every SRAM stays far below the 178 ps
-limit.
+limit. The step therefore only reports the offsets of ``pce``, ``pce_g12``,
+``pce_c16`` and the two revisions. It fails at the fast corner on an SRAM
+less than 33 ps early only in ``pce_lp``, ``pce_c28`` and ``pce_wt``, whose
+clock gate steps place every SRAM for this hold (section 14.3).
 
 8.4 ECO reserve
 ---------------
@@ -990,11 +1017,17 @@ eco`` builds the change in four steps:
    types as for the spare set. ``eco/assign.py`` puts each match gate pair
    and the read-back select beside its late input, draws every other cell
    to the middle of the pins on its nets, and gives it the nearest free
-   spare of its cell. ``eco/spare_eco.tcl`` takes the assigned spares off
-   their ties, wires them in, moves each match net's loads to its gate
-   pair, and routes only the touched nets again on M2 to M7. The new bit is
-   the spare flop ``spare_c10_flop_0``, already on the C10 leaf and in
-   chain 7, so the chains do not change.
+   spare of its cell. The cells of the scarcest types take their spares
+   first, and the rest of the logic is drawn towards those places before
+   it takes its own (``--settle``). A base net whose new loads lie more
+   than 50 um from its driver reaches them through a spare buffer beside
+   the driver (``--tap-length 50``). Both options stand in
+   ``flow/eco_settings.mk`` with their reasons. ``eco/spare_eco.tcl``
+   takes the assigned spares off their ties, wires them in, moves each
+   match net's loads to its gate pair, and routes only the touched nets
+   again on M2 to M7. The new bit is the spare flop
+   ``spare_c10_flop_0``, already on the C10 leaf and in chain 7, so the
+   chains do not change.
 4. The flow's final step writes the GDS, netlist and parasitics, and the
    hand-off views follow.
 
@@ -1052,8 +1085,8 @@ outline and scan, at a period of 833 ps at SS with the same OCV and
 uncertainties, and the 10 ns shift clock. Its fragment-rule revision,
 ``pce_g12_eco``, is a metal-only change on the routed ``pce_g12`` base, as
 in section 10. Both grades are built and signed off from one checkout, and
-the 1.1 GHz grade's RTL, netlist, scripts and layout are those of release
-1.1 (DR-24).
+the grade changes none of the 1.1 GHz grade's RTL, netlist, scripts and
+layout (DR-24).
 
 12.1 Build
 ----------
@@ -1089,9 +1122,12 @@ Settings that only the grade has are the following.
   edge on the side of their nets before legalization
   (``flow/column_sides.tcl``).
 - The spare set (``flow/g12/spare_set.txt``) is mapped from the grade's own
-  netlist, and the revision's spare assignment takes the scarcest types
-  first, taps base nets whose new loads lie over 80 um away with a spare
-  buffer, and takes the spare flop that does not end a scan chain.
+  netlist. The revision's spare assignment takes the options ``--settle
+  --tap-length 80 --flop-off-ports`` (``flow/g12/eco.mk``). It takes the
+  scarcest types first, as the 1.1 GHz grade's does (section 10.2), taps
+  with a spare buffer only the base nets whose new loads lie over 80 um
+  away, against 50 um in the 1.1 GHz grade, and takes the spare flop that
+  does not end a scan chain.
 
 12.2 Stage budgets
 ------------------
@@ -1247,8 +1283,8 @@ result formats, the configuration protocol, the pipeline, the latency of 14
 cycles and the three cycles from rule data to winner are those of ``pce``.
 A configuration access to a rule candidate of 16 to 31 behaves as one to an
 entry beyond a table (Cootehill-PCE interface specification, section 4).
-Releases 1.1 and 2.0 are built from the same checkout and stay unchanged
-(DR-27).
+Adding the derivative left the builds of releases 1.1 and 2.0 unchanged,
+byte for byte (DR-27).
 
 13.1 Function and build
 -----------------------
@@ -1265,10 +1301,9 @@ on) into ``build/pce_c16/``. Its design description ``design_c16.json``
 names ``rtl/c16/pce_pkg.sv`` (``CANDIDATES`` of 16 and the rule's bit),
 ``rtl/c16/pce.sv`` (the rule) and ``rtl/c16/pce_priority.sv`` (the C10
 leaf clock brought out), and the slice's other sources. The three files
-repeat most lines of the slice's own, whose files stay byte-identical for
-the released builds (DR-27), so a fix in one of those lines is made in
-both. The derivative
-reads the slice's constraints, and its flow settings
+repeat most lines of the slice's own, which the derivative leaves as they
+are (DR-27), so a fix in one of those lines is made in both. The
+derivative reads the slice's constraints, and its flow settings
 (``flow/c16/config.mk``) change only the floorplan script, the placement
 hooks and the trial's path report. Its sign-off configuration
 ``signoff/pce_c16.toml`` includes the locked ``pce_c16.limits.toml``.
@@ -1451,8 +1486,8 @@ and the three cycles from rule data to winner are those of ``pce``. The
 fragment rule is in its RTL behind control bit 3, as in section 13.1, so
 with the bit clear it behaves cycle for cycle as ``pce`` and with it set as
 ``pce_eco``. It carries no spare cells and keeps no match-net reserve, for
-the reason of section 13.2. Releases 1.1, 2.0 and 3.0 are built from the
-same checkout and stay unchanged.
+the reason of section 13.2. Adding it left the builds of releases 1.1,
+2.0 and 3.0 unchanged, byte for byte.
 
 14.1 Function and build
 -----------------------
@@ -1535,8 +1570,10 @@ the clock port's net drives, and delay buffers then take every SRAM back
 to its target. The gates are then held in place (``make lp-sram-gates``:
 each gate 3.0 to 3.5 um from its pin).
 
-The offsets after routing are given in the following table (run L6). They
-rest on the typical-only SRAM views.
+``make lp-sram-clock-offsets`` measures the offsets after routing and
+fails at the fast corner on an SRAM less than 33 ps early (section 8.3).
+Its figures are given in the following table (run L6). They rest on the
+typical-only SRAM views.
 
 =========================== =========== ====== ================= =================
 SRAM                        Branch      Delays Early, slow (ps)  Early, fast (ps)
@@ -1667,8 +1704,9 @@ result formats, the configuration protocol, the pipeline, the latency of 14
 cycles, the three cycles from rule data to winner (edges 9 to 12) and ties
 to the lower candidate are those of ``pce_lp``. Candidates 0 to 27 exist,
 and an entry index with a candidate of 28 to 31 is beyond the table
-(Cootehill-PCE interface specification, section 4). Releases 1.1, 2.0, 3.0
-and 4.0 are built from the same checkout and stay unchanged.
+(Cootehill-PCE interface specification, section 4). Adding the derivative
+left the builds of releases 1.1, 2.0, 3.0 and 4.0 unchanged, byte for
+byte.
 
 15.1 Function and build
 -----------------------
@@ -1679,8 +1717,9 @@ and 4.0 are built from the same checkout and stay unchanged.
 the files of ``pce_lp``. Each level takes its candidate count from a size
 package of its own (``rtl/lp/pce_size_pkg.sv`` holds 24), and the east
 candidates below are generated only above 24, so no unit file is copied.
-``pce_lp``'s synthesized netlist, routed netlist and final DEF stay equal to
-release 4.0's, which ``make release40-unchanged`` checks. The build takes
+With the size packages in place, ``pce_lp``'s synthesized netlist, routed
+netlist and final DEF kept release 4.0's hashes (``make
+release40-unchanged``, section 1). The build takes
 ``pce_lp``'s flow settings and clock gate steps, with the derivative's own
 floorplan script (``flow/c28/floorplan.py``), its path classes
 (``flow/c28/path_classes.tcl``) and a wider hold margin after routing
@@ -1792,8 +1831,11 @@ Key and configuration pins are on the west edge, result pins on the east
 edge and scan pins on the south edge, in the slice's order, with the clock
 and reset at the south centre. The feed points follow the chip's 40 um bump
 grid of section 7.2 over the derivative's core, 24 VDD and 24 VSS points.
-The 7,386 SDFH flops form eight scan chains, six of 923 flops and two of
-924 (chains 3 and 7).
+Rule SRAM 6 faces west like the east rule column but stands beyond it, so
+the band of section 7.1 ends at the east rule column's west edge, and the
+M5 straps over the east rule column, the crossing channel and the east
+macro column keep the pitch of 5.4 um a net. The 7,386 SDFH flops form
+eight scan chains, six of 923 flops and two of 924 (chains 3 and 7).
 
 15.3 Crossings and path classes
 -------------------------------
@@ -2006,8 +2048,8 @@ register and the fragment rule behind control bit 3. Ports, pins, key and
 result formats, the latency of 14 cycles, the three cycles from rule data
 to winner and every stage's edge are ``pce_lp``'s. The row format, bit 82
 and the staging registers are specified in the interface specification,
-section 9. Releases 1.1 to 5.0 are built from the same checkout and stay
-unchanged.
+section 9. Adding the derivative left the builds of releases 1.1 to 5.0
+unchanged, byte for byte.
 
 16.1 Row format study
 ---------------------
@@ -2048,13 +2090,13 @@ both fields fit 600 of 600. No set is limited by a guard or tail length.
 The free entries that format C leaves, before and after the reserved
 copies, are given in the following table.
 
-======================================== ============ ============
-Set                                      Level 2 free Level 3 free
-======================================== ============ ============
-Source, 600 with the DR-1 set            58, then 52  44, then 36
-Destination, 600 with the DR-1 set       52, then 44  59, then 53
+======================================== ============= =============
+Set                                      Level 2 free  Level 3 free
+======================================== ============= =============
+Source, 600 with the DR-1 set            58, then 52   44, then 36
+Destination, 600 with the DR-1 set       52, then 44   59, then 53
 Ten /24s of 10.0.0.0/8, 20 hosts each    246, then 236 149, then 137
-======================================== ============ ============
+======================================== ============= =============
 
 Every fit is written into the ``pce_wt`` model by configuration packets,
 and every boundary address of every fitted prefix is looked up on it
@@ -2073,9 +2115,10 @@ package, and the wide-row logic is generated only above 64 bits. The
 wrapper is named by a text macro in each size package, because a generate
 branch around the trie SRAM instance would rename ``pce_lp``'s macros. The
 sources therefore compile in the description's order as one unit.
-``pce_lp``'s and ``pce_c28``'s synthesized netlists, routed netlists and
-final DEFs stay equal to releases 4.0 and 5.0, which ``make
-release40-unchanged`` and ``make release50-unchanged`` check.
+With the wide-row logic in place, ``pce_lp``'s and ``pce_c28``'s
+synthesized netlists, routed netlists and final DEFs kept the hashes of
+releases 4.0 and 5.0 (``make release40-unchanged`` and ``make
+release50-unchanged``, section 1).
 
 Each level's row logic holds its 64-bit staging register, which only writes
 to its own table load and clear, in the stage where the level reads. There
