@@ -131,6 +131,18 @@ HANDOFF_INPUTS   = flow/handoff.tcl flow/open_supply_pins.py $(wildcard $(CONSTR
 ifeq ($(GRADE),c16)
 FLOORPLAN_INPUTS += $(FLOORPLAN_SCRIPT)
 endif
+
+# The 1.1 GHz slice keeps 50 ps of setup slack through the match nets for
+# the fragment-rule revision, aiming 5 ps beyond it, by threshold swaps on
+# the routed design. The 1.2 GHz grade keeps it by the setup uncertainty of
+# its layout constraints.
+ifeq ($(GRADE),)
+FINAL_INPUTS += flow/match_reserve.tcl
+export PRE_FINAL_REPORT_TCL = $(CURDIR)/flow/match_reserve.tcl
+export MATCH_RESERVE        = 50
+export MATCH_RESERVE_MARGIN = 5
+export MATCH_SDC            = $(CURDIR)/$(CONSTRAINTS)/func.sdc
+endif
 ifeq ($(GRADE),lp)
 CTS_INPUTS += flow/lp/sram_gate_detach.tcl flow/lp/sram_gate_attach.tcl flow/lp/cts_repair.tcl
 ROUTE_INPUTS += flow/lp/path_classes.tcl
