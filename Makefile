@@ -25,6 +25,7 @@ FLOW_SETTINGS = flow/config.mk flow/g12/config.mk
 DESIGN_FILE   = design_g12.json
 SPARE_SET_FILE = flow/g12/spare_set.txt
 ECO_SETTINGS  = flow/g12/eco.mk
+PROVISION_MISSES = flow/g12/provision_misses.txt
 PLACE_HOOKS   = flow/g12/global_placement.tcl flow/column_sides.tcl
 else ifeq ($(GRADE),c16)
 LEVEL         = pce_c16
@@ -350,7 +351,8 @@ eco-provisions:
 	$(PYTHON) scripts/check_eco_provisions.py --netlist $(PROVISIONS_NETLIST) --package rtl/pce_pkg.sv \
 	  --liberty $(PROVISIONS_LIBERTY) --candidates $$(sed -n 's/.*CANDIDATES *= *\([0-9]*\).*/\1/p' rtl/pce_pkg.sv) \
 	  --macros fakeram7_64x256 fakeram_256x64 --def $(PROVISIONS_DEF) \
-	  --spare-set $(SPARE_SET_FILE) --scan-chains $(REPORTS)/scan_chains.txt | tee $(REPORTS)/eco_provisions.txt
+	  --spare-set $(SPARE_SET_FILE) --scan-chains $(REPORTS)/scan_chains.txt \
+  $(if $(PROVISION_MISSES),--listed-misses $(PROVISION_MISSES)) | tee $(REPORTS)/eco_provisions.txt
 
 # Four-state reset check of the outputs
 reset-x:

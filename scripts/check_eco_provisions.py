@@ -412,8 +412,30 @@ def verdict(item, failures, figures):
 # Spare checks
 # --------------------------------------------------------------------------
 
+def read_listed(path):
+    """Spare distances over their bound that are listed as misses, each
+    with the most it may reach: KIND TYPE CLUSTER MOST_UM REASON..."""
+    listed = {}
+    if not path:
+        return listed
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if len(words) < 5:
+            raise CheckError("%s:%d: expected kind, type, cluster, most um and a reason" % (path, number))
+        try:
+            listed[tuple(words[:3])] = float(words[3])
+        except ValueError:
+            raise CheckError("%s:%d: '%s' is not a distance" % (path, number, words[3]))
+    return listed
+
+
 def check_spares(args, instances, assigns, cells, drivers):
     rows, anchors = read_spare_set(args.spare_set)
+    listed = read_listed(args.listed_misses)
+    used = set()
+    misses = []
     chain_of = read_scan_chains(args.scan_chains)
     layout = read_layout(args.layout)
     print("layout: %d components, %d nets; spare set: %d rows, %d anchor lines; "
@@ -691,13 +713,22 @@ def check_spares(args, instances, assigns, cells, drivers):
             continue
         span, cluster = worst[key]
         print("  %-20s worst %6.2f um %-9s bound %4.1f um" % ("%s %s" % key, span, "(%s)" % cluster, bound))
-        if span > bound:
+        ceiling = listed.get(key + (cluster,))
+        if span > bound and ceiling is not None and span <= ceiling:
+            used.add(key + (cluster,))
+            misses.append("%s %s %.2f um from %s" % (key + (span, cluster)))
+            print("  %-20s listed miss: %.2f um from %s, over %.1f um, at most %.1f um listed" % (
+                "%s %s" % key, span, cluster, bound, ceiling))
+        elif span > bound:
             problems.append("%s %s: %.2f um from %s, over %.1f um" % (key + (span, cluster, bound)))
+    for entry in sorted(set(listed) - used):
+        problems.append("listed miss %s %s of %s no longer occurs as listed" % entry)
     for key, (span, cluster) in information.items():
         print("  %-20s worst %6.2f um %-9s from a match net's loads, for information" % (
             "%s %s" % key, span, "(%s)" % cluster))
-    failures += verdict("spare distances", problems, "%d origins, bounds %s" % (
-        len(origins), ", ".join("%s %.0f um" % item for item in DISTANCE_BOUNDS.items())))
+    failures += verdict("spare distances", problems, "%d origins, bounds %s%s" % (
+        len(origins), ", ".join("%s %.0f um" % item for item in DISTANCE_BOUNDS.items()),
+        "; listed misses: " + ", ".join(misses) if misses else ""))
     return failures
 
 
@@ -722,6 +753,7 @@ def main():
     parser.add_argument("--def", dest="layout", help="placed or routed layout")
     parser.add_argument("--spare-set")
     parser.add_argument("--scan-chains")
+    parser.add_argument("--listed-misses", help="spare distances listed as misses, with their reasons")
     args = parser.parse_args()
     spare_options = [args.layout, args.spare_set, args.scan_chains]
     if any(spare_options) and not all(spare_options):
