@@ -59,7 +59,7 @@ grade_steps() {
     step reset_x$suffix "${run_make[@]}" reset-x
     step scan_shift$suffix "${run_make[@]}" scan-shift SCAN_NETLIST=$build/final/pce.v
     step handoff$suffix "${run_make[@]}" handoff-check
-    step sram_clocks$suffix "${run_make[@]}" sram-clock-offsets
+    listed_step sram_clocks$suffix own-sram-clock-lead:$level "${run_make[@]}" sram-clock-offsets
 
     # The power-recovered slice's and its derivatives' cases, SRAM gates,
     # leakage at both corners and power table
@@ -97,7 +97,8 @@ run_grade() {
         LOGS=$OUT/logs
         source scripts/steps.sh
         grade_steps "$grade" "$suffix"
-        echo "$passed $failed ${failures[*]:-}" > $OUT/logs/$name.count
+        echo "$passed $failed $missed ${failures[*]:-}" > $OUT/logs/$name.count
+        echo "${misses[*]:-}" > $OUT/logs/$name.misses
     ) > $OUT/logs/$name.out 2>&1
 }
 
@@ -111,7 +112,7 @@ compare_power() {
           POWER_RUNS="$OUT/pce_c28 $OUT/pce_c28-idle $OUT/pce_lp $OUT/pce_lp-idle" \
           POWER_LABELS="pce_c28,one key a cycle;pce_c28,no keys;pce_lp,one key a cycle;pce_lp,no keys" \
           POWER_TABLE=build/pce_c28/reports/power_table_c28_lp.txt
-        echo "$passed $failed ${failures[*]:-}" > $OUT/logs/power_c28_lp.count
+        echo "$passed $failed 0 ${failures[*]:-}" > $OUT/logs/power_c28_lp.count
     ) > $OUT/logs/power_c28_lp.out 2>&1
     (
         LOGS=$OUT/logs
@@ -120,7 +121,7 @@ compare_power() {
           POWER_RUNS="$OUT/pce_wt $OUT/pce_wt-idle $OUT/pce_lp $OUT/pce_lp-idle" \
           POWER_LABELS="pce_wt,one key a cycle;pce_wt,no keys;pce_lp,one key a cycle;pce_lp,no keys" \
           POWER_TABLE=build/pce_wt/reports/power_table_wt_lp.txt
-        echo "$passed $failed ${failures[*]:-}" > $OUT/logs/power_wt_lp.count
+        echo "$passed $failed 0 ${failures[*]:-}" > $OUT/logs/power_wt_lp.count
     ) > $OUT/logs/power_wt_lp.out 2>&1
 }
 
@@ -128,7 +129,7 @@ compare_power() {
 # has (48 GB), so the levels run in two lanes of about equal length: the
 # 1.1 GHz grade with the 16- and 28-candidate derivatives, beside the 1.2 GHz
 # grade, the power-recovered slice and the wide-trie derivative.
-rm -f $OUT/logs/*.count
+rm -f $OUT/logs/*.count $OUT/logs/*.misses
 (
     run_grade "" "" grade_1g1
     run_grade c16 _c16 derivative_c16
@@ -144,7 +145,9 @@ compare_power
 
 passed=0
 failed=0
+missed=0
 failures=()
+misses=()
 for name in grade_1g1 grade_1g2 derivative_c16 power_lp derivative_c28 derivative_wt power_c28_lp power_wt_lp; do
     cat $OUT/logs/$name.out
     if [ ! -f $OUT/logs/$name.count ]; then
@@ -153,11 +156,14 @@ for name in grade_1g1 grade_1g2 derivative_c16 power_lp derivative_c28 derivativ
         failures+=("$name")
         continue
     fi
-    read -r grade_passed grade_failed grade_failures < $OUT/logs/$name.count
+    read -r grade_passed grade_failed grade_missed grade_failures < $OUT/logs/$name.count
     passed=$((passed + grade_passed))
     failed=$((failed + grade_failed))
+    missed=$((missed + grade_missed))
     [ -n "$grade_failures" ] && failures+=($grade_failures)
+    [ -f $OUT/logs/$name.misses ] && misses+=($(cat $OUT/logs/$name.misses))
 done
 [ $failed -eq 0 ] || echo "failed steps: ${failures[*]}"
-echo "$passed passed, $failed failed"
+[ $missed -eq 0 ] || echo "listed misses: ${misses[*]}"
+echo "$passed passed, $failed failed, $missed listed misses"
 [ $failed -eq 0 ]

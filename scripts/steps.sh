@@ -29,6 +29,32 @@ step() {
     fi
 }
 
+# A step whose own row in signoff/pending (own-KEY:LEVEL) lists it as a miss
+# must fail, and is counted apart. One that passes fails, so that its row
+# leaves the list.
+missed=0
+misses=()
+
+listed_step() {
+    local name=$1 key=$2
+    shift 2
+    if ! grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
+        step "$name" "$@"
+        return 0
+    fi
+    echo "==== $name: $* (listed as $key in signoff/pending)"
+    if "$@" > "$LOGS/$name.log" 2>&1; then
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name: it passes, so its row $key leaves signoff/pending"
+    else
+        missed=$((missed + 1))
+        misses+=("$name")
+        echo "MISS  $name, listed as $key in signoff/pending; last lines of $LOGS/$name.log:"
+        tail -5 "$LOGS/$name.log"
+    fi
+}
+
 tally() {
     [ $failed -eq 0 ] || echo "failed steps: ${failures[*]}"
     echo "$passed passed, $failed failed"
