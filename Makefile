@@ -71,6 +71,8 @@ PERIOD_PS := $(shell sed -n 's/^set clock_period \([0-9]*\).*/\1/p' $(CONSTRAINT
 # slice and its derivatives are held to it.
 ifneq ($(filter $(GRADE),lp c28 wt),)
 export OFFSETS_MIN_LEAD = 33
+else
+unexport OFFSETS_MIN_LEAD
 endif
 
 BUILD   = build/$(LEVEL)
@@ -143,6 +145,8 @@ export PRE_FINAL_REPORT_TCL = $(CURDIR)/flow/match_reserve.tcl
 export MATCH_RESERVE        = 50
 export MATCH_RESERVE_MARGIN = 5
 export MATCH_SDC            = $(CURDIR)/$(CONSTRAINTS)/func.sdc
+else
+unexport PRE_FINAL_REPORT_TCL MATCH_RESERVE MATCH_RESERVE_MARGIN MATCH_SDC
 endif
 ifeq ($(GRADE),lp)
 CTS_INPUTS += flow/lp/sram_gate_detach.tcl flow/lp/sram_gate_attach.tcl flow/lp/cts_repair.tcl
