@@ -13,14 +13,14 @@ Cootehill-PCE is the ACL classification slice of the switch. The chip
 carries 16 instances, one per pipeline, each between its parser on the west
 and its action block on the east. The slice is one hardened ASAP7 block,
 ``pce``, with a die of 240.84 x 162.00 um around a core of 236.52 x
-157.68 um. It holds 27,534 standard cells, 703 spare cells among them,
-and 13 SRAM macros. The fragment rule revision, ``pce_eco``, has the same
-outline, pins, clock tree, placement, scan chains and power grid, and
+157.68 um. It holds 29,160 standard cells (run R27), 703 spare cells among
+them, and 13 SRAM macros. The fragment rule revision, ``pce_eco``, has the
+same outline, pins, clock tree, placement, scan chains and power grid, and
 replaces ``pce`` at the chip level. The 1.2 GHz grade, ``pce_g12``, and
 its revision, ``pce_g12_eco``, fill the same slot for the faster part
 (section 9). The 16-candidate derivative ``pce_c16``, the power-recovered
-slice ``pce_lp`` and the 28-candidate derivative ``pce_c28`` are described
-in sections 10 to 12.
+slice ``pce_lp``, the 28-candidate derivative ``pce_c28`` and the
+wide-trie derivative ``pce_wt`` are described in sections 10 to 13.
 
 Behaviour at the ports is specified in the Cootehill-PCE interface
 specification, and the design, floorplan and budgets in the Cootehill-PCE
@@ -91,7 +91,7 @@ registers with that mean arrival, not with the ``clk`` pin. The Liberty
 views carry the insertion delay of the block's own tree and no source
 latency.
 
-The clock figures of run R14 on the routed base are given in the following
+The clock figures of run R27 on the routed base are given in the following
 table. The arrivals and offsets from the mean come from the sign-off
 command's clock check (port registers in the functional mode, all registers
 in shift mode), the register skew from the flow's final report, and the
@@ -103,11 +103,11 @@ at most.
 ================================== ============ ============ ============
 Figure                             SS           TT           FF
 ================================== ============ ============ ============
-Mean insertion delay, registers    226.6 ps     170.5 ps     139.3 ps
-Register skew                      49.2 ps                   25.4 ps
-Port registers from the mean       13.0 ps      10.0 ps      8.5 ps
-All registers from the mean        26.8 ps      15.7 ps      13.0 ps
-SRAM clocks ahead of the registers 39.1 ps                   25.5 ps
+Mean insertion delay, registers    228.5 ps     171.4 ps     139.7 ps
+Register skew                      61.7 ps                   46.7 ps
+Port registers from the mean       28.8 ps      24.3 ps      21.6 ps
+All registers from the mean        39.1 ps      33.0 ps      29.9 ps
+SRAM clocks ahead of the registers 27.2 ps                   17.9 ps
 (average, estimate)
 ================================== ============ ============ ============
 
@@ -171,14 +171,14 @@ The block has 8 scan chains of SDFH flops from ``scan_in[7:0]`` to
 ``scan_out[7:0]``, shifted at 100 MHz with ``scan_en`` high. Chain i runs
 from ``scan_in[i]`` to ``scan_out[i]``, and each chain begins and ends near
 the south edge. The 6,896 flops of the design and its two spare flops form
-six chains of 862 and two of 863 (chains 3 and 7), so one load takes 863
-shift cycles. ``pce_eco`` makes one of the spare flops its fragment-rule
-bit without changing any chain, so both revisions have the same chains and
-the same load length. The order of each chain, from its input to its
-output, is in ``pce_scan_chains.txt`` in each revision's hand-off folder. SDFH has an
-inverting output, so the chip's test controller must take each chain's
-inversions from that order and the netlist.
-``scan_en`` must be 0 in functional mode.
+six chains of 862 and two of 863 (chains 3 and 7, run R27), so one load
+takes 863 shift cycles. ``pce_eco`` makes one of the spare flops its
+fragment-rule bit without changing any chain, so both revisions have the
+same chains and the same load length. The order of each chain, from its
+input to its output, is in ``pce_scan_chains.txt`` in each revision's
+hand-off folder. SDFH has an inverting output, so the chip's test
+controller must take each chain's inversions from that order and the
+netlist. ``scan_en`` must be 0 in functional mode.
 
 7 Power
 =======
@@ -206,25 +206,25 @@ chip's redistribution above the feed points is the chip's share and comes
 on top of the block's.
 
 The power and drop measured at TT are given in the following table. The
-figures come from run R14, over the stretch of one key a cycle after the
+figures come from run R27, over the stretch of one key a cycle after the
 table load and over the idle stretch of the idle run. The SRAM power is
 the macros' Liberty power plus the specification's estimates of 3.0 mW a
 rule SRAM and 1.5 mW for each other SRAM, so SRAM power, total power and
 drop are estimates. The spare cells add leakage only, and ``pce_eco`` draws
-0.13 mW more at one key a cycle.
+0.12 mW more at one key a cycle.
 
 ================================== =================== ===================
 Figure                             One key a cycle     No keys
 ================================== =================== ===================
-Standard-cell power                16.23 mW            0.96 mW (5.9%)
-SRAM power (estimate)              69.45 mW            68.65 mW
-Total power (estimate)             85.68 mW            69.61 mW
-Static drop, VDD (estimate)        9.02 mV (1.29%)
-Static drop, VSS (estimate)        12.01 mV (1.72%)
+Standard-cell power                16.41 mW            0.88 mW (5.4%)
+SRAM power (estimate)              69.42 mW            68.65 mW
+Total power (estimate)             85.83 mW            69.53 mW
+Static drop, VDD (estimate)        11.2 mV (1.60%)
+Static drop, VSS (estimate)        12.9 mV (1.85%)
 ================================== =================== ===================
 
 With the clock running and no keys, standard-cell power must be at most 15%
-of that at one key a cycle, and it is 5.9%.
+of that at one key a cycle, and it is 5.4%.
 
 8 Hand-off views
 ================
@@ -309,24 +309,24 @@ Ports                         Functional, 833 ps Shift, 10 ns
 timing models are written from the grade's layout constraints at 833 ps.
 Those constraints add setup uncertainty at two groups of inner registers,
 to keep a reserve for the metal-only revision, which changes no arc at the
-ports. The registers on port paths receive the clock within 18.8 ps of the
-mean at SS in run R16 (at most 41.65 ps).
+ports. The registers on port paths receive the clock within 18.7 ps of the
+mean at SS in run R27 (at most 41.65 ps).
 
 The grade draws more power at its faster clock, and the SRAM estimates
 scale with it (3.3 mW a rule SRAM and 1.65 mW for each other SRAM). The
-figures of run R16 at TT are given in the following table. SRAM power,
+figures of run R27 at TT are given in the following table. SRAM power,
 total power and drop are estimates.
 
 ================================== =================== ===================
 Figure                             ``pce_g12``         ``pce_g12_eco``
 ================================== =================== ===================
-Standard-cell power, one key       17.80 mW            17.93 mW
+Standard-cell power, one key       17.76 mW            17.90 mW
 a cycle
-Standard-cell power, no keys       1.12 mW (6.3%)      1.12 mW (6.2%)
-SRAM power (estimate)              75.82 mW            75.83 mW
-Total power (estimate)             93.63 mW            93.76 mW
-Static drop, VDD (estimate)        11.7 mV (1.67%)     11.9 mV (1.69%)
-Static drop, VSS (estimate)        13.4 mV (1.91%)     13.4 mV (1.92%)
+Standard-cell power, no keys       1.05 mW (5.9%)      1.05 mW (5.9%)
+SRAM power (estimate)              75.82 mW            75.82 mW
+Total power (estimate)             93.57 mW            93.72 mW
+Static drop, VDD (estimate)        10.1 mV (1.45%)     10.2 mV (1.46%)
+Static drop, VSS (estimate)        12.9 mV (1.85%)     13.1 mV (1.88%)
 ================================== =================== ===================
 
 The grade's scan chains hold the same 6,898 flops in chains of 862 and 863,
@@ -361,22 +361,22 @@ spare cells: a later change of the rule is a new base-layer revision.
 the files of section 8. Its scan chains hold 6,298 flops in chains of 787
 and 788. The feed points follow the chip's 40 um bump grid over the
 derivative's core, 20 for VDD and 15 for VSS, and are listed in
-``signoff/pce_c16.toml``. The figures of run R18 at TT are given in the
+``signoff/pce_c16.toml``. The figures of run R27 at TT are given in the
 following table. SRAM power, total power and drop are estimates.
 
 ================================== ===================
 Figure                             ``pce_c16``
 ================================== ===================
-Standard-cell power, one key       13.57 mW
+Standard-cell power, one key       13.47 mW
 a cycle
-Standard-cell power, no keys       0.88 mW (6.5%)
-SRAM power (estimate)              56.97 mW
-Total power (estimate)             70.54 mW
-Static drop, VDD (estimate)        8.7 mV (1.25%)
-Static drop, VSS (estimate)        10.3 mV (1.47%)
+Standard-cell power, no keys       0.87 mW (6.5%)
+SRAM power (estimate)              56.96 mW
+Total power (estimate)             70.44 mW
+Static drop, VDD (estimate)        10.9 mV (1.56%)
+Static drop, VSS (estimate)        11.8 mV (1.68%)
 ================================== ===================
 
-The registers on port paths receive the clock within 17.5 ps of the mean
+The registers on port paths receive the clock within 19.6 ps of the mean
 at SS (at most 45.45 ps).
 
 11 The power-recovered slice
@@ -396,27 +396,27 @@ cells, so a later change of the rule is a new base-layer revision.
 
 ``make lp-handoff`` builds its views into ``build/pce_lp/handoff/``, with
 the files of section 8. Its scan chains hold 6,965 flops in chains of 870
-and 871. The chip's power for its 16 slices, from the figures of runs R14
-and L6 at TT, is given in the following table. SRAM power is the macros'
+and 871. The chip's power for its 16 slices, from the figures of run R27
+at TT, is given in the following table. SRAM power is the macros'
 Liberty power plus the specification's estimates, so the totals are
 estimates.
 
 ================================== =========== =========== =========== ===========
 Figure                             ``pce``     16 slices   ``pce_lp``  16 slices
 ================================== =========== =========== =========== ===========
-One key a cycle, standard cells    16.23 mW    259.7 mW    13.91 mW    222.6 mW
-One key a cycle, total (estimate)  85.68 mW    1,370.8 mW  78.33 mW    1,253.3 mW
-No keys, standard cells            0.96 mW     15.4 mW     0.85 mW     13.6 mW
-No keys, total (estimate)          69.61 mW    1,113.7 mW  31.03 mW    496.4 mW
-Static drop, VDD (estimate)        1.29%                   1.59%
-Static drop, VSS (estimate)        1.72%                   1.78%
+One key a cycle, standard cells    16.41 mW    262.5 mW    13.85 mW    221.7 mW
+One key a cycle, total (estimate)  85.83 mW    1,373.3 mW  78.27 mW    1,252.3 mW
+No keys, standard cells            0.88 mW     14.1 mW     0.86 mW     13.8 mW
+No keys, total (estimate)          69.53 mW    1,112.5 mW  31.04 mW    496.6 mW
+Static drop, VDD (estimate)        1.60%                   1.49%
+Static drop, VSS (estimate)        1.85%                   2.22%
 ================================== =========== =========== =========== ===========
 
 An idle pipeline's slice of ``pce_lp`` still draws the specification's
 28.5 mW of SRAM estimates, which are fixed figures, and 1.68 mW of SRAM
 leakage. The clock input carries one more buffer, the SRAM clock spine
 beside the root (specification, section 14.3), so its capacitance in the
-slow view is 19.53 fF against ``pce``'s 17.14 fF.
+slow view is 21.59 fF against ``pce``'s 17.77 fF (run R27).
 
 12 The 28-candidate derivative
 ==============================
@@ -447,48 +447,48 @@ the files of section 8. Its scan chains hold 7,386 flops in chains of 923
 and 924. The feed points follow the chip's 40 um bump grid over the
 derivative's core, 24 for VDD and 24 for VSS, and are listed in
 ``signoff/pce_c28.toml``. The power and drop of a slice and of the chip's
-16 slices at TT, from runs L6 and C3, are given in the following table.
+16 slices at TT, from run R27, are given in the following table.
 SRAM power includes the specification's estimates of 3.0 mW a rule SRAM
 and 1.5 mW for each other SRAM, so the totals and the drop are estimates.
 
 ================================== =========== =========== =========== ===========
 Figure                             ``pce_lp``  16 slices   ``pce_c28`` 16 slices
 ================================== =========== =========== =========== ===========
-One key a cycle, standard cells    13.91 mW    222.6 mW    15.93 mW    254.8 mW
-One key a cycle, total (estimate)  78.33 mW    1,253.3 mW  86.53 mW    1,384.5 mW
-No keys, standard cells            0.85 mW     13.6 mW     0.99 mW     15.8 mW
-No keys, total (estimate)          31.03 mW    496.4 mW    34.29 mW    548.7 mW
-Static drop, VDD (estimate)        1.59%                   2.22%
-Static drop, VSS (estimate)        1.78%                   2.75%
+One key a cycle, standard cells    13.85 mW    221.7 mW    15.78 mW    252.5 mW
+One key a cycle, total (estimate)  78.27 mW    1,252.3 mW  86.33 mW    1,381.2 mW
+No keys, standard cells            0.86 mW     13.8 mW     0.91 mW     14.6 mW
+No keys, total (estimate)          31.04 mW    496.6 mW    34.22 mW    547.5 mW
+Static drop, VDD (estimate)        1.49%                   2.64%
+Static drop, VSS (estimate)        2.22%                   2.01%
 ================================== =========== =========== =========== ===========
 
-With no keys the standard cells draw 6.2% of their power at one key a
+With no keys the standard cells draw 5.8% of their power at one key a
 cycle, against the limit of 15%, and the total stays within the
 specification's 38.0 mW. An idle slice still draws the 31.5 mW of SRAM
 estimates, which are fixed figures, and 1.80 mW of SRAM leakage.
 
-The static drop of run C3 is 19.3 mV (2.75%) on VSS and 15.5 mV (2.22%) on
-VDD, both at the read registers of rule SRAM 6, as sign-off measures it at
-TT, where 3% of 0.70 V is 21.0 mV. The VSS figure is 0.4 mV above the
-18.9 mV (3% of 0.63 V) that section 7 gives as the block's design figure,
-so on VSS the derivative leaves the chip nothing of that budget. Drops in
-a hierarchy add, and against the 21.0 mV at TT the chip's share above the
-feed points is 1.7 mV on VSS and 5.5 mV on VDD, much less than ``pce`` and
+The static drop of run R27 is 18.5 mV (2.64%) on VDD and 14.1 mV (2.01%) on
+VSS, both at the clock tree's root buffer, as sign-off measures it at TT,
+where 3% of 0.70 V is 21.0 mV. Both lie within the 18.9 mV (3% of 0.63 V)
+that section 7 gives as the block's design figure, which leaves the chip
+0.4 mV on VDD and 4.8 mV on VSS of that figure. Drops in a hierarchy add,
+and against the 21.0 mV at TT the chip's share above the feed points is
+2.5 mV on VDD and 6.9 mV on VSS. On VDD that is much less than ``pce`` and
 ``pce_lp`` leave. These figures rest on the SRAM estimates.
 
-The clock figures of run C3 are given in the following table, from the
+The clock figures of run R27 are given in the following table, from the
 sign-off command's clock check (port registers in the functional mode).
 
 ================================== ============ ============ ============
 Figure                             SS           TT           FF
 ================================== ============ ============ ============
-Mean insertion delay, registers    274.6 ps     205.7 ps     168.3 ps
-Port registers from the mean       17.1 ps      17.6 ps      17.7 ps
+Mean insertion delay, registers    260.6 ps     194.5 ps     159.0 ps
+Port registers from the mean       15.9 ps      10.1 ps      7.1 ps
 ================================== ============ ============ ============
 
-The 271 registers on port paths receive the clock within 17.7 ps of the
+The 269 registers on port paths receive the clock within 15.9 ps of the
 mean at every corner, against the specification's 45.45 ps. The worst hold
-slack at FF is +13.8 ps on an inner scan hop, after the 8 ps of hold
+slack at FF is +10.4 ps on an inner scan hop, after the 8 ps of hold
 uncertainty. The repair after routing keeps 10 ps of hold margin in the
 derivative, because sign-off read 2 ps less hold than the flow on the key
 inputs at FF (run C2). Skew between the chip's tree and the block's port
@@ -531,7 +531,7 @@ the files of section 8. Its scan chains hold 7,378 flops in chains of 922
 and 923. The feed points follow the chip's 40 um bump grid over the
 derivative's core, 28 for VDD and 24 for VSS, and are listed in
 ``signoff/pce_wt.toml``. The power and drop of a slice and of the chip's
-16 slices at TT, from runs L6 and W3, are given in the following table.
+16 slices at TT, from run R27, are given in the following table.
 SRAM power includes the specification's estimates (3.0 mW a rule SRAM,
 2.0 mW a 256 x 128 SRAM and 1.5 mW for the action SRAM), so the totals
 and the drop are estimates.
@@ -539,33 +539,33 @@ and the drop are estimates.
 ================================== =========== =========== =========== ===========
 Figure                             ``pce_lp``  16 slices   ``pce_wt``  16 slices
 ================================== =========== =========== =========== ===========
-One key a cycle, standard cells    13.91 mW    222.6 mW    14.98 mW    239.7 mW
-One key a cycle, total (estimate)  78.33 mW    1,253.3 mW  82.43 mW    1,318.9 mW
-No keys, standard cells            0.85 mW     13.6 mW     0.80 mW     12.7 mW
-No keys, total (estimate)          31.03 mW    496.4 mW    33.97 mW    543.5 mW
-Static drop, VDD (estimate)        1.59%                   0.97%
-Static drop, VSS (estimate)        1.78%                   1.06%
+One key a cycle, standard cells    13.85 mW    221.7 mW    15.22 mW    243.4 mW
+One key a cycle, total (estimate)  78.27 mW    1,252.3 mW  82.70 mW    1,323.1 mW
+No keys, standard cells            0.86 mW     13.8 mW     0.94 mW     15.1 mW
+No keys, total (estimate)          31.04 mW    496.6 mW    34.12 mW    545.9 mW
+Static drop, VDD (estimate)        1.49%                   1.41%
+Static drop, VSS (estimate)        2.22%                   1.40%
 ================================== =========== =========== =========== ===========
 
-With no keys the standard cells draw 5.3% of their power at one key a
+With no keys the standard cells draw 6.2% of their power at one key a
 cycle, against the limit of 15%, and the total stays within the
-specification's 38.0 mW. The static drop of run W3 is 7.45 mV on VSS and
-6.82 mV on VDD, which leaves the chip 11.4 mV and 12.1 mV of the 18.9 mV
+specification's 38.0 mW. The static drop of run R27 is 9.8 mV on VSS and
+9.9 mV on VDD, which leaves the chip 9.1 mV and 9.0 mV of the 18.9 mV
 design figure of section 7.
 
-The clock figures of run W3 are given in the following table, from the
+The clock figures of run R27 are given in the following table, from the
 sign-off command's clock check (port registers in the functional mode).
 
 ================================== ============ ============ ============
 Figure                             SS           TT           FF
 ================================== ============ ============ ============
-Mean insertion delay, registers    238.0 ps     177.0 ps     143.9 ps
-Port registers from the mean       12.2 ps      9.1 ps       8.8 ps
+Mean insertion delay, registers    243.9 ps     182.3 ps     148.5 ps
+Port registers from the mean       12.3 ps      10.6 ps      9.5 ps
 ================================== ============ ============ ============
 
-The 270 registers on port paths receive the clock within 12.2 ps of the
+The 271 registers on port paths receive the clock within 12.3 ps of the
 mean at every corner, against the specification's 45.45 ps. The worst hold
-slack at FF is +8.3 ps on an inner scan hop, after the 8 ps of hold
+slack at FF is +10.5 ps on an inner scan hop, after the 8 ps of hold
 uncertainty. Skew between the chip's tree and the block's port registers
 must still fit within the 8 ps of hold uncertainty, as for ``pce``.
 
@@ -580,42 +580,44 @@ sign-off pass for all six (run R20), and ``make release`` on a clean
 checkout of commit b3ffc76 gave the same at the release bars (run R21).
 The 1.1, 2.0 and 3.0 levels are byte-equal to those releases, which runs
 R14 and R15 (1.1), R16 and R17 (2.0) and R18 and R19 (3.0) signed off.
-The figures of these notes come from R14 for the 1.1 GHz grade, from R16
-for the 1.2 GHz grade, from R18 for the derivative and from L6 and R20 for
-``pce_lp``, unless they name another run. The outline, the pins, the pin
-order and the power grid of ``pce_lp`` and of the four levels of 1.1 and
-2.0 are those of release 1.0, and their ``CANDIDATES`` is 24. The
-derivative has its own outline and 16 candidates (section 10). SRAM
-timing, SRAM power and the drop rest on typical-only SRAM views and are
-estimates. Release 1.0 is rebuilt from commit 2d379ae.
+The outline, the pins, the pin order and the power grid of ``pce_lp`` and
+of the four levels of 1.1 and 2.0 are those of release 1.0, and their
+``CANDIDATES`` is 24. The derivative has its own outline and 16
+candidates (section 10). SRAM timing, SRAM power and the drop rest on
+typical-only SRAM views and are estimates. Release 1.0 is rebuilt from
+commit 2d379ae.
 
 Release 5.0 adds the 28-candidate derivative ``pce_c28`` (section 12), and
 holds seven levels. ``make signoff RECORD=1`` on a clean checkout of commit
 1704934 gave a sign-off pass for all seven (run R22), and ``make release``
 on a clean checkout of commit f68296f gave the same at the release bars
-(run R23). The figures of ``pce_c28`` in these notes come from run C3, the
-layout that R22 built again byte for byte and signed off. The 4.0 level is
-byte-equal to release 4.0, which R20 and R21 signed off.
+(run R23). The 4.0 level is byte-equal to release 4.0, which R20 and R21
+signed off.
 
 Release 6.0 adds the wide-trie derivative ``pce_wt`` (section 13), and
 holds eight levels. ``make signoff RECORD=1`` on a clean checkout of commit
 bd56ac2 gave a sign-off pass for all eight (run R24), and ``make
 release`` on a clean checkout of commit 424a27d gave the same at the
-release bars (run R25). The figures of
-``pce_wt`` in these notes come from run W3, the layout that R24 built
-again byte for byte and signed off. The levels of releases 1.1 to 5.0 are
-byte-equal to those releases.
+release bars (run R25). The levels of releases 1.1 to 5.0 are byte-equal
+to those releases.
 
 The sources after commit f90f333 change every level. The result register's
 clock gate is closed while reset acts, so ``res_data`` keeps the last
 result presented through a reset (section 4). The M5 straps of
-``pce_c28`` keep their pitch of 5.4 um east of the comparator band, and
-the spares of ``pce_eco`` are assigned as the Cootehill-PCE
-specification, section 10.2, describes. None of this changes a die, pin,
-format or latency. The layouts of these sources are therefore not
-byte-equal to any release. The releases are built from a checkout of
-commit f90f333, where ``make release11-unchanged`` to ``make
-release50-unchanged`` check releases 1.1 to 5.0 against their hashes.
+``pce_c28`` keep their pitch of 5.4 um east of the comparator band, the
+routed ``pce`` keeps its match-net reserve by threshold swaps, and the
+spares of ``pce_eco`` are assigned as sections 8.4 and 10.2 of the
+Cootehill-PCE specification describe. None of this changes a die, pin, format
+or latency. The layouts of these sources are therefore not byte-equal to
+any release. The releases are built from a checkout of commit f90f333,
+where ``make release11-unchanged`` to ``make release50-unchanged`` check
+releases 1.1 to 5.0 against their hashes.
+
+``make signoff RECORD=1`` on a clean checkout of commit 7c5f9f3 (run R27)
+built every level from these sources, and the figures of these notes come
+from it unless they name another run. The sign-off command passed on all
+eight levels in that run. The SRAM clock leads of ``pce_c28`` and
+``pce_wt`` stand as listed misses, given in the list below.
 
 The base carries 703 spare cells and 100 tie cells for the fragment rule,
 placed beside the comparators (Cootehill-PCE specification, section 10.1).
@@ -637,10 +639,15 @@ The following are still open and can change what the chip sees:
   confirms it.
 - The LEF with its supply straps open on M9 (section 8) has not been
   tried with the chip's grid tools.
-- The static drop of ``pce_c28`` on VSS is above the block's design figure
-  of section 7 and leaves the chip 1.7 mV at TT (section 12).
+- The static drop of ``pce_c28`` on VDD, 18.5 mV in run R27, leaves the
+  chip 0.4 mV of the block's design figure of section 7 and 2.5 mV at TT
+  (section 12).
 - ``pce_wt``'s source trie holds 599 of the 600-prefix test set with room
-  kept for a hitless change (Cootehill-PCE specification, section
-  16.1), and two of its rule SRAMs come 33.4 and 34.8 ps early at FF, close
-  to the 33 ps that hold at their inputs needs, below which the SRAM clock
-  lead step fails.
+  kept for a hitless change (Cootehill-PCE specification, section 16.1).
+- Four SRAMs of ``pce_wt`` (rule SRAMs 0, 3 and 4 and the action SRAM) and
+  two of ``pce_c28`` (the action SRAM and rule SRAM 6) come 23.0 to 30.6 ps
+  early at FF in run R27, less than the 33 ps that the SRAM clock lead step
+  asks. All six hang on the SRAM clock spine and stand as listed misses of
+  the sign-off. The flow's hold repair makes up the rest at their inputs,
+  and hold passes at every corner (Cootehill-PCE specification, sections
+  15.5 and 16.6).

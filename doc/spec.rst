@@ -24,11 +24,11 @@ winner. Configuration packets on the key bus write the tables in-band, and
 tables change without stopping lookups by the update and replace bits of the
 same paper (section 3.2).
 
-The slice is one hardened level, ``pce``, in ASAP7, with 21,648 standard
-cells after synthesis, 27,534 after placement and routing (703 spare cells
-among them), and 13 SRAM macros. A second revision, ``pce_eco``, adds the
-fragment rule of section 10 as a metal-only change on the routed ``pce``
-database, wired from its spare cells. Ports, packet and table
+The slice is one hardened level, ``pce``, in ASAP7, with 21,470 standard
+cells after synthesis, 29,160 after placement and routing (703 spare cells
+among them), and 13 SRAM macros (run R27). A second revision, ``pce_eco``,
+adds the fragment rule of section 10 as a metal-only change on the routed
+``pce`` database, wired from its spare cells. Ports, packet and table
 formats, ordering and reset behaviour at the ports are specified in the
 Cootehill-PCE interface specification.
 
@@ -62,37 +62,37 @@ commit f90f333 and not in CI or in ``make signoff``.
 
 The targets of the block are given in the following table, each with the
 figure that the design was planned for and the figure measured on the
-routed design. The measured figures come from run R14 (``make signoff`` on
-a clean checkout of commit fc95bf0), unless the row names another source.
+routed design. The measured figures come from run R27 (``make signoff`` on
+a clean checkout of commit 7c5f9f3), unless the row names another source.
 Figures that rest on the typical-only SRAM views are marked as estimates.
 
 ================================ ================================ =================== ==================================
 Target                           Limit                            Planned             Measured
 ================================ ================================ =================== ==================================
-Core clock                       909 ps at SS, 0.63 V, 100 C,     909 ps              met, worst setup slack +56.8 ps
+Core clock                       909 ps at SS, 0.63 V, 100 C,     909 ps              met, worst setup slack +48.3 ps
                                  5% OCV
 Clock uncertainty                27 ps setup, 8 ps hold           as limit            applied in both modes
-Hold corners                     SS and FF                        SS, TT and FF       worst hold slack +34.0 ps at SS,
-                                                                                      +19.7 ps at TT, +8.1 ps at FF
-Scan shift clock                 10 ns (100 MHz)                  10 ns               met, worst setup slack +4.63 ns
+Hold corners                     SS and FF                        SS, TT and FF       worst hold slack +27.7 ps at SS,
+                                                                                      +15.6 ps at TT, +8.9 ps at FF
+Scan shift clock                 10 ns (100 MHz)                  10 ns               met, worst setup slack +4.58 ns
 Throughput                       1,000 results per 1,000 cycles   one lookup a cycle  1,000 results per 1,000 cycles
 Key accepted to result valid     at most 16 cycles                14 cycles           14 cycles
 Rule data to winner registered   at most 3 cycles                 3 cycles            3 cycles, edges 9 to 12 of the RTL
 Key input delay                  410 ps outside the block         as limit            met
 Result output delay              455 ps outside the block         as limit            met
-SLVT cells                       at most 28% of cells             under 28%           4.5% (own check on the final DEF)
+SLVT cells                       at most 28% of cells             under 28%           3.8% (own check on the final DEF)
 Starting utilization             50%, outline 3:2 east-west       250 x 165 um core   49.1% (section 6.1), 236.52 x
                                                                                       157.68 um core
 Die area                         38,600 to 39,400 um2             39,016 um2          39,016 um2 (240.84 x 162.00 um)
-Synthesized size                 44,000 cells, which sign-off     21,648 cells        21,639 cells without buffers and
-                                 allows 1.5 times                                     ties (sign-off), 21,648 in all
+Synthesized size                 44,000 cells, which sign-off     21,648 cells        21,461 cells without buffers and
+                                 allows 1.5 times                                     ties (sign-off), 21,470 in all
 Signal layers                    M1 to M7, M8 and M9 power only   M2 to M7            M2 to M7, no signal wire on M8
                                                                                       or M9
-Static IR drop                   3% of the supply on each rail    18.9 mV             1.72% (12.0 mV) on VSS and
-                                                                                      1.29% (9.0 mV) on VDD at TT
+Static IR drop                   3% of the supply on each rail    18.9 mV             1.85% (12.9 mV) on VSS and
+                                                                                      1.60% (11.2 mV) on VDD at TT
                                                                                       (estimate)
-Idle standard-cell power         15% of power at one key a cycle  under 15%           5.9% (section 9)
-ECO cells added or moved         at most 400                      none, metal only    0 added, 0 moved (run R14)
+Idle standard-cell power         15% of power at one key a cycle  under 15%           5.4% (section 9)
+ECO cells added or moved         at most 400                      none, metal only    0 added, 0 moved
 ================================ ================================ =================== ==================================
 
 2 Units and pipeline
@@ -376,7 +376,7 @@ integrated clock gate (``pce_clock_gate``) whose test enable is
 ``scan_en``. A stage's enable is the slot valid of the stage before it,
 taken from that stage's register. The groups, their gates and enables are
 given in the following table. The flop counts by group are estimates. The
-synthesized netlist holds 6,883 flops in all.
+synthesized netlist of run R27 holds 6,896 flops in all.
 
 =============================== ====== ================================== =====================================
 Register group                  Flops  Gate                               Enable
@@ -422,8 +422,8 @@ its dropped result would be loaded (DR-39).
 
 The key register's gate takes ``key_valid`` straight from the port. It is
 placed beside the key pins on a short branch of the tree, and its budget is
-given in section 8.2. In the routed design it lies 4.5 um from the nearest
-key pin, and no gate lies more than 17.0 um from its registers.
+given in section 8.2. In the routed design of run R27 it lies 7.2 um from
+the nearest key pin, and no gate lies more than 21.5 um from its registers.
 
 4.3 Reset
 ---------
@@ -460,10 +460,10 @@ with an equal share of the flops, and runs north and back south so that both
 its ends lie near the south edge.
 
 The 6,896 flops of the design and the two spare flops of section 10.1 form
-six chains of 862 and two of 863, and one load takes 863 shift cycles,
-8.63 us at the 10 ns shift clock. ``scan_en`` drives the test enable of all
-clock gates and gets a buffer tree. The revision's new bit is one of the
-spare flops, so its chains are those of the base.
+six chains of 862 and two of 863 (run R27), and one load takes 863 shift
+cycles, 8.63 us at the 10 ns shift clock. ``scan_en`` drives the test
+enable of all clock gates and gets a buffer tree. The revision's new bit is
+one of the spare flops, so its chains are those of the base.
 
 6 Floorplan
 ===========
@@ -553,10 +553,10 @@ there only when the placer must put them there. The band's cell density is
 capped at 50% in global placement, below the placer's target density of
 62%, so that the placer cannot pack cells against the SRAM pin edges. The
 legalizer treats a blockage with a density cap as closed, so the cap is
-removed once global placement is done. The band's regions hold 1,480 um2 of
-cells at floorplan in 5,383 um2 (27%), which leaves room for hold buffers on
-the SRAM inputs and for the spare clusters of section 10.1 (68 um2 with
-their ties) beside the comparators.
+removed once global placement is done. In run R27 the band's regions hold
+1,470 um2 of cells at floorplan in 5,383 um2 (27%), which leaves room for
+hold buffers on the SRAM inputs and for the spare clusters of section 10.1
+(68 um2 with their ties) beside the comparators.
 
 6.4 Pins
 --------
@@ -635,17 +635,17 @@ designed for 18.9 mV, which is 3% of the 0.63 V supply at SS. Sign-off
 measures static drop at the typical corner by default, where 3% of 0.70 V is
 21.0 mV, so the design figure is the stricter one. The loads are given in
 the following table, as planned and as measured at TT over the workload
-window by run R14. The planned SRAM figures are
+window by run R27. The planned SRAM figures are
 the estimates of the requirements. The measured SRAM figure is the macros'
 Liberty power plus those estimates, and it is an estimate as well.
 
 ============================== ======================= =======================
 Load                           Planned                 Measured
 ============================== ======================= =======================
-13 SRAMs                       28.5 mW                 69.5 mW (estimate)
-Standard cells                 15.0 mW (allowance)     16.2 mW
-Total                          43.5 mW                 85.7 mW (estimate)
-Total current                  69.0 mA at 0.63 V       122 mA at 0.70 V
+13 SRAMs                       28.5 mW                 69.4 mW (estimate)
+Standard cells                 15.0 mW (allowance)     16.4 mW
+Total                          43.5 mW                 85.8 mW (estimate)
+Total current                  69.0 mA at 0.63 V       123 mA at 0.70 V
                                                        (estimate)
 ============================== ======================= =======================
 
@@ -654,17 +654,18 @@ M7 down to M5, and 6.9 mV to the rails and the SRAM supply connections. Any
 drop above the M9 feed points, in the bumps and the chip's redistribution,
 is outside this budget.
 
-The measured drop is given in the following table. It is an estimate,
-because it rests on the SRAM power above. Both worst points lie at the west
-edge of the band, at the clock tree's root buffer (die coordinates). VSS has 15 feed points against 24 for
-VDD, so each VSS point carries about 8.1 mA on average against 5.0 mA, and
-the VSS drop is the larger.
+The drop measured in run R27 is given in the following table. It is an
+estimate, because it rests on the SRAM power above. Both worst points lie
+at the west edge of the band, at read registers of rule SRAM 1 (die
+coordinates). VSS has 15 feed points against 24 for VDD, so each VSS point
+carries about 8.2 mA on average against 5.1 mA, and the VSS drop is the
+larger.
 
 ==== ============= =========== ==================== ======================
 Rail Drop          Share       Limit at TT          Worst point (um)
 ==== ============= =========== ==================== ======================
-VDD  9.41 mV       1.34%       21.0 mV (3%)         131.6, 87.2
-VSS  10.62 mV      1.52%       21.0 mV (3%)         131.6, 86.9
+VDD  11.2 mV       1.60%       21.0 mV (3%)         132.2, 80.7
+VSS  12.9 mV       1.85%       21.0 mV (3%)         132.4, 80.5
 ==== ============= =========== ==================== ======================
 
 8 Sizes and margins
@@ -675,22 +676,23 @@ VSS  10.62 mV      1.52%       21.0 mV (3%)         131.6, 86.9
 
 The plan estimated about 7,000 flops and 48,000 cells. Trial synthesis
 of every accepted ``CANDIDATES`` value (run R9, section 11) came out far
-below that estimate, so the planned size is the measured one: 21,648 cells
-after synthesis. The specification's limits cap synthesized size at 44,000
-cells. The sizes of the routed base are given in the following table, from
-run R14 and, for the buffers, from the flow's final report of the same
-build. Section 6.1 derives the outline from the synthesized netlist.
+below that estimate, so the planned size became the measured one of that
+run, 21,648 cells after synthesis. The specification's limits cap
+synthesized size at 44,000 cells. The sizes of the routed base are given
+in the following table, from run R27 and, for the buffers, from the flow's
+final report of the same build. Section 6.1 derives the outline from the
+synthesized netlist.
 
 ============================== ============ =========================================
 Item                           Figure       Note
 ============================== ============ =========================================
-Cells after synthesis          21,648       scan flops swapped in after the floorplan
+Cells after synthesis          21,470       scan flops swapped in after the floorplan
 Flops                          6,896        all SDFH scan flops, spares aside
 Spare cells                    703          and 100 tie cells, 67.6 um2 (section 10.1)
-Cells placed and routed        27,534       without taps and fill, with the clock
-                                            tree, 3,890 buffers and the spares
-Standard-cell area, routed     4,651 um2    without taps and fill, spares included
-Wire length                    376,232 um   signal and clock wires on M2 to M7
+Cells placed and routed        29,160       without taps and fill, with the clock
+                                            tree, 4,513 buffers and the spares
+Standard-cell area, routed     4,756 um2    without taps and fill, spares included
+Wire length                    375,194 um   signal and clock wires on M2 to M7
 ============================== ============ =========================================
 
 8.2 Stage budgets
@@ -728,28 +730,27 @@ Result register to result pins   326         (909 - 455 - 27 - 6) / 1.05 - 75   
 
 Port delays count from the mean clock arrival at the registers, so the key
 register, the key gate and the result register must receive the clock within
-30 ps of that mean. In run R14 the 209 registers
-on port paths receive it within 13.0 ps of the mean at SS, and all registers
-within 26.8 ps.
+30 ps of that mean. In run R27 the 208 registers on port paths receive it
+within 28.8 ps of the mean at SS, and all registers within 39.1 ps.
 
-The worst slacks that run R14 measured on the routed base are given in the
-following table. The worst setup path at SS runs from the key register
-through the packet decode into the T1 slot's configuration field
-(``u_slot_t1.config_out[19]``). In ``pce_eco`` it runs from the R9 slot's
-configuration field through the read-back logic into the C10 slot's
-(+25.8 ps), and the other figures of the table differ by 0.2 ps at most.
-The worst hold path at FF is inside the source trie. Paths that touch an
+The worst slacks that run R27 measured on the routed base are given in the
+following table. The worst setup path at SS runs from the key register into
+the T1 slot (``u_ingress.key[68]`` to ``u_slot_t1.lookup_out[0]``). In
+``pce_eco`` it runs from a rule data register through a comparator and its
+fragment gate into the first tree level (+33.5 ps), and the other figures
+of the table differ by 1.2 ps at most. The worst hold path at FF is a scan
+hop from the T7 slot's lookup field into the R9 slot's. Paths that touch an
 SRAM are estimates.
 
 ===== ====== ================== ================
 Mode  Corner Worst setup slack  Worst hold slack
 ===== ====== ================== ================
-func  SS     +56.8 ps           +34.0 ps
-func  TT     +240.6 ps          +19.7 ps
-func  FF     +280.5 ps          +8.1 ps
-shift SS     +4.63 ns           +34.0 ps
-shift TT     +4.72 ns           +19.7 ps
-shift FF     +4.77 ns           +8.1 ps
+func  SS     +48.3 ps           +27.7 ps
+func  TT     +249.8 ps          +15.6 ps
+func  FF     +289.4 ps          +8.9 ps
+shift SS     +4.58 ns           +27.7 ps
+shift TT     +4.70 ns           +15.6 ps
+shift FF     +4.74 ns           +8.9 ps
 ===== ====== ================== ================
 
 8.3 SRAM clocks and hold
@@ -773,39 +774,41 @@ assume 50 ps.
 The SRAMs are left off the tree while it is built, and each clock pin is
 then hung on the branch that comes nearest an aim of 45 ps early at the fast
 corner. ``make sram-clock-offsets`` measures the offsets after routing, in
-one session for each corner. Its figures on the routed base of run R14 are
+one session for each corner. Its figures on the routed base of run R27 are
 given in the following table, against a mean register clock of 226.2 ps at
-the slow corner and 138.7 ps at the fast one. They span 25.3 to 55.3 ps at
-the slow corner (39.1 ps on average) and 12.9 to 34.9 ps at the fast corner
-(25.5 ps on average). These figures rest on the typical-only SRAM views and
+the slow corner and 137.7 ps at the fast one. They span 15.2 to 39.4 ps at
+the slow corner (27.2 ps on average) and 7.8 to 28.2 ps at the fast corner
+(17.9 ps on average). These figures rest on the typical-only SRAM views and
 are estimates.
 
 =========================== ================= =================
 SRAM                        Early, slow (ps)  Early, fast (ps)
 =========================== ================= =================
-Source trie level 1         27.2              14.6
-Source trie level 2         55.3              34.9
-Source trie level 3         54.9              34.4
-Destination trie level 1    25.3              12.9
-Destination trie level 2    40.3              30.2
-Destination trie level 3    43.4              33.2
-Rule SRAM 0                 33.1              20.3
-Rule SRAM 1                 39.7              26.5
-Rule SRAM 2                 41.9              28.5
-Rule SRAM 3                 32.9              20.1
-Rule SRAM 4                 38.1              24.8
-Rule SRAM 5                 38.1              28.1
-Action                      37.8              22.6
+Source trie level 1         32.7              19.0
+Source trie level 2         39.4              26.0
+Source trie level 3         38.4              25.3
+Destination trie level 1    22.4              16.5
+Destination trie level 2    17.7              10.0
+Destination trie level 3    33.2              26.9
+Rule SRAM 0                 27.1              13.8
+Rule SRAM 1                 22.7              15.2
+Rule SRAM 2                 36.5              28.2
+Rule SRAM 3                 15.2              7.8
+Rule SRAM 4                 17.5              10.1
+Rule SRAM 5                 34.6              26.2
+Action                      15.8              8.3
 =========================== ================= =================
 
-Ten SRAMs come out less than 33 ps early at the fast corner, the
-destination trie's level 1 the furthest at 12.9 ps, because the branches
-within reach of the aim were few in this build. The flow's hold repair makes
-up the rest at their inputs, and every SRAM stays far below the 178 ps
-limit. The step therefore only reports the offsets of ``pce``, ``pce_g12``,
-``pce_c16`` and the two revisions. It fails at the fast corner on an SRAM
-less than 33 ps early only in ``pce_lp``, ``pce_c28`` and ``pce_wt``, whose
-clock gate steps place every SRAM for this hold (section 14.3).
+All 13 SRAMs come out less than 33 ps early at the fast corner, rule SRAM 3
+the furthest at 7.8 ps, because the branches within reach of the aim were
+few in this build. The flow's hold repair makes up the rest at their
+inputs, sign-off's hold check passes at every corner, and every SRAM stays
+far below the 178 ps limit. The step therefore only reports the offsets of
+``pce``, ``pce_g12``, ``pce_c16`` and the two revisions. It fails at the
+fast corner on an SRAM less than 33 ps early only in ``pce_lp``,
+``pce_c28`` and ``pce_wt``, whose clock gate steps place every SRAM for
+this hold (section 14.3). In ``pce_c28`` and ``pce_wt`` some SRAMs on the
+spine miss it, and they are listed misses (sections 15.5 and 16.6).
 
 8.4 ECO reserve
 ---------------
@@ -814,23 +817,38 @@ A metal-only change can't add, move or resize a cell, so the base keeps the
 slack that the change spends, and the reserve is measured through the
 assigned spares. The 1.1 base was frozen once a trial metal-only revision
 on it had at least 0 ps of setup at SS through the match nets and at least
-0 ps of hold at FF. In trial E8, on the base that was released, the worst
-path through a match net has +74.8 ps at SS in the base and +41.2 ps
+0 ps of hold at FF. In trial E8, on the base that was released in 1.1, the
+worst path through a match net had +74.8 ps at SS in the base and +41.2 ps
 through the spare gate pair in the revision, and the revision's hold at FF
-is +9.2 ps. The figures come from
-``make match-slack`` and ``make eco-match-slack``, which time each
-revision's routed database and parasitics at SS alone with the functional
-constraints, and fail under 50 ps and 0 ps. Hold in the change would be
-mended by routing or spare buffers only, and none was needed.
+was +9.2 ps. The figures come from ``make match-slack`` and ``make
+eco-match-slack``, which time each revision's routed database and
+parasitics at SS alone with the functional constraints, and fail under
+50 ps and 0 ps.
+
+Routing and hold repair take no account of the reserve. Before the final
+step writes the routed base, ``flow/match_reserve.tcl`` therefore swaps
+the logic cells on paths through the match nets that keep less than 55 ps
+at SS to their SLVT twins. A twin has the same footprint and pins, so no
+cell moves and no wire changes. Flops, clock gates, spares and hold
+buffers keep their threshold. The step fails below 50 ps or on a hold
+miss, and it leaves the revision's final step alone. In run R27 the routed
+base kept 47.3 ps before the swaps and 55.3 ps after 52 of them, and
+``make match-slack`` measured 55.3 ps (at least 50). The revision keeps
+20.9 ps through the spare gate pairs (at least 0), and its worst setup
+path in sign-off has +33.5 ps and its worst hold path at FF +8.9 ps. Hold
+in the change would be mended by routing or spare buffers only, and none
+was needed.
 
 8.5 Threshold voltages
 ----------------------
 
 SLVT cells are at most 28% of all cells, and LVT is free. SLVT cells are
-4.5% of the routed base (run R14), the 99 SLVT spares included. The clock buffers and clock gates are LVT. Most
-flops were mapped to RVT scan flops (SDFHx1), and those on the worst setup
-path are RVT, so the LVT clock to output of the budgets in section 8.2 is
-optimistic. The measured slacks of section 8.2 include the slower flops.
+3.8% of the routed base's 29,160 cells (run R27), the 99 SLVT spares and
+the 52 cells that keep the match-net reserve (section 8.4) included. The
+clock buffers and clock gates are LVT. Most flops were mapped to RVT scan
+flops (SDFHx1), and those on the worst setup path are RVT, so the LVT clock
+to output of the budgets in section 8.2 is optimistic. The measured slacks
+of section 8.2 include the slower flops.
 
 9 Power
 =======
@@ -844,7 +862,7 @@ table load (2,855 to 5,765 ns of the workload run).
 
 The power measured at TT over the window of each run is given in the
 following table. Both come from ``make signoff`` on a clean checkout of
-commit fc95bf0 (run R14), over each run's window: 2,855 to 5,765 ns of the
+commit 7c5f9f3 (run R27), over each run's window: 2,855 to 5,765 ns of the
 workload run and 663 to 2,560 ns of the idle run. The SRAM figures are the
 macros' Liberty power plus the estimates of the requirements (3.0 mW a rule
 SRAM and 1.5 mW for each other SRAM), so they and the totals are estimates.
@@ -853,19 +871,19 @@ SRAM and 1.5 mW for each other SRAM), so they and the totals are estimates.
 Part                            One key a cycle    No keys
                                 (mW)               (mW)
 =============================== ================== ==================
-Clock network                   2.88               0.88
-Registers                       7.64               0.05
-Logic between registers         5.71               0.03
-Standard cells                  16.23              0.96
-SRAMs (estimate)                69.45              68.65
-Total (estimate)                85.68              69.61
+Clock network                   2.99               0.81
+Registers                       7.63               0.05
+Logic between registers         5.80               0.02
+Standard cells                  16.41              0.88
+SRAMs (estimate)                69.42              68.65
+Total (estimate)                85.83              69.53
 =============================== ================== ==================
 
-With no keys the standard cells draw 5.9% of their power at one key a
+With no keys the standard cells draw 5.4% of their power at one key a
 cycle, against the limit of 15%. The clock network draws nearly all of it.
 Leakage is about 1.7 mW in both runs, SRAMs included, and the spare cells
-add leakage only. ``pce_eco`` draws 16.36 mW in its standard cells at one
-key a cycle and 0.96 mW with none (5.9%).
+add leakage only. ``pce_eco`` draws 16.53 mW in its standard cells at one
+key a cycle and 0.88 mW with none (5.4%).
 
 The clock gating of section 4.2 is what meets the target. The parts that
 toggle in each case are given in the following table.
@@ -974,12 +992,12 @@ C10       NAND2x2 (SLVT), select    2          3
 C10       SDFHx1 (RVT), flop        1          2
 ========= ========================= ========== ====== ============================
 
-That is 703 spares for a change of 407 cells, and 100 TIELOx1 cells, one
-for up to 16 spare inputs of a cluster. Gate inputs are tied low, outputs
-are left open, and every spare gate and tie is kept from the flow's repair
-by dont_touch. Every spare's instance name begins with ``spare_`` and names
-its cluster and type. There is no general pool, so a change elsewhere
-remains a base-layer change.
+That is 703 spares for a mapped change of 407 cells, and 100 TIELOx1 cells,
+one for up to 16 spare inputs of a cluster. Gate inputs are tied low,
+outputs are left open, and every spare gate and tie is kept from the flow's
+repair by dont_touch. Every spare's instance name begins with ``spare_``
+and names its cluster and type. There is no general pool, so a change
+elsewhere remains a base-layer change.
 
 The spares are created in the hook after the first global placement, ahead
 of scan stitching (``flow/spares.tcl``), because before placement the
@@ -1031,10 +1049,13 @@ eco`` builds the change in four steps:
 4. The flow's final step writes the GDS, netlist and parasitics, and the
    hand-off views follow.
 
-The revision's sign-off configuration (``signoff/pce_eco.toml``) includes
-the same limits, freezes the items above against the base's final DEF,
-including ``base_layers`` and ``placement``, and holds the cells added and
-moved to the goal of at most 400. Both are zero.
+In run R27 the revision wires in 410 spares, among them the two spare
+buffers that tap its long inputs (the new flop's output and an R9
+configuration field register), and routes 871 nets again. The revision's
+sign-off configuration (``signoff/pce_eco.toml``) includes the same
+limits, freezes the items above against the base's final DEF, including
+``base_layers`` and ``placement``, and holds the cells added and moved to
+the goal of at most 400. Both are zero in run R27.
 
 11 Sizing parameter
 ===================
@@ -1105,9 +1126,10 @@ alone (run record 012), so no RTL change was made.
 The grade's floorplan takes the outline, the channels and the macro
 columns from the 1.1 synthesized netlist, and the scan pins from the 1.1
 placed design, so the die (240.84 x 162.00 um), the core, the 13 macros and
-all 215 pins stand where they stand in release 1.1 (DR-25). The grade's own
-synthesized netlist of 21,742 cells gives a starting utilization of
-49.1% on that core, within the floorplan check's 48 to 53%.
+all 215 pins stand where they stand in release 1.1 (DR-25). In run R27 the
+grade's own synthesized netlist of 21,805 cells gives a starting
+utilization of 49.2% on that core, and the placed design fills 50.5% of it,
+within the floorplan check's 48 to 53%.
 
 Settings that only the grade has are the following.
 
@@ -1152,10 +1174,11 @@ Key pin to key register          350         (833 - 410 - 27 - 22 - 6) / 1.05
 Result register to result pins   254         (833 - 455 - 27 - 6) / 1.05 - 75
 ================================ =========== ==============================================
 
-The worst slacks that run R16 measured on the routed grade, base
+The worst slacks that run R27 measured on the routed grade, base
 ``pce_g12`` and revision ``pce_g12_eco``, are given in the following
-table. The base's worst setup path at SS runs inside the source
-trie, from a level 1 field address register to a level 2 read code. The
+table. The base's worst setup path at SS runs inside the source trie,
+from a field register of level 2 (``u_source_trie.g_level[1].fields[26]``)
+to a read code of level 3. The
 revision's runs from the R9 slot's configuration field through the read
 mux into the C10 slot's, which the new write decode loads as well. The
 worst hold path at FF of both is the key bus into the key register. Paths
@@ -1164,30 +1187,30 @@ that touch an SRAM are estimates.
 ===== ====== ================== ================ ================== ================
 Mode  Corner Base setup         Base hold        Revision setup     Revision hold
 ===== ====== ================== ================ ================== ================
-func  SS     +43.6 ps           +28.2 ps         +26.9 ps           +28.2 ps
-func  TT     +194.6 ps          +16.7 ps         +194.5 ps          +16.6 ps
-func  FF     +240.5 ps          +8.1 ps          +240.5 ps          +8.1 ps
-shift SS     +4.63 ns           +28.2 ps         +4.63 ns           +28.2 ps
-shift TT     +4.72 ns           +16.7 ps         +4.72 ns           +16.6 ps
-shift FF     +4.77 ns           +8.1 ps          +4.77 ns           +8.1 ps
+func  SS     +48.8 ps           +21.8 ps         +42.3 ps           +23.7 ps
+func  TT     +185.4 ps          +16.9 ps         +185.4 ps          +17.1 ps
+func  FF     +236.0 ps          +7.7 ps          +236.2 ps          +7.7 ps
+shift SS     +4.65 ns           +21.8 ps         +4.65 ns           +23.7 ps
+shift TT     +4.73 ns           +16.9 ps         +4.73 ns           +17.1 ps
+shift FF     +4.77 ns           +7.7 ps          +4.77 ns           +7.7 ps
 ===== ====== ================== ================ ================== ================
 
 Port delays count from the mean clock arrival at the registers, as in
-section 8.2. In run R16 the 209 registers on port paths receive the clock
-within 18.8 ps of that mean at SS (at most 41.65 ps, 5% of the period),
-and all registers within 25.0 ps.
+section 8.2. In run R27 the 209 registers on port paths receive the clock
+within 18.7 ps of that mean at SS (at most 41.65 ps, 5% of the period),
+and so do all registers.
 
 12.3 SRAM clocks
 ----------------
 
 The SRAM clock pins are hung on the register tree early, as in section 8.3,
 with the same aim of 45 ps at the fast corner. ``make g12-sram-clock-offsets``
-measured the offsets after routing in run R16: 23.1 to 36.1 ps early at the
-slow corner (29.9 ps on average, against a register mean of 217.0 ps) and
-14.0 to 26.8 ps early at the fast corner (20.5 ps on average, against
-132.1 ps). All 13 SRAMs come out less than the 33 ps that hold at their
+measured the offsets after routing in run R27: 17.2 to 38.7 ps early at the
+slow corner (26.4 ps on average, against a register mean of 215.5 ps) and
+12.2 to 27.3 ps early at the fast corner (17.5 ps on average, against
+130.8 ps). All 13 SRAMs come out less than the 33 ps that hold at their
 inputs needs at the fast corner, and the flow's hold repair makes up the
-rest at their inputs. The grade's hold at FF is +8.1 ps. These figures
+rest at their inputs. The grade's hold at FF is +7.7 ps. These figures
 rest on the typical-only SRAM views and are estimates.
 
 12.4 ECO reserve
@@ -1205,23 +1228,23 @@ other register.
 The base was frozen only after a trial metal-only revision on it reached
 at least 0 ps of functional setup at SS on every endpoint and at least 0 ps
 of hold at FF, with the base at 50 ps or more through the match nets. The
-trials and their worst paths are in run record 012. In the frozen build,
-``make g12-match-slack`` gives +85.6 ps through the match nets of the base
-and ``make g12-eco-match-slack`` +44.2 ps through the spare gate pairs of
-the revision. The revision's worst setup path at SS has +26.9 ps in
-sign-off and its worst hold path at FF +8.1 ps. Hold in the change needed
+trials and their worst paths are in run record 012. In run R27,
+``make g12-match-slack`` gives +102.2 ps through the match nets of the base
+and ``make g12-eco-match-slack`` +70.8 ps through the spare gate pairs of
+the revision. The revision's worst setup path at SS has +42.3 ps in
+sign-off and its worst hold path at FF +7.7 ps. Hold in the change needed
 no repair.
 
 12.5 Threshold voltages, power and drop
 ---------------------------------------
 
-SLVT cells are 5.3% of the routed grade (run R16), against at most 28%,
-and 12.9% in the first trial (run G1). The flow's repair chooses the
-threshold voltage of each cell by slack, and most flops stay RVT scan
-flops.
+SLVT cells are 9.9% of the routed grade's 28,421 cells (run R27), against
+at most 28%, and were 12.9% in the first trial (run G1). The flow's repair
+chooses the threshold voltage of each cell by slack, and most flops stay
+RVT scan flops.
 
 The power of the grade at TT over the workload window (2,616 to 5,283 ns of
-the workload run at 833 ps) is given in the following table, from run R16.
+the workload run at 833 ps) is given in the following table, from run R27.
 The SRAM figures are the macros' Liberty power plus the specification's
 estimates for the grade, 3.3 mW a rule SRAM and 1.65 mW for each other
 SRAM, so they and the totals are estimates.
@@ -1229,19 +1252,19 @@ SRAM, so they and the totals are estimates.
 =============================== ================== ==================
 Part                            ``pce_g12``        ``pce_g12_eco``
 =============================== ================== ==================
-Standard cells, one key a cycle 17.80 mW           17.93 mW
-Standard cells, no keys         1.12 mW            1.12 mW
-Ratio, no keys to full          6.3%               6.2%
-Leakage                         1.71 mW            1.71 mW
+Standard cells, one key a cycle 17.76 mW           17.90 mW
+Standard cells, no keys         1.05 mW            1.05 mW
+Ratio, no keys to full          5.9%               5.9%
+Leakage                         1.72 mW            1.72 mW
 SRAMs (estimate)                75.8 mW            75.8 mW
-Total (estimate)                93.6 mW            93.8 mW
+Total (estimate)                93.6 mW            93.7 mW
 =============================== ================== ==================
 
 The idle standard-cell power is within the 15% limit. The static drop at
 TT with the feed points of section 7.2 and the grade's SRAM figures is
-1.91% (13.4 mV) on VSS and 1.67% (11.7 mV) on VDD in the base, and 1.92%
-and 1.69% in the revision, within 3% a rail. These figures rest on the
-SRAM estimates.
+1.85% (12.9 mV) on VSS and 1.45% (10.1 mV) on VDD in the base, and 1.88%
+(13.1 mV) and 1.46% (10.2 mV) in the revision (run R27), within 3% a
+rail. These figures rest on the SRAM estimates.
 
 12.6 Spare cells
 ----------------
@@ -1264,13 +1287,19 @@ C10       NAND2x2 (SLVT), select    2          3
 C10       SDFHx1 (RVT), flop        1          2
 ========= ========================= ========== ======
 
-That is 701 spares and 100 TIELOx1 cells, 67.4 um2. The revision uses 407
-of them, among them six BUFx4 (five for wide nets and one that taps the
-reset leaf ``u_reset_tree.leaf[2]``, whose farthest new load lies 123 um
-away) and the
-spare flop ``spare_c10_flop_0``. ``make g12-eco-provisions`` holds the
-grade's placed and final netlists to the same spare counts, ties, spare
-flops and distances as the 1.1 GHz grade's.
+That is 701 spares and 100 TIELOx1 cells, 67.4 um2. In run R27 the
+revision uses 408 of them, among them six BUFx4 (five for wide nets and
+one that taps the reset leaf ``u_reset_tree.leaf[2]``, whose farthest new
+load lies 150.1 um away) and the spare flop ``spare_c10_flop_0``.
+
+``make g12-eco-provisions`` holds the grade's placed and final netlists to
+the same spare counts, ties, spare flops and distances as the 1.1 GHz
+grade's, with one listed miss. The loads of ``match[21]`` straddle the east
+rule column, so their middle lies on an SRAM, and its match cluster stands
+15.7 um from that middle in the routed design (run R27), against the bound
+of 5 um. ``flow/g12/provision_misses.txt`` lists the cluster with its
+reason, and the revision wired from it meets setup and hold (section
+12.4).
 
 13 The 16-candidate derivative
 ==============================
@@ -1307,9 +1336,10 @@ derivative reads the slice's constraints, and its flow settings
 (``flow/c16/config.mk``) change only the floorplan script, the placement
 hooks and the trial's path report. Its sign-off configuration
 ``signoff/pce_c16.toml`` includes the locked ``pce_c16.limits.toml``.
-Synthesis gives 19,586 cells besides the 11 SRAMs (run D1), of which
-sign-off counts 19,577, buffers and ties aside, against the
-specification's ceiling of 39,000.
+The first synthesis gave 19,586 cells besides the 11 SRAMs (run D1). In
+run R27 synthesis gives 19,471 besides the SRAMs, of which sign-off counts
+19,462, buffers and ties aside, against the specification's ceiling of
+39,000.
 
 13.2 Spare cells
 ----------------
@@ -1400,23 +1430,24 @@ routing are given by class in run record 014. Rule data through the
 comparators and the fragment gates had none.
 
 The worst slacks of the routed derivative are given in the following
-table (run R18). The worst setup path at SS runs from the key register
-into the T1 slot (``u_ingress.key[85]`` to ``u_slot_t1.lookup_out[7]``).
-The worst hold path at FF runs from a destination port table register to
-the key register's scan input. Paths that touch an SRAM are estimates.
+table (run R27). The worst setup path at SS runs through the priority
+tree, from a first-level register (``u_priority.g_level1[2]``) to a
+third-level one (``u_priority.g_level3[0]``). The worst hold path at FF is
+a scan hop between two quarters of the rule staging register. Paths that
+touch an SRAM are estimates.
 
 ===== ====== ================== ================
 Mode  Corner Worst setup slack  Worst hold slack
 ===== ====== ================== ================
-func  SS     +49.2 ps           +37.8 ps
-func  TT     +233.8 ps          +21.7 ps
-func  FF     +280.1 ps          +8.7 ps
-shift SS     +4.60 ns           +37.8 ps
-shift TT     +4.69 ns           +21.7 ps
-shift FF     +4.75 ns           +8.7 ps
+func  SS     +46.6 ps           +26.3 ps
+func  TT     +256.4 ps          +21.0 ps
+func  FF     +305.6 ps          +9.3 ps
+shift SS     +4.61 ns           +26.3 ps
+shift TT     +4.70 ns           +21.0 ps
+shift FF     +4.75 ns           +9.3 ps
 ===== ====== ================== ================
 
-The 209 registers on port paths receive the clock within 17.5 ps of the
+The 209 registers on port paths receive the clock within 19.6 ps of the
 register mean at SS (at most 45.45 ps).
 
 13.5 SRAM clocks
@@ -1424,36 +1455,36 @@ register mean at SS (at most 45.45 ps).
 
 The SRAM clock pins are hung on the register tree early, as in section
 8.3. ``make c16-sram-clock-offsets`` measured the offsets after routing
-(run R18), against a register mean of 212.0 ps at the slow corner and
-127.2 ps at the fast one. They are given in the following table, and rest
+(run R27), against a register mean of 209.0 ps at the slow corner and
+125.8 ps at the fast one. They are given in the following table, and rest
 on the typical-only SRAM views.
 
 =========================== ================= =================
 SRAM                        Early, slow (ps)  Early, fast (ps)
 =========================== ================= =================
-Source trie level 1         33.9              21.0
-Source trie level 2         38.3              25.9
-Source trie level 3         37.4              24.8
-Destination trie level 1    33.9              18.1
-Destination trie level 2    37.5              24.1
-Destination trie level 3    40.0              26.4
-Rule SRAM 0                 39.7              23.5
-Rule SRAM 1                 32.7              22.9
-Rule SRAM 2                 34.0              24.2
-Rule SRAM 3                 30.8              21.1
-Action                      28.0              17.9
+Source trie level 1         33.7              19.6
+Source trie level 2         23.1              21.4
+Source trie level 3         20.7              19.0
+Destination trie level 1    22.5              20.7
+Destination trie level 2    25.4              23.7
+Destination trie level 3    22.3              20.6
+Rule SRAM 0                 41.1              26.0
+Rule SRAM 1                 43.5              30.1
+Rule SRAM 2                 40.0              26.6
+Rule SRAM 3                 39.3              25.9
+Action                      35.8              22.2
 =========================== ================= =================
 
 All 11 SRAMs come out less than the 33 ps early that hold at their inputs
 needs at the fast corner, and the flow's hold repair makes up the rest at
-their inputs. The derivative's hold at FF is +8.7 ps.
+their inputs. The derivative's hold at FF is +9.3 ps.
 
 13.6 Power, drop and threshold voltages
 ---------------------------------------
 
 The power at TT over the workload window (2,390 to 5,300 ns of the
 workload run) and over the idle run's window is given in the following
-table (run R18). The SRAM figures are the macros' Liberty power plus the
+table (run R27). The SRAM figures are the macros' Liberty power plus the
 specification's estimates (3.0 mW a rule SRAM and 1.5 mW for each other
 SRAM), so they and the totals are estimates.
 
@@ -1461,22 +1492,22 @@ SRAM), so they and the totals are estimates.
 Part                            One key a cycle    No keys
                                 (mW)               (mW)
 =============================== ================== ==================
-Standard cells                  13.57              0.88
-SRAMs (estimate)                56.97              56.47
-Total (estimate)                70.54              57.35
+Standard cells                  13.47              0.87
+SRAMs (estimate)                56.96              56.47
+Total (estimate)                70.44              57.34
 =============================== ================== ==================
 
 With no keys the standard cells draw 6.5% of their power at one key a
-cycle, against the limit of 15%. Leakage is about 1.45 mW in both runs,
+cycle, against the limit of 15%. Leakage is about 1.44 mW in both runs,
 SRAMs included. The static drop at TT with the feed points
-of section 13.3 is 1.47% (10.3 mV) on VSS and 1.25% (8.7 mV) on VDD,
-within 3% a rail, and rests on the SRAM estimates. SLVT cells are 7.4% of
-the routed derivative's 23,976 cells, against at most 28%.
+of section 13.3 is 1.68% (11.8 mV) on VSS and 1.56% (10.9 mV) on VDD,
+within 3% a rail, and rests on the SRAM estimates. SLVT cells are 4.3% of
+the routed derivative's 24,490 cells, against at most 28%.
 
 14 The power-recovered slice
 ============================
 
-An idle ``pce`` draws 69.6 mW of its 85.7 mW at one key a cycle (run R14,
+An idle ``pce`` draws 69.5 mW of its 85.8 mW at one key a cycle (run R27,
 TT, SRAM estimates included), nearly all of it SRAM clock power on edges
 that no key or access needs. Release 4.0 adds ``pce_lp``, a drop-in
 replacement of the slice for new tapeouts with lower power with and
@@ -1499,9 +1530,9 @@ the SRAM gate wrapper), the derivative's priority tree, and the slice's
 other sources. Its flow settings (``flow/lp/config.mk``) take the slice's,
 with the derivative's placement hooks and its own clock tree steps. Its
 sign-off configuration ``signoff/pce_lp.toml`` includes the locked
-``pce_lp.limits.toml``. Synthesis gives 22,311 cells, 6,965 of them
-registers, of which sign-off counts 22,289, buffers and ties aside, against
-the specification's ceiling of 44,000 (runs L1 and L6).
+``pce_lp.limits.toml``. In run R27 synthesis gives 22,268 cells, 13 of
+them SRAMs and 6,965 registers, of which sign-off counts 22,246, buffers and
+ties aside, against the specification's ceiling of 44,000.
 
 14.2 SRAM clock gates
 ---------------------
@@ -1552,8 +1583,8 @@ behaviour cycle for cycle.
 The die (240.84 x 162.00 um, 39,016 um2), the core (236.52 x 157.68 um),
 the rows, the macros in their columns and orientations and the pins are
 those of ``pce``, which the floorplan check and the hand-off check compare
-with the slice's layout. Starting utilization is 49.3% and placed
-utilization 50.4%, within the floorplan check's 48 to 53%.
+with the slice's layout. In run R27 starting utilization is 49.4% and
+placed utilization 50.4%, within the floorplan check's 48 to 53%.
 
 The slice's clock tree steps hang each SRAM's pin on an ungated branch,
 which would leave the gates driving nothing (DR-32). ``pce_lp`` has its
@@ -1568,62 +1599,66 @@ early one lies within reach of every column. SRAMs that no branch brings
 early enough go onto a spine of their own, a BUFx24 beside the root that
 the clock port's net drives, and delay buffers then take every SRAM back
 to its target. The gates are then held in place (``make lp-sram-gates``:
-each gate 3.0 to 3.5 um from its pin).
+each gate 2.6 to 3.6 um from its pin in run R27).
 
 ``make lp-sram-clock-offsets`` measures the offsets after routing and
 fails at the fast corner on an SRAM less than 33 ps early (section 8.3).
-Its figures are given in the following table (run L6). They rest on the
-typical-only SRAM views.
+Its figures are given in the following table (run R27), against a register
+mean of 261.5 ps at the slow corner and 165.1 ps at the fast one. Every
+SRAM comes at least 43.1 ps early at the fast corner. The figures rest on
+the typical-only SRAM views.
 
 =========================== =========== ====== ================= =================
 SRAM                        Branch      Delays Early, slow (ps)  Early, fast (ps)
 =========================== =========== ====== ================= =================
-Source trie level 1         upper net   1      48.2              35.1
-Source trie level 2         upper net   0      73.6              47.4
-Source trie level 3         upper net   1      56.1              41.8
-Destination trie level 1    upper net   1      49.0              36.0
-Destination trie level 2    upper net   1      62.1              48.3
-Destination trie level 3    upper net   2      48.7              42.7
-Rule SRAM 0                 upper net   0      70.6              45.4
-Rule SRAM 1                 upper net   0      71.9              46.3
-Rule SRAM 2                 upper net   0      79.0              53.0
-Rule SRAM 3                 upper net   0      69.9              44.6
-Rule SRAM 4                 spine       1      72.6              51.3
-Rule SRAM 5                 spine       1      76.4              54.8
-Action                      spine       1      70.8              49.8
+Source trie level 1         upper net   1      59.5              43.1
+Source trie level 2         upper net   1      60.9              44.2
+Source trie level 3         upper net   2      54.5              46.2
+Destination trie level 1    upper net   1      59.7              43.5
+Destination trie level 2    upper net   1      66.4              49.8
+Destination trie level 3    upper net   2      54.7              47.0
+Rule SRAM 0                 upper net   0      72.0              43.8
+Rule SRAM 1                 upper net   0      78.7              50.2
+Rule SRAM 2                 upper net   2      54.7              46.7
+Rule SRAM 3                 upper net   0      71.9              43.5
+Rule SRAM 4                 upper net   0      74.4              45.9
+Rule SRAM 5                 spine       2      66.2              46.8
+Action                      spine       2      65.1              45.6
 =========================== =========== ====== ================= =================
 
 14.4 Slack
 ----------
 
 The worst slacks of the routed slice are given in the following table (run
-L6). The worst setup path at SS runs from the destination trie's third-level entry register (``u_destination_trie.g_level[2].fields[28]``) into its code register. The gates' own clock
-comes 116 to 153 ps ahead of the registers' mean at SS, which their
-enables' budget gives up, and every enable kept 98.2 to 309.3 ps at SS
-after global routing, against the 25 ps that the trial asked. Recovery by
-downsizing and threshold voltage beyond the tree's repair was tried and
-changed no cell (run record 017), so the margin of 25 ps at SS stands.
+R27). The worst setup path at SS runs through the priority tree, from a
+first-level register (``u_priority.g_level1[4]``) to a third-level one
+(``u_priority.g_level3[1]``). The gates' own clock comes 119 to 158 ps
+ahead of the registers' mean at SS, which their enables' budget gives up,
+and every enable kept 148.2 to 337.6 ps at SS after global routing,
+against the 25 ps that the trial asked. Recovery by downsizing and
+threshold voltage beyond the tree's repair was tried and changed no cell
+(run record 017), so the margin of 25 ps at SS stands.
 
 ===== ====== ================== ================
 Mode  Corner Worst setup slack  Worst hold slack
 ===== ====== ================== ================
-func  SS     +45.3 ps           +36.8 ps
-func  TT     +236.8 ps          +22.2 ps
-func  FF     +282.2 ps          +10.1 ps
-shift SS     +4.59 ns           +35.2 ps
-shift TT     +4.69 ns           +22.2 ps
-shift FF     +4.75 ns           +10.1 ps
+func  SS     +40.7 ps           +25.7 ps
+func  TT     +230.5 ps          +13.1 ps
+func  FF     +284.6 ps          +7.6 ps
+shift SS     +4.59 ns           +25.7 ps
+shift TT     +4.68 ns           +13.1 ps
+shift FF     +4.73 ns           +7.6 ps
 ===== ====== ================== ================
 
-The 273 registers on port paths receive the clock within 11.3
-ps of the register mean at SS (at most 45.45 ps).
+The 273 registers on port paths receive the clock within 25.2 ps of the
+register mean at SS (at most 45.45 ps).
 
 14.5 Power
 ----------
 
 The power at TT over the workload window and over the idle run's window,
-by group, is given in the following table against the slice's (runs R14
-and L6). SRAM power is the macros' Liberty power plus the specification's
+by group, is given in the following table against the slice's (run R27).
+SRAM power is the macros' Liberty power plus the specification's
 estimates (3.0 mW a rule SRAM and 1.5 mW for each other SRAM), so it and
 the totals are estimates.
 
@@ -1631,13 +1666,13 @@ the totals are estimates.
 Group (mW)              ``pce``     ``pce``     ``pce_lp``  ``pce_lp``
                         one key     no keys     one key     no keys
 ======================= =========== =========== =========== ===========
-Clock network           2.881       0.885       2.802       0.756
-Registers               7.640       0.050       6.626       0.050
-Logic                   5.706       0.026       4.481       0.045
-Standard cells          16.227      0.960       13.910      0.852
-SRAM, Liberty           40.950      40.148      35.923      1.676
+Clock network           2.987       0.811       2.827       0.769
+Registers               7.625       0.050       6.630       0.051
+Logic                   5.797       0.023       4.396       0.041
+Standard cells          16.409      0.884       13.854      0.861
+SRAM, Liberty           40.924      40.148      35.914      1.676
 SRAM, estimates         28.500      28.500      28.500      28.500
-Total (estimate)        85.677      69.608      78.333      31.027
+Total (estimate)        85.833      69.533      78.268      31.037
 ======================= =========== =========== =========== ===========
 
 The same runs by unit are given in the following table, in mW at one key a
@@ -1648,19 +1683,19 @@ by kind of cell, not by unit.
 Unit (mW, one key)      ``pce``    ``pce``    ``pce_lp`` ``pce_lp``
                         cells      SRAM       cells      SRAM
 ======================= ========== ========== ========== ==========
-Rule array              3.696      19.141     3.683      19.140
-Destination trie        0.971      9.345      0.820      7.240
-Source trie             0.950      9.360      0.733      6.438
-Action                  0.167      3.104      0.166      3.105
-Priority tree           0.609                 0.600
-Port tables, both       0.632                 0.022
+Rule array              3.676      19.121     3.675      19.125
+Destination trie        0.969      9.345      0.821      7.247
+Source trie             0.954      9.354      0.736      6.435
+Action                  0.166      3.104      0.170      3.107
+Priority tree           0.608                 0.616
+Port tables, both       0.633                 0.021
 Protocol table          0.040                 0.003
-Ingress                 0.301                 0.321
-Slots T1 to A13         0.599                 0.611
-Logic from synthesis    2.938                 2.720
-Clock tree buffers      2.545                 2.457
-Repair buffers          2.543                 1.527
-Port buffers            0.225                 0.235
+Ingress                 0.300                 0.325
+Slots T1 to A13         0.609                 0.606
+Logic from synthesis    2.861                 2.722
+Clock tree buffers      2.643                 2.474
+Repair buffers          2.712                 1.431
+Port buffers            0.222                 0.243
 ======================= ========== ========== ========== ==========
 
 Each lever and its saving, measured in sign-off's power runs, is given in
@@ -1682,13 +1717,14 @@ L5, recovery beyond the tree's repair       none, no cell      L4
                                             changed
 =========================================== ================== ===============
 
-Leakage at TT is 0.031 mW of standard cells and 1.68 mW of SRAMs, and at
-SS 0.236 mW and 1.68 mW (the SRAM views have one corner). With no keys
-the standard cells draw 6.1% of their power at one key a cycle,
-against the limit of 15%. The static drop at TT with the slice's feed
-points is 1.78% (12.4 mV) on VSS and 1.59% (11.1 mV) on VDD, within 3% a rail, and
-rests on the SRAM estimates. SLVT cells are 7.6% of the routed slice's
-27,198 cells, against at most 28%.
+In run R27 leakage at TT is 0.029 mW of standard cells and 1.68 mW of
+SRAMs, and at SS 0.224 mW and 1.68 mW (the SRAM views have one corner).
+With no keys the standard cells draw 6.2% of their power at one key a
+cycle, against the limit of 15%. The static drop at TT with the slice's
+feed points is 2.22% (15.5 mV) on VSS, at the SRAM clock spine's buffer
+beside the root, and 1.49% (10.4 mV) on VDD, at the root buffer, within 3%
+a rail, and rests on the SRAM estimates. SLVT cells are 7.4% of the routed
+slice's 26,479 cells, against at most 28%.
 
 15 The 28-candidate derivative
 ==============================
@@ -1725,9 +1761,10 @@ floorplan script (``flow/c28/floorplan.py``), its path classes
 (``flow/c28/path_classes.tcl``) and a wider hold margin after routing
 (``flow/c28/config.mk``, section 15.4). The sign-off configuration
 ``signoff/pce_c28.toml`` includes the locked ``pce_c28.limits.toml``.
-Synthesis gives 23,868 cells, 14 of them SRAMs, with 7,386 registers (run
-C1). Sign-off counts 23,845 of them, buffers and ties aside, against the
-specification's ceiling of 46,400 (run C2).
+The first synthesis gave 23,868 cells, 14 of them SRAMs, with 7,386
+registers (run C1). In run R27 synthesis gives 23,927 cells with the same
+registers, and sign-off counts 23,904 of them, buffers and ties aside,
+against the specification's ceiling of 46,400.
 
 Candidates 0 to 23 are read, compared and resolved in the band as in
 ``pce_lp``. Candidates 24 to 27 are held in rule SRAM 6, the seventh rule
@@ -1763,11 +1800,11 @@ behind the control write that sets it sees one value on all 28 candidates
 (DR-34). A rule read of candidates 24 to 27 is selected beside rule SRAM 6
 and reaches the configuration field one stage later than a band read, so it
 still leaves at O14 in key order. The bucket and row address leave the
-destination trie's T7 code register, whose input is ``pce_lp``'s worst setup
-path, and are repeated over some 200 um to rule SRAM 6, with no copy of
-that register (DR-35). Rule writes still pass through the one staging
-register in the band, so the 256 write data bits of rule SRAM 6 cross the
-east rule column.
+destination trie's T7 code register, whose input was ``pce_lp``'s worst
+setup path in run L6, and are repeated over some 200 um to rule SRAM 6,
+with no copy of that register (DR-35). Rule writes still pass through the
+one staging register in the band, so the 256 write data bits of rule SRAM 6
+cross the east rule column.
 
 15.2 Outline and columns
 ------------------------
@@ -1825,7 +1862,7 @@ below it, with two halos between them. The east rule column is flipped
 north to south as in ``pce_c16`` (section 13.3), so that the read
 registers of the band's six SRAMs stand at different heights. Every macro
 keeps its halo as a soft blockage, the gaps between stacked SRAMs are soft
-blockages, and the floorplan check passes 18 of 18 (run C2).
+blockages, and the floorplan check passes 19 of 19 items (run R27).
 
 Key and configuration pins are on the west edge, result pins on the east
 edge and scan pins on the south edge, in the slice's order, with the clock
@@ -1835,7 +1872,8 @@ Rule SRAM 6 faces west like the east rule column but stands beyond it, so
 the band of section 7.1 ends at the east rule column's west edge, and the
 M5 straps over the east rule column, the crossing channel and the east
 macro column keep the pitch of 5.4 um a net. The 7,386 SDFH flops form
-eight scan chains, six of 923 flops and two of 924 (chains 3 and 7).
+eight scan chains, six of 923 flops and two of 924 (chains 3 and 7), which
+the scan shift check of run R27 passed.
 
 15.3 Crossings and path classes
 -------------------------------
@@ -1929,30 +1967,32 @@ layout's constraints time against the functional clock, and sign-off holds
 ----------
 
 The worst slacks of the routed derivative are given in the following table
-(run C3). The worst setup path at SS runs from the key register into the T1
-slot (``u_ingress.key[81]`` to ``u_slot_t1.lookup_out[9]``). The worst hold
-path at FF is a scan hop between two address registers of the source
-trie's first level. Paths that touch an SRAM are estimates.
+(run R27). The worst setup path at SS runs inside the source trie, from a
+field register of level 2 (``u_source_trie.g_level[1].fields[32]``) to a
+read code of level 3. The worst hold path at FF is a scan hop from the P12
+slot's configuration field into the east read data register. Paths that
+touch an SRAM are estimates.
 
 ===== ====== ================== ================
 Mode  Corner Worst setup slack  Worst hold slack
 ===== ====== ================== ================
-func  SS     +48.1 ps           +38.9 ps
-func  TT     +244.6 ps          +23.9 ps
-func  FF     +286.3 ps          +13.8 ps
-shift SS     +4.60 ns           +38.9 ps
-shift TT     +4.69 ns           +23.9 ps
-shift FF     +4.74 ns           +13.8 ps
+func  SS     +60.6 ps           +31.2 ps
+func  TT     +247.6 ps          +20.3 ps
+func  FF     +288.8 ps          +10.4 ps
+shift SS     +4.59 ns           +31.2 ps
+shift TT     +4.69 ns           +20.3 ps
+shift FF     +4.75 ns           +10.4 ps
 ===== ====== ================== ================
 
 The repair after routing keeps 10 ps of hold margin in the derivative,
 against 5 ps in the other levels (``ROUTE_HOLD_MARGIN`` in
 ``flow/c28/config.mk``). With 5 ps, sign-off read +3.1 ps of hold at FF on
 the key inputs (``key_data[27]`` into the key register) where the flow had
-read 5.1 ps (run C2). The wider margin adds 872 hold buffers, 30,358 cells
-after routing against 29,486, and costs 0.4 ps of setup. The 271 registers
-on port paths receive the clock within 17.1 ps of the register mean at SS
-(at most 45.45 ps).
+read 5.1 ps (run C2). In run C3 the wider margin added 872 hold buffers,
+30,358 cells after routing against 29,486, and cost 0.4 ps of setup. The
+routed design of run R27 has 30,595 cells, 4,987 of them buffers. Its 269
+registers on port paths receive the clock within 15.9 ps of the register
+mean at SS (at most 45.45 ps).
 
 15.5 SRAM clocks and gates
 --------------------------
@@ -1961,46 +2001,51 @@ All 14 SRAMs sit behind gates of their own, built and hung by ``pce_lp``'s
 clock tree steps (section 14.3). Rule SRAM 6's gate takes the enable of the
 other rule SRAMs, T7 valid or a rule access to that SRAM in the T7 slot.
 Rule SRAM 6 and the action SRAM are the farthest from the root. The step
-put rule SRAM 6 on the spine and the action SRAM on the net after the root
-buffer. The branches and the offsets after routing (``make
-c28-sram-clock-offsets``) are given in the following table (run C3),
-against a register mean of 274.7 ps at the slow corner and 167.8 ps at the
-fast one. They rest on the typical-only SRAM views.
+put rule SRAMs 3 and 6 and the action SRAM on the spine. The branches and
+the offsets after routing (``make c28-sram-clock-offsets``) are given in
+the following table (run R27), against a register mean of 260.0 ps at the
+slow corner and 157.6 ps at the fast one. They rest on the typical-only
+SRAM views.
 
 =========================== ============ ====== ================= =================
 SRAM                        Branch       Delays Early, slow (ps)  Early, fast (ps)
 =========================== ============ ====== ================= =================
-Source trie level 1         upper net    1      79.3              52.9
-Source trie level 2         level one    0      65.0              45.0
-Source trie level 3         level one    0      63.5              43.3
-Destination trie level 1    upper net    1      80.1              53.7
-Destination trie level 2    level one    0      60.8              40.9
-Destination trie level 3    level two    0      44.7              35.7
-Rule SRAM 0                 upper net    1      72.0              46.6
-Rule SRAM 1                 upper net    1      74.7              49.1
-Rule SRAM 2                 level one    0      68.4              48.8
-Rule SRAM 3                 level one    0      63.9              44.3
-Rule SRAM 4                 upper net    1      71.3              45.9
-Rule SRAM 5                 upper net    1      67.5              42.5
-Rule SRAM 6                 spine        1      91.5              53.8
-Action                      upper net    0      92.5              54.7
+Source trie level 1         upper net    0      81.1              47.2
+Source trie level 2         level two    0      52.7              34.6
+Source trie level 3         upper net    2      61.9              48.9
+Destination trie level 1    upper net    0      82.2              48.5
+Destination trie level 2    level two    0      57.7              39.7
+Destination trie level 3    upper net    2      64.0              50.7
+Rule SRAM 0                 upper net    0      81.7              47.8
+Rule SRAM 1                 level two    0      57.1              39.0
+Rule SRAM 2                 upper net    1      68.0              46.3
+Rule SRAM 3                 spine        0      83.2              40.3
+Rule SRAM 4                 upper net    1      66.7              45.2
+Rule SRAM 5                 upper net    1      64.2              42.8
+Rule SRAM 6                 spine        0      72.7              30.6
+Action                      spine        0      70.6              28.6
 =========================== ============ ====== ================= =================
 
-Every SRAM comes at least 33 ps early at the fast corner, the destination
-trie's third level the least at 35.7 ps. Each gate stands 2.9 to 3.6 um
-from its SRAM's clock pin (``make c28-sram-gates``). The gates' own clock
-comes 109 to 171 ps ahead of the registers' mean at SS after the clock tree
-step, which their enables' budget gives up. Every enable kept at least
-125.6 ps at SS after global routing and 135.6 ps after routing, the
-destination trie's first level the least, against the 25 ps that the trial
-asked.
+The action SRAM and rule SRAM 6 come 28.6 and 30.6 ps early at the fast
+corner, less than the bound of 33 ps, so the step fails on them. Both hang
+on the SRAM clock spine, and both stand as listed misses in
+``signoff/pending``. The flow's hold repair makes up the rest at their
+inputs, and sign-off's hold check passes at every corner. Every other SRAM
+comes at least 34.6 ps early. Each gate stands 2.6 to 4.0 um from its
+SRAM's clock pin (``make c28-sram-gates``). The gates' own clock comes 122
+to 170 ps ahead of the registers' mean at SS after the clock tree step,
+which their enables' budget gives up. Every enable kept at least 130.1 ps
+at SS after global routing, the source trie's first level the least,
+against the 25 ps that the trial asked. After routing, the least was
+146.7 ps on R27's layout (``make c28-path-classes``, which R27 does not
+run).
 
 15.6 Power, drop and threshold voltages
 ---------------------------------------
 
 The power at TT over the workload window and over the idle run's window,
-by group, is given in the following table beside ``pce_lp``'s (runs C3 and
-R21). SRAM power is the macros' Liberty power plus the specification's
+by group, is given in the following table beside ``pce_lp``'s (run R27).
+SRAM power is the macros' Liberty power plus the specification's
 estimates (3.0 mW a rule SRAM and 1.5 mW for each other SRAM), so it and
 the totals are estimates.
 
@@ -2008,31 +2053,35 @@ the totals are estimates.
 Group (mW)              ``pce_c28``  ``pce_c28``  ``pce_lp``   ``pce_lp``
                         one key      no keys      one key      no keys
 ======================= ============ ============ ============ ============
-Clock network           3.423        0.877        2.802        0.756
-Registers               7.487        0.055        6.626        0.050
-Logic                   5.017        0.056        4.481        0.045
-Standard cells          15.927       0.987        13.910       0.852
-SRAM, Liberty           39.105       1.805        35.923       1.676
+Clock network           3.138        0.799        2.827        0.769
+Registers               7.473        0.055        6.630        0.051
+Logic                   5.170        0.058        4.396        0.041
+Standard cells          15.781       0.912        13.854       0.861
+SRAM, Liberty           39.047       1.805        35.914       1.676
 SRAM, estimates         31.500       31.500       28.500       28.500
-Total (estimate)        86.532       34.292       78.333       31.027
+Total (estimate)        86.328       34.216       78.268       31.037
 ======================= ============ ============ ============ ============
 
-At one key a cycle the derivative draws 8.2 mW more than ``pce_lp``. The
+At one key a cycle the derivative draws 8.1 mW more than ``pce_lp``. The
 rule array's SRAM power rises by 3.1 mW of Liberty power and the 3.0 mW
-estimate of rule SRAM 6. The rule array's registers add 0.60 mW, the clock
-tree's buffers 0.60 mW and the logic from synthesis 0.37 mW. With no keys
-the derivative draws 34.29 mW against the specification's bound of 38.0 mW,
-and its standard cells draw 6.2% of their power at one key a cycle, against
-the limit of 15%. Leakage is 0.039 mW of standard cells and 1.80 mW of SRAMs
-at TT, and 0.294 mW and 1.80 mW at SS (the SRAM views have one corner).
+estimate of rule SRAM 6. The rule array's registers add 0.60 mW, the hold
+buffers 0.37 mW, the logic from synthesis 0.37 mW and the clock tree's
+buffers 0.30 mW. With no keys the derivative draws 34.22 mW against the
+specification's bound of 38.0 mW, and its standard cells draw 5.8% of
+their power at one key a cycle, against the limit of 15%. Leakage is
+0.040 mW of standard cells and 1.80 mW of SRAMs at TT, and 0.292 mW and
+1.80 mW at SS (the SRAM views have one corner).
 
-The static drop at TT with the feed points of section 15.2 is 2.75%
-(19.3 mV) on VSS and 2.22% (15.5 mV) on VDD, both at the read registers of
-rule SRAM 6 (x 199.7 um, y 92.9 um), within 3% of the 0.70 V supply at TT
-(21.0 mV) on each rail (run C3). The VSS figure is 0.4 mV above the 18.9 mV
-that section 7.3 designs the grid for, which is 3% of the 0.63 V supply at
-SS. Both figures rest on the SRAM estimates. SLVT cells are 8.2% of the
-routed derivative's 30,358 cells, against at most 28%.
+With the band of section 7.1 ending at the east rule column, the static
+drop at TT with the feed points of section 15.2 is 2.64% (18.5 mV) on VDD
+and 2.01% (14.1 mV) on VSS, both at the clock tree's root buffer
+``clkbuf_0_clk`` (x 82.8 um, y 71.0 um), within 3% of the 0.70 V supply at
+TT (21.0 mV) on each rail (run R27). Both are below the 18.9 mV that
+section 7.3 designs the grid for, which is 3% of the 0.63 V supply at SS.
+At the read registers of rule SRAM 6 the VSS drop is about 7.3 mV, where
+it was 19.3 mV on the grid of run C3, whose band reached that SRAM. Both
+figures rest on the SRAM estimates. SLVT cells are 9.0% of the routed
+derivative's 30,595 cells, against at most 28%.
 
 16 The wide-trie derivative
 ===========================
@@ -2135,9 +2184,9 @@ leaves at O14 as every other read.
 Synthesis of the first sources gave 26,665 cells, 13 of them SRAMs, with
 7,378 registers (run W1). The 413 registers over ``pce_lp``'s 6,965 are the
 six staging registers and the registered match bits and codes. With the
-derate of section 16.5 synthesis gives 26,592 cells, and sign-off counts
-26,570 of them, buffers and ties aside, against the specification's
-ceiling of 49,000 (run W3).
+derate of section 16.5, synthesis gives 26,598 cells in run R27, 13 of them
+SRAMs, and sign-off counts 26,576 of them, buffers and ties aside, against
+the specification's ceiling of 49,000.
 
 16.3 Outline and columns
 ------------------------
@@ -2164,6 +2213,8 @@ Die                            269.57 x     core and 2.16 um on each side, 48,83
 Starting utilization           49.4%        (18,466 + 4,711) / 46,909 um2
 Placed utilization             50.5%        within the floorplan check's 48 to 53%
 ============================== ============ ==========================================
+
+In run R27 the placed design fills 50.6% of the core.
 
 The ingress channel, the rule columns facing the 33.7 um band, the action
 column and the egress channel keep ``pce_lp``'s widths, and the trie
@@ -2199,7 +2250,7 @@ one grid step, and the 256 x 128 SRAMs are joined to the M5 straps by a
 macro grid of their own (``flow/wt/pdn.tcl``). Pins are on the slice's
 edges in the slice's order. The feed points follow the chip's 40 um bump
 grid over the derivative's core, 28 VDD and 24 VSS points. The 7,378 SDFH
-flops form eight scan chains of 922 and 923 flops.
+flops form eight scan chains, six of 922 flops and two of 923 (run R27).
 
 16.4 Trial and path classes
 ---------------------------
@@ -2240,8 +2291,9 @@ Class           Paths                              W2 (ps)         W3 (ps)
 ``tree``        winner tree stages                 +48.3           2, +45.5
 =============== ================================== =============== ===============
 
-The level 3 code into T7, ``pce_lp``'s worst path at +45.3 ps, keeps more
-than 250 ps, since its compare now runs in the read stage (DR-38). The
+The level 3 code into T7, which was ``pce_lp``'s worst path in run L6
+(+45.3 ps), keeps more than 250 ps, since its compare now runs in the
+read stage (DR-38). The
 ``ports`` paths end at the SRAM gates' SE pins, which the layout's
 constraints time against the functional clock; sign-off holds
 ``scan_en`` at 0 in that mode.
@@ -2253,75 +2305,80 @@ The 256 x 128 SRAM has a typical view only, so its cell delays carry the
 10% derate of the other SRAMs. The constraints name every SRAM view for
 it. Run W2 had left the new view at 5%, which the early sign-off's
 constraint check failed. The worst slacks of the routed derivative are
-given in the following table (run W3). The worst setup path at SS runs
-from the key register into the T1 slot (``u_ingress.key[83]`` to
-``u_slot_t1.lookup_out[11]``). The worst hold path at FF is a scan hop
-between two destination port range registers. Paths that touch an SRAM
-are estimates.
+given in the following table (run R27). The worst setup path at SS runs
+through the priority tree, from a first-level register
+(``u_priority.g_level1[4]``) to a third-level one
+(``u_priority.g_level3[1]``). The worst hold path at FF is a scan hop
+between two quarters of the rule staging register. Paths that touch an
+SRAM are estimates.
 
 ===== ====== ================== ================
 Mode  Corner Worst setup slack  Worst hold slack
 ===== ====== ================== ================
-func  SS     +44.3 ps           +36.9 ps
-func  TT     +193.8 ps          +21.9 ps
-func  FF     +251.6 ps          +8.3 ps
-shift SS     +4.58 ns           +36.9 ps
-shift TT     +4.68 ns           +21.9 ps
-shift FF     +4.73 ns           +8.3 ps
+func  SS     +46.9 ps           +38.1 ps
+func  TT     +230.8 ps          +22.8 ps
+func  FF     +281.3 ps          +10.5 ps
+shift SS     +4.58 ns           +38.1 ps
+shift TT     +4.68 ns           +22.8 ps
+shift FF     +4.73 ns           +10.5 ps
 ===== ====== ================== ================
 
-The 270 registers on port paths receive the clock within 12.2 ps of the
-register mean at SS (at most 45.45 ps). The routed design has 32,146
-standard cells, 4,327 of them buffers. Run R24 built the same layout again,
-byte for byte, and signed it off with these figures.
+The 271 registers on port paths receive the clock within 12.3 ps of the
+register mean at SS (at most 45.45 ps). The routed design has 32,079
+standard cells, 4,216 of them buffers.
 
 16.6 SRAM clocks and gates
 --------------------------
 
 All 13 SRAMs sit behind gates of their own, built and hung by ``pce_lp``'s
-clock tree steps (section 14.3). The step hung five trie SRAMs and rule
-SRAMs 1, 2 and 5 on the net after the root buffer and the destination
-trie's third level on a net of the tree's second level, and put the action
-SRAM and rule SRAMs 0, 3 and 4 on the spine from the clock port's net. The
-offsets after routing (``make wt-sram-clock-offsets``) are given in the
-following table (run W3), against a register mean of 238.3 ps at the slow
-corner and 143.6 ps at the fast one. They rest on the typical-only SRAM
-views.
+clock tree steps (section 14.3). The step hung the destination trie's
+three levels, the source trie's third level and rule SRAMs 1, 2 and 5 on
+the net after the root buffer, and put the source trie's first two levels,
+rule SRAMs 0, 3 and 4 and the action SRAM on the spine from the clock
+port's net. The offsets after routing (``make wt-sram-clock-offsets``) are
+given in the following table (run R27), against a register mean of
+241.5 ps at the slow corner and 146.0 ps at the fast one. They rest on the
+typical-only SRAM views.
 
 =========================== ============ ================= =================
 SRAM                        Branch       Early, slow (ps)  Early, fast (ps)
 =========================== ============ ================= =================
-Source trie level 1         upper net    76.1              42.2
-Source trie level 2         upper net    76.5              42.7
-Source trie level 3         upper net    79.6              45.6
-Destination trie level 1    upper net    63.3              41.7
-Destination trie level 2    upper net    65.2              43.3
-Destination trie level 3    level two    56.1              39.1
-Rule SRAM 0                 spine        71.4              33.4
-Rule SRAM 1                 upper net    70.4              48.6
-Rule SRAM 2                 upper net    69.5              47.6
-Rule SRAM 3                 spine        73.1              34.8
-Rule SRAM 4                 spine        79.6              41.0
-Rule SRAM 5                 upper net    69.0              47.1
-Action                      spine        77.8              39.3
+Source trie level 1         spine        75.3              38.5
+Source trie level 2         spine        75.9              39.0
+Source trie level 3         upper net    66.2              45.2
+Destination trie level 1    upper net    67.0              46.0
+Destination trie level 2    upper net    69.2              47.8
+Destination trie level 3    upper net    59.1              45.8
+Rule SRAM 0                 spine        58.5              23.0
+Rule SRAM 1                 upper net    66.5              45.7
+Rule SRAM 2                 upper net    62.3              41.1
+Rule SRAM 3                 spine        59.6              24.1
+Rule SRAM 4                 spine        66.2              30.3
+Rule SRAM 5                 upper net    62.4              41.0
+Action                      spine        63.7              27.9
 =========================== ============ ================= =================
 
-Every SRAM comes at least 33 ps early at the fast corner, 42.0 ps on
-average and 56.1 to 79.6 ps at the slow one. Rule SRAMs 0 and 3 have the
-least, 33.4 and 34.8 ps. The rule columns stand 28 um further east than
-in ``pce_lp``, so the spine's wire to them is longer, and its arrival is
-the earliest that the step can give them. Each gate stands 3.1 to 3.7 um
-from its SRAM's clock pin (``make wt-sram-gates``). Every gate enable kept
-at least 64.2 ps at SS after global routing and 81.6 ps after routing, the
-source trie's first level the least, against the 25 ps that the trial
-asked.
+The SRAMs come 23.0 to 47.8 ps early at the fast corner, 38.1 ps on
+average, and 58.5 to 75.9 ps at the slow one. Rule SRAMs 0, 3 and 4 and
+the action SRAM come 23.0, 24.1, 30.3 and 27.9 ps early at the fast
+corner, less than the bound of 33 ps, so the step fails on them. All four
+hang on the spine, and they stand as listed misses in ``signoff/pending``.
+The flow's hold repair makes up the rest at their inputs, and sign-off's
+hold check passes at every corner. The rule columns stand 28 um further
+east than in ``pce_lp``, so the spine's wire to them is longer, and its
+arrival is the earliest that the step can give them. Each gate stands 3.0
+to 3.8 um from its SRAM's clock pin (``make wt-sram-gates``). Every gate
+enable kept at least 73.3 ps at SS after global routing, the source trie's
+first level the least, against the 25 ps that the trial asked. After
+routing, the least was 98.4 ps on R27's layout (``make wt-path-classes``,
+which R27 does not run).
 
 16.7 Power, drop and threshold voltages
 ---------------------------------------
 
 The power at TT over the workload window and over the idle run's window,
-by group, is given in the following table beside ``pce_lp``'s (runs W3 and
-R21). SRAM power is the macros' Liberty power plus the specification's
+by group, is given in the following table beside ``pce_lp``'s (run R27).
+SRAM power is the macros' Liberty power plus the specification's
 estimates (3.0 mW a rule SRAM, 2.0 mW a 256 x 128 trie SRAM and 1.5 mW for
 the action SRAM in ``pce_wt``, 1.5 mW for every SRAM but the rule SRAMs in
 ``pce_lp``), so it and the totals are estimates.
@@ -2330,28 +2387,29 @@ the action SRAM in ``pce_wt``, 1.5 mW for every SRAM but the rule SRAMs in
 Group (mW)              ``pce_wt``   ``pce_wt``   ``pce_lp``   ``pce_lp``
                         one key      no keys      one key      no keys
 ======================= ============ ============ ============ ============
-Clock network           2.882        0.690        2.802        0.756
-Registers               6.623        0.050        6.626        0.050
-Logic                   5.479        0.055        4.481        0.045
-Standard cells          14.984       0.795        13.910       0.852
-SRAM, Liberty           35.948       1.676        35.923       1.676
+Clock network           3.157        0.837        2.827        0.769
+Registers               6.595        0.050        6.630        0.051
+Logic                   5.463        0.053        4.396        0.041
+Standard cells          15.215       0.941        13.854       0.861
+SRAM, Liberty           35.979       1.676        35.914       1.676
 SRAM, estimates         31.500       31.500       28.500       28.500
-Total (estimate)        82.432       33.971       78.333       31.027
+Total (estimate)        82.695       34.116       78.268       31.037
 ======================= ============ ============ ============ ============
 
 The 256 x 128 SRAM's Liberty view gives the same energy a clock edge and
 the same leakage as the 256 x 64 one, so the SRAMs' Liberty power is
-``pce_lp``'s and the 3.0 mW of larger estimates carry the difference in
-SRAM power. The standard cells draw 1.07 mW more at one key a cycle,
-almost all of it logic: the high half's compares on the read data of each
-level. With no keys the derivative draws 33.97 mW against the
-specification's bound of 38.0 mW, and its standard cells draw 5.3% of
-their power at one key a cycle, against the limit of 15%. Leakage of the
-standard cells is 0.038 mW at TT and 0.286 mW at SS, and of the SRAMs
-1.68 mW (the SRAM views have one corner).
+within 0.07 mW of ``pce_lp``'s and the 3.0 mW of larger estimates carry
+the difference in SRAM power. The standard cells draw 1.36 mW more at one
+key a cycle. Logic takes 1.07 mW of it, the high half's compares on the
+read data of each level, and the clock network 0.33 mW. With no keys the
+derivative draws 34.12 mW against the specification's bound of 38.0 mW,
+and its standard cells draw 6.2% of their power at one key a cycle,
+against the limit of 15%. Leakage of the standard cells is 0.039 mW at TT
+and 0.287 mW at SS, and of the SRAMs 1.68 mW (the SRAM views have one
+corner).
 
-The static drop at TT with the feed points of section 16.3 is 1.06%
-(7.45 mV) on VSS, at a read register of rule SRAM 2, and 0.97% (6.82 mV)
-on VDD, at a clock buffer in the band, within 3% of each rail (run W3).
-Both rest on the SRAM estimates. SLVT cells are 8.2% of the routed
-derivative's 32,146 cells, against at most 28%.
+The static drop at TT with the feed points of section 16.3 is 1.41%
+(9.9 mV) on VDD and 1.40% (9.8 mV) on VSS, both at the clock tree's root
+buffer ``clkbuf_0_clk`` (x 113.8 um, y 89.4 um), within 3% of each rail
+(run R27). Both rest on the SRAM estimates. SLVT cells are 8.5% of the
+routed derivative's 32,079 cells, against at most 28%.
