@@ -1,12 +1,41 @@
 .. ==========================================================================
-.. release_notes.rst : releases 6.0 to 1.0 of the slice
+.. release_notes.rst : releases of the slice and later sources
 .. ==========================================================================
 
 ===================================================================
 Cootehill-PCE release notes, 6.0, 5.0, 4.0, 3.0, 2.0, 1.1 and 1.0
 ===================================================================
 
-1 Release 6.0
+1 Sources after release 6.0
+===========================
+
+The sources of commit 7c5f9f3 are not a release. They change every level
+of release 6.0, and each level was laid out again and signed off (run R27,
+``make signoff RECORD=1`` on a clean checkout of that commit).
+
+- The result register keeps the last result presented through a reset.
+  Before, a lookup accepted 11 edges ahead of the reset's first edge could
+  load its dropped result into ``res_data`` while ``res_valid`` went low
+  (interface specification, sections 6.3 and 8). Ports, pins, formats,
+  latency and throughput are unchanged.
+- ``pce_c28``'s M5 straps keep 5.4 um a net over the east rule column and
+  the crossing channel, where the 10.8 um pitch of the band had run on,
+  and its drop at rule SRAM 6's read registers fell from 19.3 to about 7
+  mV.
+- The SRAM clock lead step fails under 33 ps at FF for ``pce_lp``,
+  ``pce_c28`` and ``pce_wt``. ``pce_c28`` and ``pce_wt`` miss it on the
+  SRAMs that hang on the SRAM clock spine (listed misses, README). Hold at
+  those SRAMs' inputs is met.
+- The 1.1 GHz slice keeps its 50 ps match-net reserve by SLVT swaps on the
+  routed base, and its revision takes its spares with the options of
+  ``flow/eco_settings.mk``.
+- The hash checks of releases 1.1 to 5.0 run on a checkout of commit
+  f90f333, which rebuilds releases 1.1 to 6.0.
+
+The figures of every level are the README's, from R27, and the hand-off
+views of every level must be taken again from a build of these sources.
+
+2 Release 6.0
 =============
 
 Release 6.0 adds ``pce_wt``, a derivative of ``pce_lp`` for tables with
@@ -28,7 +57,7 @@ SRAM clock step now stops on an arrival that does not parse, and
 ``pce_c28`` gained a planted fault at its P11 merge of candidates 24 to
 27.
 
-1.1 Runs
+2.1 Runs
 --------
 
 The sources signed off are those of commit bd56ac2. Later commits add the
@@ -74,7 +103,7 @@ figure equals R24's:
   PASS  release40
   PASS  release50
 
-1.2 Figures of pce_wt
+2.2 Figures of pce_wt
 ---------------------
 
 The capacity of the trie formats is given in the following table
@@ -107,16 +136,16 @@ Standard cells, no keys             0.85 mW      0.80 mW      15% of full
 Leakage of standard cells, SS       0.24 mW      0.29 mW      n/a
 =================================== ============ ============ ============
 
-1.3 Deliverables of pce_wt
+2.3 Deliverables of pce_wt
 --------------------------
 
-The views of ``pce_wt`` are those of section 7, built by ``make
+The views of ``pce_wt`` are those of section 8, built by ``make
 wt-handoff`` into ``build/pce_wt/handoff/``, and its hand-off check passed
 59 of 59 in R24. The integration notes (section 13) give its outline, pin
 positions, feed points, the chip's power for 16 slices and what changes
 for software.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 - The source field's 600-prefix set fits 599 of 600 with room kept for one
@@ -136,7 +165,7 @@ for software.
   clock step, which now stops on an arrival that does not parse, and the
   P11 merge of ``pce_c28``, which now has a planted fault.
 
-2 Release 5.0
+3 Release 5.0
 =============
 
 Release 5.0 adds ``pce_c28``, a derivative of ``pce_lp`` for line cards
@@ -155,7 +184,7 @@ no match-net reserve. Releases 1.1, 2.0, 3.0 and 4.0 are part of release
 byte-equal to those releases', and their figures equal the records of runs
 R14, R16, R18 and R20.
 
-2.1 Runs
+3.1 Runs
 --------
 
 The sources signed off are those of commit 1704934. Later commits add the
@@ -193,7 +222,7 @@ listed as pending, and every figure equals R22's:
   SIGNOFF PASS pce_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
   SIGNOFF PASS pce_c28: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-2.2 Figures of pce_c28
+3.2 Figures of pce_c28
 ----------------------
 
 The power at TT beside ``pce_lp``'s is given in the following table (runs
@@ -213,15 +242,15 @@ Standard cells, no keys             0.85 mW      0.99 mW      15% of full
 Leakage of standard cells, SS       0.24 mW      0.29 mW      n/a
 =================================== ============ ============ ============
 
-2.3 Deliverables of pce_c28
+3.3 Deliverables of pce_c28
 ---------------------------
 
-The views of ``pce_c28`` are those of section 7, built by ``make
+The views of ``pce_c28`` are those of section 8, built by ``make
 c28-handoff`` into ``build/pce_c28/handoff/``, and its hand-off check
 passed 59 of 59 in R22. The integration notes (section 12) give its
 outline, pin positions, feed points and the chip's power for 16 slices.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 - The static drop on VSS is 2.75% (19.3 mV) at TT, 0.25 points under the
@@ -243,7 +272,7 @@ outline, pin positions, feed points and the chip's power for 16 slices.
 - The items of release 4.0 that follow stay open.
 
 
-3 Release 4.0
+4 Release 4.0
 =============
 
 Release 4.0 adds ``pce_lp``, a drop-in replacement of the slice for new
@@ -261,7 +290,7 @@ DR-28). Releases 1.1, 2.0 and 3.0 are part of release 4.0 unchanged: their
 synthesized netlists, routed netlists and DEFs are byte-equal to those
 releases', and their figures equal the records of runs R14, R16 and R18.
 
-3.1 Runs
+4.1 Runs
 --------
 
 The sources signed off are those of commit 0e39e67. Later commits add the
@@ -295,7 +324,7 @@ as pending, and every figure equals R20's:
   SIGNOFF PASS pce_c16: 30 passed; not applicable: frozen, antenna, rebuilt, levels
   SIGNOFF PASS pce_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-3.2 Figures of pce_lp
+4.2 Figures of pce_lp
 ---------------------
 
 The power at TT against the slice's is given in the following table (runs
@@ -315,16 +344,16 @@ Standard cells, no keys             0.96 mW      0.85 mW      15% of full
 Leakage of standard cells, SS       0.17 mW      0.24 mW      n/a
 =================================== ============ ============ ============
 
-3.3 Deliverables of pce_lp
+4.3 Deliverables of pce_lp
 --------------------------
 
-The views of ``pce_lp`` are those of section 7, built by ``make
+The views of ``pce_lp`` are those of section 8, built by ``make
 lp-handoff`` into ``build/pce_lp/handoff/``, and its hand-off check passed
 61 of 61 in R20, with the die and pins compared with the slice's. The
 integration notes (section 11) give its differences from ``pce`` and the
 chip's power for 16 slices.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 - The global route of ``pce_lp`` ends with two overflowing edges in the
@@ -343,7 +372,7 @@ chip's power for 16 slices.
 - The items of release 3.0 that follow stay open.
 
 
-4 Release 3.0
+5 Release 3.0
 =============
 
 Release 3.0 adds the 16-candidate derivative ``pce_c16`` for line cards
@@ -367,7 +396,7 @@ either revision (design review DR-28). A later change of the rule's
 semantics is therefore a base-layer ECO, or, if the customer names it
 before tapeout, gets a spare set derived from it.
 
-4.1 Runs
+5.1 Runs
 --------
 
 The sources signed off are those of commit ca23257. Later commits add
@@ -405,7 +434,7 @@ disk space, full of earlier runs' build folders, so that the project's own
 checks could not write their logs. It was run again from an empty build
 folder.
 
-4.2 Figures of the derivative
+5.2 Figures of the derivative
 -----------------------------
 
 The figures of R18 against each target of the derivative are given in the
@@ -439,16 +468,16 @@ Coverage, mutants                90%; 85% of 30, 70% of 20      100%; 100%, 100%
 Planted faults                   caught                         13 of 13
 ================================ ============================== =================================
 
-4.3 Deliverables of the derivative
+5.3 Deliverables of the derivative
 ----------------------------------
 
-The derivative's views are those of section 7, built by ``make
+The derivative's views are those of section 8, built by ``make
 c16-final`` and ``make c16-handoff`` into ``build/pce_c16/``. ``make
 c16-handoff-check`` holds them to the integration notes, and passed 59 of
 59 in R18. The integration notes (section 10) give its pins, budgets,
 feed points and power.
 
-4.4 Open items of release 3.0
+5.4 Open items of release 3.0
 -----------------------------
 
 The open items of releases 1.1 and 2.0 (sections 3.4 and 7) stand for
@@ -459,14 +488,14 @@ the derivative too. In addition:
   makes up the rest with buffers.
 - The derivative has no spare cells, so any change of it needs new base
   layers.
-- The trie read load mutant of the revisions (section 5.4) is now proved
+- The trie read load mutant of the revisions (section 6.4) is now proved
   equivalent at the ports with scan enable low, by an unbounded model
   check of a miter (run record 015), which CI runs. The equivalence
   checker did not decide it. With scan enable free it is not equivalent.
   In R18 sign-off drew it in both revisions and set it aside by its own
   analysis, where in R16 and R17 it had counted it as a survivor.
 
-5 Release 2.0
+6 Release 2.0
 =============
 
 Release 2.0 adds the 1.2 GHz speed grade of the slice, ``pce_g12``, and its
@@ -481,7 +510,7 @@ release 2.0 unchanged: its synthesized netlist, routed netlists and DEFs
 are byte-equal to release 1.1's, and its figures equal the record of run
 R14.
 
-5.1 Runs
+6.1 Runs
 --------
 
 ``make signoff RECORD=1`` on a clean checkout of commit 1e8c6b2 (run R16)
@@ -510,7 +539,7 @@ following at the release bars:
 
 All 43 steps of R17 passed, in 59.6 minutes, with nothing listed as
 pending. Every figure equals R16's except the mutant score of
-``pce_g12_eco`` (section 5.4), and the record check passed on all four
+``pce_g12_eco`` (section 6.4), and the record check passed on all four
 levels.
 
 The frozen check of ``pce_g12_eco`` against the grade's final DEF found no
@@ -522,7 +551,7 @@ change in any of its items:
   layer/V7, layer/M8, layer/V8, layer/M9: 0 changes
   cells_added 0, cells_moved 0, cells_removed 0, cells_resized 0, nets_rerouted 912
 
-5.2 Figures of the 1.2 GHz grade
+6.2 Figures of the 1.2 GHz grade
 --------------------------------
 
 The figures of R16 against each target of the grade are given in the
@@ -568,23 +597,23 @@ change. Its layout keeps a reserve for the revision at the first priority
 level and at the read-back register, and the base was frozen only after a
 trial revision on it met setup at SS on every endpoint and hold at FF (run
 record 012). The figures of ``pce`` and ``pce_eco`` in R16 equal those of
-section 8, except the mutants of ``pce_eco``, of which 29 of 30 were caught
-in R16 and R17 (section 5.4).
+section 9, except the mutants of ``pce_eco``, of which 29 of 30 were caught
+in R16 and R17 (section 6.4).
 
-5.3 Deliverables of the grade
+6.3 Deliverables of the grade
 -----------------------------
 
-The grade's views are those of section 7, built by ``make g12-final``,
+The grade's views are those of section 8, built by ``make g12-final``,
 ``make g12-handoff`` and ``make g12-eco`` into ``build/pce_g12/`` and
 ``build/pce_g12_eco/``. ``make g12-handoff-check`` and ``make
 g12-eco-handoff-check`` hold them to the integration notes and to the 1.1
 layout's die and pins, and both passed 61 of 61 in R16. The integration
 notes (section 9) give the grade's budgets and power.
 
-5.4 Open items of release 2.0
+6.4 Open items of release 2.0
 -----------------------------
 
-The open items of release 1.1 (section 9) stand for both grades. In
+The open items of release 1.1 (section 10) stand for both grades. In
 addition:
 
 - Each run draws its mutants anew. ``pce_eco`` caught 29 of its 30 in R16
@@ -599,7 +628,7 @@ addition:
   than the 33 ps that hold at their inputs needs, and hold repair makes up
   the rest with buffers.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 delivers the ACL classification slice in two revisions: the
@@ -640,7 +669,7 @@ DEF and found no change in each of its items:
   layer/V7, layer/M8, layer/V8, layer/M9: 0 changes
   cells_added 0, cells_moved 0, cells_removed 0, cells_resized 0
 
-6.1 Spare cells
+7.1 Spare cells
 ---------------
 
 The spare set is derived from the fragment change mapped onto the spare
@@ -670,14 +699,14 @@ TIELOx1 (RVT)           all          100      ties
 The synthesized size and the starting utilization leave the spares out, as
 before, and the placement report gives them on a line of their own.
 
-6.2 Release 1.0
+7.2 Release 1.0
 ---------------
 
 Release 1.0 is rebuilt from commit 2d379ae (runs R11 and R12, run records
 009 and 010). In it the revision added 209 cells to the routed base, so any
 change, the fragment rule included, needed new base layers.
 
-7 Deliverables of release 1.1
+8 Deliverables of release 1.1
 =============================
 
 Each revision is delivered as the views in the following table. Nothing
@@ -708,7 +737,7 @@ same scan chains, since the new bit is a spare flop. The Cootehill-PCE
 integration notes describe the views, the clock, reset, scan, power feed
 and port budgets.
 
-8 Figures of release 1.1
+9 Figures of release 1.1
 ========================
 
 The figures of R14 against each target are given in the following table.
@@ -744,8 +773,8 @@ Routing, DRC, LVS                0 violations, 0 markers, pass  0, 0, pass      
 Coverage and mutants             90%; 26 of 30, 14 of 20        100%; 30, 20              100%; 30, 20
 ================================ ============================== ========================= =========================
 
-9 Open items of release 1.1
-===========================
+10 Open items of release 1.1
+============================
 
 - The tries do not hold every prefix set of the specification. Deep chains
   of nested subnets fit 5 of 7 prefixes and ten clustered /24s with 20 hosts

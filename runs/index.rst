@@ -151,4 +151,24 @@ D14   424a27d  release   0 (+49.2)    0         +8.7       none      0        23
 L13   424a27d  release   0 (+45.3)    0         +10.1      2         0        27198    4613       022-release-6.0.rst
 C7    424a27d  release   0 (+48.1)    0         +13.8      6 (M6)    0        30358    5030       022-release-6.0.rst
 W5    424a27d  release   0 (+44.3)    0         +8.3       none      0        32146    5242       022-release-6.0.rst
+E21   none     ECO trial -44.4        -563.9    +10.0      not read  0        n/a      n/a        023-reset-grid-lead.rst
+E22   none     ECO trial 0 (+20.2)    0         +10.0      not read  0        n/a      n/a        023-reset-grid-lead.rst
+E23   none     timing    0 (+33.2)    0         +8.9       not read  not run  n/a      n/a        023-reset-grid-lead.rst
+R26   7870554  sign-off  0 (+48.3)    0         +8.9       1         0        29160    4756       023-reset-grid-lead.rst
+E24   7870554  sign-off  0 (+33.2)    0         +8.9       not read  0        29160    4756       023-reset-grid-lead.rst
+G15   7870554  sign-off  0 (+48.8)    0         +7.7       4         0        28421    4656       023-reset-grid-lead.rst
+GE16  7870554  sign-off  0 (+42.3)    0         +7.7       not read  0        28421    4656       023-reset-grid-lead.rst
+D15   7870554  sign-off  0 (+46.6)    0         +9.3       1         0        24490    4175       023-reset-grid-lead.rst
+L14   7870554  sign-off  0 (+40.7)    0         +7.6       2         0        26479    4561       023-reset-grid-lead.rst
+C8    7870554  sign-off  0 (+60.6)    0         +10.4      2         0        30595    5043       023-reset-grid-lead.rst
+W6    7870554  sign-off  0 (+46.9)    0         +10.5      6         0        32079    5254       023-reset-grid-lead.rst
+C9    none     route     0 (+44.1)    0         +13.2      not read  not run  not kept not kept   023-reset-grid-lead.rst
+R27   7c5f9f3  sign-off  0 (+48.3)    0         +8.9       1         0        29160    4756       023-reset-grid-lead.rst
+E25   7c5f9f3  sign-off  0 (+33.5)    0         +8.9       not read  0        29160    4756       023-reset-grid-lead.rst
+G16   7c5f9f3  sign-off  0 (+48.8)    0         +7.7       4         0        28421    4656       023-reset-grid-lead.rst
+GE17  7c5f9f3  sign-off  0 (+42.3)    0         +7.7       not read  0        28421    4656       023-reset-grid-lead.rst
+D16   7c5f9f3  sign-off  0 (+46.6)    0         +9.3       1         0        24490    4175       023-reset-grid-lead.rst
+L15   7c5f9f3  sign-off  0 (+40.7)    0         +7.6       2         0        26479    4561       023-reset-grid-lead.rst
+C10   7c5f9f3  sign-off  0 (+60.6)    0         +10.4      2         0        30595    5043       023-reset-grid-lead.rst
+W7    7c5f9f3  sign-off  0 (+46.9)    0         +10.5      6         0        32079    5254       023-reset-grid-lead.rst
 ===== ======== ========= ============ ========= ========== ========= ======== ======== ========== ===========================
