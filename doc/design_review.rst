@@ -79,8 +79,8 @@ ask.
 Findings DR-39 to DR-41 are faults of the released levels and their
 checks, found after release 6.0, each shown by the check that now covers
 it. They are fixed in the sources after commit f90f333, which change
-every level, and run R26 (``make signoff RECORD=1`` on a clean checkout of
-commit 7870554) lays out every level again from them.
+every level, and run R27 (``make signoff RECORD=1`` on a clean checkout of
+commit 7c5f9f3) lays out every level again from them.
 
 2 Findings
 ==========
@@ -704,7 +704,7 @@ covers each are given in the following table. Bench runs are named by their
      - ``+test=reset`` at every level and ``+test=fragment`` at the levels
        with the fragment rule, on the RTL and the netlists, where the
        testbench requires ``res_data`` to hold the last result presented
-       while ``res_valid`` is expected 0 (run R26).
+       while ``res_valid`` is expected 0 (run R27).
    * - DR-40
      - Rule SRAM 6 stretches the wide M5 pitch of ``pce_c28``. The power
        grid took the band's east edge as the greatest x of the rule SRAMs
@@ -720,7 +720,7 @@ covers each are given in the following table. Bench runs are named by their
        net. The bands of the other levels do not change.
      - The floorplan check's ``m5_strap_pitch`` item on every level, in CI
        and in ``make signoff``, which failed on the old ``pce_c28`` grid,
-       and sign-off's static drop of ``pce_c28`` (run R26).
+       and sign-off's static drop of ``pce_c28`` (run R27).
    * - DR-41
      - The SRAM clock lead step passes any lead. ``pce_lp``, ``pce_c28``
        and ``pce_wt`` hang every SRAM clock at least 33 ps ahead of the
@@ -739,4 +739,5 @@ covers each are given in the following table. Bench runs are named by their
      - The lead step at FF (``make lp-sram-clock-offsets``, ``make
        c28-sram-clock-offsets`` and ``make wt-sram-clock-offsets``), which
        failed on the 1.1 GHz slice's layout with the bound set (13 of 13
-       SRAMs less than 33.0 ps ahead), in run R26.
+       SRAMs less than 33.0 ps ahead). In run R27 it passes on ``pce_lp``
+       and finds ``pce_c28`` and ``pce_wt`` short, listed misses.
