@@ -25,7 +25,6 @@ FLOW_SETTINGS = flow/config.mk flow/g12/config.mk
 DESIGN_FILE   = design_g12.json
 SPARE_SET_FILE = flow/g12/spare_set.txt
 ECO_SETTINGS  = flow/g12/eco.mk
-PROVISION_MISSES = flow/g12/provision_misses.txt
 PLACE_HOOKS   = flow/g12/global_placement.tcl flow/column_sides.tcl
 else ifeq ($(GRADE),c16)
 LEVEL         = pce_c16

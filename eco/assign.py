@@ -65,6 +65,9 @@ def main():
     parser.add_argument("--group", type=int, default=6)
     parser.add_argument("--tap-length", type=float, default=0.0,
                         help="a base net whose new loads lie farther from its driver (um) is tapped by a spare buffer")
+    parser.add_argument("--net-length", type=float, default=0.0,
+                        help="a net of the new logic whose loads lie farther from its driver (um) is driven "
+                             "through a spare buffer beside the driver")
     parser.add_argument("--flop-off-ports", action="store_true",
                         help="the new register takes a spare flop that does not end a scan chain")
     parser.add_argument("--settle", action="store_true",
@@ -327,6 +330,26 @@ def main():
             connections[assigned[name]][pin] = tapped
         taps.append((buffer, port, far))
 
+    # Long nets of the new logic: a net whose loads lie far from the spare
+    # that drives it reaches them through a spare buffer beside the driver,
+    # since a spare gate of the smallest size can't drive the wire alone.
+    lengthened = []
+    buffered = {net for _, net, _ in buffers}
+    for net, net_loads in sorted(loads.items()):
+        if not arguments.net_length or net in inputs or net in buffered or net not in output_net.values():
+            continue
+        driver = assigned[[name for name in names if output_net[name] == net][0]]
+        far = max(distance(place[driver], place[assigned[name]]) for name, _ in net_loads)
+        if far <= arguments.net_length:
+            continue
+        buffer = take(master_of_type[arguments.buffer], place[driver], kind=arguments.buffer)
+        driven = ["new", "eco_%s_far" % net.strip("_")]
+        connections[buffer]["A"] = net_of(net)
+        connections[buffer]["Y"] = driven
+        for name, pin in net_loads:
+            connections[assigned[name]][pin] = driven
+        lengthened.append((buffer, net, far))
+
     # Gate pairs, the new register and the changed registers
     gate_rows = []
     for gate, nand, inverter in gates:
@@ -395,13 +418,17 @@ def main():
             tap = [buffer for buffer, tapped, _ in taps if tapped == port]
             report.write("  %-10s %-36s %6.1f  %s\n" % (port, " ".join(net_of(port)), far,
                                                       "tapped by %s" % tap[0] if tap else ""))
+        report.write("\nnets of the new logic driven through a buffer, farthest load (um)\n")
+        for buffer, net, far in lengthened:
+            report.write("  %-32s %-12s %6.1f\n" % (buffer, net, far))
         report.write("\nmapped cells, distance from their estimated place (um)\n")
         for name in names:
             report.write("  %-10s %-24s %-32s %5.1f\n" % (name, masters[name], assigned[name],
                                                        distance(place[assigned[name]], wanted[name])))
     print("assign: %d spares used of %d, %d match gates, %d buffers, register %s"
           % (len(used), len(types), len(gates), len(buffers), flop)
-          + (", %d long inputs tapped" % len(taps) if arguments.tap_length else ""))
+          + (", %d long inputs tapped" % len(taps) if arguments.tap_length else "")
+          + (", %d long nets buffered" % len(lengthened) if arguments.net_length else ""))
     return 0
 
 

@@ -12,4 +12,10 @@
 # logic is drawn towards them. Taken in one pass, the NAND2 that drives the
 # read-back select's OAI21 stood far from it, and the OAI21's input slew
 # broke the 320 ps limit by 4 ps.
-ECO_ASSIGN_OPTIONS = --settle --tap-length 50
+#
+# A net of the new logic whose loads lie more than 40 um from the spare that
+# drives it takes a spare buffer beside that spare. With the spare set of
+# the mended RTL, two such nets, each from a NAND2 of the smallest size,
+# broke the slew limit by up to 8 ps at the read-back select's OAI21 and a
+# decode NAND2.
+ECO_ASSIGN_OPTIONS = --settle --tap-length 50 --net-length 40
