@@ -3,18 +3,18 @@ pce,bench_latency_cycles,14
 pce,bench_lookups_per_kcycle,1000
 pce,bench_workload_end_ns,5765
 pce,bench_workload_start_ns,2855
-pce,cell_area_um2,4756.4
+pce,cell_area_um2,4639.66
 pce,core_area_um2,37294.5
 pce,die_area_um2,39016.1
 pce,excepted_endpoints,0
 pce,exceptions,1
-pce,hold_slack_ns,0.008878
+pce,hold_slack_ns,0.01017
 pce,period_ns,0.909
-pce,power_mw,85.8325
-pce,setup_slack_ns,0.048333
+pce,power_mw,85.5992
+pce,setup_slack_ns,0.047601
 pce,synth_cells,21470
 pce,timed_endpoints,39175
-pce,wire_length_um,375194
+pce,wire_length_um,374719
 pce_c16,bench_latency_cycles,14
 pce_c16,bench_lookups_per_kcycle,1000
 pce_c16,bench_workload_end_ns,5300
@@ -51,52 +51,52 @@ pce_eco,bench_latency_cycles,14
 pce_eco,bench_lookups_per_kcycle,1000
 pce_eco,bench_workload_end_ns,5765
 pce_eco,bench_workload_start_ns,2855
-pce_eco,cell_area_um2,4756.4
+pce_eco,cell_area_um2,4639.66
 pce_eco,core_area_um2,37294.5
 pce_eco,die_area_um2,39016.1
 pce_eco,eco_cells_changed,0
 pce_eco,excepted_endpoints,0
 pce_eco,exceptions,1
-pce_eco,hold_slack_ns,0.008863
+pce_eco,hold_slack_ns,0.010171
 pce_eco,period_ns,0.909
-pce_eco,power_mw,85.9558
-pce_eco,setup_slack_ns,0.033504
+pce_eco,power_mw,85.7246
+pce_eco,setup_slack_ns,0.047601
 pce_eco,synth_cells,21649
 pce_eco,timed_endpoints,39177
-pce_eco,wire_length_um,379199
+pce_eco,wire_length_um,378781
 pce_g12,bench_latency_cycles,14
 pce_g12,bench_lookups_per_kcycle,1000
 pce_g12,bench_workload_end_ns,5283
 pce_g12,bench_workload_start_ns,2616
-pce_g12,cell_area_um2,4655.51
+pce_g12,cell_area_um2,4632.04
 pce_g12,core_area_um2,37294.5
 pce_g12,die_area_um2,39016.1
 pce_g12,excepted_endpoints,0
 pce_g12,exceptions,1
-pce_g12,hold_slack_ns,0.007716
+pce_g12,hold_slack_ns,0.011724
 pce_g12,period_ns,0.833
-pce_g12,power_mw,93.5731
-pce_g12,setup_slack_ns,0.048829
+pce_g12,power_mw,93.706
+pce_g12,setup_slack_ns,0.042747
 pce_g12,synth_cells,21805
 pce_g12,timed_endpoints,39175
-pce_g12,wire_length_um,376496
+pce_g12,wire_length_um,382044
 pce_g12_eco,bench_latency_cycles,14
 pce_g12_eco,bench_lookups_per_kcycle,1000
 pce_g12_eco,bench_workload_end_ns,5283
 pce_g12_eco,bench_workload_start_ns,2616
-pce_g12_eco,cell_area_um2,4655.51
+pce_g12_eco,cell_area_um2,4632.04
 pce_g12_eco,core_area_um2,37294.5
 pce_g12_eco,die_area_um2,39016.1
 pce_g12_eco,eco_cells_changed,0
 pce_g12_eco,excepted_endpoints,0
 pce_g12_eco,exceptions,1
-pce_g12_eco,hold_slack_ns,0.007656
+pce_g12_eco,hold_slack_ns,0.012369
 pce_g12_eco,period_ns,0.833
-pce_g12_eco,power_mw,93.7163
-pce_g12_eco,setup_slack_ns,0.042345
+pce_g12_eco,power_mw,93.8432
+pce_g12_eco,setup_slack_ns,0.042747
 pce_g12_eco,synth_cells,21787
 pce_g12_eco,timed_endpoints,39177
-pce_g12_eco,wire_length_um,380653
+pce_g12_eco,wire_length_um,386107
 pce_lp,bench_latency_cycles,14
 pce_lp,bench_lookups_per_kcycle,1000
 pce_lp,bench_workload_end_ns,5765
