@@ -309,24 +309,24 @@ Ports                         Functional, 833 ps Shift, 10 ns
 timing models are written from the grade's layout constraints at 833 ps.
 Those constraints add setup uncertainty at two groups of inner registers,
 to keep a reserve for the metal-only revision, which changes no arc at the
-ports. The registers on port paths receive the clock within 18.7 ps of the
-mean at SS in run R27 (at most 41.65 ps).
+ports. The registers on port paths receive the clock within 19.1 ps of the
+mean at SS in run R28 (at most 41.65 ps).
 
 The grade draws more power at its faster clock, and the SRAM estimates
 scale with it (3.3 mW a rule SRAM and 1.65 mW for each other SRAM). The
-figures of run R27 at TT are given in the following table. SRAM power,
+figures of run R28 at TT are given in the following table. SRAM power,
 total power and drop are estimates.
 
 ================================== =================== ===================
 Figure                             ``pce_g12``         ``pce_g12_eco``
 ================================== =================== ===================
-Standard-cell power, one key       17.76 mW            17.90 mW
+Standard-cell power, one key       17.88 mW            18.01 mW
 a cycle
-Standard-cell power, no keys       1.05 mW (5.9%)      1.05 mW (5.9%)
-SRAM power (estimate)              75.82 mW            75.82 mW
-Total power (estimate)             93.57 mW            93.72 mW
-Static drop, VDD (estimate)        10.1 mV (1.45%)     10.2 mV (1.46%)
-Static drop, VSS (estimate)        12.9 mV (1.85%)     13.1 mV (1.88%)
+Standard-cell power, no keys       1.02 mW (5.7%)      1.02 mW (5.7%)
+SRAM power (estimate)              75.83 mW            75.83 mW
+Total power (estimate)             93.71 mW            93.84 mW
+Static drop, VDD (estimate)        9.45 mV (1.35%)     9.73 mV (1.39%)
+Static drop, VSS (estimate)        11.6 mV (1.66%)     11.8 mV (1.68%)
 ================================== =================== ===================
 
 The grade's scan chains hold the same 6,898 flops in chains of 862 and 863,

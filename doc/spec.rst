@@ -1126,7 +1126,7 @@ alone (run record 012), so no RTL change was made.
 The grade's floorplan takes the outline, the channels and the macro
 columns from the 1.1 synthesized netlist, and the scan pins from the 1.1
 placed design, so the die (240.84 x 162.00 um), the core, the 13 macros and
-all 215 pins stand where they stand in release 1.1 (DR-25). In run R27 the
+all 215 pins stand where they stand in release 1.1 (DR-25). In run R28 the
 grade's own synthesized netlist of 21,805 cells gives a starting
 utilization of 49.2% on that core, and the placed design fills 50.5% of it,
 within the floorplan check's 48 to 53%.
@@ -1149,7 +1149,8 @@ Settings that only the grade has are the following.
   scarcest types first, as the 1.1 GHz grade's does (section 10.2), taps
   with a spare buffer only the base nets whose new loads lie over 80 um
   away, against 50 um in the 1.1 GHz grade, and takes the spare flop that
-  does not end a scan chain.
+  does not end a scan chain. It puts no spare buffer on the long nets of
+  the new logic, which the 1.1 GHz grade buffers beyond 40 um.
 
 12.2 Stage budgets
 ------------------
@@ -1174,44 +1175,46 @@ Key pin to key register          350         (833 - 410 - 27 - 22 - 6) / 1.05
 Result register to result pins   254         (833 - 455 - 27 - 6) / 1.05 - 75
 ================================ =========== ==============================================
 
-The worst slacks that run R27 measured on the routed grade, base
+The worst slacks that run R28 measured on the routed grade, base
 ``pce_g12`` and revision ``pce_g12_eco``, are given in the following
-table. The base's worst setup path at SS runs inside the source trie,
-from a field register of level 2 (``u_source_trie.g_level[1].fields[26]``)
-to a read code of level 3. The
-revision's runs from the R9 slot's configuration field through the read
-mux into the C10 slot's, which the new write decode loads as well. The
-worst hold path at FF of both is the key bus into the key register. Paths
-that touch an SRAM are estimates.
+table. The worst setup path at SS of both runs inside the source trie,
+from a field register of level 1 (``u_source_trie.g_level[0].fields[33]``)
+to the chip enable of the level 2 SRAM, a path that the revision does not
+touch. The worst hold path at FF is a scan hop in both, between rule data
+registers of rule SRAM 2 in the base and between field address registers
+of the source trie's level 2 in the revision. Paths that touch an SRAM are
+estimates.
 
 ===== ====== ================== ================ ================== ================
 Mode  Corner Base setup         Base hold        Revision setup     Revision hold
 ===== ====== ================== ================ ================== ================
-func  SS     +48.8 ps           +21.8 ps         +42.3 ps           +23.7 ps
-func  TT     +185.4 ps          +16.9 ps         +185.4 ps          +17.1 ps
-func  FF     +236.0 ps          +7.7 ps          +236.2 ps          +7.7 ps
-shift SS     +4.65 ns           +21.8 ps         +4.65 ns           +23.7 ps
-shift TT     +4.73 ns           +16.9 ps         +4.73 ns           +17.1 ps
-shift FF     +4.77 ns           +7.7 ps          +4.77 ns           +7.7 ps
+func  SS     +42.7 ps           +32.0 ps         +42.7 ps           +31.8 ps
+func  TT     +202.5 ps          +22.1 ps         +202.2 ps          +22.1 ps
+func  FF     +236.0 ps          +11.7 ps         +235.9 ps          +12.4 ps
+shift SS     +4.63 ns           +32.0 ps         +4.63 ns           +31.8 ps
+shift TT     +4.72 ns           +22.1 ps         +4.72 ns           +22.1 ps
+shift FF     +4.77 ns           +11.7 ps         +4.77 ns           +12.4 ps
 ===== ====== ================== ================ ================== ================
 
 Port delays count from the mean clock arrival at the registers, as in
-section 8.2. In run R27 the 209 registers on port paths receive the clock
-within 18.7 ps of that mean at SS (at most 41.65 ps, 5% of the period),
-and so do all registers.
+section 8.2. In run R28 the 209 registers on port paths receive the clock
+within 19.1 ps of that mean at SS (at most 41.65 ps, 5% of the period),
+and all registers within 22.2 ps.
 
 12.3 SRAM clocks
 ----------------
 
 The SRAM clock pins are hung on the register tree early, as in section 8.3,
 with the same aim of 45 ps at the fast corner. ``make g12-sram-clock-offsets``
-measured the offsets after routing in run R27: 17.2 to 38.7 ps early at the
-slow corner (26.4 ps on average, against a register mean of 215.5 ps) and
-12.2 to 27.3 ps early at the fast corner (17.5 ps on average, against
-130.8 ps). All 13 SRAMs come out less than the 33 ps that hold at their
-inputs needs at the fast corner, and the flow's hold repair makes up the
-rest at their inputs. The grade's hold at FF is +7.7 ps. These figures
-rest on the typical-only SRAM views and are estimates.
+measured the offsets after routing in run R28. At the slow corner they span
+10.9 ps late to 46.1 ps early (31.9 ps early on average, against a register
+mean of 213.9 ps), and at the fast corner 7.0 ps late to 33.8 ps early
+(21.8 ps early on average, against 129.1 ps). The late SRAM is rule SRAM 0,
+and only rule SRAM 5 comes at least the 33 ps early that hold at the SRAM
+inputs needs at the fast corner. The flow's hold repair makes up the rest
+at the inputs of the other twelve, rule SRAM 0's included, and sign-off's
+hold check passes at every corner. The grade's hold at FF is +11.7 ps.
+These figures rest on the typical-only SRAM views and are estimates.
 
 12.4 ECO reserve
 ----------------
@@ -1228,23 +1231,23 @@ other register.
 The base was frozen only after a trial metal-only revision on it reached
 at least 0 ps of functional setup at SS on every endpoint and at least 0 ps
 of hold at FF, with the base at 50 ps or more through the match nets. The
-trials and their worst paths are in run record 012. In run R27,
-``make g12-match-slack`` gives +102.2 ps through the match nets of the base
-and ``make g12-eco-match-slack`` +70.8 ps through the spare gate pairs of
-the revision. The revision's worst setup path at SS has +42.3 ps in
-sign-off and its worst hold path at FF +7.7 ps. Hold in the change needed
-no repair.
+trials and their worst paths are in run record 012. In run R28,
+``make g12-match-slack`` gives +100.7 ps through the match nets of the base
+and ``make g12-eco-match-slack`` +69.5 ps through the spare gate pairs of
+the revision. The revision's worst setup path at SS has +42.7 ps in
+sign-off, on the base's trie path of section 12.2, and its worst hold path
+at FF +12.4 ps. Hold in the change needed no repair.
 
 12.5 Threshold voltages, power and drop
 ---------------------------------------
 
-SLVT cells are 9.9% of the routed grade's 28,421 cells (run R27), against
+SLVT cells are 8.6% of the routed grade's 27,988 cells (run R28), against
 at most 28%, and were 12.9% in the first trial (run G1). The flow's repair
 chooses the threshold voltage of each cell by slack, and most flops stay
 RVT scan flops.
 
 The power of the grade at TT over the workload window (2,616 to 5,283 ns of
-the workload run at 833 ps) is given in the following table, from run R27.
+the workload run at 833 ps) is given in the following table, from run R28.
 The SRAM figures are the macros' Liberty power plus the specification's
 estimates for the grade, 3.3 mW a rule SRAM and 1.65 mW for each other
 SRAM, so they and the totals are estimates.
@@ -1252,18 +1255,18 @@ SRAM, so they and the totals are estimates.
 =============================== ================== ==================
 Part                            ``pce_g12``        ``pce_g12_eco``
 =============================== ================== ==================
-Standard cells, one key a cycle 17.76 mW           17.90 mW
-Standard cells, no keys         1.05 mW            1.05 mW
-Ratio, no keys to full          5.9%               5.9%
+Standard cells, one key a cycle 17.88 mW           18.01 mW
+Standard cells, no keys         1.02 mW            1.02 mW
+Ratio, no keys to full          5.7%               5.7%
 Leakage                         1.72 mW            1.72 mW
 SRAMs (estimate)                75.8 mW            75.8 mW
-Total (estimate)                93.6 mW            93.7 mW
+Total (estimate)                93.7 mW            93.8 mW
 =============================== ================== ==================
 
 The idle standard-cell power is within the 15% limit. The static drop at
 TT with the feed points of section 7.2 and the grade's SRAM figures is
-1.85% (12.9 mV) on VSS and 1.45% (10.1 mV) on VDD in the base, and 1.88%
-(13.1 mV) and 1.46% (10.2 mV) in the revision (run R27), within 3% a
+1.66% (11.6 mV) on VSS and 1.35% (9.45 mV) on VDD in the base, and 1.68%
+(11.8 mV) and 1.39% (9.73 mV) in the revision (run R28), within 3% a
 rail. These figures rest on the SRAM estimates.
 
 12.6 Spare cells
@@ -1280,26 +1283,26 @@ Cluster   Type                      Used       Spares
 ========= ========================= ========== ======
 C10       NAND2x1 (RVT)             4          6
 C10       NOR2x1 (RVT)              5          8
-C10       INVx1 (RVT)               3          5
+C10       INVx1 (RVT)               4          6
 C10       AOI21x1 (RVT)             2          3
 C10       BUFx4 (RVT)               1          2
 C10       NAND2x2 (SLVT), select    2          3
 C10       SDFHx1 (RVT), flop        1          2
 ========= ========================= ========== ======
 
-That is 701 spares and 100 TIELOx1 cells, 67.4 um2. In run R27 the
-revision uses 408 of them, among them six BUFx4 (five for wide nets and
-one that taps the reset leaf ``u_reset_tree.leaf[2]``, whose farthest new
-load lies 150.1 um away) and the spare flop ``spare_c10_flop_0``.
+That is 702 spares and 100 TIELOx1 cells, 67.4 um2 in the placed design
+of run R28. In that run the revision uses 409 of them, among them seven
+BUFx4 and the spare flop
+``spare_c10_flop_0``. Five of the buffers drive wide nets, and two tap
+long inputs, the reset leaf ``u_reset_tree.leaf[2]`` and the R9 slot's
+configuration field register ``u_slot_r9.config_out[3]``, whose farthest
+new loads lie 114.5 and 90.5 um away.
 
 ``make g12-eco-provisions`` holds the grade's placed and final netlists to
 the same spare counts, ties, spare flops and distances as the 1.1 GHz
-grade's, with one listed miss. The loads of ``match[21]`` straddle the east
-rule column, so their middle lies on an SRAM, and its match cluster stands
-15.7 um from that middle in the routed design (run R27), against the bound
-of 5 um. ``flow/g12/provision_misses.txt`` lists the cluster with its
-reason, and the revision wired from it meets setup and hold (section
-12.4).
+grade's. In the routed design of run R28 the nearest spare gate pair of
+every match net stands at most 2.0 um from its loads' middle, against the
+bound of 5 um, and run R29 passes the check on the same layout.
 
 13 The 16-candidate derivative
 ==============================

@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 =====================================================================
-E21 to E23, R26, C9, R27 Result register, pce_c28 grid, SRAM lead
+E21 to E28, R26 to R29, C9 Result register, pce_c28 grid, SRAM lead
 =====================================================================
 
 1 Three mends
@@ -201,14 +201,66 @@ pce_c28     +48.1 (R22)   +60.6         +13.8        +10.4
 pce_wt      +44.3 (R24)   +46.9         +8.3         +10.5
 =========== ============= ============= ============ ============
 
-All slack is in ps, func mode. ``pce`` has 29,160 placed cells where
-release 1.1 had 27,534: its SRAM clocks come 7.8 to 28.2 ps early at FF,
-all under 33 ps, and hold repair buffers their inputs.
+All slack is in ps, func mode. R27's ``pce`` had 29,160 placed cells where
+release 1.1 had 27,534: its SRAM clocks came 7.8 to 28.2 ps early at FF,
+all under 33 ps, and hold repair buffered their inputs. R28 and R29 replace
+the figures of the two grades (section 4).
 
 What was not run: ``make release`` on these sources, and the hash checks of
 releases 1.1 to 5.0, whose sources changed (they run on commit f90f333).
 
-4 CI
-====
+4 Spare sets and the 1.1 GHz revision
+=====================================
+
+CI on commit 2d65ab1 passed 56 of 58 steps in 9.5 minutes. Its two
+failures were the spare-set checks of both grades: with the result
+register's mend, the mapping of the C10 read-back logic takes 6 NOR2 and 4
+inverters in the 1.1 GHz grade where the committed set had 7 and 2, and 4
+inverters in the 1.2 GHz grade where it had 3. The sets were written again
+by their generator (commit 70d6fac), which changes the C10 clusters and so
+the layouts of both grades and their revisions.
+
+R28 ran the two grades' lanes of ``make signoff RECORD=1`` on a clean
+checkout of commit 70d6fac (the same builds and steps, with the other
+levels' lanes left out) in 39 minutes. ``pce``, ``pce_g12`` and
+``pce_g12_eco`` gave ``SIGNOFF PASS``, and the new base of ``pce`` kept
+73.7 ps through the match nets with no swap. Two steps failed:
+
+::
+
+  SIGNOFF FAIL pce_eco (not signed off): 29 passed; failed: electrical
+          fail slew/func/SS: 2 pins over; worst spare_c10_oai21_1/A2 0.3283 ns (at most 0.32),
+               spare_decode18_nand2_11/B 0.3263 ns (at most 0.32)
+  FAIL  eco_provisions_g12   FAIL spare distances: listed miss match gate_inv of match21 no longer occurs as listed
+
+On the new 1.2 GHz base every match gate lies within 2.0 um of its loads'
+middle, so the listed miss left the tree. In ``pce_eco`` two nets of the
+new logic, each driven by a NAND2 of the smallest size over more than 60
+um, broke the slew limit. ``eco/assign.py`` now drives a net of the new
+logic whose loads lie more than ``--net-length`` from its driving spare
+through a spare buffer beside it, and the 1.1 GHz revision sets it to 40
+um (commit 00dbdf3). Trial E27, on R28's base: six nets buffered, 417
+spares wired in, and the sign-off command's slack, electrical and frozen
+checks passed with +47.6 ps and +10.2 ps.
+
+R29 ran the 1.1 GHz grade's lane of ``make signoff RECORD=1``, and
+``pce_g12``'s provisions check on its final layout, on a clean checkout of
+commit 00dbdf3, in 33 minutes. All 22 steps passed:
+
+::
+
+  SIGNOFF PASS pce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS pce_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+  PASS  match_slack       MATCH SLACK PASS worst 73.7 ps (at least 50 ps)
+  PASS  match_slack_eco   MATCH SLACK PASS worst 46.4 ps (at least 0 ps)
+  PASS  eco_provisions_g12  PASS spare distances: 49 origins, bounds match 5 um, decode 10 um, c10 10 um
+
+The new base of ``pce`` has 27,982 placed cells, and 6 of its 13 SRAM
+clocks come under 33 ps early at FF (22.0 to 51.6 ps). The revision wires
+417 of its 704 spares. ``runs/signoff.csv`` takes the rows of ``pce`` and
+``pce_eco`` from R29 and those of ``pce_g12`` and ``pce_g12_eco`` from R28;
+the builds of ``pce_g12`` in R28 and R29 have the same inputs.
+
+5 CI
 
 @CI@

@@ -171,4 +171,11 @@ D16   7c5f9f3  sign-off  0 (+46.6)    0         +9.3       1         0        24
 L15   7c5f9f3  sign-off  0 (+40.7)    0         +7.6       2         0        26479    4561       023-reset-grid-lead.rst
 C10   7c5f9f3  sign-off  0 (+60.6)    0         +10.4      2         0        30595    5043       023-reset-grid-lead.rst
 W7    7c5f9f3  sign-off  0 (+46.9)    0         +10.5      6         0        32079    5254       023-reset-grid-lead.rst
+R28   70d6fac  sign-off  0 (+47.6)    0         +10.2      5         0        27982    4640       023-reset-grid-lead.rst
+E26   70d6fac  sign-off  0 (+47.6)    0         +10.2      not read  0        27982    4640       023-reset-grid-lead.rst
+G17   70d6fac  sign-off  0 (+42.7)    0         +11.7      3         0        27988    4632       023-reset-grid-lead.rst
+GE18  70d6fac  sign-off  0 (+42.7)    0         +12.4      not read  0        27988    4632       023-reset-grid-lead.rst
+E27   none     timing    0 (+47.6)    0         +10.2      not read  not run  n/a      n/a        023-reset-grid-lead.rst
+R29   00dbdf3  sign-off  0 (+47.6)    0         +10.2      5         0        27982    4640       023-reset-grid-lead.rst
+E28   00dbdf3  sign-off  0 (+47.6)    0         +10.2      not read  0        27982    4640       023-reset-grid-lead.rst
 ===== ======== ========= ============ ========= ========== ========= ======== ======== ========== ===========================
