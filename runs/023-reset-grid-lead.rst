@@ -262,5 +262,9 @@ clocks come under 33 ps early at FF (22.0 to 51.6 ps). The revision wires
 the builds of ``pce_g12`` in R28 and R29 have the same inputs.
 
 5 CI
+====
 
-@CI@
+CI from a clean clone of commit 00dbdf3 with an empty home folder passed
+58 of 58 steps in 7.9 minutes, the spare-set checks of both grades among
+them. The hash checks of releases 1.1 to 5.0 are no longer among its
+steps.
