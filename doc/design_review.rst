@@ -80,7 +80,10 @@ Findings DR-39 to DR-41 are faults of the released levels and their
 checks, found after release 6.0, each shown by the check that now covers
 it. They are fixed in the sources after commit f90f333, which change
 every level, and run R27 (``make signoff RECORD=1`` on a clean checkout of
-commit 7c5f9f3) lays out every level again from them.
+commit 7c5f9f3) lays out every level again from them. The 1.2 and 1.1 GHz
+grades were laid out again once more, after their spare sets were mapped
+again, in runs R28 and R29 (their steps of ``make signoff RECORD=1`` on
+clean checkouts of commits 70d6fac and 00dbdf3).
 
 2 Findings
 ==========
@@ -704,7 +707,8 @@ covers each are given in the following table. Bench runs are named by their
      - ``+test=reset`` at every level and ``+test=fragment`` at the levels
        with the fragment rule, on the RTL and the netlists, where the
        testbench requires ``res_data`` to hold the last result presented
-       while ``res_valid`` is expected 0 (run R27).
+       while ``res_valid`` is expected 0 (run R27, and runs R29 and R28
+       on the current layouts of the 1.1 and 1.2 GHz grades).
    * - DR-40
      - Rule SRAM 6 stretches the wide M5 pitch of ``pce_c28``. The power
        grid took the band's east edge as the greatest x of the rule SRAMs
@@ -720,16 +724,18 @@ covers each are given in the following table. Bench runs are named by their
        net. The bands of the other levels do not change.
      - The floorplan check's ``m5_strap_pitch`` item on every level, in CI
        and in ``make signoff``, which failed on the old ``pce_c28`` grid,
-       and sign-off's static drop of ``pce_c28`` (run R27).
+       and sign-off's static drop of ``pce_c28`` (run R27). The item
+       passes on the current layouts of ``pce`` and ``pce_g12`` in runs
+       R29 and R28.
    * - DR-41
      - The SRAM clock lead step passes any lead. ``pce_lp``, ``pce_c28``
        and ``pce_wt`` hang every SRAM clock at least 33 ps ahead of the
        register mean at FF, for the hold at the SRAM inputs without hold
        buffers, and DR-32 names the step as its cover. The step ended with
-       PASS whatever the leads were. On the 1.1 GHz slice's layout all 13
-       SRAMs are less than 33 ps ahead, 7.8 ps the least, and the step
-       passes there, so a gate step that left the SRAMs of those three
-       levels as short would have passed too.
+       PASS whatever the leads were. On the 1.1 GHz slice's layout of run
+       R27 all 13 SRAMs were less than 33 ps ahead, 7.8 ps the least, and
+       the step passed there, so a gate step that left the SRAMs of those
+       three levels as short would have passed too.
      - Low
      - At the fast corner the step fails when an SRAM clock is less than
        ``OFFSETS_MIN_LEAD`` ahead of the register mean. The Makefile sets
@@ -740,4 +746,6 @@ covers each are given in the following table. Bench runs are named by their
        c28-sram-clock-offsets`` and ``make wt-sram-clock-offsets``), which
        failed on the 1.1 GHz slice's layout with the bound set (13 of 13
        SRAMs less than 33.0 ps ahead). In run R27 it passes on ``pce_lp``
-       and finds ``pce_c28`` and ``pce_wt`` short, listed misses.
+       and finds ``pce_c28`` and ``pce_wt`` short, listed misses. Without
+       the bound it only reports on ``pce`` (run R29, 6 of 13 SRAMs less
+       than 33 ps ahead) and ``pce_g12`` (run R28, 12 of 13).

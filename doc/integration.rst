@@ -13,7 +13,7 @@ Cootehill-PCE is the ACL classification slice of the switch. The chip
 carries 16 instances, one per pipeline, each between its parser on the west
 and its action block on the east. The slice is one hardened ASAP7 block,
 ``pce``, with a die of 240.84 x 162.00 um around a core of 236.52 x
-157.68 um. It holds 29,160 standard cells (run R27), 703 spare cells among
+157.68 um. It holds 27,982 standard cells (run R29), 704 spare cells among
 them, and 13 SRAM macros. The fragment rule revision, ``pce_eco``, has the
 same outline, pins, clock tree, placement, scan chains and power grid, and
 replaces ``pce`` at the chip level. The 1.2 GHz grade, ``pce_g12``, and
@@ -91,7 +91,7 @@ registers with that mean arrival, not with the ``clk`` pin. The Liberty
 views carry the insertion delay of the block's own tree and no source
 latency.
 
-The clock figures of run R27 on the routed base are given in the following
+The clock figures of run R29 on the routed base are given in the following
 table. The arrivals and offsets from the mean come from the sign-off
 command's clock check (port registers in the functional mode, all registers
 in shift mode), the register skew from the flow's final report, and the
@@ -103,11 +103,11 @@ at most.
 ================================== ============ ============ ============
 Figure                             SS           TT           FF
 ================================== ============ ============ ============
-Mean insertion delay, registers    228.5 ps     171.4 ps     139.7 ps
-Register skew                      61.7 ps                   46.7 ps
-Port registers from the mean       28.8 ps      24.3 ps      21.6 ps
-All registers from the mean        39.1 ps      33.0 ps      29.9 ps
-SRAM clocks ahead of the registers 27.2 ps                   17.9 ps
+Mean insertion delay, registers    238.3 ps     176.5 ps     142.4 ps
+Register skew                      55.4 ps                   34.7 ps
+Port registers from the mean       23.5 ps      19.3 ps      17.1 ps
+All registers from the mean        31.6 ps      24.8 ps      21.1 ps
+SRAM clocks ahead of the registers 56.7 ps                   34.7 ps
 (average, estimate)
 ================================== ============ ============ ============
 
@@ -171,7 +171,7 @@ The block has 8 scan chains of SDFH flops from ``scan_in[7:0]`` to
 ``scan_out[7:0]``, shifted at 100 MHz with ``scan_en`` high. Chain i runs
 from ``scan_in[i]`` to ``scan_out[i]``, and each chain begins and ends near
 the south edge. The 6,896 flops of the design and its two spare flops form
-six chains of 862 and two of 863 (chains 3 and 7, run R27), so one load
+six chains of 862 and two of 863 (chains 3 and 7, run R29), so one load
 takes 863 shift cycles. ``pce_eco`` makes one of the spare flops its
 fragment-rule bit without changing any chain, so both revisions have the
 same chains and the same load length. The order of each chain, from its
@@ -206,7 +206,7 @@ chip's redistribution above the feed points is the chip's share and comes
 on top of the block's.
 
 The power and drop measured at TT are given in the following table. The
-figures come from run R27, over the stretch of one key a cycle after the
+figures come from run R29, over the stretch of one key a cycle after the
 table load and over the idle stretch of the idle run. The SRAM power is
 the macros' Liberty power plus the specification's estimates of 3.0 mW a
 rule SRAM and 1.5 mW for each other SRAM, so SRAM power, total power and
@@ -216,15 +216,15 @@ drop are estimates. The spare cells add leakage only, and ``pce_eco`` draws
 ================================== =================== ===================
 Figure                             One key a cycle     No keys
 ================================== =================== ===================
-Standard-cell power                16.41 mW            0.88 mW (5.4%)
-SRAM power (estimate)              69.42 mW            68.65 mW
-Total power (estimate)             85.83 mW            69.53 mW
-Static drop, VDD (estimate)        11.2 mV (1.60%)
-Static drop, VSS (estimate)        12.9 mV (1.85%)
+Standard-cell power                16.17 mW            0.91 mW (5.6%)
+SRAM power (estimate)              69.43 mW            68.65 mW
+Total power (estimate)             85.60 mW            69.56 mW
+Static drop, VDD (estimate)        9.99 mV (1.43%)
+Static drop, VSS (estimate)        11.1 mV (1.58%)
 ================================== =================== ===================
 
 With the clock running and no keys, standard-cell power must be at most 15%
-of that at one key a cycle, and it is 5.4%.
+of that at one key a cycle, and it is 5.6%.
 
 8 Hand-off views
 ================
@@ -396,27 +396,27 @@ cells, so a later change of the rule is a new base-layer revision.
 
 ``make lp-handoff`` builds its views into ``build/pce_lp/handoff/``, with
 the files of section 8. Its scan chains hold 6,965 flops in chains of 870
-and 871. The chip's power for its 16 slices, from the figures of run R27
-at TT, is given in the following table. SRAM power is the macros'
-Liberty power plus the specification's estimates, so the totals are
-estimates.
+and 871. The chip's power for its 16 slices at TT, from run R29 for
+``pce`` and run R27 for ``pce_lp``, is given in the following table. SRAM
+power is the macros' Liberty power plus the specification's estimates, so
+the totals are estimates.
 
 ================================== =========== =========== =========== ===========
 Figure                             ``pce``     16 slices   ``pce_lp``  16 slices
 ================================== =========== =========== =========== ===========
-One key a cycle, standard cells    16.41 mW    262.5 mW    13.85 mW    221.7 mW
-One key a cycle, total (estimate)  85.83 mW    1,373.3 mW  78.27 mW    1,252.3 mW
-No keys, standard cells            0.88 mW     14.1 mW     0.86 mW     13.8 mW
-No keys, total (estimate)          69.53 mW    1,112.5 mW  31.04 mW    496.6 mW
-Static drop, VDD (estimate)        1.60%                   1.49%
-Static drop, VSS (estimate)        1.85%                   2.22%
+One key a cycle, standard cells    16.17 mW    258.8 mW    13.85 mW    221.7 mW
+One key a cycle, total (estimate)  85.60 mW    1,369.6 mW  78.27 mW    1,252.3 mW
+No keys, standard cells            0.91 mW     14.6 mW     0.86 mW     13.8 mW
+No keys, total (estimate)          69.56 mW    1,113.0 mW  31.04 mW    496.6 mW
+Static drop, VDD (estimate)        1.43%                   1.49%
+Static drop, VSS (estimate)        1.58%                   2.22%
 ================================== =========== =========== =========== ===========
 
 An idle pipeline's slice of ``pce_lp`` still draws the specification's
 28.5 mW of SRAM estimates, which are fixed figures, and 1.68 mW of SRAM
 leakage. The clock input carries one more buffer, the SRAM clock spine
 beside the root (specification, section 14.3), so its capacitance in the
-slow view is 21.59 fF against ``pce``'s 17.77 fF (run R27).
+slow view is 21.59 fF (run R27) against ``pce``'s 14.53 fF (run R29).
 
 12 The 28-candidate derivative
 ==============================
@@ -614,12 +614,22 @@ where ``make release11-unchanged`` to ``make release50-unchanged`` check
 releases 1.1 to 5.0 against their hashes.
 
 ``make signoff RECORD=1`` on a clean checkout of commit 7c5f9f3 (run R27)
-built every level from these sources, and the figures of these notes come
-from it unless they name another run. The sign-off command passed on all
-eight levels in that run. The SRAM clock leads of ``pce_c28`` and
-``pce_wt`` stand as listed misses, given in the list below.
+built every level from these sources, and the figures of ``pce_c16``,
+``pce_lp``, ``pce_c28`` and ``pce_wt`` in these notes come from it unless
+they name another run. The sign-off command passed on all eight levels in
+that run. The SRAM clock leads of ``pce_c28`` and ``pce_wt`` stand as
+listed misses, given in the list below.
 
-The base carries 703 spare cells and 100 tie cells for the fragment rule,
+The spare sets of both grades were then mapped again from the current RTL,
+and the 1.1 GHz revision now puts a spare buffer on each long net of the
+new logic, which changes the layouts of the four levels of the two grades.
+Their figures come from run R28 for ``pce_g12`` and ``pce_g12_eco`` (the
+two grades' steps of ``make signoff RECORD=1`` on a clean checkout of
+commit 70d6fac) and from run R29 for ``pce`` and ``pce_eco`` (the 1.1 GHz
+grade's steps on a clean checkout of commit 00dbdf3). The sign-off command
+passed on all four levels in those runs.
+
+The base carries 704 spare cells and 100 tie cells for the fragment rule,
 placed beside the comparators (Cootehill-PCE specification, section 10.1).
 They have tied inputs and open outputs and change nothing that the chip
 sees. The fragment rule revision, ``pce_eco``, is wired from them in metal

@@ -25,8 +25,8 @@ tables change without stopping lookups by the update and replace bits of the
 same paper (section 3.2).
 
 The slice is one hardened level, ``pce``, in ASAP7, with 21,470 standard
-cells after synthesis, 29,160 after placement and routing (703 spare cells
-among them), and 13 SRAM macros (run R27). A second revision, ``pce_eco``,
+cells after synthesis, 27,982 after placement and routing (704 spare cells
+among them), and 13 SRAM macros (run R29). A second revision, ``pce_eco``,
 adds the fragment rule of section 10 as a metal-only change on the routed
 ``pce`` database, wired from its spare cells. Ports, packet and table
 formats, ordering and reset behaviour at the ports are specified in the
@@ -62,25 +62,26 @@ commit f90f333 and not in CI or in ``make signoff``.
 
 The targets of the block are given in the following table, each with the
 figure that the design was planned for and the figure measured on the
-routed design. The measured figures come from run R27 (``make signoff`` on
-a clean checkout of commit 7c5f9f3), unless the row names another source.
+routed design. The measured figures come from run R29 (the 1.1 GHz grade's
+steps of ``make signoff RECORD=1`` on a clean checkout of commit 00dbdf3),
+unless the row names another source.
 Figures that rest on the typical-only SRAM views are marked as estimates.
 
 ================================ ================================ =================== ==================================
 Target                           Limit                            Planned             Measured
 ================================ ================================ =================== ==================================
-Core clock                       909 ps at SS, 0.63 V, 100 C,     909 ps              met, worst setup slack +48.3 ps
+Core clock                       909 ps at SS, 0.63 V, 100 C,     909 ps              met, worst setup slack +47.6 ps
                                  5% OCV
 Clock uncertainty                27 ps setup, 8 ps hold           as limit            applied in both modes
-Hold corners                     SS and FF                        SS, TT and FF       worst hold slack +27.7 ps at SS,
-                                                                                      +15.6 ps at TT, +8.9 ps at FF
-Scan shift clock                 10 ns (100 MHz)                  10 ns               met, worst setup slack +4.58 ns
+Hold corners                     SS and FF                        SS, TT and FF       worst hold slack +31.8 ps at SS,
+                                                                                      +20.1 ps at TT, +10.2 ps at FF
+Scan shift clock                 10 ns (100 MHz)                  10 ns               met, worst setup slack +4.59 ns
 Throughput                       1,000 results per 1,000 cycles   one lookup a cycle  1,000 results per 1,000 cycles
 Key accepted to result valid     at most 16 cycles                14 cycles           14 cycles
 Rule data to winner registered   at most 3 cycles                 3 cycles            3 cycles, edges 9 to 12 of the RTL
 Key input delay                  410 ps outside the block         as limit            met
 Result output delay              455 ps outside the block         as limit            met
-SLVT cells                       at most 28% of cells             under 28%           3.8% (own check on the final DEF)
+SLVT cells                       at most 28% of cells             under 28%           8.3% (own check on the final DEF)
 Starting utilization             50%, outline 3:2 east-west       250 x 165 um core   49.1% (section 6.1), 236.52 x
                                                                                       157.68 um core
 Die area                         38,600 to 39,400 um2             39,016 um2          39,016 um2 (240.84 x 162.00 um)
@@ -88,10 +89,10 @@ Synthesized size                 44,000 cells, which sign-off     21,648 cells  
                                  allows 1.5 times                                     ties (sign-off), 21,470 in all
 Signal layers                    M1 to M7, M8 and M9 power only   M2 to M7            M2 to M7, no signal wire on M8
                                                                                       or M9
-Static IR drop                   3% of the supply on each rail    18.9 mV             1.85% (12.9 mV) on VSS and
-                                                                                      1.60% (11.2 mV) on VDD at TT
+Static IR drop                   3% of the supply on each rail    18.9 mV             1.58% (11.1 mV) on VSS and
+                                                                                      1.43% (9.99 mV) on VDD at TT
                                                                                       (estimate)
-Idle standard-cell power         15% of power at one key a cycle  under 15%           5.4% (section 9)
+Idle standard-cell power         15% of power at one key a cycle  under 15%           5.6% (section 9)
 ECO cells added or moved         at most 400                      none, metal only    0 added, 0 moved
 ================================ ================================ =================== ==================================
 
@@ -376,7 +377,7 @@ integrated clock gate (``pce_clock_gate``) whose test enable is
 ``scan_en``. A stage's enable is the slot valid of the stage before it,
 taken from that stage's register. The groups, their gates and enables are
 given in the following table. The flop counts by group are estimates. The
-synthesized netlist of run R27 holds 6,896 flops in all.
+synthesized netlist of run R29 holds 6,896 flops in all.
 
 =============================== ====== ================================== =====================================
 Register group                  Flops  Gate                               Enable
@@ -422,8 +423,9 @@ its dropped result would be loaded (DR-39).
 
 The key register's gate takes ``key_valid`` straight from the port. It is
 placed beside the key pins on a short branch of the tree, and its budget is
-given in section 8.2. In the routed design of run R27 it lies 7.2 um from
-the nearest key pin, and no gate lies more than 21.5 um from its registers.
+given in section 8.2. In the routed design of run R29 it lies 7.4 um from
+the nearest key pin, and no gate lies more than 34.6 um from its registers
+(the gate of the staging register's first quarter).
 
 4.3 Reset
 ---------
@@ -460,7 +462,7 @@ with an equal share of the flops, and runs north and back south so that both
 its ends lie near the south edge.
 
 The 6,896 flops of the design and the two spare flops of section 10.1 form
-six chains of 862 and two of 863 (run R27), and one load takes 863 shift
+six chains of 862 and two of 863 (run R29), and one load takes 863 shift
 cycles, 8.63 us at the 10 ns shift clock. ``scan_en`` drives the test
 enable of all clock gates and gets a buffer tree. The revision's new bit is
 one of the spare flops, so its chains are those of the base.
@@ -553,7 +555,7 @@ there only when the placer must put them there. The band's cell density is
 capped at 50% in global placement, below the placer's target density of
 62%, so that the placer cannot pack cells against the SRAM pin edges. The
 legalizer treats a blockage with a density cap as closed, so the cap is
-removed once global placement is done. In run R27 the band's regions hold
+removed once global placement is done. In run R29 the band's regions hold
 1,470 um2 of cells at floorplan in 5,383 um2 (27%), which leaves room for
 hold buffers on the SRAM inputs and for the spare clusters of section 10.1
 (68 um2 with their ties) beside the comparators.
@@ -635,7 +637,7 @@ designed for 18.9 mV, which is 3% of the 0.63 V supply at SS. Sign-off
 measures static drop at the typical corner by default, where 3% of 0.70 V is
 21.0 mV, so the design figure is the stricter one. The loads are given in
 the following table, as planned and as measured at TT over the workload
-window by run R27. The planned SRAM figures are
+window by run R29. The planned SRAM figures are
 the estimates of the requirements. The measured SRAM figure is the macros'
 Liberty power plus those estimates, and it is an estimate as well.
 
@@ -643,9 +645,9 @@ Liberty power plus those estimates, and it is an estimate as well.
 Load                           Planned                 Measured
 ============================== ======================= =======================
 13 SRAMs                       28.5 mW                 69.4 mW (estimate)
-Standard cells                 15.0 mW (allowance)     16.4 mW
-Total                          43.5 mW                 85.8 mW (estimate)
-Total current                  69.0 mA at 0.63 V       123 mA at 0.70 V
+Standard cells                 15.0 mW (allowance)     16.2 mW
+Total                          43.5 mW                 85.6 mW (estimate)
+Total current                  69.0 mA at 0.63 V       122 mA at 0.70 V
                                                        (estimate)
 ============================== ======================= =======================
 
@@ -654,18 +656,19 @@ M7 down to M5, and 6.9 mV to the rails and the SRAM supply connections. Any
 drop above the M9 feed points, in the bumps and the chip's redistribution,
 is outside this budget.
 
-The drop measured in run R27 is given in the following table. It is an
-estimate, because it rests on the SRAM power above. Both worst points lie
-at the west edge of the band, at read registers of rule SRAM 1 (die
-coordinates). VSS has 15 feed points against 24 for VDD, so each VSS point
-carries about 8.2 mA on average against 5.1 mA, and the VSS drop is the
-larger.
+The drop measured in run R29 is given in the following table. It is an
+estimate, because it rests on the SRAM power above. The worst point of VDD
+lies at the clock tree's root buffer in the destination channel, and that
+of VSS at a read register of rule SRAM 2, at the south end of the band's
+west edge (die coordinates). VSS has 15 feed points against 24 for VDD, so
+each VSS point carries about 8.2 mA on average against 5.1 mA, and the VSS
+drop is the larger.
 
 ==== ============= =========== ==================== ======================
 Rail Drop          Share       Limit at TT          Worst point (um)
 ==== ============= =========== ==================== ======================
-VDD  11.2 mV       1.60%       21.0 mV (3%)         132.2, 80.7
-VSS  12.9 mV       1.85%       21.0 mV (3%)         132.4, 80.5
+VDD  9.99 mV       1.43%       21.0 mV (3%)         92.6, 86.7
+VSS  11.1 mV       1.58%       21.0 mV (3%)         132.2, 5.9
 ==== ============= =========== ==================== ======================
 
 8 Sizes and margins
@@ -679,7 +682,7 @@ of every accepted ``CANDIDATES`` value (run R9, section 11) came out far
 below that estimate, so the planned size became the measured one of that
 run, 21,648 cells after synthesis. The specification's limits cap
 synthesized size at 44,000 cells. The sizes of the routed base are given
-in the following table, from run R27 and, for the buffers, from the flow's
+in the following table, from run R29 and, for the buffers, from the flow's
 final report of the same build. Section 6.1 derives the outline from the
 synthesized netlist.
 
@@ -688,11 +691,11 @@ Item                           Figure       Note
 ============================== ============ =========================================
 Cells after synthesis          21,470       scan flops swapped in after the floorplan
 Flops                          6,896        all SDFH scan flops, spares aside
-Spare cells                    703          and 100 tie cells, 67.6 um2 (section 10.1)
-Cells placed and routed        29,160       without taps and fill, with the clock
-                                            tree, 4,513 buffers and the spares
-Standard-cell area, routed     4,756 um2    without taps and fill, spares included
-Wire length                    375,194 um   signal and clock wires on M2 to M7
+Spare cells                    704          and 100 tie cells, 67.6 um2 (section 10.1)
+Cells placed and routed        27,982       without taps and fill, with the clock
+                                            tree, 4,180 buffers and the spares
+Standard-cell area, routed     4,640 um2    without taps and fill, spares included
+Wire length                    374,719 um   signal and clock wires on M2 to M7
 ============================== ============ =========================================
 
 8.2 Stage budgets
@@ -730,27 +733,27 @@ Result register to result pins   326         (909 - 455 - 27 - 6) / 1.05 - 75   
 
 Port delays count from the mean clock arrival at the registers, so the key
 register, the key gate and the result register must receive the clock within
-30 ps of that mean. In run R27 the 208 registers on port paths receive it
-within 28.8 ps of the mean at SS, and all registers within 39.1 ps.
+30 ps of that mean. In run R29 the 208 registers on port paths receive it
+within 23.5 ps of the mean at SS, and all registers within 31.6 ps.
 
-The worst slacks that run R27 measured on the routed base are given in the
-following table. The worst setup path at SS runs from the key register into
-the T1 slot (``u_ingress.key[68]`` to ``u_slot_t1.lookup_out[0]``). In
-``pce_eco`` it runs from a rule data register through a comparator and its
-fragment gate into the first tree level (+33.5 ps), and the other figures
-of the table differ by 1.2 ps at most. The worst hold path at FF is a scan
-hop from the T7 slot's lookup field into the R9 slot's. Paths that touch an
-SRAM are estimates.
+The worst slacks that run R29 measured on the routed base are given in the
+following table. The worst setup path at SS runs inside the source trie,
+from a field register of level 2 (``u_source_trie.g_level[1].fields[28]``)
+to an address input of the level 3 SRAM. ``pce_eco`` has the same worst
+setup path, and the other figures of its table differ by 0.2 ps at most.
+The worst hold path at FF is a scan hop from the rule staging register
+into the T7 slot's configuration field. Paths that touch an SRAM are
+estimates.
 
 ===== ====== ================== ================
 Mode  Corner Worst setup slack  Worst hold slack
 ===== ====== ================== ================
-func  SS     +48.3 ps           +27.7 ps
-func  TT     +249.8 ps          +15.6 ps
-func  FF     +289.4 ps          +8.9 ps
-shift SS     +4.58 ns           +27.7 ps
-shift TT     +4.70 ns           +15.6 ps
-shift FF     +4.74 ns           +8.9 ps
+func  SS     +47.6 ps           +31.8 ps
+func  TT     +221.5 ps          +20.1 ps
+func  FF     +272.0 ps          +10.2 ps
+shift SS     +4.59 ns           +31.8 ps
+shift TT     +4.70 ns           +20.1 ps
+shift FF     +4.75 ns           +10.2 ps
 ===== ====== ================== ================
 
 8.3 SRAM clocks and hold
@@ -774,33 +777,33 @@ assume 50 ps.
 The SRAMs are left off the tree while it is built, and each clock pin is
 then hung on the branch that comes nearest an aim of 45 ps early at the fast
 corner. ``make sram-clock-offsets`` measures the offsets after routing, in
-one session for each corner. Its figures on the routed base of run R27 are
-given in the following table, against a mean register clock of 226.2 ps at
-the slow corner and 137.7 ps at the fast one. They span 15.2 to 39.4 ps at
-the slow corner (27.2 ps on average) and 7.8 to 28.2 ps at the fast corner
-(17.9 ps on average). These figures rest on the typical-only SRAM views and
+one session for each corner. Its figures on the routed base of run R29 are
+given in the following table, against a mean register clock of 234.2 ps at
+the slow corner and 139.3 ps at the fast one. They span 40.0 to 78.1 ps at
+the slow corner (56.7 ps on average) and 22.0 to 51.6 ps at the fast corner
+(34.7 ps on average). These figures rest on the typical-only SRAM views and
 are estimates.
 
 =========================== ================= =================
 SRAM                        Early, slow (ps)  Early, fast (ps)
 =========================== ================= =================
-Source trie level 1         32.7              19.0
-Source trie level 2         39.4              26.0
-Source trie level 3         38.4              25.3
-Destination trie level 1    22.4              16.5
-Destination trie level 2    17.7              10.0
-Destination trie level 3    33.2              26.9
-Rule SRAM 0                 27.1              13.8
-Rule SRAM 1                 22.7              15.2
-Rule SRAM 2                 36.5              28.2
-Rule SRAM 3                 15.2              7.8
-Rule SRAM 4                 17.5              10.1
-Rule SRAM 5                 34.6              26.2
-Action                      15.8              8.3
+Source trie level 1         59.2              33.2
+Source trie level 2         66.4              39.5
+Source trie level 3         78.1              51.6
+Destination trie level 1    57.3              31.5
+Destination trie level 2    63.8              37.2
+Destination trie level 3    74.2              47.8
+Rule SRAM 0                 40.0              22.0
+Rule SRAM 1                 47.4              29.3
+Rule SRAM 2                 60.3              41.5
+Rule SRAM 3                 40.9              22.7
+Rule SRAM 4                 45.6              27.4
+Rule SRAM 5                 60.7              41.8
+Action                      43.6              25.4
 =========================== ================= =================
 
-All 13 SRAMs come out less than 33 ps early at the fast corner, rule SRAM 3
-the furthest at 7.8 ps, because the branches within reach of the aim were
+Six SRAMs come out less than 33 ps early at the fast corner, rule SRAM 0
+the furthest at 22.0 ps, because the branches within reach of the aim were
 few in this build. The flow's hold repair makes up the rest at their
 inputs, sign-off's hold check passes at every corner, and every SRAM stays
 far below the 178 ps limit. The step therefore only reports the offsets of
@@ -832,19 +835,20 @@ at SS to their SLVT twins. A twin has the same footprint and pins, so no
 cell moves and no wire changes. Flops, clock gates, spares and hold
 buffers keep their threshold. The step fails below 50 ps or on a hold
 miss, and it leaves the revision's final step alone. In run R27 the routed
-base kept 47.3 ps before the swaps and 55.3 ps after 52 of them, and
-``make match-slack`` measured 55.3 ps (at least 50). The revision keeps
-20.9 ps through the spare gate pairs (at least 0), and its worst setup
-path in sign-off has +33.5 ps and its worst hold path at FF +8.9 ps. Hold
-in the change would be mended by routing or spare buffers only, and none
-was needed.
+base kept 47.3 ps before the swaps and 55.3 ps after 52 of them. In run
+R29 it keeps 73.7 ps, so no cell is swapped, and ``make match-slack``
+measures 73.7 ps (at least 50). The revision keeps 46.4 ps through the
+spare gate pairs (at least 0), and its worst setup path in sign-off has
++47.6 ps and its worst hold path at FF +10.2 ps. Hold in the change would
+be mended by routing or spare buffers only, and none was needed.
 
 8.5 Threshold voltages
 ----------------------
 
 SLVT cells are at most 28% of all cells, and LVT is free. SLVT cells are
-3.8% of the routed base's 29,160 cells (run R27), the 99 SLVT spares and
-the 52 cells that keep the match-net reserve (section 8.4) included. The
+8.3% of the routed base's 27,982 cells (run R29), the 99 SLVT spares
+included. The match-net reserve step swapped no cell in that run (section
+8.4). The
 clock buffers and clock gates are LVT. Most flops were mapped to RVT scan
 flops (SDFHx1), and those on the worst setup path are RVT, so the LVT clock
 to output of the budgets in section 8.2 is optimistic. The measured slacks
@@ -861,8 +865,8 @@ counts over the workload window, the stretch of one lookup a cycle after the
 table load (2,855 to 5,765 ns of the workload run).
 
 The power measured at TT over the window of each run is given in the
-following table. Both come from ``make signoff`` on a clean checkout of
-commit 7c5f9f3 (run R27), over each run's window: 2,855 to 5,765 ns of the
+following table. Both come from run R29 (section 1), over each run's
+window: 2,855 to 5,765 ns of the
 workload run and 663 to 2,560 ns of the idle run. The SRAM figures are the
 macros' Liberty power plus the estimates of the requirements (3.0 mW a rule
 SRAM and 1.5 mW for each other SRAM), so they and the totals are estimates.
@@ -871,19 +875,19 @@ SRAM and 1.5 mW for each other SRAM), so they and the totals are estimates.
 Part                            One key a cycle    No keys
                                 (mW)               (mW)
 =============================== ================== ==================
-Clock network                   2.99               0.81
+Clock network                   2.81               0.82
 Registers                       7.63               0.05
-Logic between registers         5.80               0.02
-Standard cells                  16.41              0.88
-SRAMs (estimate)                69.42              68.65
-Total (estimate)                85.83              69.53
+Logic between registers         5.74               0.04
+Standard cells                  16.17              0.91
+SRAMs (estimate)                69.43              68.65
+Total (estimate)                85.60              69.56
 =============================== ================== ==================
 
-With no keys the standard cells draw 5.4% of their power at one key a
+With no keys the standard cells draw 5.6% of their power at one key a
 cycle, against the limit of 15%. The clock network draws nearly all of it.
 Leakage is about 1.7 mW in both runs, SRAMs included, and the spare cells
-add leakage only. ``pce_eco`` draws 16.53 mW in its standard cells at one
-key a cycle and 0.88 mW with none (5.4%).
+add leakage only. ``pce_eco`` draws 16.30 mW in its standard cells at one
+key a cycle and 0.91 mW with none (5.6%).
 
 The clock gating of section 4.2 is what meets the target. The parts that
 toggle in each case are given in the following table.
@@ -983,16 +987,16 @@ decode    BUFx4 (RVT)               4 in all   1
 match     NAND2x2 (SLVT)            1          2      the match net's loads
 match     INVx2 (SLVT)              1          2
 C10       NAND2x1 (RVT)             5          8      the configuration field
-C10       NOR2x1 (RVT)              7          11     register
+C10       NOR2x1 (RVT)              6          9      register
                                                       ``u_slot_c10.config_out[3]``
-C10       INVx1 (RVT)               2          3
+C10       INVx1 (RVT)               4          6
 C10       OAI21x1 (RVT)             1          2
 C10       BUFx4 (RVT)               1          2
 C10       NAND2x2 (SLVT), select    2          3
 C10       SDFHx1 (RVT), flop        1          2
 ========= ========================= ========== ====== ============================
 
-That is 703 spares for a mapped change of 407 cells, and 100 TIELOx1 cells,
+That is 704 spares for a mapped change of 408 cells, and 100 TIELOx1 cells,
 one for up to 16 spare inputs of a cluster. Gate inputs are tied low,
 outputs are left open, and every spare gate and tie is kept from the flow's
 repair by dont_touch. Every spare's instance name begins with ``spare_``
@@ -1039,23 +1043,28 @@ eco`` builds the change in four steps:
    first, and the rest of the logic is drawn towards those places before
    it takes its own (``--settle``). A base net whose new loads lie more
    than 50 um from its driver reaches them through a spare buffer beside
-   the driver (``--tap-length 50``). Both options stand in
-   ``flow/eco_settings.mk`` with their reasons. ``eco/spare_eco.tcl``
-   takes the assigned spares off their ties, wires them in, moves each
-   match net's loads to its gate pair, and routes only the touched nets
-   again on M2 to M7. The new bit is the spare flop
+   the driver (``--tap-length 50``). A net of the new logic whose loads
+   lie more than 40 um from the spare that drives it takes a spare buffer
+   beside that spare (``--net-length 40``), because a spare gate of the
+   smallest size can't drive that wire within the slew limit. The three
+   options stand in ``flow/eco_settings.mk`` with their reasons.
+   ``eco/spare_eco.tcl`` takes the assigned spares off their ties, wires
+   them in, moves each match net's loads to its gate pair, and routes only
+   the touched nets again on M2 to M7. The new bit is the spare flop
    ``spare_c10_flop_0``, already on the C10 leaf and in chain 7, so the
    chains do not change.
 4. The flow's final step writes the GDS, netlist and parasitics, and the
    hand-off views follow.
 
-In run R27 the revision wires in 410 spares, among them the two spare
-buffers that tap its long inputs (the new flop's output and an R9
-configuration field register), and routes 871 nets again. The revision's
-sign-off configuration (``signoff/pce_eco.toml``) includes the same
-limits, freezes the items above against the base's final DEF, including
-``base_layers`` and ``placement``, and holds the cells added and moved to
-the goal of at most 400. Both are zero in run R27.
+In run R29 the revision wires in 417 spares and routes 883 nets again.
+Among the spares are 14 BUFx4. Five drive wide nets, three tap long
+inputs (the new flop's output and the R9 slot's registers
+``u_slot_r9.config_out[79]`` and ``u_slot_r9.lookup_out[44]``), and six
+drive long nets of the new logic. The revision's sign-off configuration
+(``signoff/pce_eco.toml``) includes the same limits, freezes the items
+above against the base's final DEF, including ``base_layers`` and
+``placement``, and holds the cells added and moved to the goal of at most
+400. Both are zero in run R29.
 
 11 Sizing parameter
 ===================
@@ -1292,11 +1301,11 @@ C10       SDFHx1 (RVT), flop        1          2
 
 That is 702 spares and 100 TIELOx1 cells, 67.4 um2 in the placed design
 of run R28. In that run the revision uses 409 of them, among them seven
-BUFx4 and the spare flop
-``spare_c10_flop_0``. Five of the buffers drive wide nets, and two tap
-long inputs, the reset leaf ``u_reset_tree.leaf[2]`` and the R9 slot's
-configuration field register ``u_slot_r9.config_out[3]``, whose farthest
-new loads lie 114.5 and 90.5 um away.
+BUFx4 and the spare flop ``spare_c10_flop_0``. Five of the buffers drive
+wide nets, and two tap long inputs, the reset leaf
+``u_reset_tree.leaf[2]`` and the R9 slot's configuration field register
+``u_slot_r9.config_out[3]``, whose farthest new loads lie 114.5 and
+90.5 um away.
 
 ``make g12-eco-provisions`` holds the grade's placed and final netlists to
 the same spare counts, ties, spare flops and distances as the 1.1 GHz
@@ -1510,7 +1519,7 @@ the routed derivative's 24,490 cells, against at most 28%.
 14 The power-recovered slice
 ============================
 
-An idle ``pce`` draws 69.5 mW of its 85.8 mW at one key a cycle (run R27,
+An idle ``pce`` draws 69.6 mW of its 85.6 mW at one key a cycle (run R29,
 TT, SRAM estimates included), nearly all of it SRAM clock power on edges
 that no key or access needs. Release 4.0 adds ``pce_lp``, a drop-in
 replacement of the slice for new tapeouts with lower power with and
